@@ -1,0 +1,44 @@
+{
+  "top": "mbf_top",
+  "files": [
+    "rtl/mbf_clock_gate.sv",
+    "rtl/mbf_sync.sv",
+    "rtl/mbf_reset_sync.sv",
+    "rtl/mbf_bank_ram.sv",
+    "rtl/mbf_coef_ram.sv",
+    "rtl/mbf_regfile.sv",
+    "rtl/mbf_delay_state.sv",
+    "rtl/mbf_interp.sv",
+    "rtl/mbf_beam_sum.sv",
+    "rtl/mbf_tile_ctrl.sv",
+    "rtl/mbf_tile.sv",
+    "rtl/mbf_feeder.sv",
+    "rtl/mbf_compound.sv",
+    "rtl/mbf_out_queue.sv",
+    "rtl/mbf_sqrt.sv",
+    "rtl/mbf_setup.sv",
+    "rtl/mbf_regs.sv",
+    "rtl/mbf_clock_reset.sv",
+    "rtl/mbf_top.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 9.615, "target_ns": 9.615}],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "mbf_tb",
+    "files": ["tb/mbf_tb.sv"],
+    "inc": ["tb"],
+    "data": ["tests/cases/vectors"],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/mbf_model.py",
+  "macros": ["RM_IHPSG13_2P_1024x32_c2_bm_bist", "RM_IHPSG13_1P_1024x64_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/mbf_top/config.mk", "sdc": ["constraints/mbf_top.func.sdc"]},
+  "goal": {"figure": "bench_cycles_per_sample_period", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,24 @@
+# Timisoara-MBF patch tile, hardened once and placed four times at the top.
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 34000                  # twice the tile's estimate of 17,000
+
+[limits]
+ir_drop_pct = 1.0              # the tile's share of the 3% per rail; the top has 2%
+
+[routing]
+top_layer = "Metal4"
+top_supply_layer = "Metal5"
+
+# clocks
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 9.615              # 104 MHz at the slow corner
+uncertainty_ns = [0.05, 0.3]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 40.0               # scan shift at 25 MHz
+uncertainty_ns = [0.05, 0.3]

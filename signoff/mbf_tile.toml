@@ -1,0 +1,27 @@
+include = "signoff/mbf_tile.limits.toml"
+design = "designs/mbf_tile.json"
+
+[files]
+synth = "build/mbf_tile/synth/synth.v"
+def = "build/mbf_tile/final/final.def"
+gds = "build/mbf_tile/final/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mbf_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mbf_tile.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+[[crossing]]
+scheme = "static"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the tile's reset is the top's synchronized core reset, released on clk at the top"
