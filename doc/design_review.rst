@@ -1,0 +1,113 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had only the requirements and the plan.
+They read it for ordinary operation, for limits, errors and mode changes, and for the budgets, and they reported only faults that they could show with a failing case.
+The plan was then fixed, and the specification carries the fixes.
+Bench runs are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - high
+     - With offsets 100 and 300 in one frame, depth 1898 of the second emission fell on word 150, because (1898 + 300) mod 2048 = 150. The deepest 300 periods of each emission were added onto its shallowest words.
+     - The address is formed to 12 bits. A sum at 2,048 or beyond adds zero, but its word is still read and written. Each word is then output and cleared once.
+     - ``+test=wrap``, ``+test=vectors``
+   * - R2
+     - high
+     - A trigger in the first cycle after an emission's last beat let setup load new offsets while the last sums of patches 2 and 3 were still about 20 cycles from the compounding unit. Word 139 was output twice and word 99 never.
+     - Triggers are accepted only after the 2,048th period, and setup changes offsets and coefficients only after the previous emission has drained, at most 32 cycles after the trigger. Setup ends near cycle 172 of 256. An early trigger is refused and flagged.
+     - ``+test=back_to_back``
+   * - R3
+     - medium
+     - With the reads of period n during the beats of period n+1 and an unregistered write port, element 0 was overwritten at the end of beat 0 and read again in cycle 1. At the largest delays 8 of the 32 reads per period took a sample of the wrong period.
+     - The write port is registered one cycle behind the beat. Each element's reads then come before its next write, and ``HISTORY_DEPTH`` entries are enough.
+     - ``+test=max_delay``
+   * - R4
+     - medium
+     - A register reset at depth 1000 sent the default weights to the tiles for the rest of the emission, although the emission was to complete with its latched values. Writes to weights and source positions did the same.
+     - Each accepted trigger copies geometry and weights into ``clk`` registers, and the weights go to the tiles with the coefficients. Register writes and a register reset take effect at the next trigger, and the coefficient memory keeps its contents.
+     - ``+test=config_mid_frame``, ``+test=reg_reset``
+   * - R5
+     - medium
+     - A core reset asserted within the 1.3 ns window around an AXI write edge of the coefficient memory could write undefined data, and nothing rewrites that word.
+     - The macros' enable registers are reset synchronously, and their address and data registers have no reset. Case C4 below extends this to the whole input path of the coefficient memory.
+     - ``+test=coef_reset``
+   * - R6
+     - medium
+     - The macros' input hold is 0.9 to 1.0 ns at the slow corner (kit's Liberty views), and a register at the pin gives about 0.3 ns. About 300 register-fed pins missed hold by about 0.7 ns. The plan's cycle count and its input registers at every pin also disagreed on port B.
+     - Port B takes its data from the adder and its address and enable from the same stage's register, and writes at edge 5. Paths from registers at the pins get about 0.8 ns of hold delay, repaired at the slow and fast corners.
+     - sign-off slack check, hold in func at the slow and fast corners, at both levels
+   * - R7
+     - medium
+     - A tile core sized at 52% of the first synthesis reaches 67 to 70% after the scan swap (+12%) and the clock tree and repair (+15 to 20%), and the top outline grows with it. The earlier top figure also gave 53%, not 52%.
+     - Utilization is measured on the final layout. The tile core is sized from the scan-swapped netlist plus growth (about 1.12 mm2), and the top is about 14 mm2 (5,300 x 2,650 um).
+     - ``scripts/check_floorplan.py`` on the placed and final layouts of both levels
+   * - R8
+     - low
+     - A delay of 0.25 with a step of -0.5 wrapped to integer part 15 and read the oldest pair, an error of 6 samples.
+     - The delay state carries a sign bit. A negative delay reads age 0 and sets the range flag.
+     - ``+test=max_delay``
+   * - R9
+     - low
+     - A row clock gate enabled once per period would drop writes, because each register-file row is written in 4 of the 8 beats of a period.
+     - There is one gate per element, sixteen in all, each enabled once per period.
+     - ``+test=workload``, ``+test=idle`` and the idle-power ratio from their windows
+   * - R10
+     - low
+     - A divider reset by the core reset would stop ``reg_clk`` and the register port during a core reset.
+     - The divider is reset only by the register reset, synchronized to ``clk``.
+     - ``+test=core_reset``
+   * - R11
+     - low
+     - The plan quoted an SRAM access time of 7.3 to 7.4 ns, but the kit's slow Liberty views give 7.41 to 7.71 ns.
+     - The figure is corrected. Capturing the read data directly at the pins leaves about 1.2 ns.
+     - sign-off slack check, setup in func at the slow corner
+   * - R12
+     - low
+     - The locked cell ceilings are twice the estimates, and the size check allows 1.5 times the ceiling.
+     - No change. The ceiling is twice each level's estimate because synthesis settings alone move the count by half. ``HISTORY_DEPTH`` keeps the count near the estimate, and the README reports it.
+     - cell count at each synthesis, recorded in ``runs/``, and the sign-off size check
+
+Second review
+-------------
+
+A second review of the plan worked four more cases through it.
+Each held for the plan, and the specification now settles it as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - id
+     - severity
+     - failing case
+     - how the specification settles it
+     - covered by
+   * - C1
+     - high
+     - The plan did not define the first and last emission of a frame. With eight emissions, a refused trigger for index 7 followed by index 0 could add a new emission onto seven old ones, or leave them in the banks. A core reset after index 2 with ``arm`` set raised the same question at index 3.
+     - Index 0 always starts a frame, copies ``last_index`` and selects zero in place of the stored words. The emission whose index equals the copied ``last_index`` outputs and clears. A trigger refused while armed, clearing ``arm`` and a core reset each break the frame, and only index 0 is accepted next. No output combines two frames.
+     - ``+test=frames``, ``+test=back_to_back``, ``+test=core_reset``
+   * - C2
+     - high
+     - The plan did not say when an emission opens, and the sample stream has no mark for beat 0. A source that kept ``smp_valid`` high through the gap would have its first accepted beat at beat 4 if the window opened at the end of setup near cycle 172, and all 2,048 periods would use the wrong delays without a flag.
+     - The window opens at the first valid beat after setup has ended, and that beat is beat 0 of depth 0. The source keeps ``smp_valid`` low from the trigger through cycle 256. Such a source shows a non-zero ``BEATS_IGNORED``, because beats before the end of setup are counted.
+     - ``+test=frames``, ``+test=workload``
+   * - C3
+     - medium
+     - An AXI read of a coefficient word waiting behind setup could be lost when a core reset cleared setup's arbiter, and the register port then waited for an answer until a register reset. A new coefficient access during the core reset was undefined.
+     - An accepted coefficient access is held in the register domain until the ``clk`` side has performed it. The arbiter takes it again after a core reset, and it completes. While the core is in reset, the address of a coefficient access is not accepted, and ordinary registers answer as usual.
+     - ``+test=coef_reset``, ``+test=core_reset``
+   * - C4
+     - medium
+     - An asynchronously asserted reset could clear the request, address and data of a coefficient write between ``clk`` edges, while the memory's enable register still captured 1. The macro would then write a mixture of old and cleared bits to a wrong word, and RTL simulation cannot show it.
+     - No register on the coefficient memory's input path has an asynchronous reset. The request and enable registers are cleared synchronously from a reset registered on their clock, the address and data registers have no reset, and the memory's clock gate is open while its enable is set. A write in progress at either reset lands whole on its word or not at all.
+     - ``+test=coef_reset`` for the contents after both resets. The structure itself is not yet checked on the netlist.

@@ -1,0 +1,509 @@
+Timisoara-MBF specification
+===========================
+
+Timisoara-MBF is the diverging-wave micro-beamformer block of a probe-handle ASIC in IHP SG13G2.
+It takes the samples of 64 elements, arranged as four 4x4 patches, at 13 MS/s.
+Four identical patch tiles delay, interpolate, sum and apodize them into two sub-beam sums per patch and sample period.
+The top compounds these sums over up to eight emissions in SRAM and sends the result to the cable serializer.
+The core clock is 104 MHz (9.615 ns), so one sample period is 8 cycles, and the block takes one sample period of all 64 elements every 8 cycles without stalling.
+One hardened tile is placed four times at the top.
+
+The ports, the register map and the outcome of requests that meet on one resource are given in the Timisoara-MBF interface.
+
+Levels and names
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module and sign-off name
+     - instances
+   * - tile
+     - ``mbf_tile``
+     - ``u_tile0`` to ``u_tile3`` in ``mbf_top``
+   * - top
+     - ``mbf_top``
+     -
+
+The limits are ``signoff/mbf_tile.limits.toml`` and ``signoff/mbf_top.limits.toml``.
+The modes are ``func`` and ``shift``, and the clocks are ``clk`` and ``reg_clk``.
+The top instantiates the tile without parameter overrides.
+
+Data flow
+---------
+
+A sample period is 8 beats of the 80-bit sample stream.
+Each beat carries two 10-bit samples for each tile, elements 2b and 2b+1 of its patch in beat b, and a tile receives all 16 elements in one period.
+The feeder delays the beats of tile t by 2t cycles.
+The tiles therefore finish their sums in turn, and the compounding unit receives at most one sum per cycle.
+In each period the sums arrive in the order (patch 0, sub-beam 0), (0, 1), (1, 0), (1, 1), (2, 0), (2, 1), (3, 0), (3, 1).
+
+An emission is 2,048 sample periods (16,384 beats).
+An accepted trigger starts one.
+Setup loads the coefficients and the four patch offsets, and the emission window then opens at the next valid beat, which is beat 0 of depth 0.
+Here depth counts the periods of the emission for each patch, from 0 to 2047.
+The window closes after its 16,384th beat.
+Valid beats while no window is open are ignored.
+``smp_valid`` may drop at any time inside a window, and such gaps delay the processing without changing its result.
+
+A frame is the sequence of emissions with indices 0 to ``CTRL.last_index``.
+Each emission adds its sums into the banks at depth plus the patch's offset.
+The last emission of a frame outputs each compounded word and clears it.
+
+Number formats
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - quantity
+     - format
+   * - sample
+     - 10-bit two's complement
+   * - delay d
+     - Loaded as 24-bit unsigned with 4 integer and 20 fraction bits, in samples back from the newest sample. Held as 25-bit two's complement with a sign bit above the loaded bits. d+v wraps modulo 2^25.
+   * - first-order step v
+     - 24-bit two's complement with the scale of d (LSB 2^-20 sample), sign-extended to 25 bits when added to d. v+a wraps modulo 2^24.
+   * - second-order step a
+     - 16-bit two's complement with the LSB of v, sign-extended when added to v
+   * - integer part k
+     - d[23:20] when d >= 0
+   * - fraction f
+     - d[19:17], 3 bits
+   * - interpolated value
+     - s[k] + ((s[k+1] - s[k]) * f) >>> 3, an arithmetic shift (floor), 10-bit result
+   * - beam sum
+     - sum of 16 interpolated values, 14-bit two's complement
+   * - apodization weight w
+     - 8-bit unsigned
+   * - patch sum
+     - (beam sum * w + 512) >>> 10, 12-bit two's complement
+   * - compounded half-word
+     - 16-bit two's complement, the sign-extended patch sums of up to eight emissions
+   * - coordinates xp, yp, xs, ys, zs
+     - 16-bit two's complement, LSB 1/16 sample
+   * - squared distance R
+     - (xp-xs)^2 + (yp-ys)^2 + zs^2, exact, up to 35 bits unsigned
+   * - patch offset
+     - min(isqrt(R) >> 4, 2047) in 11 bits unsigned, where isqrt is the floor of the square root
+
+A negative delay reads the pair (age 0, age 1) with f forced to 0, which gives s[0].
+An integer part above ``HISTORY_DEPTH``-2 reads the pair (``HISTORY_DEPTH``-2, ``HISTORY_DEPTH``-1) with f unchanged.
+Either case marks the read as out of range.
+History entries older than the emission's first sample read as zero.
+
+The widths are chosen so that nothing overflows.
+Sixteen 10-bit values lie between -8,192 and 8,176.
+The largest product magnitude is 8,192 x 255, which gives patch sums between -2,040 and 2,036.
+Eight such sums stay within 16 bits.
+
+Patch tile
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - unit
+     - function
+     - estimate
+   * - sample register file
+     - 16 elements x ``HISTORY_DEPTH`` entries x 10 bits, one write port of two elements, four pair-read ports
+     - 5,000 cells at depth 8
+   * - delay state
+     - 32 element-sub-beams, each with delay, first-order and second-order step
+     - 7,500 cells
+   * - interpolators
+     - four, linear, 3 fraction bits, truncated
+     - 1,000 cells
+   * - sum and apodization
+     - 16-term sum, 14x8 multiply, round half-up to 12 bits
+     - 2,000 cells
+   * - control
+     - beat and period counters, read schedule, coefficient load, history fill
+     - 1,500 cells
+
+The register file is organized as four rows.
+Row p holds elements p, p+4, p+8 and p+12, which is 32 entries at depth 8, and read port p serves row p only.
+The write port takes the two samples of a beat one cycle after the beat.
+Each read port returns the pair (age k, age k+1) of one element, where age 0 is the sample of the period being processed.
+
+The reads of period n start in the cycle after the tile accepts beat 7 of period n and take 8 cycles, during the beats of period n+1.
+In schedule cycle c, read port p reads element 4*(c/2)+p for sub-beam c%2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - schedule cycle
+     - elements on ports 0 to 3
+     - sub-beam
+   * - 0, 1
+     - 0, 1, 2, 3
+     - 0, 1
+   * - 2, 3
+     - 4, 5, 6, 7
+     - 0, 1
+   * - 4, 5
+     - 8, 9, 10, 11
+     - 0, 1
+   * - 6, 7
+     - 12, 13, 14, 15
+     - 0, 1
+
+At full rate, the sample of period n+1 for element e is written at the end of schedule cycle e/2+1.
+Its last read for period n is in cycle 2*(e/4)+1, which comes no later, and ``HISTORY_DEPTH`` entries are enough.
+Gaps in ``wr_valid`` only delay the writes and the next schedule.
+
+After element-sub-beam (e, s) is read in a period, d becomes d+v and v becomes v+a.
+The first period of an emission (depth 0) uses the loaded d.
+The delay state is organized as eight groups of four element-sub-beams.
+
+The interpolated values of one sub-beam are added into the beam sum, multiplied by the weight of the patch and sub-beam, and rounded to the patch sum.
+The sub-beam-1 sum of period n leaves the tile at most 15 cycles after the tile accepted beat 7 of period n, and the sub-beam-0 sum leaves one cycle before it.
+The tile's latency is fixed, and the RTL states it.
+A sum is flagged out of range when any of its 16 reads was out of range.
+
+``HISTORY_DEPTH`` is the sizing parameter of the tile.
+It is 8 by default and must work from 6 to 12, and the throughput does not depend on it.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - unit
+     - function
+     - estimate
+   * - feeder
+     - sample input registers at the west edge, beat and period counting, emission window, two-cycle stagger per tile
+     - 1,500 cells
+   * - emission setup
+     - trigger acceptance and frame state, index and configuration copy, four sequential square roots, coefficient read and broadcast
+     - 2,000 cells
+   * - compounding
+     - eight banks, read-modify-write with forwarding, output and clear on the last emission
+     - 4,000 cells
+   * - output queue
+     - 16 words to the serializer, overflow flag
+     - 1,500 cells
+   * - register interface
+     - AXI4-Lite slave on ``reg_clk``, configuration, status and coefficient memory access
+     - 3,500 cells
+   * - clock and reset
+     - register clock divider, root clock gates, reset synchronizers, test bypass
+     - 300 cells
+
+The feeder registers the sample stream at the west edge and hands each tile its two samples per beat, marking beat 0 of depth 0 of each emission.
+It counts beats and periods, opens and closes the emission window, and counts the valid beats that arrive while armed with no window open.
+
+Compounding pipeline
+~~~~~~~~~~~~~~~~~~~~
+
+Each sum is added into one 16-bit half of a 32-bit bank word.
+The half at [15:0] belongs to sub-beam 0 and the half at [31:16] to sub-beam 1.
+Counting the clock edges from the cycle in which ``sum_valid`` is high at the tile, the pipeline is as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - edge
+     - step
+   * - 1
+     - The sum is registered at the top.
+   * - 2
+     - The bank and the bank address are computed and registered beside the banks.
+   * - 3
+     - Port A of the bank samples the read.
+   * - 4
+     - The read data is captured in a register at the macro's pins, with no logic in between.
+   * - 5
+     - The bank mux, a 3:1 select and a 16-bit add drive port B's data pins, with port B's address and enable from the edge-4 register, and port B writes the word.
+
+The budget from a sum leaving the tile to its word being written is 7 edges.
+
+The 3:1 select chooses the word written at the previous edge when that write went to the same bank and address.
+Otherwise it chooses zero on the first emission of a frame, and the captured word on any other emission.
+Words are always written whole.
+The two sums of one patch reach the same word in consecutive cycles. The second sum reads the word before the first has written it and takes the first sum's half from the forwarding register.
+Sums of different patches use different banks, and no other pair of sums meets on one word.
+
+The address of a sum is formed to 12 bits as addr12 = depth + offset of its patch.
+The word is addr12 mod 2048, the bank is 2p + word[10], and the bank address is word[9:0].
+When addr12 is 2,048 or more, the sum lies beyond the image and zero is added in its place, but the word is still read and written.
+Each emission therefore visits each of a patch's 2,048 words once per sub-beam.
+Words below an emission's offset get nothing from it, and the last emission of a frame outputs and clears all of them.
+
+On the last emission of a frame each new half-word is pushed to the output queue and written back as zero.
+The output queue holds 16 words.
+A push that finds 16 words in the queue at the start of its cycle is dropped, the half-word is cleared all the same, and the overflow status bit is set.
+The compounding pipeline never stalls.
+With ``out_ready`` held high the queue does not fill, and one word leaves per cycle at most.
+
+Frames and emissions
+--------------------
+
+``CTRL.last_index`` is the index of a frame's last emission.
+A frame has ``last_index``\+1 emissions with indices 0 to ``last_index`` in order.
+
+A trigger is accepted when all of the following hold:
+
+* the core is out of reset
+* ``CTRL.arm`` is 1
+* no setup is running, and no emission window is open or pending
+* the index is 0, or a frame is active and the index is one more than the previous accepted index
+
+Index 0 starts a frame.
+It copies ``last_index`` and makes its emission select zero in place of the stored words, which discards anything left by an earlier frame.
+The emission whose index equals the copied ``last_index`` is the frame's last, and the frame is complete once its trigger is accepted.
+A frame with ``last_index`` 0 has one emission, which is both first and last.
+Each accepted trigger also copies the virtual source of its index, the four patch centres and the eight weights. Register writes therefore take effect at the next accepted trigger.
+
+Between an accepted trigger and the last beat of its window, setup runs or the window is pending or open, and any trigger in that time is refused.
+A trigger in the cycle after the window's 16,384th beat at the port, or later, finds the window closed.
+A trigger that is refused while ``CTRL.arm`` is 1 sets ``STATUS.trig_ignored`` and breaks the frame.
+After a broken or complete frame, only index 0 is accepted.
+Triggers while ``CTRL.arm`` is 0 are ignored without a flag.
+Clearing ``CTRL.arm`` by a write or by a register reset ends the frame early, but an emission already running completes with the values copied at its trigger.
+A core reset clears the frame state.
+The output of a frame thus comes only from the emissions of that frame.
+
+Setup timing
+------------
+
+Cycle 0 is the cycle in which the trigger is at the port.
+On an accepted trigger, setup latches the index e and copies the configuration into ``clk`` registers.
+It starts four sequential square roots, one per patch, which finish in under 40 cycles.
+It then waits until the previous emission has drained, that is until its last sum has been written, which is at most 32 cycles after the trigger.
+This bound follows from the 15-cycle tile latency, the 6-cycle stagger of tile 3 and the 7-edge compounding budget.
+After the drain, setup reads the 128 coefficient words 128e+0 to 128e+127 at one word per cycle.
+Word 128e+32p+2i+s goes to tile p as the coefficients of element i and sub-beam s, with ``coef_index`` = 2i+s, and the weights of the patch go with its first word.
+The four offsets and the first and last flags are applied to the compounding unit when the reads start.
+
+Setup must end by cycle 256.
+The planned end is near cycle 172 (32 cycles of drain, 128 reads and a few cycles of pipeline), which leaves about 84 cycles of margin.
+The window opens at the first valid beat after setup has ended.
+The sample source keeps ``smp_valid`` low from the trigger's cycle through cycle 256, so its first valid beat in cycle 257 or later is beat 0 of depth 0.
+Beats before setup ends are ignored and, while armed, counted in ``BEATS_IGNORED``. A source that keeps ``smp_valid`` high through the gap shows a non-zero count.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 28 14 40
+
+   * - instance
+     - macro
+     - size (um)
+     - content and ports
+   * - ``u_bank0`` to ``u_bank7``
+     - ``RM_IHPSG13_2P_1024x32_c2_bm_bist``
+     - 685.49 x 385.37
+     - Bank 2p+h holds words 1024h to 1024h+1023 of patch p. Port A reads and port B writes.
+   * - ``u_coef``
+     - ``RM_IHPSG13_1P_1024x64_c2_bm_bist``
+     - 784.48 x 336.46
+     - Word 128e+32p+2i+s holds d in [23:0], v in [47:24] and a in [63:48] of element i, sub-beam s, patch p and emission index e. One port.
+
+The banks are instantiated in the compounding unit and the coefficient memory in setup, each behind a wrapper.
+The wrappers tie the BIST inputs inactive and ``A_DLY`` and ``B_DLY`` to 1.
+All macro pins are on the bottom edge on Metal2, and the supplies are on Metal4.
+The coefficient memory has one port, and setup has priority over AXI accesses, which wait.
+Its contents survive both resets and are undefined at power-up.
+The banks are not initialized, because the first emission of each frame selects zero.
+
+The following figures are from the kit's Liberty views of the macros.
+At the slow corner (1.08 V, 125 C) the clock-to-output of a bank is 7.41 to 7.71 ns over the table, and that of the coefficient memory 7.27 to 7.58 ns.
+With a capture register at the pins the load is small, and a bank's clock-to-output is about 7.5 ns, or 7.9 ns with the 5% OCV derate.
+The period of 9.615 ns less 0.3 ns of uncertainty and about 0.2 ns of register setup leaves about 1.2 ns for the clock skew and the wire between macro and register.
+Nothing may sit between the read data and its capture register for that reason.
+For clock and data slews of 30 to 110 ps, the input hold time at the slow corner is about 0.9 ns at the address pins and 1.0 ns at the data pins.
+At the fast corner (1.32 V, -55 C) it is about 0.35 to 0.4 ns, and the enable pins need about half as much as the others.
+A register at the pins gives about 0.3 ns of clock-to-output at the slow corner, so a path from such a register to an address or data pin needs about 0.8 ns of added delay there.
+Hold is repaired at both corners, with delay cells or a later clock branch for the registers concerned.
+
+Clocks and gating
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - mode
+     - drives
+   * - ``clk``
+     - port ``clk``
+     - 9.615 ns
+     - func
+     - tiles, feeder, setup, compounding, output queue, macros
+   * - ``reg_clk``
+     - clock gate on ``clk`` that passes every second pulse
+     - 19.23 ns
+     - func
+     - AXI4-Lite slave and configuration registers
+   * - ``clk``
+     - port ``clk``
+     - 40 ns
+     - shift
+     - all flops, with all clock gates forced on
+
+``reg_clk`` is the output of a clock gate on ``clk`` whose enable is a toggle register, and its rising edges coincide with every second ``clk`` edge.
+The toggle register is the divider, and only the register reset, synchronized to ``clk``, resets it.
+While the divider is in reset, ``reg_clk`` has no edges.
+``reg_phase`` is a ``clk`` register at the north pin that is high in the ``clk`` cycle that ends with a ``reg_clk`` rising edge.
+Its output budget of 7.7 ns leaves 1.6 ns of the period for the clock insertion, the register and the wire, which is why the register sits at the pin.
+Paths between ``clk`` and ``reg_clk`` are synchronous and are timed with one ``clk`` period.
+A one-cycle ``clk`` event that the register domain records is held until a ``reg_clk`` edge, to avoid losing it.
+In shift mode ``scan_en`` forces the divider's gate on as well, and ``reg_clk`` equals ``clk``.
+
+Each clock tree is gated at its root by a clock gate whose test enable is ``scan_en``.
+There is one gate inside each tile on ``clk_en``, and one each for the compounding unit with its banks, for setup with the coefficient memory, for the feeder and for the output queue.
+Each root gate is enabled while its unit holds work, that is while an emission is being set up, open or draining.
+In idle, with ``CTRL.arm`` low and no emission, only the trigger and arm logic, the divider, the gate enables and the register domain are clocked.
+Inside the tile there is one gate for each of the 16 register-file elements and one for each of the eight delay-state groups, each enabled once per period.
+A gate per register-file row would not do, because a row is written in 4 of the 8 beats of a period.
+Configuration registers use write-enable gates.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 30 30
+
+   * - reset
+     - synchronization
+     - clears
+     - keeps
+   * - ``rst_n`` (core)
+     - Asynchronous assertion and two-stage release on ``clk``. The tiles receive the synchronized reset.
+     - tiles, feeder and window, setup and its arbiter, compounding pipeline and frame state, output queue, offsets
+     - the register domain (``CTRL``, configuration, sticky status bits, ``BEATS_IGNORED``), the divider with ``reg_clk`` and ``reg_phase``, an accepted coefficient access, the memory contents
+   * - ``reg_rst_n`` (register)
+     - Asynchronous assertion and two-stage release on ``reg_clk``, and the same on ``clk`` for the divider.
+     - divider, AXI slave and any transaction in it, configuration registers, ``CTRL`` (``arm`` 0, ``last_index`` 7), sticky status bits, ``BEATS_IGNORED``
+     - the core with its running emission, the offsets and the copied values, the memory contents
+
+``test_mode`` bypasses the reset synchronizers, and the reset pins then act directly.
+
+A core reset alone stops the current emission and empties the output queue, and words in the queue are lost.
+While the core is in reset, samples and triggers are ignored without being counted or flagged, ``out_valid`` is low, and the register domain refuses new coefficient accesses.
+Ordinary register accesses go on, and ``STATUS`` shows the core in reset.
+A coefficient access that the register domain accepted before the core reset stays pending there, and setup's arbiter takes it again once the core is out of reset.
+The next accepted trigger must have index 0, and the frame it starts selects zero.
+
+A register reset alone returns the configuration to its defaults with ``arm`` low, which ends the frame early.
+An emission already running completes with the values copied at its trigger, and if it is a frame's last emission its words are output as usual.
+While the register domain is in reset, ``reg_clk`` is stopped, ``reg_phase`` is low and all AXI ready outputs are low.
+A transaction in progress is lost without a response.
+Status events in that time are not recorded.
+
+No register on the coefficient memory's input path has an asynchronous reset.
+This covers the AXI request, address and data held for the memory, setup's request to it, and the memory's address, data and enable registers.
+The request and enable registers are cleared synchronously by either reset, from a reset signal that is itself registered on its clock. The clear is then aligned with a clock edge like any other input.
+The address and data registers have no reset.
+The clock gate of setup and the coefficient memory is open while the enable register is set, and the clear takes effect at the next edge.
+A coefficient write in progress when either reset is asserted is written whole to the intended word, or not at all.
+The banks follow the same rule, with synchronously reset enable registers and no reset on address and data.
+
+The first cycle after a reset is counted from the release.
+For the core reset, let edge 1 be the first ``clk`` edge at which ``rst_n`` is seen high.
+The synchronizer releases the core at edge 2. Inputs sampled at edge 3 are the first that the core takes, and inputs sampled at edges 1 and 2 are ignored like those during the reset.
+A trigger in the cycle that ends with edge 3 is accepted if ``CTRL.arm`` is 1 and its index is 0, and setup starts at once, because nothing is left to drain.
+The register domain sees the end of the core reset within two ``reg_clk`` cycles, and coefficient accesses are accepted again from then on.
+
+For the register reset, let edge 1 be the first ``clk`` edge at which ``reg_rst_n`` is seen high.
+The divider leaves reset at edge 2, and ``reg_clk`` restarts with its first rising edge at edge 3 or 4, which ``reg_phase`` shows.
+The register domain leaves reset at the second ``reg_clk`` edge after the restart.
+A request presented for the third ``reg_clk`` edge is the first that can be accepted, and the slave accepts it no later than 16 ``clk`` cycles after edge 1.
+A trigger can be accepted again only after software has set ``CTRL.arm``.
+
+Scan
+----
+
+There are ten chains, two in each tile and two in the top.
+``scan_in[1:0]`` and ``scan_out[1:0]`` belong to the chains of the top logic, and ``scan_in[2t+3:2t+2]`` and ``scan_out[2t+3:2t+2]`` those of tile t.
+All flops are swapped for ``sg13g2_sdfrbpq_1`` after the floorplan, and the chains are stitched by location after a first placement. ``scan_out`` is tied low in the RTL until then.
+No chain ends on a synchronizer's first stage.
+Clock gates take ``scan_en`` as their test enable, and ``scan_en`` is distributed by a buffer tree.
+In shift mode ``scan_en`` and ``test_mode`` are high, all clock gates are on, the reset synchronizers are bypassed, and ``clk`` runs at 25 MHz.
+The macros are not on the chains.
+
+Floorplan
+---------
+
+Utilization is the area of placed standard cells (fill excluded), macros and tiles over the core area, measured on the final layout.
+The target is 52% at both levels.
+
+The tile is square, with all its pins on the north edge.
+Its scan-swapped netlist is estimated at 0.50 mm2, from 17,000 cells of which about 4,000 are scan flops.
+The flops are 1,280 register-file bits, 2,080 delay-state bits and about 600 pipeline and control bits, at 63.5 um2 each, and the remaining cells average about 19 um2.
+The clock tree and repair add 15 to 20%, which gives about 0.585 mm2 of cells in the final layout.
+At 52% this needs 1.12 mm2, so the tile core is about 1,060 um on a side.
+The flow sizes the core from the real scan-swapped netlist by the same rule.
+Inside the tile the register-file rows sit at the centre between their write inputs and the four interpolators, the delay state beside the read ports, and the sum and multiply near the ``sum_*`` pins.
+
+The top is landscape 2:1.
+It holds four tiles of 1.12 mm2 (4.49 mm2), eight banks of 0.264 mm2 (2.11 mm2), the coefficient memory of 0.264 mm2, and about 0.45 mm2 of top-level cells (13,000 cells at the tile's average area plus 17% of growth).
+The total of 7.32 mm2 at 52% gives 14.1 mm2, or about 5,300 x 2,650 um.
+The tiles form one row along the south edge in the same orientation with 25 um plain channels between them.
+The row is 4 x 1,060 + 3 x 25 = 4,315 um long, which leaves about 985 um of the south edge.
+No signal passes between tiles, because all tile pins are on the north edge, and the channels carry no routes.
+Above the tiles a feeder band runs west to east from the sample pins.
+Two rows of four banks face a compounding channel.
+The lower row is mirrored so that its pins face up, and the upper row is not, so that its pins face down.
+Tile sums reach the channel through gaps between the lower banks.
+The two bank rows take 771 um of height and the tiles 1,060 um, which leaves about 820 um for the feeder band, the compounding channel and the halos.
+The output queue sits at the east end of the channel beside the output pins.
+The coefficient memory, setup and the register interface sit at the north-west corner beside the AXI and trigger pins.
+
+Power grid
+----------
+
+The tile has Metal1 rails and Metal5 straps over them, with its supply pins on Metal5, and it routes signals on Metal1 to Metal4.
+The top routes signals on Metal1 to Metal4.
+It adds TopMetal1 straps that reach the tiles' Metal5 and, through Metal5, the macros' Metal4 supply pins, and its supply pins are on TopMetal1.
+TopMetal2 belongs to the chip.
+The macros' ``VDD!`` and ``VDDARRAY!`` both join ``VDD``.
+
+The static drop limit is 3% per rail, which is 36 mV at the nominal 1.2 V.
+The limit is split between the levels, because a tile cell sees the drop of the top's grid at the tile's supply pins plus the drop of the tile's grid.
+The tile gets 1% (12 mV) and the top 2% (24 mV), because the top's grid carries the current of all four tiles and the macros across 5.3 mm.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - target
+     - value
+   * - timing corners
+     - Setup at the slow corner (1.08 V, 125 C) and hold at the slow and fast corners, with 5% OCV.
+   * - clock uncertainty
+     - 0.3 ns for setup and 50 ps for hold
+   * - idle standard-cell power
+     - at most 15% of the sustained workload's, with ``CTRL.arm`` low and the register port in use
+   * - cells
+     - at most 34,000 per tile and 26,000 at the top, twice the estimates
+   * - register file
+     - read paths closed with the rest of the tile, with their worst slack and the file's share of tile area reported
+   * - throughput
+     - at most 8.0 cycles per sample period
+
+The throughput figure comes from the sustained workload run of the testbench with ``out_ready`` held high.
+It is 8 times the cycles from the first to the last output word of a frame's last emission, divided by the number of words less one.
+
+RTL freeze
+----------
+
+The RTL is not frozen yet.
+At RTL freeze the outlines of both levels join the limits, and coverage joins the checks that run on each change.
