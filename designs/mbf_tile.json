@@ -37,18 +37,30 @@
       "rtl/mbf_regs.sv",
       "rtl/mbf_clock_reset.sv",
       "rtl/mbf_top.sv",
+      "tb/mbf_model_pkg.sv",
+      "tb/mbf_axi_master.sv",
+      "tb/mbf_scoreboard.sv",
       "tb/mbf_tb.sv"
     ],
-    "inc": [
-      "tb"
-    ],
+    "inc": [],
     "data": [
       "tests/cases/vectors"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=idle",
+      "+test=wrap",
+      "+test=back_to_back",
+      "+test=max_delay",
+      "+test=config_mid_frame",
+      "+test=coef_reset",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=backpressure",
+      "+test=frames",
+      "+test=vectors"
     ],
     "instance": "dut.u_tile0"
   },

@@ -22,23 +22,74 @@
     "rtl/mbf_top.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 9.615, "target_ns": 9.615}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 9.615,
+      "target_ns": 9.615
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "mbf_tb",
-    "files": ["tb/mbf_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases/vectors"],
+    "files": [
+      "tb/mbf_model_pkg.sv",
+      "tb/mbf_axi_master.sv",
+      "tb/mbf_scoreboard.sv",
+      "tb/mbf_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/vectors"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=wrap",
+      "+test=back_to_back",
+      "+test=max_delay",
+      "+test=config_mid_frame",
+      "+test=coef_reset",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=backpressure",
+      "+test=frames",
+      "+test=vectors"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/mbf_model.py",
-  "macros": ["RM_IHPSG13_2P_1024x32_c2_bm_bist", "RM_IHPSG13_1P_1024x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_1024x32_c2_bm_bist",
+    "RM_IHPSG13_1P_1024x64_c2_bm_bist",
+    "mbf_tile"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/mbf_top/config.mk", "sdc": ["constraints/mbf_top.func.sdc"]},
-  "goal": {"figure": "bench_cycles_per_sample_period", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/mbf_top/config.mk",
+    "sdc": [
+      "constraints/mbf_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_sample_period",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -25,3 +25,10 @@ scheme = "static"
 from = ["rst_n"]
 modes = ["func"]
 reason = "the tile's reset is the top's synchronized core reset, released on clk at the top"
+
+# the bench runs the tile where it stands in the top, so the top's memories need their models
+[[macro]]
+name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"

@@ -1,0 +1,1243 @@
+module mbf_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import mbf_model_pkg::*;
+
+  typedef enum int {NORMAL, LARGEST, BEYOND, BELOW_ZERO} delay_kind;
+
+  // clocks and resets
+  real period_ns = 9.615;
+  real high_ns = 4.807;
+  real low_ns = 4.808;
+  logic clk = 1'b0;
+  logic strobe = 1'b0;
+  logic rst_n = 1'b1;
+  logic reg_rst_n = 1'b1;
+  longint cycle = 0;
+  bit core_held = 0;
+  longint core_release_cycle = 0;
+
+  // ports
+  logic        smp_valid = 1'b0;
+  logic [79:0] smp_data = '0;
+  logic        out_valid;
+  logic [31:0] out_data;
+  logic        out_ready = 1'b1;
+  logic        s_axi_awvalid;
+  logic        s_axi_awready;
+  logic [15:0] s_axi_awaddr;
+  logic        s_axi_wvalid;
+  logic        s_axi_wready;
+  logic [31:0] s_axi_wdata;
+  logic [3:0]  s_axi_wstrb;
+  logic        s_axi_bvalid;
+  logic        s_axi_bready;
+  logic [1:0]  s_axi_bresp;
+  logic        s_axi_arvalid;
+  logic        s_axi_arready;
+  logic [15:0] s_axi_araddr;
+  logic        s_axi_rvalid;
+  logic        s_axi_rready;
+  logic [31:0] s_axi_rdata;
+  logic [1:0]  s_axi_rresp;
+  logic        reg_phase;
+  logic        trig_valid = 1'b0;
+  logic [2:0]  trig_index = '0;
+  logic        scan_en = 1'b0;
+  logic        test_mode = 1'b0;
+  logic [9:0]  scan_in = '0;
+  logic [9:0]  scan_out;
+
+  mbf_top dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .reg_rst_n    (reg_rst_n),
+    .smp_valid    (smp_valid),
+    .smp_data     (smp_data),
+    .out_valid    (out_valid),
+    .out_data     (out_data),
+    .out_ready    (out_ready),
+    .s_axi_awvalid(s_axi_awvalid),
+    .s_axi_awready(s_axi_awready),
+    .s_axi_awaddr (s_axi_awaddr),
+    .s_axi_wvalid (s_axi_wvalid),
+    .s_axi_wready (s_axi_wready),
+    .s_axi_wdata  (s_axi_wdata),
+    .s_axi_wstrb  (s_axi_wstrb),
+    .s_axi_bvalid (s_axi_bvalid),
+    .s_axi_bready (s_axi_bready),
+    .s_axi_bresp  (s_axi_bresp),
+    .s_axi_arvalid(s_axi_arvalid),
+    .s_axi_arready(s_axi_arready),
+    .s_axi_araddr (s_axi_araddr),
+    .s_axi_rvalid (s_axi_rvalid),
+    .s_axi_rready (s_axi_rready),
+    .s_axi_rdata  (s_axi_rdata),
+    .s_axi_rresp  (s_axi_rresp),
+    .reg_phase    (reg_phase),
+    .trig_valid   (trig_valid),
+    .trig_index   (trig_index),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  mbf_axi_master axi (
+    .clk      (clk),
+    .strobe   (strobe),
+    .reg_phase(reg_phase),
+    .reg_rst_n(reg_rst_n),
+    .awvalid  (s_axi_awvalid),
+    .awready  (s_axi_awready),
+    .awaddr   (s_axi_awaddr),
+    .wvalid   (s_axi_wvalid),
+    .wready   (s_axi_wready),
+    .wdata    (s_axi_wdata),
+    .wstrb    (s_axi_wstrb),
+    .bvalid   (s_axi_bvalid),
+    .bready   (s_axi_bready),
+    .bresp    (s_axi_bresp),
+    .arvalid  (s_axi_arvalid),
+    .arready  (s_axi_arready),
+    .araddr   (s_axi_araddr),
+    .rvalid   (s_axi_rvalid),
+    .rready   (s_axi_rready),
+    .rdata    (s_axi_rdata),
+    .rresp    (s_axi_rresp)
+  );
+
+  mbf_scoreboard scoreboard (
+    .clk      (clk),
+    .strobe   (strobe),
+    .rst_n    (rst_n),
+    .out_valid(out_valid),
+    .out_data (out_data),
+    .out_ready(out_ready)
+  );
+
+  // reference state
+  mbf_model model;
+  mbf_random generator;
+  string test_name = "workload";
+  bit vectors_mode = 0;
+  int emission_seed = 0;
+  int beat_number = -1;
+  bit [31:0] model_words [$];
+
+  mbf_registers shadow;
+
+  // background activity
+  bit polling = 0;
+  bit traffic = 0;
+  int polls = 0;
+
+  // strobe rises halfway through the low phase of clk and marks where outputs are sampled
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 9.615;
+    high_ns = $floor(period_ns * 500.0) / 1000.0;
+    low_ns = period_ns - high_ns;
+    #(2.0);
+    forever begin
+      clk = 1'b1;
+      strobe = 1'b0;
+      #(high_ns);
+      clk = 1'b0;
+      #(low_ns / 2.0);
+      strobe = 1'b1;
+      #(low_ns - low_ns / 2.0);
+    end
+  end
+
+  always @(posedge clk) cycle = cycle + 1;
+
+  // watchdog
+  initial begin
+    longint limit;
+    if (!$value$plusargs("watchdog=%d", limit)) limit = 200000;
+    #(1.0);
+    wait (cycle >= limit);
+    bench_fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, limit));
+  end
+
+  // reg_phase must alternate while the register domain runs
+  int reg_running = 0;
+  logic phase_before = 1'b0;
+  always @(posedge strobe) begin
+    if (reg_rst_n !== 1'b1) begin
+      reg_running = 0;
+    end else begin
+      if (reg_running > 12 && reg_phase === phase_before)
+        bench_fail("reg_phase did not toggle");
+      reg_running++;
+    end
+    phase_before = reg_phase;
+  end
+
+  // ready outputs low during a register reset, no coefficient access accepted during a core reset
+  int reg_reset_cycles = 0;
+  int core_reset_cycles = 0;
+  always @(posedge strobe) begin
+    if (reg_rst_n !== 1'b1) reg_reset_cycles++;
+    else reg_reset_cycles = 0;
+    if (rst_n !== 1'b1) core_reset_cycles++;
+    else core_reset_cycles = 0;
+    if (reg_reset_cycles > 2 && (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0))
+      bench_fail("an AXI ready output is not low during a register reset");
+    if (core_reset_cycles > 8 && reg_rst_n === 1'b1 && reg_phase === 1'b1) begin
+      if (s_axi_arvalid && s_axi_araddr >= COEF && s_axi_araddr < 16'hA000 && s_axi_arready === 1'b1)
+        bench_fail($sformatf("coefficient read %h accepted during a core reset", s_axi_araddr));
+      if (s_axi_awvalid && s_axi_awaddr >= COEF && s_axi_awaddr < 16'hA000 && s_axi_awready === 1'b1)
+        bench_fail($sformatf("coefficient write %h accepted during a core reset", s_axi_awaddr));
+    end
+  end
+
+  // helpers
+  task automatic advance(int count = 1);
+    repeat (count) @(negedge clk);
+  endtask
+
+  function automatic bit [79:0] noise();
+    bit [31:0] top;
+    top = generator.next();
+    return {top[15:0], generator.next(), generator.next()};
+  endfunction
+
+  function automatic bit core_in_reset();
+    return core_held || (cycle - core_release_cycle < 2);
+  endfunction
+
+  // register access
+  task automatic write_register(logic [15:0] address, logic [31:0] data, logic [3:0] strobes = 4'hF,
+                                bit immediate = 0);
+    logic [1:0] response;
+    bit aborted;
+    mbf_bus::write(address, data, strobes, immediate, response, aborted);
+    shadow.finish_write(address, data, strobes, response, aborted);
+  endtask
+
+  task automatic read_register(logic [15:0] address, output logic [31:0] data, input bit immediate = 0);
+    logic [1:0] response;
+    bit aborted;
+    mbf_bus::read(address, immediate, data, response, aborted);
+    shadow.finish_read(address, data, response, aborted);
+  endtask
+
+  task automatic check_register(logic [15:0] address, input bit immediate = 0);
+    logic [31:0] data;
+    read_register(address, data, immediate);
+    shadow.compare(address, data);
+  endtask
+
+  task automatic check_configuration();
+    check_register(CTRL);
+    check_register(APOD0);
+    check_register(APOD1);
+    for (int p = 0; p < PATCHES; p++) check_register(PATCH_POS + 16'(4 * p));
+    for (int e = 0; e < 8; e++) begin
+      check_register(SRC_XY + 16'(8 * e));
+      check_register(SRC_Z + 16'(8 * e));
+    end
+  endtask
+
+  // window and setup are checked when given as 0 or 1, range fully only at quiet times
+  task automatic check_status(int window = -1, int setup = -1, bit in_reset = 0, bit quiet = 1);
+    logic [31:0] data;
+    read_register(STATUS, data);
+    shadow.compare_status(data, window, setup, in_reset, quiet);
+  endtask
+
+  task automatic check_offsets();
+    for (int p = 0; p < PATCHES; p++) check_register(OFFSET + 16'(4 * p));
+  endtask
+
+  // configuration
+  task automatic write_coefficient(int word, bit [63:0] value);
+    write_register(COEF + 16'(8 * word), value[31:0]);
+    write_register(COEF + 16'(8 * word + 4), value[63:32]);
+    shadow.coef_known[word] = 1;
+    shadow.coef_either[word] = 0;
+  endtask
+
+  function automatic bit [63:0] make_coefficient(delay_kind kind, int number);
+    bit [23:0] delay;
+    bit [23:0] step;
+    bit [15:0] accel;
+    case (kind)
+      LARGEST: begin
+        delay = {4'(HISTORY_DEPTH - 2), 20'(generator.range(400000, 650000))};
+        step = 24'(generator.range(-100, 100));
+        accel = 16'h0;
+      end
+      BEYOND: begin
+        delay = {4'(generator.range(HISTORY_DEPTH - 1, 15)), 20'(generator.next())};
+        step = delay[23:20] == 4'd15 ? 24'(-generator.range(0, 256)) : 24'(generator.range(-256, 256));
+        accel = 16'h0;
+      end
+      BELOW_ZERO: begin
+        delay = 24'h04_0000;
+        step = number % 4 == 3 ? 24'hF8_0000 : 24'(-4096 - generator.range(0, 2048));
+        accel = 16'h0;
+      end
+      default: begin
+        delay = {4'd3, 20'(generator.next())};
+        step = 24'(generator.range(-512, 511));
+        accel = 16'(generator.range(-1, 1));
+      end
+    endcase
+    return {accel, step, delay};
+  endfunction
+
+  task automatic write_coefficients(int index, delay_kind kind0, delay_kind kind1 = NORMAL,
+                                    delay_kind kind2 = NORMAL, delay_kind kind3 = NORMAL);
+    delay_kind kinds [PATCHES];
+    kinds = '{kind0, kind1, kind2, kind3};
+    for (int number = 0; number < 128; number++)
+      write_coefficient(128 * index + number, make_coefficient(kinds[number / 32], number));
+  endtask
+
+  task automatic write_geometry(int near, int far);
+    for (int p = 0; p < PATCHES; p++)
+      write_register(PATCH_POS + 16'(4 * p), {16'(generator.range(-1600, 1600)), 16'(generator.range(-1600, 1600))});
+    for (int e = 0; e < 8; e++) begin
+      write_register(SRC_XY + 16'(8 * e), {16'(generator.range(-3200, 3200)), 16'(generator.range(-3200, 3200))});
+      write_register(SRC_Z + 16'(8 * e), 32'(16 * generator.range(near, far)));
+    end
+  endtask
+
+  task automatic write_weights();
+    write_register(APOD0, {8'(generator.range(1, 255)), 8'(generator.range(1, 255)), 8'(generator.range(1, 255)), 8'd255});
+    write_register(APOD1, generator.next());
+  endtask
+
+  task automatic configure(int indices, int last);
+    write_geometry(40, 400);
+    write_weights();
+    for (int index = 0; index < indices; index++) write_coefficients(index, NORMAL);
+    write_register(CTRL, {25'h0, 3'(last), 3'h0, 1'b1});
+  endtask
+
+  // resets
+  task automatic start_up();
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    core_held = 1;
+    advance(12);
+    reg_rst_n = 1'b1;
+    rst_n = 1'b1;
+    core_held = 0;
+    core_release_cycle = cycle;
+    advance(16);
+  endtask
+
+  // asserted delay_ns after the current negedge, released at a negedge
+  task automatic assert_core_reset(real delay_ns);
+    #(delay_ns);
+    rst_n = 1'b0;
+    core_held = 1;
+    model.core_reset();
+    shadow.offset_value = '{default: 0};
+    if (scoreboard.expected.size() != 0)
+      bench_fail("bench sequence: core reset with output words outstanding");
+  endtask
+
+  task automatic release_core_reset();
+    rst_n = 1'b1;
+    core_held = 0;
+    core_release_cycle = cycle;
+  endtask
+
+  task automatic assert_register_reset(real delay_ns);
+    #(delay_ns);
+    reg_rst_n = 1'b0;
+    shadow.reset();
+  endtask
+
+  task automatic register_reset(int hold);
+    assert_register_reset(0.41 * period_ns);
+    advance(hold);
+    reg_rst_n = 1'b1;
+  endtask
+
+  // a negedge right after a reg_clk edge
+  task automatic register_slot();
+    do @(negedge clk); while (!axi.edge_last);
+  endtask
+
+  // stimulus tasks are entered at a negedge and set the inputs for the next clk edge
+  task automatic trigger(int index, bit accept);
+    bit flagged;
+    bit accepted;
+    int missing;
+    accepted = model.trigger(index, shadow.arm, int'(shadow.last_index), core_in_reset(), flagged);
+    if (accepted != accept)
+      bench_fail($sformatf("bench sequence: trigger %0d is %s by the rules", index, accepted ? "accepted" : "ignored"));
+    if (flagged) shadow.expect_trig_ignored = 1;
+    if (accepted) begin
+      missing = shadow.start_emission(index);
+      if (missing >= 0) bench_fail($sformatf("bench sequence: coefficient word %0d was never written", missing));
+      emission_seed = vectors_mode ? index : 8 * model.emissions + index;
+      $display("%0t ns trigger %0d accepted (first %0b, last %0b, offsets %0d %0d %0d %0d)", $realtime, index,
+               model.first, model.last, model.offset[0], model.offset[1], model.offset[2], model.offset[3]);
+    end else if (flagged) begin
+      $display("%0t ns trigger %0d ignored and flagged", $realtime, index);
+    end else begin
+      $display("%0t ns trigger %0d ignored", $realtime, index);
+    end
+    trig_valid = 1'b1;
+    trig_index = 3'(index);
+    @(negedge clk);
+    trig_valid = 1'b0;
+    trig_index = 3'(generator.next());
+  endtask
+
+  task automatic drive_ignored(int count);
+    repeat (count) begin
+      smp_valid = 1'b1;
+      smp_data = noise();
+      if (shadow.arm && !core_in_reset()) shadow.expect_ignored++;
+      @(negedge clk);
+    end
+    smp_valid = 1'b0;
+  endtask
+
+  // the 256 cycles after a trigger, with optional beats early in setup
+  task automatic setup_wait(int ignored = 0);
+    for (int count = 1; count <= 256; count++) begin
+      if (count >= 2 && count < 2 + ignored) begin
+        smp_valid = 1'b1;
+        if (shadow.arm) shadow.expect_ignored++;
+      end else begin
+        smp_valid = 1'b0;
+      end
+      smp_data = noise();
+      @(negedge clk);
+    end
+    smp_valid = 1'b0;
+  endtask
+
+  function automatic void forward_words();
+    while (model.words.size() != 0) begin
+      if (vectors_mode) model_words.push_back(model.words.pop_front());
+      else scoreboard.push(model.words.pop_front());
+    end
+  endfunction
+
+  // returns in the first cycle after the window
+  task automatic drive_window(int gap_permille = 0, int stop = BEATS);
+    int depth;
+    int beat;
+    int gap;
+    bit signed [9:0] value;
+    for (int number = 0; number < stop; number++) begin
+      depth = number / 8;
+      beat = number % 8;
+      gap = 0;
+      if (gap_permille > 0) gap = number == 5003 ? 70 : generator.chance(gap_permille) ? generator.range(1, 4) : 0;
+      repeat (gap) begin
+        smp_valid = 1'b0;
+        smp_data = noise();
+        @(negedge clk);
+      end
+      smp_valid = 1'b1;
+      for (int patch = 0; patch < PATCHES; patch++)
+        for (int half = 0; half < 2; half++) begin
+          value = sample_value(emission_seed, depth, patch, 2 * beat + half);
+          smp_data[20 * patch + 10 * half +: 10] = value;
+          model.set_sample(patch, 2 * beat + half, value);
+        end
+      beat_number = number;
+      if (beat == 7) begin
+        model.end_period();
+        forward_words();
+      end
+      @(negedge clk);
+    end
+    smp_valid = 1'b0;
+    smp_data = noise();
+    beat_number = -1;
+    if (stop == BEATS) model.end_window();
+  endtask
+
+  task automatic run_window(int gap_permille = 0);
+    fork
+      drive_window(gap_permille);
+      begin
+        wait (beat_number >= 64);
+        check_offsets();
+        check_status(1, 0, 0, 0);
+      end
+    join
+  endtask
+
+  task automatic drain();
+    int quiet;
+    quiet = 0;
+    while (scoreboard.expected.size() != 0) begin
+      advance(1);
+      if (out_ready) quiet++;
+      if (quiet > 400)
+        bench_fail($sformatf("%0d output words missing, next expected %s", scoreboard.expected.size(),
+                             scoreboard.describe(scoreboard.expected[0])));
+    end
+    advance(24);
+  endtask
+
+  // background register traffic on registers the emission under test does not use
+  task automatic background_traffic();
+    logic [31:0] data;
+    while (traffic) begin
+      case (generator.range(0, 3))
+        0: write_register(SRC_XY + 16'(8 * 7), generator.next());
+        1: write_register(SRC_Z + 16'(8 * 7), generator.next(), 4'b0011);
+        2: check_register(SRC_XY + 16'(8 * 7));
+        default: check_register(APOD0 + 16'(4 * generator.range(0, 1)));
+      endcase
+      advance(generator.range(0, 16));
+    end
+  endtask
+
+  task automatic poll_status();
+    while (polling) begin
+      advance(300);
+      if (polling) begin
+        check_status(-1, -1, 0, 0);
+        polls++;
+      end
+    end
+  endtask
+
+  task automatic finish();
+    if (scoreboard.expected.size() != 0)
+      bench_fail($sformatf("%0d output words never came", scoreboard.expected.size()));
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // tests
+  task automatic test_workload();
+    realtime start_time;
+    real figure;
+    start_up();
+    configure(2, 1);
+    check_configuration();
+    advance(8);
+    check_status(0, 0);
+    polling = 1;
+    fork
+      poll_status();
+    join_none
+    trigger(0, 1);
+    setup_wait();
+    start_time = $realtime;
+    run_window();
+    advance(3);
+    trigger(1, 1);
+    scoreboard.restart_figure();
+    setup_wait();
+    run_window();
+    drain();
+    polling = 0;
+    if (scoreboard.received != BEATS)
+      bench_fail($sformatf("%0d words from the last emission, expected %0d", scoreboard.received, BEATS));
+    figure = 8.0 * real'(scoreboard.last_cycle - scoreboard.first_cycle) / real'(scoreboard.received - 1);
+    $display("FIGURE workload_start_ns %0.1f", start_time);
+    $display("FIGURE workload_end_ns %0.1f", scoreboard.last_time);
+    $display("FIGURE cycles_per_sample_period %0.3f", figure);
+    if (figure > 8.0) bench_fail($sformatf("throughput %0.3f cycles per sample period, limit 8.0", figure));
+    if (polls < 50) bench_fail($sformatf("only %0d status polls", polls));
+    check_status(0, 0);
+    check_register(BEATS_IGNORED);
+    check_offsets();
+    finish();
+  endtask
+
+  task automatic test_idle();
+    realtime start_time;
+    logic [31:0] data;
+    logic [1:0] write_response;
+    logic [1:0] read_response;
+    bit aborted;
+    bit [31:0] old_value;
+    bit [31:0] new_value;
+    logic [15:0] unmapped [7];
+    unmapped = '{16'h000C, 16'h0018, 16'h0090, 16'h00FC, 16'h4000, 16'hA000, 16'hFFFC};
+    start_up();
+    write_geometry(40, 400);
+    write_weights();
+    write_register(CTRL, 32'h0000_0030);
+    check_configuration();
+    check_offsets();
+
+    // byte strobes
+    write_register(APOD1, 32'hA5A5_5A5A, 4'b0101);
+    check_register(APOD1);
+    write_register(PATCH_POS + 4, 32'h1234_5678, 4'b1000);
+    check_register(PATCH_POS + 4);
+    write_coefficient(1000, {generator.next(), generator.next()});
+    write_register(COEF + 16'(8 * 1000 + 4), 32'hDEAD_BEEF, 4'b0110);
+    write_register(COEF + 16'(8 * 1000), 32'h0BAD_CAFE, 4'b1001);
+    check_register(COEF + 16'(8 * 1000));
+    check_register(COEF + 16'(8 * 1000 + 4));
+
+    // address and data in either order, responses taken late
+    for (int order = 0; order < 3; order++)
+      for (int hold = 0; hold <= 2; hold += 2) begin
+        mbf_bus::write_order = order;
+        mbf_bus::write_lag = 2;
+        mbf_bus::response_hold = hold;
+        write_register(PATCH_POS + 16'(4 * order), generator.next());
+        check_register(PATCH_POS + 16'(4 * order));
+        write_register(COEF + 16'(8 * 1000 + 2 * hold), generator.next());
+        check_register(COEF + 16'(8 * 1000 + 2 * hold));
+      end
+    mbf_bus::write_order = 0;
+    mbf_bus::write_lag = 0;
+    mbf_bus::response_hold = 0;
+
+    // unmapped addresses
+    foreach (unmapped[i]) begin
+      write_register(unmapped[i], generator.next());
+      check_register(unmapped[i]);
+    end
+    check_configuration();
+
+    // a read and a write of one address presented together
+    old_value = shadow.apod[0];
+    new_value = generator.next();
+    fork
+      mbf_bus::write(APOD0, new_value, 4'hF, 0, write_response, aborted);
+      mbf_bus::read(APOD0, 0, data, read_response, aborted);
+    join
+    if (write_response !== OKAY || read_response !== OKAY) bench_fail("same-address read and write: bad response");
+    shadow.update(APOD0, new_value, 4'hF);
+    if (data !== (axi.read_accepted_cycle < axi.write_accepted_cycle ? old_value : new_value))
+      bench_fail($sformatf("read of APOD0 accepted in cycle %0d returned %h, write accepted in cycle %0d",
+                           axi.read_accepted_cycle, data, axi.write_accepted_cycle));
+
+    // idle window with samples, triggers and register traffic
+    advance(16);
+    start_time = $realtime;
+    $display("FIGURE idle_start_ns %0.1f", start_time);
+    traffic = 1;
+    fork
+      begin
+        for (int count = 0; count < 8000; count++) begin
+          if (count % 700 == 350) begin
+            trigger(generator.range(0, 7), 0);
+          end else begin
+            smp_valid = generator.chance(900);
+            smp_data = noise();
+            @(negedge clk);
+          end
+        end
+        smp_valid = 1'b0;
+        traffic = 0;
+      end
+      while (traffic) begin
+        case (generator.range(0, 5))
+          0: write_register(APOD0 + 16'(4 * generator.range(0, 1)), generator.next());
+          1: write_register(PATCH_POS + 16'(4 * generator.range(0, 3)), generator.next());
+          2: write_register(SRC_XY + 16'(4 * generator.range(0, 15)), generator.next());
+          3: write_register(CTRL, {25'h0, 3'(generator.next()), 4'h0});
+          4: check_register(PATCH_POS + 16'(4 * generator.range(0, 3)));
+          default: check_register(SRC_XY + 16'(4 * generator.range(0, 15)));
+        endcase
+        advance(generator.range(4, 40));
+      end
+    join
+    $display("FIGURE idle_end_ns %0.1f", $realtime);
+    advance(16);
+    check_status(0, 0);
+    check_register(BEATS_IGNORED);
+    check_offsets();
+    check_configuration();
+    finish();
+  endtask
+
+  task automatic write_wrap_geometry();
+    for (int p = 0; p < PATCHES; p++)
+      write_register(PATCH_POS + 16'(4 * p), {16'(16 * 50 * p), 16'(16 * (-300 + 200 * p))});
+    write_register(SRC_XY, 32'h0);
+    write_register(SRC_Z, 32'(16 * 120));
+    write_register(SRC_XY + 8, {16'(16 * 100), 16'(-16 * 1500)});
+    write_register(SRC_Z + 8, 32'(16 * 1000));
+  endtask
+
+  task automatic test_wrap();
+    bit [10:0] first_offsets [PATCHES];
+    start_up();
+    write_wrap_geometry();
+    write_weights();
+    write_coefficients(0, NORMAL);
+    write_coefficients(1, NORMAL);
+    write_register(CTRL, 32'h0000_0011);
+    trigger(0, 1);
+    first_offsets = model.offset;
+    setup_wait();
+    run_window();
+    advance(3);
+    trigger(1, 1);
+    for (int p = 0; p < PATCHES; p++)
+      if (model.offset[p] == first_offsets[p] || model.offset[p] < 1024)
+        bench_fail("bench sequence: wrap offsets do not differ");
+    setup_wait();
+    run_window();
+    drain();
+    check_status(0, 0);
+    finish();
+  endtask
+
+  task automatic test_back_to_back();
+    start_up();
+    configure(2, 1);
+    trigger(0, 1);
+    setup_wait();
+    fork
+      run_window();
+      begin
+        wait (beat_number == BEATS - 2);
+        trigger(1, 0);
+      end
+    join
+    trigger(1, 0);
+    trigger(0, 1);
+    fork
+      setup_wait();
+      begin
+        check_status(-1, 1);
+        write_register(STATUS, 32'h2);
+      end
+    join
+    run_window();
+    trigger(1, 1);
+    setup_wait();
+    run_window();
+    drain();
+    check_status(0, 0);
+    finish();
+  endtask
+
+  task automatic run_frame();
+    trigger(0, 1);
+    setup_wait();
+    run_window();
+    drain();
+  endtask
+
+  task automatic test_max_delay();
+    start_up();
+    write_geometry(40, 400);
+    write_weights();
+    write_register(CTRL, 32'h0000_0001);
+
+    // the largest allowed integer delay stays in range
+    write_coefficients(0, LARGEST, LARGEST, LARGEST, LARGEST);
+    run_frame();
+    if (model.range_seen) bench_fail("bench sequence: largest delays went out of range");
+    check_status(0, 0);
+
+    // beyond it the oldest pair is read
+    write_coefficients(0, BEYOND, BEYOND, BEYOND, BEYOND);
+    run_frame();
+    check_status(0, 0);
+    write_register(STATUS, 32'h4);
+    check_status(0, 0);
+
+    // below zero age 0 is read
+    write_coefficients(0, BELOW_ZERO, BELOW_ZERO, BELOW_ZERO, BELOW_ZERO);
+    run_frame();
+    check_status(0, 0);
+    finish();
+  endtask
+
+  task automatic test_config_mid_frame();
+    start_up();
+    configure(2, 1);
+
+    // writes in the first emission take effect at the second
+    trigger(0, 1);
+    setup_wait();
+    fork
+      run_window();
+      begin
+        wait (beat_number >= 4000);
+        write_geometry(100, 600);
+        write_weights();
+      end
+    join
+    advance(3);
+    trigger(1, 1);
+    setup_wait();
+
+    // a register reset in the last emission
+    fork
+      run_window();
+      begin
+        wait (beat_number >= 6000);
+        register_reset(20);
+        advance(4);
+        check_configuration();
+        check_status(1, 0, 0, 0);
+        write_geometry(40, 300);
+        write_weights();
+        write_register(CTRL, 32'h0000_0011);
+      end
+    join
+    drain();
+    check_status(0, 0);
+
+    // a register reset in the first emission ends the frame early
+    trigger(0, 1);
+    setup_wait();
+    fork
+      run_window();
+      begin
+        wait (beat_number >= 3000);
+        register_reset(20);
+      end
+    join
+    advance(3);
+    trigger(1, 0);
+    advance(20);
+    check_status(0, 0);
+    write_geometry(40, 400);
+    write_weights();
+    write_register(CTRL, 32'h0000_0001);
+    trigger(1, 0);
+    advance(20);
+    check_status(0, 0);
+    write_register(STATUS, 32'h2);
+    run_frame();
+    check_status(0, 0);
+    finish();
+  endtask
+
+  // a write that may be cut off by a register reset leaves its half old or new
+  task automatic write_coefficient_half(int word, int half, bit [31:0] value, bit may_abort);
+    logic [1:0] response;
+    bit aborted;
+    bit [31:0] old_value;
+    old_value = shadow.coef[word][32 * half +: 32];
+    mbf_bus::write(COEF + 16'(8 * word + 4 * half), value, 4'hF, 0, response, aborted);
+    if (!aborted && response !== OKAY) bench_fail($sformatf("coefficient write %0d: response %b", word, response));
+    if (aborted && !may_abort) bench_fail($sformatf("coefficient write %0d was cut off", word));
+    shadow.coef[word][32 * half +: 32] = value;
+    shadow.coef_other[word][32 * half +: 32] = old_value;
+    shadow.coef_either[word][half] = aborted;
+  endtask
+
+  task automatic check_coefficient(int word, bit immediate = 0);
+    logic [31:0] data [2];
+    read_register(COEF + 16'(8 * word), data[0], immediate);
+    read_register(COEF + 16'(8 * word + 4), data[1]);
+    for (int half = 0; half < 2; half++)
+      if (data[half] !== shadow.coef[word][32 * half +: 32]
+          && !(shadow.coef_either[word][half] && data[half] === shadow.coef_other[word][32 * half +: 32]))
+        bench_fail($sformatf("coefficient word %0d half %0d reads %h, expected %h%s", word, half, data[half],
+                             shadow.coef[word][32 * half +: 32], shadow.coef_either[word][half]
+                             ? $sformatf(" or %h", shadow.coef_other[word][32 * half +: 32]) : ""));
+    shadow.coef[word] = {data[1], data[0]};
+    shadow.coef_either[word] = 2'b00;
+  endtask
+
+  // reset asserted 10 ps before the clk edge that lies edges after the write's acceptance
+  task automatic reset_near_write(bit core, int word, int edges);
+    longint mark;
+    longint accepted;
+    mark = axi.write_accepted_cycle;
+    fork
+      write_coefficient_half(word, 1, generator.next(), !core);
+      begin
+        wait (axi.write_accepted_cycle != mark);
+        accepted = axi.write_accepted_cycle;
+        wait (cycle >= accepted + longint'(edges) - 1);
+        @(negedge clk);
+        if (core) assert_core_reset(low_ns - 0.010);
+        else assert_register_reset(low_ns - 0.010);
+        advance(6);
+        if (core) release_core_reset();
+        else reg_rst_n = 1'b1;
+      end
+    join
+    advance(20);
+  endtask
+
+  // the register port answers during a core reset, a coefficient access waits for its end
+  task automatic core_reset_with_access(int hold, real delay_ns);
+    logic [31:0] data;
+    assert_core_reset(delay_ns);
+    fork
+      begin
+        advance(hold);
+        release_core_reset();
+      end
+      begin
+        advance(12);
+        read_register(STATUS, data);
+        if (!core_held) bench_fail("a STATUS read in a core reset was answered only after the reset");
+        shadow.compare_status(data, -1, -1, 1, 0);
+        check_coefficient(generator.range(0, 127));
+      end
+    join
+    advance(10);
+    check_status(0, 0, 0, 0);
+  endtask
+
+  task automatic test_coef_reset();
+    start_up();
+    write_geometry(40, 400);
+    write_weights();
+    write_coefficients(0, NORMAL);
+    for (int word = 512; word < 608; word++) write_coefficient(word, {generator.next(), generator.next()});
+
+    // core resets in a stream of coefficient writes
+    fork
+      for (int word = 512; word < 544; word++) write_coefficient(word, {generator.next(), generator.next()});
+      begin
+        advance(40);
+        core_reset_with_access(40, 0.37 * period_ns);
+        advance(30);
+        core_reset_with_access(30, low_ns - 0.010);
+      end
+    join
+
+    // resets just before the edges that carry one write towards the memory
+    for (int edges = 1; edges <= 6; edges++) reset_near_write(1, 576 + edges, edges);
+    for (int edges = 1; edges <= 6; edges++) reset_near_write(0, 584 + edges, edges);
+
+    // register resets in a stream of coefficient writes
+    fork
+      for (int word = 544; word < 576; word++) begin
+        write_coefficient_half(word, 0, generator.next(), 1);
+        write_coefficient_half(word, 1, generator.next(), 1);
+      end
+      begin
+        advance(60);
+        register_reset(8);
+        advance(45);
+        register_reset(5);
+      end
+    join
+
+    // accesses that wait behind setup, then a core reset
+    write_register(CTRL, 32'h0000_0001);
+    trigger(0, 1);
+    advance(30);
+    fork
+      check_coefficient(600);
+      write_coefficient_half(601, 1, generator.next(), 0);
+      begin
+        advance(20);
+        assert_core_reset(0.37 * period_ns);
+        advance(30);
+        release_core_reset();
+      end
+    join
+
+    // the same with a register reset
+    advance(20);
+    trigger(0, 1);
+    advance(30);
+    fork
+      write_coefficient_half(602, 0, generator.next(), 1);
+      begin
+        advance(20);
+        register_reset(20);
+      end
+    join
+    advance(20);
+
+    // read back
+    for (int word = 0; word < 128; word++) check_coefficient(word);
+    for (int word = 512; word < 608; word++) check_coefficient(word);
+    check_status(-1, -1, 0);
+    finish();
+  endtask
+
+  task automatic test_core_reset();
+    start_up();
+    configure(2, 1);
+    traffic = 1;
+    fork
+      background_traffic();
+    join_none
+    trigger(0, 1);
+    setup_wait();
+    fork
+      drive_window(0, 8000);
+      begin
+        wait (beat_number >= 4000);
+        trigger(1, 0);
+      end
+    join
+
+    // core reset in mid-traffic
+    assert_core_reset(0.37 * period_ns);
+    advance(12);
+    check_status(-1, -1, 1, 0);
+    check_offsets();
+    write_register(STATUS, 32'h2);
+    check_status(-1, -1, 1, 0);
+    advance(30);
+    traffic = 0;
+    mbf_bus::idle();
+    register_slot();
+
+    // triggers and accesses in the first cycles after the reset
+    release_core_reset();
+    fork
+      begin
+        trigger(1, 0);
+        advance(1);
+        trigger(1, 0);
+        advance(1);
+        trigger(0, 1);
+      end
+      check_coefficient(5, 1);
+      write_register(SRC_XY + 16'(8 * 7), generator.next(), 4'hF, 1);
+    join
+    fork
+      setup_wait();
+      begin
+        check_status(-1, -1);
+        write_register(STATUS, 32'h2);
+      end
+    join
+
+    // the next frame starts from zero
+    run_window();
+    advance(3);
+    trigger(1, 1);
+    setup_wait();
+    run_window();
+    drain();
+    check_status(0, 0);
+    finish();
+  endtask
+
+  task automatic test_reg_reset();
+    start_up();
+    configure(1, 0);
+    trigger(0, 1);
+    setup_wait();
+    fork
+      run_window();
+      begin
+        wait (beat_number >= 3000);
+        trigger(1, 0);
+        traffic = 1;
+        background_traffic();
+      end
+      begin
+        wait (beat_number >= 5000);
+        traffic = 0;
+        wait (beat_number >= 6000);
+        mbf_bus::idle();
+        assert_register_reset(0.29 * period_ns);
+        advance(24);
+
+        // accesses in the first cycle after the reset wait for ready
+        reg_rst_n = 1'b1;
+        fork
+          check_register(CTRL, 1);
+          write_register(APOD0, generator.next(), 4'hF, 1);
+        join
+        check_configuration();
+        check_status(1, 0, 0, 0);
+        check_register(BEATS_IGNORED);
+      end
+    join
+    drain();
+    check_status(0, 0);
+    finish();
+  endtask
+
+  task automatic test_backpressure();
+    start_up();
+    configure(1, 0);
+    scoreboard.subsequence = 1;
+    trigger(0, 1);
+    setup_wait();
+    fork
+      run_window();
+      begin
+        wait (beat_number >= 800);
+        repeat (6) begin
+          advance(generator.range(60, 200));
+          out_ready = 1'b0;
+          advance(generator.range(60, 300));
+          out_ready = 1'b1;
+          scoreboard.expect_burst();
+        end
+        repeat (3000) begin
+          out_ready = generator.chance(500);
+          advance(1);
+        end
+        out_ready = 1'b0;
+        advance(1000);
+        repeat (2000) begin
+          out_ready = generator.chance(800);
+          advance(1);
+        end
+        out_ready = 1'b1;
+      end
+    join
+    drain();
+    $display("backpressure: %0d words delivered, %0d dropped", scoreboard.received, scoreboard.skipped);
+    if (scoreboard.skipped == 0) bench_fail("no word was dropped");
+    if (scoreboard.bursts_checked != 6) bench_fail("queue depth checks did not run");
+    shadow.expect_overflow = 1;
+    check_status(0, 0);
+    write_register(STATUS, 32'h1);
+    check_status(0, 0);
+    finish();
+  endtask
+
+  task automatic test_frames();
+    start_up();
+    configure(2, 1);
+
+    // beats outside a window are counted, gaps inside it change nothing
+    advance(16);
+    drive_ignored(40);
+    trigger(0, 1);
+    setup_wait(100);
+    run_window(30);
+    advance(4);
+    trigger(3, 0);
+    advance(4);
+    trigger(1, 0);
+    advance(20);
+    check_status(0, 0);
+    check_register(BEATS_IGNORED);
+    if (shadow.expect_ignored != 140) bench_fail("bench sequence: ignored beats miscounted");
+    write_register(STATUS, 32'h2);
+    write_register(BEATS_IGNORED, 32'h0);
+
+    // a lost trigger, then index 0
+    trigger(0, 1);
+    setup_wait();
+    fork
+      run_window(30);
+      begin
+        wait (beat_number == BEATS - 2);
+        trigger(1, 0);
+      end
+    join
+    advance(4);
+    trigger(0, 1);
+    setup_wait();
+    run_window(30);
+    advance(4);
+    trigger(1, 1);
+    setup_wait();
+    run_window();
+    drain();
+    check_status(0, 0);
+    write_register(STATUS, 32'h2);
+
+    // one-emission frames
+    write_register(CTRL, 32'h0000_0001);
+    run_frame();
+    advance(4);
+    trigger(1, 0);
+    advance(20);
+    check_status(0, 0);
+    check_register(BEATS_IGNORED);
+    finish();
+  endtask
+
+  task automatic test_vectors();
+    string regs_path;
+    string expected_path;
+    int file;
+    string text;
+    bit [47:0] line;
+    bit [31:0] word;
+    bit [47:0] writes [$];
+    bit [31:0] words [$];
+    regs_path = "tests/cases/vectors/regs.hex";
+    expected_path = "tests/cases/vectors/expected.hex";
+
+    // vector files, where lines starting with // are comments
+    file = $fopen(regs_path, "r");
+    if (file == 0) bench_fail($sformatf("%s is missing", regs_path));
+    line = '0;
+    while (line != 48'hFFFF_FFFF_FFFF) begin
+      if ($fgets(text, file) == 0) bench_fail($sformatf("%s ends without its end line", regs_path));
+      if (text.len() < 12 || text.substr(0, 1) == "//") continue;
+      if ($sscanf(text, "%h", line) != 1) bench_fail($sformatf("%s: cannot read %s", regs_path, text));
+      if (line != 48'hFFFF_FFFF_FFFF) writes.push_back(line);
+    end
+    $fclose(file);
+    file = $fopen(expected_path, "r");
+    if (file == 0) bench_fail($sformatf("%s is missing", expected_path));
+    word = '0;
+    while (word != 32'hFFFF_FFFF) begin
+      if ($fgets(text, file) == 0) bench_fail($sformatf("%s ends without its end line", expected_path));
+      if (text.len() < 8 || text.substr(0, 1) == "//") continue;
+      if ($sscanf(text, "%h", word) != 1) bench_fail($sformatf("%s: cannot read %s", expected_path, text));
+      if (word != 32'hFFFF_FFFF) words.push_back(word);
+    end
+    $fclose(file);
+    if (words.size() != BEATS) bench_fail($sformatf("%s holds %0d words, not %0d", expected_path, words.size(), BEATS));
+
+    // frame
+    start_up();
+    foreach (writes[i]) begin
+      write_register(writes[i][47:32], writes[i][31:0]);
+      if (writes[i][47:32] >= COEF) shadow.coef_known[10'((writes[i][47:32] - COEF) >> 3)] = 1;
+    end
+    if (!shadow.arm || shadow.last_index != 1) write_register(CTRL, 32'h0000_0011);
+    vectors_mode = 1;
+    foreach (words[i]) scoreboard.push(words[i]);
+    trigger(0, 1);
+    setup_wait();
+    drive_window();
+    advance(3);
+    trigger(1, 1);
+    setup_wait();
+    drive_window();
+    drain();
+    foreach (words[i])
+      if (model_words[i] !== words[i])
+        bench_fail($sformatf("reference model and %s differ at word %0d: %s against %s", expected_path, i,
+                             scoreboard.describe(model_words[i]), scoreboard.describe(words[i])));
+    check_status(0, 0);
+    finish();
+  endtask
+
+  initial begin
+    int seed;
+    model = new();
+    shadow = new(model);
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    generator = new(seed);
+    void'($value$plusargs("test=%s", test_name));
+    #(0.5);
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    core_held = 1;
+    @(negedge clk);
+    $display("test %s, clk period %0.3f ns", test_name, period_ns);
+    case (test_name)
+      "workload": test_workload();
+      "idle": test_idle();
+      "wrap": test_wrap();
+      "back_to_back": test_back_to_back();
+      "max_delay": test_max_delay();
+      "config_mid_frame": test_config_mid_frame();
+      "coef_reset": test_coef_reset();
+      "core_reset": test_core_reset();
+      "reg_reset": test_reg_reset();
+      "backpressure": test_backpressure();
+      "frames": test_frames();
+      "vectors": test_vectors();
+      default: bench_fail($sformatf("unknown test %s", test_name));
+    endcase
+  end
+
+endmodule
