@@ -424,7 +424,7 @@ An access waits while setup reads the memory, at most until setup ends by cycle 
 Tile ports
 ----------
 
-``mbf_tile`` has one parameter, ``HISTORY_DEPTH``, which is 8 by default and legal from 6 to 12.
+``mbf_tile`` has one parameter, ``HISTORY_DEPTH``, which is 12 by default and legal from 6 to 12.
 All ports are on the north edge, on ``clk``.
 The tile's port budgets are derived from the top's floorplan and are set in the tile's constraints, not in the limits.
 

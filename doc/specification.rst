@@ -126,7 +126,7 @@ Patch tile
      - 1,500 cells
 
 The register file is organized as four rows.
-Row p holds elements p, p+4, p+8 and p+12, which is 32 entries at depth 8, and read port p serves row p only.
+Row p holds elements p, p+4, p+8 and p+12, which is 48 entries at depth 12, and read port p serves row p only.
 The write port takes the two samples of a beat one cycle after the beat.
 Each read port returns the pair (age k, age k+1) of one element, where age 0 is the sample of the period being processed.
 
@@ -166,7 +166,10 @@ The tile's latency is fixed, and the RTL states it.
 A sum is flagged out of range when any of its 16 reads was out of range.
 
 ``HISTORY_DEPTH`` is the sizing parameter of the tile.
-It is 8 by default and must work from 6 to 12, and the throughput does not depend on it.
+It must work from 6 to 12, and the throughput does not depend on it.
+The estimates assume depth 8, and the design uses 12.
+At the first synthesis the tile had 10,298 cells at depth 6, 11,261 at depth 8 and 12,962 at depth 12, so depth 12 comes nearest to the estimate of 17,000 cells.
+The deeper history also lets an element's delay reach 10 whole samples before the range flag is set, against 6 at depth 8.
 
 Top
 ---

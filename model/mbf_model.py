@@ -3,7 +3,7 @@ from dataclasses import dataclass
 
 import numpy as np
 
-HISTORY_DEPTH = 8
+HISTORY_DEPTH = 12
 PERIODS = 2048
 PATCHES = 4
 ELEMENTS = 16

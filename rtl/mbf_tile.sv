@@ -1,5 +1,5 @@
 module mbf_tile #(
-  parameter int HISTORY_DEPTH = 8
+  parameter int HISTORY_DEPTH = 12
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -3,7 +3,7 @@ package mbf_model_pkg;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int HISTORY_DEPTH = 8;
+  localparam int HISTORY_DEPTH = 12;
   localparam int PERIODS = 2048;
   localparam int BEATS = 8 * PERIODS;
   localparam int PATCHES = 4;
