@@ -1,0 +1,51 @@
+GATESYN ?= gatesyn
+EQCHECK ?= eqcheck
+LAYPNR ?= laypnr
+POPPY ?= poppy
+PYTHON ?= python3
+
+SYNTH_DIR := build/synth
+
+# sources from the design descriptions, or every file of a level while those are missing
+MBF_TILE_RTL := rtl/mbf_tile.sv $(wildcard rtl/mbf_tile_*.sv) rtl/mbf_delay_state.sv rtl/mbf_regfile.sv \
+    rtl/mbf_interp.sv rtl/mbf_beam_sum.sv rtl/mbf_clock_gate.sv
+MBF_TOP_RTL := $(wildcard rtl/*.sv)
+design_files = $(if $(wildcard designs/$(1).json),$(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json),$(2))
+MBF_TILE_FILES = $(call design_files,mbf_tile,$(MBF_TILE_RTL))
+MBF_TOP_FILES = $(call design_files,mbf_top,$(MBF_TOP_RTL))
+
+# NAME=VALUE words for the tile's parameters, e.g. HISTORY_DEPTH=10 for a trial
+MBF_TILE_PARAMETERS ?=
+
+.PHONY: synth synth-tile synth-top eqcheck-tile eqcheck-top
+
+synth: synth-tile synth-top
+synth-tile: $(SYNTH_DIR)/mbf_tile/synth.v
+synth-top: $(SYNTH_DIR)/mbf_top/synth.v
+
+$(SYNTH_DIR)/mbf_tile/synth.v: tools/synth.tcl $(wildcard constraints/mbf_tile.*.sdc) $(MBF_TILE_FILES)
+	@mkdir -p $(@D)
+	rm -f $@
+	$(GATESYN) tools/synth.tcl mbf_tile $(@D) $(MBF_TILE_PARAMETERS) $(MBF_TILE_FILES) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; false; }
+	grep -E 'FLOW-04[0-2]' $(@D)/synth.log
+	cp constraints/mbf_tile.func.sdc constraints/mbf_tile.shift.sdc constraints/mbf_tile.flow.sdc $(@D)/
+
+$(SYNTH_DIR)/mbf_top/synth.v: tools/synth.tcl $(wildcard constraints/mbf_top.*.sdc) $(MBF_TOP_FILES)
+	@mkdir -p $(@D)
+	rm -f $@
+	$(GATESYN) tools/synth.tcl mbf_top $(@D) $(MBF_TOP_FILES) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; false; }
+	grep -E 'FLOW-04[0-2]' $(@D)/synth.log
+	cp constraints/mbf_top.func.sdc constraints/mbf_top.shift.sdc constraints/mbf_top.flow.sdc $(@D)/
+
+# equivalence against the RTL; NETLIST=... proves a placed or routed netlist instead, without the synthesis hints
+MBF_TILE_NETLIST ?= $(SYNTH_DIR)/mbf_tile/synth.v
+MBF_TOP_NETLIST ?= $(SYNTH_DIR)/mbf_top/synth.v
+
+eqcheck-tile: $(MBF_TILE_NETLIST)
+	GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) $(PYTHON) tools/eqcheck_job.py mbf_tile $(MBF_TILE_NETLIST) $(SYNTH_DIR)/mbf_tile/eqcheck \
+	    $(if $(filter $(SYNTH_DIR)/%,$(MBF_TILE_NETLIST)),--hints $(SYNTH_DIR)/mbf_tile/stages) \
+	    $(addprefix --parameter ,$(MBF_TILE_PARAMETERS)) $(MBF_TILE_FILES)
+
+eqcheck-top: $(MBF_TOP_NETLIST)
+	GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) $(PYTHON) tools/eqcheck_job.py mbf_top $(MBF_TOP_NETLIST) $(SYNTH_DIR)/mbf_top/eqcheck \
+	    $(if $(filter $(SYNTH_DIR)/%,$(MBF_TOP_NETLIST)),--hints $(SYNTH_DIR)/mbf_top/stages) $(MBF_TOP_FILES)
