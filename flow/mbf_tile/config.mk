@@ -1,0 +1,25 @@
+export DESIGN_NAME = mbf_tile
+export PLATFORM    = ihp-sg13g2
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+FLOW_SCRIPTS := $(PROJECT_ROOT)/flow
+
+# synthesis
+export SYNTH_NETLIST_FILES ?= $(PROJECT_ROOT)/build/synth/mbf_tile/synth.v
+export SDC_FILE            ?= $(PROJECT_ROOT)/constraints/mbf_tile.flow.sdc
+export CORNERS              = slow fast
+
+# floorplan: die and core from the netlist (flow/floorplan.py)
+include $(WORK_HOME)/floorplan/mbf_tile.mk
+export MAKE_TRACKS         = $(FLOW_SCRIPTS)/tracks.tcl
+export MIN_ROUTING_LAYER   = Metal2
+export MAX_ROUTING_LAYER   = Metal4
+export REMOVE_ABC_BUFFERS  = 1
+export POST_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/mbf_tile/floorplan.tcl
+export PDN_TCL             = $(FLOW_SCRIPTS)/mbf_tile/pdn.tcl
+
+# placement
+export PLACE_DENSITY         = 0.60
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
+export TNS_END_PERCENT       = 100

@@ -1,0 +1,2 @@
+export CORE_AREA = 3.36 3.78 27.36 26.46
+export SCAN_UTILIZATION = 0.4667
