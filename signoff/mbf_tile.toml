@@ -2,9 +2,9 @@ include = "signoff/mbf_tile.limits.toml"
 design = "designs/mbf_tile.json"
 
 [files]
-synth = "build/mbf_tile/synth/synth.v"
-def = "build/mbf_tile/final/final.def"
-gds = "build/mbf_tile/final/final.gds"
+synth = "build/synth/mbf_tile/synth.v"
+def = "build/flow/results/ihp-sg13g2/mbf_tile/base/6_final.def"
+gds = "build/flow/results/ihp-sg13g2/mbf_tile/base/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -3,9 +3,9 @@ design = "designs/mbf_top.json"
 patience = 4
 
 [files]
-synth = "build/mbf_top/synth/synth.v"
-def = "build/mbf_top/final/final.def"
-gds = "build/mbf_top/final/final.gds"
+synth = "build/synth/mbf_top/synth.v"
+def = "build/flow/results/ihp-sg13g2/mbf_top/base/6_final.def"
+gds = "build/flow/results/ihp-sg13g2/mbf_top/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -23,9 +23,9 @@ name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 
 [[macro]]
 name = "mbf_tile"
-lef = "build/mbf_tile/views/mbf_tile.lef"
-gds = "build/mbf_tile/final/final.gds"
-lib = { slow = "build/mbf_tile/views/mbf_tile_slow.lib", typical = "build/mbf_tile/views/mbf_tile_typ.lib", fast = "build/mbf_tile/views/mbf_tile_fast.lib" }
+lef = "build/flow/results/ihp-sg13g2/mbf_tile/base/mbf_tile.lef"
+gds = "build/flow/results/ihp-sg13g2/mbf_tile/base/6_final.gds"
+lib = { slow = "build/flow/results/ihp-sg13g2/mbf_tile/base/mbf_tile_slow.lib", typical = "build/flow/results/ihp-sg13g2/mbf_tile/base/mbf_tile_typ.lib", fast = "build/flow/results/ihp-sg13g2/mbf_tile/base/mbf_tile_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
