@@ -238,6 +238,7 @@ The registers are 32 bits wide at 16-bit byte addresses, and ``wstrb`` applies b
 Bits not listed read as 0 and ignore writes.
 A write to a read-only register is ignored and answered OKAY.
 A write to an unmapped address is ignored and a read returns 0, both with SLVERR.
+An address whose two low bits are not 0 is unmapped.
 
 .. list-table::
    :header-rows: 1
@@ -366,7 +367,7 @@ BEATS_IGNORED
    * - [15:0]
      - ``count``
      - 0
-     - Valid beats that arrived while ``CTRL.arm`` was 1, the core was out of reset and no window was open, saturating at 0xFFFF. Any write clears it.
+     - Valid beats that arrived while ``CTRL.arm`` was 1, the core was out of reset and no window was open, saturating at 0xFFFF. Any write clears it, whatever its ``wstrb``.
 
 Beats while ``arm`` is 0 are not counted, because the feeder's clock is gated off in idle.
 
@@ -506,6 +507,8 @@ The beat number b counts the beats since the last ``wr_first`` modulo 8.
 Each coefficient word replaces the delay state of its element-sub-beam, and all 32 words of an emission arrive before its ``wr_first``.
 The sub-beam-0 and sub-beam-1 sums of a period leave in consecutive cycles, the sub-beam-1 sum at most 15 cycles after the beat 7 that completed the period.
 ``clk_en`` is high whenever ``wr_valid`` or ``coef_valid`` is high and until the last sum of the emission has left, and the tile keeps its state while it is low.
+The tile registers ``coef_valid``, ``coef_index`` and ``coef_data`` before it loads the delay state, so ``clk_en`` must stay high for one cycle after the last ``coef_valid``.
+``sum_range`` is reported with each sum and is not held in the tile, and the sticky ``STATUS.range`` bit is kept at the top.
 
 Requests that meet
 ------------------

@@ -181,7 +181,9 @@ class Beamformer:
 
     def write(self, address, data, strobe=0xF):
         mask = sum(0xFF << 8 * lane for lane in range(4) if strobe >> lane & 1)
-        address &= 0xFFFC
+        if address & 3:
+            return SLVERR
+        address &= 0xFFFF
         data &= 0xFFFFFFFF
 
         def merge(old):
@@ -221,7 +223,9 @@ class Beamformer:
         return OKAY
 
     def read(self, address):
-        address &= 0xFFFC
+        if address & 3:
+            return 0, SLVERR
+        address &= 0xFFFF
         if address == CTRL:
             return self.arm | self.last_index << 4, OKAY
         if address == STATUS:

@@ -200,6 +200,11 @@ class Frames(unittest.TestCase):
         self.assertEqual(block.coefficients[1023], 0x1234EF78 << 32)
         self.assertEqual(block.read(model.COEF + 8 * 1023 + 4), (0x1234EF78, model.OKAY))
 
+        # unaligned addresses are unmapped
+        self.assertEqual(block.write(model.CTRL + 2, 0), model.SLVERR)
+        self.assertEqual(block.read(model.CTRL + 1), (0, model.SLVERR))
+        self.assertEqual(block.read(model.CTRL), (0x70, model.OKAY))
+
 
 class Vectors(unittest.TestCase):
     def test_files_match_generator(self):
