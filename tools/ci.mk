@@ -1,0 +1,63 @@
+# continuous integration: bench and mutants at both levels, the tile through
+# placement with its checks, equivalence of the placed netlist, and the early
+# sign-off runs. Everything goes to build/ci, apart from the flow's own work.
+
+SIGNOFF  ?= signoff
+CI_JOBS  ?= 4
+CI_WORK  := $(abspath build/ci)
+CI_FLOW  := $(CI_WORK)/flow
+CI_TILE  := $(CI_FLOW)/results/ihp-sg13g2/mbf_tile/base
+CI_PNR    = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) PNR_WORK=$(CI_FLOW) PNR_CORES=$(CI_JOBS)
+
+ci-docs: docs
+
+.PHONY: ci ci-docs ci-model ci-bench ci-place ci-placed-checks ci-floorplan ci-eqcheck ci-views ci-early
+
+ci: ci-docs ci-model ci-bench ci-place ci-placed-checks ci-floorplan ci-eqcheck ci-views ci-early
+	@echo "CI PASS"
+
+ci-model:
+	$(PYTHON) -m unittest discover model
+
+ci-bench:
+	$(SIGNOFF) run signoff/mbf_tile.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_WORK)/bench_tile
+	$(SIGNOFF) run signoff/mbf_top.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_WORK)/bench_top
+
+ci-place: synth-tile synth-top
+	$(CI_PNR) tile-place
+
+# unconstrained endpoints, names that match nothing, macros and supplies on the
+# placed tile, which also writes its netlist and DEF
+ci-placed-checks: ci-place
+	rm -f $(CI_TILE)/3_place.v $(CI_TILE)/3_place.def
+	$(CI_PNR) ci-run-checks
+
+.PHONY: ci-run-checks
+ci-run-checks:
+	$(call pnr_stage,mbf_tile,$(TILE_NETLIST)) run RUN_SCRIPT=$(PNR_ROOT)/flow/ci_checks.tcl \
+		RUN_LOG_NAME_STEM=3_9_ci_checks $(if $(CHECK_SDC),CHECK_SDC=$(CHECK_SDC))
+	test -s $(TILE_RESULTS)/3_place.v
+
+ci-floorplan: ci-place
+	$(CI_PNR) tile-check
+
+ci-eqcheck: ci-placed-checks
+	$(MAKE) --no-print-directory eqcheck-tile MBF_TILE_NETLIST=$(CI_TILE)/3_place.v
+
+# the placed tile's views, one corner a session, for the top's early run
+ci-views: ci-place
+	grep -v set_driving_cell $(CI_TILE)/3_place.sdc > $(CI_TILE)/3_place_views.sdc
+	for corner in slow typ fast; do \
+		$(CI_PNR) ci-view VIEW_CORNER=$$corner || exit 1; \
+	done
+
+.PHONY: ci-view
+ci-view:
+	$(call pnr_stage,mbf_tile,$(TILE_NETLIST)) run RUN_SCRIPT=$(PNR_ROOT)/flow/write_views.tcl \
+		RUN_LOG_NAME_STEM=3_9_views_$(VIEW_CORNER) VIEW_CORNER=$(VIEW_CORNER) VIEW_SOURCE=3_place \
+		VIEW_SDC=$(TILE_RESULTS)/3_place_views.sdc
+
+ci-early: ci-placed-checks ci-views
+	$(SIGNOFF) run signoff/mbf_tile.toml --early $(CI_TILE)/3_place.def -j $(CI_JOBS) --out $(CI_WORK)/early_tile
+	$(SIGNOFF) run signoff/mbf_top.toml --early build/synth/mbf_top/synth.v -D tile=$(CI_TILE) -j $(CI_JOBS) \
+		--out $(CI_WORK)/early_top
