@@ -2,6 +2,10 @@ include = "signoff/mbf_top.limits.toml"
 design = "designs/mbf_top.json"
 patience = 4
 
+# the tile's views; CI points this at its own placed tile with -D tile=...
+[vars]
+tile = "build/flow/results/ihp-sg13g2/mbf_tile/base"
+
 [files]
 synth = "build/synth/mbf_top/synth.v"
 def = "build/flow/results/ihp-sg13g2/mbf_top/base/6_final.def"
@@ -23,9 +27,32 @@ name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 
 [[macro]]
 name = "mbf_tile"
-lef = "build/flow/results/ihp-sg13g2/mbf_tile/base/mbf_tile.lef"
-gds = "build/flow/results/ihp-sg13g2/mbf_tile/base/6_final.gds"
-lib = { slow = "build/flow/results/ihp-sg13g2/mbf_tile/base/mbf_tile_slow.lib", typical = "build/flow/results/ihp-sg13g2/mbf_tile/base/mbf_tile_typ.lib", fast = "build/flow/results/ihp-sg13g2/mbf_tile/base/mbf_tile_fast.lib" }
+lef = "$tile/mbf_tile.lef"
+gds = "$tile/6_final.gds"
+lib = { slow = "$tile/mbf_tile_slow.lib", typical = "$tile/mbf_tile_typ.lib", fast = "$tile/mbf_tile_fast.lib" }
+
+# scan ports are idle in func and given half a period there; clock and resets only need their driver
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 4.8]
+output_ns = [0.0, 4.8]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "clk"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "*rst_n"
+modes = ["func"]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func"]
+driver = "sg13g2_buf_4"
 
 [[inserted]]
 hold = { scan_en = 0 }
