@@ -11,9 +11,9 @@ CI_PNR    = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) PNR_WO
 
 ci-docs: docs
 
-.PHONY: ci ci-docs ci-model ci-bench ci-place ci-placed-checks ci-floorplan ci-eqcheck ci-views ci-early
+.PHONY: ci ci-docs ci-model ci-bench ci-place ci-placed-checks ci-floorplan ci-eqcheck ci-views ci-early ci-coef-resets
 
-ci: ci-docs ci-model ci-bench ci-place ci-placed-checks ci-floorplan ci-eqcheck ci-views ci-early
+ci: ci-docs ci-model ci-bench ci-place ci-placed-checks ci-floorplan ci-eqcheck ci-views ci-early ci-coef-resets
 	@echo "CI PASS"
 
 ci-model:
@@ -61,3 +61,11 @@ ci-early: ci-placed-checks ci-views
 	$(SIGNOFF) run signoff/mbf_tile.toml --early $(CI_TILE)/3_place.def -j $(CI_JOBS) --out $(CI_WORK)/early_tile
 	$(SIGNOFF) run signoff/mbf_top.toml --early build/synth/mbf_top/synth.v -D tile=$(CI_TILE) -j $(CI_JOBS) \
 		--out $(CI_WORK)/early_top
+
+# no asynchronous reset in front of the coefficient memory, on the top's
+# netlist; COEF_NETLIST names another, such as the routed one
+COEF_NETLIST ?= build/synth/mbf_top/synth.v
+ci-coef-resets: ci-views
+	NETLIST=$(COEF_NETLIST) TILE_VIEWS=$(CI_TILE) $(LAYPNR) -exit scripts/coef_input_resets.tcl \
+		> $(CI_WORK)/coef_input_resets.log 2>&1 || { tail -5 $(CI_WORK)/coef_input_resets.log; false; }
+	tail -1 $(CI_WORK)/coef_input_resets.log
