@@ -110,4 +110,4 @@ Each held for the plan, and the specification now settles it as follows.
      - medium
      - An asynchronously asserted reset could clear the request, address and data of a coefficient write between ``clk`` edges, while the memory's enable register still captured 1. The macro would then write a mixture of old and cleared bits to a wrong word, and RTL simulation cannot show it.
      - No register on the coefficient memory's input path has an asynchronous reset. The request and enable registers are cleared synchronously from a reset registered on their clock, the address and data registers have no reset, and the memory's clock gate is open while its enable is set. A write in progress at either reset lands whole on its word or not at all.
-     - ``+test=coef_reset`` for the contents after both resets. The structure itself is not yet checked on the netlist.
+     - ``+test=coef_reset`` for the contents after both resets, and ``scripts/coef_input_resets.tcl`` in CI for the structure on the top's netlist (52 registers, none with an asynchronous reset).
