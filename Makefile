@@ -48,8 +48,8 @@ layout: synth
 # miss. The make fails if any step failed.
 signoff: layout
 	status=0; \
-	$(SIGNOFF) run signoff/mbf_tile.toml -j $(JOBS) --out build/signoff/mbf_tile || status=1; \
-	$(SIGNOFF) run signoff/mbf_top.toml -j $(JOBS) --out build/signoff/mbf_top || status=1; \
+	$(SIGNOFF) run signoff/mbf_tile.toml -j $(JOBS) --record --out build/signoff/mbf_tile || status=1; \
+	$(SIGNOFF) run signoff/mbf_top.toml -j $(JOBS) --record --out build/signoff/mbf_top || status=1; \
 	exit $$status
 
 HANDOFF := build/handoff
