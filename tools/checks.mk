@@ -1,0 +1,278 @@
+# the project's own checks on the final layouts, run by Poppy and laypnr
+
+CHECKS_MAKEFILE := $(abspath $(lastword $(MAKEFILE_LIST)))
+CHECKS_ROOT := $(abspath $(dir $(CHECKS_MAKEFILE))/..)
+POPPY ?= poppy
+LAYPNR ?= laypnr
+PYTHON ?= python3
+FLOW_HOME ?= /opt/orfs/flow
+
+CHECK_DIR ?= $(CHECKS_ROOT)/build/checks
+FLOW_RESULTS ?= $(CHECKS_ROOT)/build/flow/results/ihp-sg13g2
+TILE_FINAL ?= $(FLOW_RESULTS)/mbf_tile/base
+TOP_FINAL ?= $(FLOW_RESULTS)/mbf_top/base
+SIGNOFF_TILE ?= $(CHECKS_ROOT)/build/signoff_flow/mbf_tile
+SIGNOFF_TOP ?= $(CHECKS_ROOT)/build/signoff_flow/mbf_top
+
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+SRAMS := RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist
+SCRIPTS := $(CHECKS_ROOT)/scripts
+
+# corners of the cells, the memories and the tile's views
+CORNER_slow := slow_1p08V_125C
+CORNER_fast := fast_1p32V_m40C
+CORNER_typ := typ_1p20V_25C
+SRAM_CORNER_slow := slow_1p08V_125C
+SRAM_CORNER_fast := fast_1p32V_m55C
+SRAM_CORNER_typ := typ_1p20V_25C
+
+CELL_LEFS := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef
+SRAM_LEFS := $(foreach m,$(SRAMS),$(SRAM)/lef/$(m).lef)
+cell_lib = $(PLATFORM)/lib/sg13g2_stdcell_$(CORNER_$(1)).lib
+sram_libs = $(foreach m,$(SRAMS),$(SRAM)/lib/$(m)_$(SRAM_CORNER_$(1)).lib)
+spef = $(1)/parasitics/$(CORNER_$(2)).spef
+
+# Views for the laypnr sessions: the tile alone, the top with the tile's views,
+# and flat, the top with the tile's netlist and parasitics in all four places.
+TILE_NETLIST := $(SIGNOFF_TILE)/layout/final.v
+TOP_NETLIST := $(SIGNOFF_TOP)/layout/final.v
+TILES := u_tile0 u_tile1 u_tile2 u_tile3
+
+view_top_tile := mbf_tile
+view_lefs_tile := $(CELL_LEFS)
+view_libs_tile = $(call cell_lib,$(1))
+view_netlists_tile := $(TILE_NETLIST)
+view_spef_tile = $(call spef,$(SIGNOFF_TILE),$(1))
+view_blocks_tile =
+view_sdc_tile = $(CHECKS_ROOT)/constraints/mbf_tile.$(1).sdc
+
+view_top_top := mbf_top
+view_lefs_top := $(CELL_LEFS) $(SRAM_LEFS) $(TILE_FINAL)/mbf_tile.lef
+view_libs_top = $(call cell_lib,$(1)) $(call sram_libs,$(1)) $(TILE_FINAL)/mbf_tile_$(1).lib
+view_netlists_top := $(TOP_NETLIST)
+view_spef_top = $(call spef,$(SIGNOFF_TOP),$(1))
+view_blocks_top =
+view_sdc_top = $(CHECKS_ROOT)/constraints/mbf_top.$(1).sdc
+
+view_top_flat := mbf_top
+view_lefs_flat := $(CELL_LEFS) $(SRAM_LEFS)
+view_libs_flat = $(call cell_lib,$(1)) $(call sram_libs,$(1))
+view_netlists_flat := $(TOP_NETLIST) $(TILE_NETLIST)
+view_spef_flat = $(call spef,$(SIGNOFF_TOP),$(1))
+view_blocks_flat = $(foreach tile,$(TILES),$(tile) $(call spef,$(SIGNOFF_TILE),$(1)))
+view_sdc_flat = $(CHECKS_ROOT)/constraints/mbf_top.$(1).sdc
+
+# laypnr SCRIPT VIEW MODE CORNER
+laypnr_session = CHECK_TOP=$(view_top_$(2)) CHECK_LEFS="$(view_lefs_$(2))" CHECK_LIBS="$(call view_libs_$(2),$(4))" \
+	CHECK_NETLISTS="$(view_netlists_$(2))" CHECK_SPEF="$(call view_spef_$(2),$(4))" \
+	CHECK_BLOCK_SPEF="$(call view_blocks_$(2),$(4))" CHECK_SDC="$(call view_sdc_$(2),$(3))" \
+	CHECK_MODE=$(3) CHECK_CORNER=$(4) $(LAYPNR) -exit $(SCRIPTS)/$(1).tcl
+stem_word = $(word $(1),$(subst -, ,$*))
+
+# simulation models of the kit's cells and memories
+CELL_MODELS := $(CELLS)/sg13g2_udp.v -v $(CELLS)/sg13g2_stdcell.v \
+	$(foreach m,$(SRAMS),-v $(SRAM)/verilog/$(m).v) \
+	-v $(SRAM)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	-v $(SRAM)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+design_files = $(shell $(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	print(" ".join(d["bench"]["files"] if sys.argv[2] == "bench" else d["files"]))' $(CHECKS_ROOT)/designs/$(1).json $(2))
+TOP_RTL = $(call design_files,mbf_top,rtl)
+BENCH_FILES = $(call design_files,mbf_top,bench)
+
+# a module given twice stands in its last form, so a netlist could give way to the RTL unseen
+no_second_module = ! grep 'is declared twice'
+
+.PHONY: checks check-scan check-scan-tile check-scan-top check-xprop check-xprop-rtl check-xprop-netlist
+.PHONY: check-timing check-utilization check-utilization-tile check-utilization-top check-clocks
+.PHONY: check-power check-regfile FORCE
+
+checks: check-scan check-xprop check-timing check-utilization check-clocks check-power check-regfile
+
+# the flow's final netlists for the shift and reset benches
+SIM_TILE_NETLIST ?= $(TILE_FINAL)/6_final.v
+SIM_TOP_NETLIST ?= $(TOP_FINAL)/6_final.v
+
+# scan shift through every chain, lengths traced in the final DEF
+check-scan: check-scan-tile check-scan-top
+
+SCAN_TILE_DEF ?= $(TILE_FINAL)/6_final.def
+SCAN_TOP_DEF ?= $(TOP_FINAL)/6_final.def
+SCAN_SIM_ARGS ?=
+
+check-scan-tile:
+	@mkdir -p $(CHECK_DIR)/scan
+	$(PYTHON) $(SCRIPTS)/scan_chains.py $(SCAN_TILE_DEF) \
+		--plusargs $(CHECK_DIR)/scan/mbf_tile.args --summary $(CHECK_DIR)/scan/mbf_tile.json
+	cd $(CHECKS_ROOT) && $(POPPY) sim -nospecify $(CELL_MODELS) $(SIM_TILE_NETLIST) tb/checks/mbf_scan_tb.sv \
+		-f $(CHECK_DIR)/scan/mbf_tile.args $(SCAN_SIM_ARGS) --top mbf_scan_tb --seed 1 > $(CHECK_DIR)/scan/mbf_tile.log 2>&1 \
+		|| { tail -20 $(CHECK_DIR)/scan/mbf_tile.log; exit 1; }
+	grep '^SCAN' $(CHECK_DIR)/scan/mbf_tile.log
+	$(no_second_module) $(CHECK_DIR)/scan/mbf_tile.log
+	grep -q '^SCAN PASS' $(CHECK_DIR)/scan/mbf_tile.log
+
+check-scan-top:
+	@mkdir -p $(CHECK_DIR)/scan
+	$(PYTHON) $(SCRIPTS)/scan_chains.py $(SCAN_TOP_DEF) --block mbf_tile=$(SCAN_TILE_DEF) \
+		--plusargs $(CHECK_DIR)/scan/mbf_top.args --summary $(CHECK_DIR)/scan/mbf_top.json
+	cd $(CHECKS_ROOT) && $(POPPY) sim -nospecify -DMBF_TOP $(CELL_MODELS) $(SIM_TOP_NETLIST) $(SIM_TILE_NETLIST) \
+		tb/checks/mbf_scan_tb.sv -f $(CHECK_DIR)/scan/mbf_top.args $(SCAN_SIM_ARGS) --top mbf_scan_tb --seed 1 \
+		> $(CHECK_DIR)/scan/mbf_top.log 2>&1 || { tail -20 $(CHECK_DIR)/scan/mbf_top.log; exit 1; }
+	grep '^SCAN' $(CHECK_DIR)/scan/mbf_top.log
+	$(no_second_module) $(CHECK_DIR)/scan/mbf_top.log
+	grep -q '^SCAN PASS' $(CHECK_DIR)/scan/mbf_top.log
+
+# no unknown control output of mbf_top after both resets, in four states
+check-xprop: check-xprop-rtl check-xprop-netlist
+
+XPROP_RTL ?= $(TOP_RTL)
+
+check-xprop-rtl:
+	@mkdir -p $(CHECK_DIR)/xprop
+	cd $(CHECKS_ROOT) && $(POPPY) sim $(CELL_MODELS) $(XPROP_RTL) tb/checks/mbf_reset_x_tb.sv --top mbf_reset_x_tb \
+		--seed 1 > $(CHECK_DIR)/xprop/rtl.log 2>&1 || { tail -20 $(CHECK_DIR)/xprop/rtl.log; exit 1; }
+	grep '^XCHECK' $(CHECK_DIR)/xprop/rtl.log
+	grep -q '^XCHECK PASS' $(CHECK_DIR)/xprop/rtl.log
+
+check-xprop-netlist:
+	@mkdir -p $(CHECK_DIR)/xprop
+	cd $(CHECKS_ROOT) && $(POPPY) sim -nospecify $(CELL_MODELS) $(SIM_TOP_NETLIST) $(SIM_TILE_NETLIST) \
+		tb/checks/mbf_reset_x_tb.sv --top mbf_reset_x_tb --seed 1 > $(CHECK_DIR)/xprop/netlist.log 2>&1 \
+		|| { tail -20 $(CHECK_DIR)/xprop/netlist.log; exit 1; }
+	grep '^XCHECK' $(CHECK_DIR)/xprop/netlist.log
+	$(no_second_module) $(CHECK_DIR)/xprop/netlist.log
+	grep -q '^XCHECK PASS' $(CHECK_DIR)/xprop/netlist.log
+
+# the sign-off runs must have exported the flow's final layouts
+.PHONY: same-layout-tile same-layout-top
+same-layout-tile:
+	$(PYTHON) $(SCRIPTS)/same_layout.py $(TILE_FINAL)/6_final.def $(SIGNOFF_TILE)/layout/final.def
+
+same-layout-top:
+	$(PYTHON) $(SCRIPTS)/same_layout.py $(TOP_FINAL)/6_final.def $(SIGNOFF_TOP)/layout/final.def
+
+# laypnr sessions, one for each view, mode and corner (STEM is VIEW-MODE-CORNER)
+$(CHECK_DIR)/timing/%.log: FORCE | same-layout-tile same-layout-top
+	@mkdir -p $(@D)
+	$(call laypnr_session,flat_timing,$(call stem_word,1),$(call stem_word,2),$(call stem_word,3)) > $@ 2>&1 \
+		|| { grep -E 'CHECK|ERROR|Error' $@ | tail; exit 1; }
+
+$(CHECK_DIR)/clocks/%.log: FORCE | same-layout-tile same-layout-top
+	@mkdir -p $(@D)
+	$(call laypnr_session,clock_report,$(call stem_word,1),$(call stem_word,2),$(call stem_word,3)) > $@ 2>&1 \
+		|| { grep -E 'CHECK|ERROR|Error' $@ | tail; exit 1; }
+
+$(CHECK_DIR)/regfile/%.log: FORCE | same-layout-tile
+	@mkdir -p $(@D)
+	$(call laypnr_session,regfile_paths,$(call stem_word,1),$(call stem_word,2),$(call stem_word,3)) > $@ 2>&1 \
+		|| { grep -E 'CHECK|ERROR|Error' $@ | tail; exit 1; }
+
+# flat timing across the hierarchy, both modes at the slow and fast corners
+TIMING_VIEW ?= flat
+TIMING_RUNS := $(foreach mode,func shift,$(foreach corner,slow fast,\
+	$(CHECK_DIR)/timing/$(TIMING_VIEW)-$(mode)-$(corner).log))
+
+check-timing: $(TIMING_RUNS)
+	$(PYTHON) $(SCRIPTS)/check_timing.py $(TIMING_RUNS) --summary $(CHECK_DIR)/timing/summary.json
+
+# utilization of both final layouts against the 52% target
+UTILIZATION_TARGET ?= 52
+UTILIZATION_BAND ?= 2
+
+check-utilization: check-utilization-tile check-utilization-top
+
+check-utilization-tile:
+	@mkdir -p $(CHECK_DIR)/utilization
+	$(PYTHON) $(SCRIPTS)/check_utilization.py $(TILE_FINAL)/6_final.def \
+		$(addprefix --lef ,$(CELL_LEFS)) --target $(UTILIZATION_TARGET) --band $(UTILIZATION_BAND) \
+		--summary $(CHECK_DIR)/utilization/mbf_tile.json
+
+check-utilization-top:
+	@mkdir -p $(CHECK_DIR)/utilization
+	$(PYTHON) $(SCRIPTS)/check_utilization.py $(TOP_FINAL)/6_final.def \
+		$(addprefix --lef ,$(CELL_LEFS) $(SRAM_LEFS) $(TILE_FINAL)/mbf_tile.lef) --target $(UTILIZATION_TARGET) \
+		--band $(UTILIZATION_BAND) --summary $(CHECK_DIR)/utilization/mbf_top.json
+
+# clock insertion delay and skew of each level and flat, in func at the slow and fast corners
+CLOCK_VIEWS ?= tile top flat
+CLOCK_RUNS := $(foreach view,$(CLOCK_VIEWS),$(foreach corner,slow fast,\
+	$(view)=$(CHECK_DIR)/clocks/$(view)-func-$(corner).log))
+
+# The top's constraints hold scan_en on the tile's timing views by case analysis,
+# where laypnr warns (STA-3793) that tied pins may switch gates in a model as one.
+# The flat view times those gates.
+CLOCK_WARNINGS := STA-3793
+
+check-clocks: $(foreach run,$(CLOCK_RUNS),$(lastword $(subst =, ,$(run))))
+	$(PYTHON) $(SCRIPTS)/check_clocks.py $(CLOCK_RUNS) $(addprefix --allow-warning ,$(CLOCK_WARNINGS)) \
+		--summary $(CHECK_DIR)/clocks/summary.json
+
+# the tile's register file, read paths at the slow corner and share of the cell area
+check-regfile: $(CHECK_DIR)/regfile/tile-func-slow.log
+	$(PYTHON) $(SCRIPTS)/check_regfile.py $(SIGNOFF_TILE)/layout/final.def --paths $< \
+		$(addprefix --lef ,$(CELL_LEFS)) --summary $(CHECK_DIR)/regfile/summary.json
+
+# Idle power ratio. The bench's idle and workload runs go on the final netlists,
+# with activity from the FIGURE start of each run to its end, and power comes
+# from the typical corner with extracted parasitics.
+IDLE_POWER_LIMIT ?= 15
+POWER_VIEW ?= flat
+POWER_SCOPE ?= mbf_tb/dut
+POWER_NETLISTS ?= $(TOP_NETLIST) $(TILE_NETLIST)
+
+$(CHECK_DIR)/power/rtl-%.log: FORCE
+	@mkdir -p $(@D)
+	cd $(CHECKS_ROOT) && $(POPPY) sim $(CELL_MODELS) $(TOP_RTL) $(BENCH_FILES) --top mbf_tb --seed 1 +test=$* \
+		+period_ns=9.615 > $@ 2>&1 || { tail -5 $@; exit 1; }
+	grep -q '^BENCH PASS' $@
+	grep -q '^FIGURE $*_start_ns' $@
+
+$(CHECK_DIR)/power/%.saif: $(CHECK_DIR)/power/rtl-%.log FORCE | same-layout-tile same-layout-top
+	start=$$(sed -n 's/^FIGURE $*_start_ns //p' $<); \
+	ticks=$$(awk "BEGIN { printf \"%d\", $$start * 1000 }"); \
+	cd $(CHECKS_ROOT) && $(POPPY) sim -nospecify $(CELL_MODELS) $(POWER_NETLISTS) $(BENCH_FILES) --top mbf_tb --seed 1 \
+		+test=$* +period_ns=9.615 --activity $@ --activity-scope mbf_tb.dut --activity-from $$ticks \
+		> $(CHECK_DIR)/power/netlist-$*.log 2>&1 || { tail -5 $(CHECK_DIR)/power/netlist-$*.log; exit 1; }; \
+	grep -q '^BENCH PASS' $(CHECK_DIR)/power/netlist-$*.log && grep -q "^FIGURE $*_start_ns $$start" \
+		$(CHECK_DIR)/power/netlist-$*.log || { echo "the netlist run of $* differs from the RTL's"; exit 1; }
+	$(no_second_module) $(CHECK_DIR)/power/netlist-$*.log
+
+$(CHECK_DIR)/power/%.tcl: $(CHECK_DIR)/power/%.saif
+	$(PYTHON) $(SCRIPTS)/saif_activity.py $< --scope $(POWER_SCOPE) --out $@
+
+$(CHECK_DIR)/power/power-%.log: $(CHECK_DIR)/power/%.tcl
+	CHECK_ACTIVITY=$< $(call laypnr_session,power_report,$(POWER_VIEW),func,typ) > $@ 2>&1 \
+		|| { grep -E 'CHECK|ERROR|Error' $@ | tail; exit 1; }
+
+check-power: $(CHECK_DIR)/power/power-idle.log $(CHECK_DIR)/power/power-workload.log
+	$(PYTHON) $(SCRIPTS)/check_power.py --idle $(CHECK_DIR)/power/power-idle.log \
+		--workload $(CHECK_DIR)/power/power-workload.log --limit $(IDLE_POWER_LIMIT) \
+		--summary $(CHECK_DIR)/power/summary.json
+
+# every check must fail on its bad input, the scan bench also on a chain one flop
+# longer than the layout's
+CASES := $(CHECKS_ROOT)/tests/cases/checks
+CASE_DIR := $(CHECK_DIR)/cases
+CASE_RTL = $(subst rtl/mbf_out_queue.sv,tests/cases/checks/out_queue_held_no_reset.sv,$(TOP_RTL))
+
+.PHONY: checks-cases
+checks-cases:
+	@mkdir -p $(CASE_DIR)
+	! $(MAKE) -f $(CHECKS_MAKEFILE) check-scan-tile CHECK_DIR=$(CASE_DIR) SCAN_TILE_DEF=$(CASES)/scan_chain_broken.def
+	! $(MAKE) -f $(CHECKS_MAKEFILE) check-scan-tile CHECK_DIR=$(CASE_DIR) SCAN_SIM_ARGS=+offset=1
+	! $(MAKE) -f $(CHECKS_MAKEFILE) check-xprop-rtl CHECK_DIR=$(CASE_DIR) XPROP_RTL="$(CASE_RTL)"
+	! $(PYTHON) $(SCRIPTS)/check_timing.py $(CASES)/timing_negative_slack.log --summary $(CASE_DIR)/timing.json
+	! $(PYTHON) $(SCRIPTS)/check_utilization.py $(CASES)/utilization_sparse.def $(addprefix --lef ,$(CELL_LEFS)) \
+		--target $(UTILIZATION_TARGET) --band $(UTILIZATION_BAND) --summary $(CASE_DIR)/utilization.json
+	! $(PYTHON) $(SCRIPTS)/check_clocks.py tile=$(CASES)/clocks_no_arrival.log --summary $(CASE_DIR)/clocks.json
+	! $(PYTHON) $(SCRIPTS)/check_power.py --idle $(CASES)/power_idle_busy.log --workload $(CASES)/power_workload.log \
+		--limit $(IDLE_POWER_LIMIT) --summary $(CASE_DIR)/power.json
+	! $(PYTHON) $(SCRIPTS)/check_regfile.py $(CASES)/utilization_sparse.def --paths $(CASES)/regfile_negative_slack.log \
+		$(addprefix --lef ,$(CELL_LEFS)) --summary $(CASE_DIR)/regfile.json
+	! $(PYTHON) $(SCRIPTS)/same_layout.py $(CASES)/utilization_sparse.def $(CASES)/scan_chain_broken.def
+	@echo "every check failed on its bad input"
+
+FORCE:
+
+.SECONDARY:
