@@ -8,7 +8,7 @@ include tools/tools.mk
 include tools/pnr.mk
 include tools/ci.mk
 
-.PHONY: help model vectors docs bench place layout views signoff handoff clean
+.PHONY: help model vectors docs bench place layout views signoff checks-cases handoff clean
 
 help:
 	@echo "make model      reference model self-checks"
@@ -19,6 +19,7 @@ help:
 	@echo "make place      both levels through placement"
 	@echo "make layout     both levels to GDS, with the tile's views"
 	@echo "make signoff    layouts from a clean checkout, the whole sign-off and the project's own checks"
+	@echo "make checks-cases  the project's own checks, each on its bad input"
 	@echo "make handoff    collect the hand-off views in build/handoff"
 	@echo "make ci         what CI runs"
 
@@ -44,13 +45,19 @@ place: synth
 layout: synth
 	$(MAKE) tile-final tile-views top-final
 
-# Both levels are judged even when the tile fails, so that one run shows every
-# miss. The make fails if any step failed.
+# Both levels are judged even when the tile fails, and the project's own checks
+# follow, so that one run shows every miss. The make fails if any step failed.
 signoff: layout
 	status=0; \
 	$(SIGNOFF) run signoff/mbf_tile.toml -j $(JOBS) --record --out build/signoff/mbf_tile || status=1; \
 	$(SIGNOFF) run signoff/mbf_top.toml -j $(JOBS) --record --out build/signoff/mbf_top || status=1; \
+	$(MAKE) -k -f tools/checks.mk checks SIGNOFF_TILE=$(abspath build/signoff/mbf_tile) \
+		SIGNOFF_TOP=$(abspath build/signoff/mbf_top) || status=1; \
 	exit $$status
+
+# the project's own checks, each on its bad input
+checks-cases:
+	$(MAKE) -f tools/checks.mk checks-cases
 
 HANDOFF := build/handoff
 
