@@ -231,7 +231,9 @@ module mbf_setup (
   logic [6:0] word_stage2;
   logic [9:0] memory_addr;
 
-  assign setup_issue = (state == WAIT && drained) || (state == LOAD && memory_addr[6:0] != 7'd127);
+  // the first read waits for the memory path to leave reset, which follows the
+  // core's release by a few cycles, so that an early trigger loses no word
+  assign setup_issue = (state == WAIT && drained && core_ready) || (state == LOAD && memory_addr[6:0] != 7'd127);
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -249,7 +251,7 @@ module mbf_setup (
           end
         end
         WAIT: begin
-          if (drained) begin
+          if (drained && core_ready) begin
             state <= LOAD;
           end
         end
