@@ -26,6 +26,7 @@
     "top": "mbf_tb",
     "files": [
       "rtl/mbf_sync.sv",
+      "rtl/mbf_test_mux.sv",
       "rtl/mbf_reset_sync.sv",
       "rtl/mbf_bank_ram.sv",
       "rtl/mbf_coef_ram.sv",

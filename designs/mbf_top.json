@@ -3,6 +3,7 @@
   "files": [
     "rtl/mbf_clock_gate.sv",
     "rtl/mbf_sync.sv",
+    "rtl/mbf_test_mux.sv",
     "rtl/mbf_reset_sync.sv",
     "rtl/mbf_bank_ram.sv",
     "rtl/mbf_coef_ram.sv",

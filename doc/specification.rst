@@ -395,6 +395,7 @@ Resets
      - the core with its running emission, the offsets and the copied values, the memory contents
 
 ``test_mode`` bypasses the reset synchronizers, and the reset pins then act directly.
+It is static in operation and may change only while both resets are asserted, because the bypass can pulse a domain's reset as it switches.
 
 A core reset alone stops the current emission and empties the output queue, and words in the queue are lost.
 While the core is in reset, samples and triggers are ignored without being counted or flagged, ``out_valid`` is low, and the register domain refuses new coefficient accesses.

@@ -97,7 +97,18 @@ module mbf_clock_reset (
     .q     (reg_ready_sync)
   );
 
-  assign core_ready = test_mode ? core_rst_n : core_ready_sync;
-  assign reg_ready = test_mode ? register_rst_n : reg_ready_sync;
+  mbf_test_mux u_core_ready_bypass (
+    .functional (core_ready_sync),
+    .test       (core_rst_n),
+    .test_mode  (test_mode),
+    .selected   (core_ready)
+  );
+
+  mbf_test_mux u_reg_ready_bypass (
+    .functional (reg_ready_sync),
+    .test       (register_rst_n),
+    .test_mode  (test_mode),
+    .selected   (reg_ready)
+  );
 
 endmodule

@@ -19,6 +19,11 @@ module mbf_reset_sync (
   end
 
   // test mode hands the raw pin to the flops so that scan controls reset
-  assign rst_n_out = test_mode ? rst_n_in : stage2;
+  mbf_test_mux u_bypass (
+    .functional (stage2),
+    .test       (rst_n_in),
+    .test_mode  (test_mode),
+    .selected   (rst_n_out)
+  );
 
 endmodule
