@@ -56,6 +56,10 @@ read_sdc -read_dir /opt/signoff constraints/$top.flow.sdc
 # an always-open gate would be removed otherwise
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]
 
+# The test bypass muxes stay as instantiated, because synthesis otherwise merges the raw reset pin into the
+# synchronized reset, where it reaches the flops in functional mode.
+set_dont_touch [get_cells -quiet -hierarchical -filter "ref_name == sg13g2_mux2_1" *bypass.u_mux]
+
 synthesize -stages $out/stages
 
 # reports
