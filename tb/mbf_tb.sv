@@ -182,15 +182,31 @@ module mbf_tb;
   always @(posedge strobe) begin
     if (reg_rst_n !== 1'b1) reg_reset_cycles++;
     else reg_reset_cycles = 0;
-    if (rst_n !== 1'b1) core_reset_cycles++;
+    if (core_in_reset()) core_reset_cycles++;
     else core_reset_cycles = 0;
     if (reg_reset_cycles > 2 && (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0))
       bench_fail("an AXI ready output is not low during a register reset");
+    if (reg_reset_cycles > 0 && reg_phase !== 1'b0)
+      bench_fail("reg_phase is not low during a register reset");
     if (core_reset_cycles > 8 && reg_rst_n === 1'b1 && reg_phase === 1'b1) begin
       if (s_axi_arvalid && s_axi_araddr >= COEF && s_axi_araddr < 16'hA000 && s_axi_arready === 1'b1)
         bench_fail($sformatf("coefficient read %h accepted during a core reset", s_axi_araddr));
       if (s_axi_awvalid && s_axi_awaddr >= COEF && s_axi_awaddr < 16'hA000 && s_axi_awready === 1'b1)
         bench_fail($sformatf("coefficient write %h accepted during a core reset", s_axi_awaddr));
+    end
+  end
+
+  // the first two reg_clk edges after a register reset accept no request
+  int restart_edges = 0;
+  always @(posedge strobe) begin
+    if (reg_rst_n !== 1'b1) begin
+      restart_edges = 0;
+    end else if (reg_phase === 1'b1 && restart_edges < 3) begin
+      restart_edges++;
+      if (restart_edges < 3 && test_mode === 1'b0
+          && ((s_axi_awvalid && s_axi_awready === 1'b1) || (s_axi_wvalid && s_axi_wready === 1'b1)
+              || (s_axi_arvalid && s_axi_arready === 1'b1)))
+        bench_fail($sformatf("AXI request accepted at reg_clk edge %0d after a register reset", restart_edges));
     end
   end
 
@@ -288,6 +304,26 @@ module mbf_tb;
       end
     endcase
     return {accel, step, delay};
+  endfunction
+
+  // slot 4p+q peaks on read port q of patch p, out of range for 18 periods around its centre
+  function automatic int peak_centre(int slot);
+    return 100 + 120 * slot;
+  endfunction
+
+  function automatic int peak_number(int slot);
+    int patch;
+    int port;
+    patch = slot / 4;
+    port = slot % 4;
+    return 32 * patch + 2 * (4 * ((patch + port) % 4) + port) + (patch + port) % 2;
+  endfunction
+
+  // a = -1 LSB makes d rise to 40 LSB above the first out-of-range integer and fall back
+  function automatic bit [63:0] peak_coefficient(int centre);
+    bit [23:0] delay;
+    delay = 24'((HISTORY_DEPTH - 1) * (1 << 20) + 40 - centre * (centre + 1) / 2);
+    return {16'hFFFF, 24'(centre), delay};
   endfunction
 
   task automatic write_coefficients(int index, delay_kind kind0, delay_kind kind1 = NORMAL,
@@ -562,8 +598,9 @@ module mbf_tb;
     bit aborted;
     bit [31:0] old_value;
     bit [31:0] new_value;
-    logic [15:0] unmapped [7];
-    unmapped = '{16'h000C, 16'h0018, 16'h0090, 16'h00FC, 16'h4000, 16'hA000, 16'hFFFC};
+    logic [15:0] unmapped [14];
+    unmapped = '{16'h000C, 16'h0018, 16'h001C, 16'h0030, 16'h003C, 16'h0090, 16'h00C0, 16'h00FC, 16'h0100,
+                 16'h1000, 16'h4000, 16'h7FFC, 16'hA000, 16'hFFFC};
     start_up();
     write_geometry(40, 400);
     write_weights();
@@ -597,11 +634,13 @@ module mbf_tb;
     mbf_bus::write_lag = 0;
     mbf_bus::response_hold = 0;
 
-    // unmapped addresses
+    // unmapped addresses and read-only registers
     foreach (unmapped[i]) begin
       write_register(unmapped[i], generator.next());
       check_register(unmapped[i]);
     end
+    for (int p = 0; p < PATCHES; p++) write_register(OFFSET + 16'(4 * p), generator.next());
+    check_offsets();
     check_configuration();
 
     // a read and a write of one address presented together
@@ -654,6 +693,15 @@ module mbf_tb;
     check_register(BEATS_IGNORED);
     check_offsets();
     check_configuration();
+
+    // an address whose bits [1:0] are not 0 is unmapped, and the aligned word keeps its value
+    write_register(APOD1 + 16'h3, generator.next());
+    check_register(APOD1 + 16'h1);
+    check_register(APOD1);
+    write_register(COEF + 16'(8 * 1000 + 6), generator.next(), 4'b1100);
+    check_register(COEF + 16'(8 * 1000 + 4));
+    check_register(COEF + 16'(8 * 1000 + 6));
+    check_register(CTRL + 16'h2);
     finish();
   endtask
 
@@ -749,6 +797,37 @@ module mbf_tb;
     // below zero age 0 is read
     write_coefficients(0, BELOW_ZERO, BELOW_ZERO, BELOW_ZERO, BELOW_ZERO);
     run_frame();
+    check_status(0, 0);
+    write_register(STATUS, 32'h4);
+
+    // one read port of one patch at a time goes out of range, each in a slot of its own
+    write_coefficients(0, NORMAL);
+    for (int slot = 0; slot < 4 * PATCHES; slot++)
+      write_coefficient(peak_number(slot), peak_coefficient(peak_centre(slot)));
+    trigger(0, 1);
+    setup_wait();
+    fork
+      drive_window();
+      for (int slot = 0; slot < 4 * PATCHES; slot++) begin
+        wait (beat_number >= 8 * (peak_centre(slot) - 40));
+        check_status(1, 0);
+        if (slot == 4 * PATCHES - 1) begin
+          // the last slot falls in a register reset, which records no event
+          assert_register_reset(0.29 * period_ns);
+          wait (beat_number >= 8 * (peak_centre(slot) + 30));
+          reg_rst_n = 1'b1;
+          model.range_seen = 0;
+          advance(8);
+          check_status(1, 0);
+        end else begin
+          wait (beat_number >= 8 * (peak_centre(slot) + 30));
+          if (!model.range_seen) bench_fail($sformatf("bench sequence: slot %0d stayed in range", slot));
+          check_status(1, 0);
+          write_register(STATUS, 32'h4);
+        end
+      end
+    join
+    drain();
     check_status(0, 0);
     finish();
   endtask
@@ -888,6 +967,14 @@ module mbf_tb;
 
   task automatic test_coef_reset();
     start_up();
+
+    // the ignored-beat count saturates
+    write_register(CTRL, 32'h0000_0001);
+    drive_ignored(65540);
+    advance(8);
+    check_register(BEATS_IGNORED);
+    write_register(BEATS_IGNORED, 32'h0);
+    write_register(CTRL, 32'h0000_0070);
     write_geometry(40, 400);
     write_weights();
     write_coefficients(0, NORMAL);
@@ -986,16 +1073,16 @@ module mbf_tb;
     mbf_bus::idle();
     register_slot();
 
-    // triggers and accesses in the first cycles after the reset
+    // the core takes inputs from the third edge after the release
     release_core_reset();
     fork
       begin
-        trigger(1, 0);
-        advance(1);
-        trigger(1, 0);
+        trigger(0, 0);
+        trigger(0, 0);
         advance(1);
         trigger(0, 1);
       end
+      drive_ignored(4);
       check_coefficient(5, 1);
       write_register(SRC_XY + 16'(8 * 7), generator.next(), 4'hF, 1);
     join
@@ -1015,10 +1102,79 @@ module mbf_tb;
     run_window();
     drain();
     check_status(0, 0);
+    check_register(BEATS_IGNORED);
+
+    // an index other than 0 in the first cycle is refused and flagged
+    assert_core_reset(0.52 * period_ns);
+    advance(10);
+    release_core_reset();
+    fork
+      begin
+        trigger(1, 0);
+        trigger(1, 0);
+        trigger(1, 0);
+      end
+      drive_ignored(3);
+    join
+    advance(10);
+    check_status(0, 0);
+    check_register(BEATS_IGNORED);
+
+    // test_mode changes only while both resets are asserted. It bypasses the
+    // synchronizers, so the first edge after a release takes a trigger.
+    assert_core_reset(0.37 * period_ns);
+    assert_register_reset(0.0);
+    advance(4);
+    test_mode = 1'b1;
+    advance(4);
+    reg_rst_n = 1'b1;
+    advance(4);
+    write_geometry(40, 400);
+    write_weights();
+    write_register(CTRL, 32'h0000_0001);
+    release_core_reset();
+    core_release_cycle = cycle - 2;
+    trigger(0, 1);
+    advance(20);
+    check_status(-1, 1);
+    assert_core_reset(0.37 * period_ns);
+    advance(10);
+    release_core_reset();
+    core_release_cycle = cycle - 2;
+    advance(10);
+    check_status(0, 0);
+    register_reset(10);
+    advance(2);
+    check_configuration();
+    check_status(0, 0);
+    assert_core_reset(0.37 * period_ns);
+    assert_register_reset(0.0);
+    advance(4);
+    test_mode = 1'b0;
+    advance(4);
+    reg_rst_n = 1'b1;
+    release_core_reset();
+    advance(10);
+    check_status(0, 0);
+
+    // a trigger with index 0 in the third cycle starts setup at once
+    write_geometry(40, 400);
+    write_weights();
+    write_register(CTRL, 32'h0000_0001);
+    assert_core_reset(0.37 * period_ns);
+    advance(10);
+    release_core_reset();
+    advance(2);
+    trigger(0, 1);
+    setup_wait();
+    run_window();
+    drain();
+    check_status(0, 0);
     finish();
   endtask
 
   task automatic test_reg_reset();
+    longint release_cycle;
     start_up();
     configure(1, 0);
     trigger(0, 1);
@@ -1041,10 +1197,14 @@ module mbf_tb;
 
         // accesses in the first cycle after the reset wait for ready
         reg_rst_n = 1'b1;
+        release_cycle = cycle;
         fork
           check_register(CTRL, 1);
           write_register(APOD0, generator.next(), 4'hF, 1);
         join
+        if (axi.read_accepted_cycle > release_cycle + 17 || axi.write_accepted_cycle > release_cycle + 17)
+          bench_fail($sformatf("requests after a register reset accepted at cycles %0d and %0d after its release",
+                               axi.read_accepted_cycle - release_cycle, axi.write_accepted_cycle - release_cycle));
         check_configuration();
         check_status(1, 0, 0, 0);
         check_register(BEATS_IGNORED);
@@ -1076,6 +1236,17 @@ module mbf_tb;
           out_ready = generator.chance(500);
           advance(1);
         end
+
+        // words dropped while the register domain is in reset are not recorded
+        out_ready = 1'b0;
+        advance(100);
+        assert_register_reset(0.29 * period_ns);
+        advance(400);
+        out_ready = 1'b1;
+        advance(20);
+        reg_rst_n = 1'b1;
+        advance(8);
+        check_status(1, 0, 0, 0);
         out_ready = 1'b0;
         advance(1000);
         repeat (2000) begin
@@ -1139,9 +1310,23 @@ module mbf_tb;
     check_status(0, 0);
     write_register(STATUS, 32'h2);
 
-    // one-emission frames
+    // one-emission frames back to back, with patch 2 at the source so that its last period lands in the image
     write_register(CTRL, 32'h0000_0001);
-    run_frame();
+    write_register(SRC_XY, shadow.position[2]);
+    write_register(SRC_Z, 32'h0);
+    trigger(0, 1);
+    setup_wait();
+    fork
+      run_window();
+      begin
+        wait (beat_number >= 9000);
+        write_weights();
+      end
+    join
+    trigger(0, 1);
+    setup_wait();
+    run_window();
+    drain();
     advance(4);
     trigger(1, 0);
     advance(20);
