@@ -1,4 +1,4 @@
-# continuous integration: bench and mutants at both levels, the tile through
+# continuous integration: bench, coverage and mutants at both levels, the tile through
 # placement with its checks, equivalence of the placed netlist, and the early
 # sign-off runs. Everything goes to build/ci, apart from the flow's own work.
 
@@ -19,9 +19,14 @@ ci: ci-docs ci-model ci-bench ci-place ci-placed-checks ci-floorplan ci-eqcheck 
 ci-model:
 	$(PYTHON) -m unittest discover model
 
-ci-bench:
-	$(SIGNOFF) run signoff/mbf_tile.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_WORK)/bench_tile
-	$(SIGNOFF) run signoff/mbf_top.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_WORK)/bench_top
+ci-bench: ci-bench-tile ci-bench-top
+
+.PHONY: ci-bench-tile ci-bench-top
+ci-bench-tile:
+	$(SIGNOFF) run signoff/mbf_tile.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_WORK)/bench_tile
+
+ci-bench-top:
+	$(SIGNOFF) run signoff/mbf_top.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_WORK)/bench_top
 
 ci-place: synth-tile synth-top
 	$(CI_PNR) tile-place
