@@ -51,6 +51,16 @@ module mbf_axi_master (
   // reg_phase is high in the clk cycle that ends with a reg_clk edge
   always @(posedge strobe) edge_next = reg_phase;
 
+  // a response comes only for an accepted request
+  bit write_open = 0;
+  bit read_open = 0;
+  always @(posedge strobe) begin
+    if (reg_phase === 1'b1 && reg_rst_n === 1'b1) begin
+      if (bvalid === 1'b1 && !write_open) bench_fail("write response with no write accepted");
+      if (rvalid === 1'b1 && !read_open) bench_fail("read data with no read accepted");
+    end
+  end
+
   always @(posedge clk) begin
     cycle = cycle + 1;
     edge_last = edge_next;
@@ -112,7 +122,10 @@ module mbf_axi_master (
       end
       if (awvalid && awready === 1'b1) address_done = 1;
       if (wvalid && wready === 1'b1) data_done = 1;
-      if (address_done && data_done) write_accepted_cycle = cycle + 1;
+      if (address_done && data_done) begin
+        write_accepted_cycle = cycle + 1;
+        write_open = 1;
+      end
       edges++;
       @(negedge clk);
       if (address_done) awvalid = 1'b0;
@@ -142,6 +155,7 @@ module mbf_axi_master (
       if (edges >= hold) bready = 1'b1;
     end
     @(negedge clk);
+    write_open = 0;
     bready = 1'b0;
   endtask
 
@@ -174,6 +188,7 @@ module mbf_axi_master (
       if (arready === 1'b1) begin
         address_done = 1;
         read_accepted_cycle = cycle + 1;
+        read_open = 1;
       end
       @(negedge clk);
       if (address_done) arvalid = 1'b0;
@@ -201,6 +216,7 @@ module mbf_axi_master (
       if (edges >= hold) rready = 1'b1;
     end
     @(negedge clk);
+    read_open = 0;
     rready = 1'b0;
   endtask
 

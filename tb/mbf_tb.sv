@@ -895,12 +895,12 @@ module mbf_tb;
   endtask
 
   // a write that may be cut off by a register reset leaves its half old or new
-  task automatic write_coefficient_half(int word, int half, bit [31:0] value, bit may_abort);
+  task automatic write_coefficient_half(int word, int half, bit [31:0] value, bit may_abort, bit immediate = 0);
     logic [1:0] response;
     bit aborted;
     bit [31:0] old_value;
     old_value = shadow.coef[word][32 * half +: 32];
-    mbf_bus::write(COEF + 16'(8 * word + 4 * half), value, 4'hF, 0, response, aborted);
+    mbf_bus::write(COEF + 16'(8 * word + 4 * half), value, 4'hF, immediate, response, aborted);
     if (!aborted && response !== OKAY) bench_fail($sformatf("coefficient write %0d: response %b", word, response));
     if (aborted && !may_abort) bench_fail($sformatf("coefficient write %0d was cut off", word));
     shadow.coef[word][32 * half +: 32] = value;
@@ -908,18 +908,96 @@ module mbf_tb;
     shadow.coef_either[word][half] = aborted;
   endtask
 
+  function automatic void compare_coefficient(int word, int half, logic [31:0] data);
+    if (data !== shadow.coef[word][32 * half +: 32]
+        && !(shadow.coef_either[word][half] && data === shadow.coef_other[word][32 * half +: 32]))
+      bench_fail($sformatf("coefficient word %0d half %0d reads %h, expected %h%s", word, half, data,
+                           shadow.coef[word][32 * half +: 32], shadow.coef_either[word][half]
+                           ? $sformatf(" or %h", shadow.coef_other[word][32 * half +: 32]) : ""));
+    shadow.coef[word][32 * half +: 32] = data;
+    shadow.coef_either[word][half] = 0;
+  endfunction
+
   task automatic check_coefficient(int word, bit immediate = 0);
     logic [31:0] data [2];
     read_register(COEF + 16'(8 * word), data[0], immediate);
     read_register(COEF + 16'(8 * word + 4), data[1]);
-    for (int half = 0; half < 2; half++)
-      if (data[half] !== shadow.coef[word][32 * half +: 32]
-          && !(shadow.coef_either[word][half] && data[half] === shadow.coef_other[word][32 * half +: 32]))
-        bench_fail($sformatf("coefficient word %0d half %0d reads %h, expected %h%s", word, half, data[half],
-                             shadow.coef[word][32 * half +: 32], shadow.coef_either[word][half]
-                             ? $sformatf(" or %h", shadow.coef_other[word][32 * half +: 32]) : ""));
-    shadow.coef[word] = {data[1], data[0]};
-    shadow.coef_either[word] = 2'b00;
+    for (int half = 0; half < 2; half++) compare_coefficient(word, half, data[half]);
+  endtask
+
+  // a read that a register reset may cut off
+  task automatic read_coefficient_half(int word, int half, bit may_abort, bit immediate = 0);
+    logic [31:0] data;
+    logic [1:0] response;
+    bit aborted;
+    mbf_bus::read(COEF + 16'(8 * word + 4 * half), immediate, data, response, aborted);
+    if (aborted && !may_abort) bench_fail($sformatf("coefficient read %0d was cut off", word));
+    if (!aborted) begin
+      if (response !== OKAY) bench_fail($sformatf("coefficient read %0d: response %b", word, response));
+      compare_coefficient(word, half, data);
+    end
+  endtask
+
+  task automatic coefficient_access(bit read, int word, bit may_abort);
+    if (read) read_coefficient_half(word, 1, may_abort);
+    else write_coefficient_half(word, 1, generator.next(), may_abort);
+  endtask
+
+  function automatic longint accepted_cycle(bit read);
+    return read ? axi.read_accepted_cycle : axi.write_accepted_cycle;
+  endfunction
+
+  task automatic release_reset(bit core);
+    if (core) begin
+      release_core_reset();
+    end else begin
+      reg_rst_n = 1'b1;
+    end
+  endtask
+
+  // other words accessed after a release, from its first cycle or after a quiet spell, then the cut-off word read back
+  task automatic after_release(bit core, int word, int other, bit quiet, int order);
+    longint released;
+    released = cycle;
+    if (quiet) advance(24);
+    mbf_bus::write_order = order;
+    mbf_bus::write_lag = 3;
+    fork
+      read_coefficient_half(other, 1, 0, 1);
+      write_coefficient_half(other + 1, 0, generator.next(), 0, 1);
+    join
+    mbf_bus::write_order = 0;
+    mbf_bus::write_lag = 0;
+    if (!core && !quiet && axi.read_accepted_cycle > released + 17)
+      bench_fail($sformatf("coefficient read accepted %0d cycles after a register reset was released",
+                           axi.read_accepted_cycle - released));
+    check_coefficient(word);
+    check_coefficient(other);
+    check_coefficient(other + 1);
+  endtask
+
+  // odd edges take the reset just before the edge, even edges early in the low phase of a reg_phase cycle
+  task automatic reset_in_access(bit core, bit read, int word, int other, int edges);
+    longint mark;
+    longint accepted;
+    real delay_ns;
+    delay_ns = edges % 2 == 1 ? low_ns - 0.010 : 0.2;
+    mark = accepted_cycle(read);
+    fork
+      coefficient_access(read, word, !core);
+      begin
+        wait (accepted_cycle(read) != mark);
+        accepted = accepted_cycle(read);
+        wait (cycle >= accepted + longint'(edges) - 1);
+        @(negedge clk);
+        if (core) assert_core_reset(delay_ns);
+        else assert_register_reset(delay_ns);
+        advance(3 + edges % 3);
+        release_reset(core);
+        after_release(core, word, other, edges > 4, edges % 3);
+      end
+    join
+    advance(8);
   endtask
 
   // reset asserted 10 ps before the clk edge that lies edges after the write's acceptance
@@ -942,6 +1020,41 @@ module mbf_tb;
       end
     join
     advance(20);
+  endtask
+
+  // index 0 with nothing else to do, so that its window stays pending until a core reset
+  task automatic start_setup(output longint start);
+    if (!shadow.arm) write_register(CTRL, 32'h0000_0001);
+    register_slot();
+    trigger(0, 1);
+    start = cycle;
+    advance(30);
+  endtask
+
+  task automatic clear_window();
+    assert_core_reset(0.37 * period_ns);
+    advance(6);
+    release_core_reset();
+    advance(6);
+  endtask
+
+  // an access that waited behind setup, cut off lead edges before its answer would come
+  task automatic reset_behind_setup(bit core, bit read, int word, int other, int answer, int lead, int hold);
+    longint start;
+    start_setup(start);
+    fork
+      coefficient_access(read, word, !core);
+      begin
+        wait (cycle >= start + longint'(answer - lead));
+        @(negedge clk);
+        if (core) assert_core_reset(low_ns - 0.010);
+        else assert_register_reset(low_ns - 0.010);
+        advance(hold);
+        release_reset(core);
+        after_release(core, word, other, lead % 4 == 3, lead % 3);
+      end
+    join
+    clear_window();
   endtask
 
   // the register port answers during a core reset, a coefficient access waits for its end
@@ -1037,9 +1150,31 @@ module mbf_tb;
     join
     advance(20);
 
+    // resets at each edge of a coefficient access, then other words from the first cycle after the release
+    clear_window();
+    for (int word = 640; word < 768; word++) write_coefficient(word, {generator.next(), generator.next()});
+    for (int kind = 0; kind < 4; kind++)
+      for (int edges = 1; edges <= 8; edges++)
+        reset_in_access(kind / 2, kind % 2, 640 + 8 * kind + edges - 1, 672 + 16 * kind + 2 * (edges - 1), edges);
+
+    // the same at the end of a wait behind setup, timed from an undisturbed access
+    for (int kind = 0; kind < 4; kind++) begin
+      longint start;
+      int answer;
+      start_setup(start);
+      coefficient_access(kind % 2, 736 + kind, 0);
+      answer = int'(cycle - start);
+      clear_window();
+      for (int lead = 1; lead <= 10; lead++)
+        reset_behind_setup(kind / 2, kind % 2, 740 + kind, 744 + 2 * (lead % 8), answer, lead, 4);
+      for (int lead = 20; lead <= 100; lead += 20)
+        reset_behind_setup(kind / 2, kind % 2, 740 + kind, 760 + lead / 20, answer, lead, 10);
+    end
+
     // read back
     for (int word = 0; word < 128; word++) check_coefficient(word);
     for (int word = 512; word < 608; word++) check_coefficient(word);
+    for (int word = 640; word < 768; word++) check_coefficient(word);
     check_status(-1, -1, 0);
     finish();
   endtask
@@ -1147,6 +1282,18 @@ module mbf_tb;
     advance(2);
     check_configuration();
     check_status(0, 0);
+
+    // coefficient accesses from the first cycle after a register reset in test mode
+    for (int hold = 3; hold <= 6; hold++) begin
+      assert_register_reset(0.37 * period_ns);
+      advance(hold);
+      reg_rst_n = 1'b1;
+      fork
+        check_coefficient(5 + hold, 1);
+        write_coefficient_half(20 + hold, hold % 2, generator.next(), 0, 1);
+      join
+      check_coefficient(20 + hold);
+    end
     assert_core_reset(0.37 * period_ns);
     assert_register_reset(0.0);
     advance(4);
