@@ -6,7 +6,7 @@ FLOW_HOME ?= /opt/orfs/flow
 PNR_EXE   ?= /usr/local/bin/laypnr
 PNR_DRAW  ?= $(shell command -v openroad)
 PNR_WORK  ?= $(PNR_ROOT)/build/flow
-PNR_CORES ?= 4
+PNR_CORES ?= 8
 PYTHON    ?= python3
 
 PNR_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -24,28 +24,39 @@ pnr_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 pnr_stage = $(call pnr_flow,$(1),$(2)) -o $(call pnr_results,$(1))/1_2_yosys.v \
 	-o $(call pnr_results,$(1))/1_2_yosys.sdc
 
+# pictures are drawn as PPM and written as PNG of a few colours, which keeps
+# them small enough for the documents
+pnr_image = mkdir -p $(PNR_WORK)/images && QT_QPA_PLATFORM=offscreen $(call pnr_stage,$(1),$(2)) run \
+	OPENROAD_EXE=$(PNR_DRAW) RUN_SCRIPT=$(PNR_ROOT)/flow/save_image.tcl RUN_LOG_NAME_STEM=$(3) \
+	IMAGE_SOURCE=$(4) IMAGE_FILE=$(PNR_WORK)/images/$(5).ppm && \
+	$(PYTHON) $(PNR_ROOT)/flow/compact_png.py $(PNR_WORK)/images/$(5).ppm $(PNR_ROOT)/doc/images/$(5).png
+
 TILE_RESULTS := $(call pnr_results,mbf_tile)
 TOP_RESULTS  := $(call pnr_results,mbf_top)
 
-.PHONY: tile-floorplan tile-global-place tile-place tile-views tile-report tile-redo
-.PHONY: top-floorplan top-global-place top-place top-report top-redo
+.PHONY: tile-floorplan tile-global-place tile-place tile-cts tile-global-route tile-route tile-eco
+.PHONY: tile-final tile-views tile-report tile-report-final tile-redo
+.PHONY: top-floorplan top-global-place top-place top-cts top-global-route top-route top-eco
+.PHONY: top-final top-report top-report-final top-redo
 
-# a stage redone on its own, such as STEP=3_3_place_gp, and the later ones
-# by their dates
+# a stage redone on its own, such as STEP=4_1_cts, and the later ones by
+# their dates up to REDO_UNTIL
+REDO_UNTIL ?= final
+
 tile-redo:
 	$(call pnr_stage,mbf_tile,$(TILE_NETLIST)) do-$(STEP)
-	$(MAKE) -f $(PNR_MAKEFILE) tile-place
+	$(MAKE) -f $(PNR_MAKEFILE) tile-$(REDO_UNTIL)
 
 top-redo:
 	$(call pnr_stage,mbf_top,$(TOP_NETLIST)) do-$(STEP)
-	$(MAKE) -f $(PNR_MAKEFILE) top-place
+	$(MAKE) -f $(PNR_MAKEFILE) top-$(REDO_UNTIL)
 
-# sizes, with the low end of the growth allowance for the tile, because its
-# cells grew by 10% through the clock tree and hold repair in a trial
+# sizes. The tile's cells grew by 8.6% over its scan netlist through the tree,
+# repair and diodes, so its allowance of 9% lands the final layout near 52%
 $(PNR_WORK)/floorplan/mbf_tile.mk: $(TILE_NETLIST) $(PNR_ROOT)/flow/floorplan.py
 	mkdir -p $(dir $@)
 	$(PYTHON) $(PNR_ROOT)/flow/floorplan.py tile --top mbf_tile --netlist $(TILE_NETLIST) \
-		--lef $(PNR_PLATFORM)/lef/sg13g2_stdcell.lef --margin 10 --growth 0.15 --out $@
+		--lef $(PNR_PLATFORM)/lef/sg13g2_stdcell.lef --margin 10 --growth 0.09 --out $@
 
 $(PNR_WORK)/floorplan/mbf_top.mk: $(TOP_NETLIST) $(TILE_RESULTS)/mbf_tile.lef $(PNR_ROOT)/flow/floorplan.py
 	mkdir -p $(dir $@)
@@ -68,24 +79,54 @@ tile-global-place: tile-floorplan
 tile-place: tile-global-place
 	$(call pnr_stage,mbf_tile,$(TILE_NETLIST)) place
 
-# the top's views of the placed tile, one corner a session
-tile-views: tile-place
+tile-cts: tile-place
+	$(call pnr_stage,mbf_tile,$(TILE_NETLIST)) cts
+
+tile-global-route: tile-cts
+	$(call pnr_stage,mbf_tile,$(TILE_NETLIST)) $(TILE_RESULTS)/5_1_grt.odb
+
+tile-route: tile-global-route
+	$(call pnr_stage,mbf_tile,$(TILE_NETLIST)) route
+
+# the last timing misses are mended on the routed and filled database, which
+# becomes the input of the final stage
+tile-eco: tile-route
+	$(MAKE) -f $(PNR_MAKEFILE) $(TILE_RESULTS)/5_4_eco.odb
+
+$(TILE_RESULTS)/5_4_eco.odb: $(TILE_RESULTS)/5_3_fillcell.odb $(PNR_ROOT)/flow/eco.tcl
+	$(call pnr_stage,mbf_tile,$(TILE_NETLIST)) run RUN_SCRIPT=$(PNR_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $@ $(TILE_RESULTS)/5_route.odb
+
+# the flow's own finish streams the GDS again on every call, which gives a new
+# file for an unchanged layout, so the GDS is made here from the DEF's date
+tile-final: tile-eco
+	$(call pnr_stage,mbf_tile,$(TILE_NETLIST)) $(TILE_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.sdc
+	$(MAKE) -f $(PNR_MAKEFILE) $(TILE_RESULTS)/6_final.gds
+
+$(TILE_RESULTS)/6_final.gds: $(TILE_RESULTS)/6_final.def
+	$(call pnr_stage,mbf_tile,$(TILE_NETLIST)) do-gds
+
+# the top's views of the final tile, one corner a session
+tile-views: tile-final
 	$(MAKE) -f $(PNR_MAKEFILE) $(TILE_RESULTS)/mbf_tile.lef
 
-$(TILE_RESULTS)/mbf_tile.lef: $(TILE_RESULTS)/3_place.odb
-	grep -v set_driving_cell $(TILE_RESULTS)/3_place.sdc > $(TILE_RESULTS)/3_place_views.sdc
-	for corner in slow fast; do \
+$(TILE_RESULTS)/mbf_tile.lef: $(TILE_RESULTS)/6_final.odb $(PNR_ROOT)/flow/write_views.tcl
+	grep -v set_driving_cell $(TILE_RESULTS)/6_final.sdc > $(TILE_RESULTS)/6_final_views.sdc
+	for corner in slow typ fast; do \
 		$(call pnr_stage,mbf_tile,$(TILE_NETLIST)) run RUN_SCRIPT=$(PNR_ROOT)/flow/write_views.tcl \
-			RUN_LOG_NAME_STEM=3_9_views_$$corner VIEW_CORNER=$$corner VIEW_SOURCE=3_place \
-			VIEW_SDC=$(TILE_RESULTS)/3_place_views.sdc || exit 1; \
+			RUN_LOG_NAME_STEM=6_9_views_$$corner VIEW_CORNER=$$corner VIEW_SOURCE=6_final \
+			VIEW_SDC=$(TILE_RESULTS)/6_final_views.sdc || exit 1; \
 	done
 
 tile-report: tile-place
 	$(call pnr_stage,mbf_tile,$(TILE_NETLIST)) run RUN_SCRIPT=$(PNR_ROOT)/flow/report_placed.tcl \
 		RUN_LOG_NAME_STEM=3_7_report_placed
-	QT_QPA_PLATFORM=offscreen $(call pnr_stage,mbf_tile,$(TILE_NETLIST)) run OPENROAD_EXE=$(PNR_DRAW) \
-		RUN_SCRIPT=$(PNR_ROOT)/flow/save_image.tcl RUN_LOG_NAME_STEM=3_8_image \
-		IMAGE_FILE=$(PNR_ROOT)/doc/images/mbf_tile_placed.png
+	$(call pnr_image,mbf_tile,$(TILE_NETLIST),3_8_image,3_place,mbf_tile_placed)
+
+tile-report-final: tile-final
+	$(call pnr_stage,mbf_tile,$(TILE_NETLIST)) run RUN_SCRIPT=$(PNR_ROOT)/flow/report_final.tcl \
+		RUN_LOG_NAME_STEM=6_7_report_final
+	$(call pnr_image,mbf_tile,$(TILE_NETLIST),6_8_image,6_final,mbf_tile_routed)
 
 # top, on the tile's views
 $(TOP_RESULTS)/1_synth.odb: $(TOP_NETLIST) $(PNR_WORK)/floorplan/mbf_top.mk
@@ -100,16 +141,44 @@ top-global-place: top-floorplan
 top-place: top-global-place
 	$(call pnr_stage,mbf_top,$(TOP_NETLIST)) place
 
+top-cts: top-place
+	$(call pnr_stage,mbf_top,$(TOP_NETLIST)) cts
+
+top-global-route: top-cts
+	$(call pnr_stage,mbf_top,$(TOP_NETLIST)) $(TOP_RESULTS)/5_1_grt.odb
+
+top-route: top-global-route
+	$(call pnr_stage,mbf_top,$(TOP_NETLIST)) route
+
+top-eco: top-route
+	$(MAKE) -f $(PNR_MAKEFILE) $(TOP_RESULTS)/5_4_eco.odb
+
+$(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(PNR_ROOT)/flow/eco.tcl
+	$(call pnr_stage,mbf_top,$(TOP_NETLIST)) run RUN_SCRIPT=$(PNR_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $@ $(TOP_RESULTS)/5_route.odb
+
+top-final: top-eco
+	$(call pnr_stage,mbf_top,$(TOP_NETLIST)) $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.sdc
+	$(MAKE) -f $(PNR_MAKEFILE) $(TOP_RESULTS)/6_final.gds
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.def $(TILE_RESULTS)/6_final.gds
+	$(call pnr_stage,mbf_top,$(TOP_NETLIST)) do-gds
+
 top-report: top-place
 	$(call pnr_stage,mbf_top,$(TOP_NETLIST)) run RUN_SCRIPT=$(PNR_ROOT)/flow/report_placed.tcl \
 		RUN_LOG_NAME_STEM=3_7_report_placed
-	QT_QPA_PLATFORM=offscreen $(call pnr_stage,mbf_top,$(TOP_NETLIST)) run OPENROAD_EXE=$(PNR_DRAW) \
-		RUN_SCRIPT=$(PNR_ROOT)/flow/save_image.tcl RUN_LOG_NAME_STEM=3_8_image \
-		IMAGE_FILE=$(PNR_ROOT)/doc/images/mbf_top_placed.png
+	$(call pnr_image,mbf_top,$(TOP_NETLIST),3_8_image,3_place,mbf_top_placed)
 
-# floorplan and scan checks on a placed stage, 3_place unless CHECK_STAGE names another
+top-report-final: top-final
+	$(call pnr_stage,mbf_top,$(TOP_NETLIST)) run RUN_SCRIPT=$(PNR_ROOT)/flow/report_final.tcl \
+		RUN_LOG_NAME_STEM=6_7_report_final
+	$(call pnr_image,mbf_top,$(TOP_NETLIST),6_8_image,6_final,mbf_top_routed)
+
+# floorplan and scan checks on a placed stage, 3_place unless CHECK_STAGE names
+# another, with the final utilization band on 6_final
 CHECK_STAGE ?= 3_place
-PNR_CHECK = $(PYTHON) $(PNR_ROOT)/scripts/check_floorplan.py --lef $(PNR_PLATFORM)/lef/sg13g2_stdcell.lef
+PNR_CHECK = $(PYTHON) $(PNR_ROOT)/scripts/check_floorplan.py --lef $(PNR_PLATFORM)/lef/sg13g2_stdcell.lef \
+	$(if $(filter 6_%,$(CHECK_STAGE)),--stage final)
 
 .PHONY: tile-check top-check
 tile-check:
