@@ -3,7 +3,8 @@ read_lef $::env(SC_LEF)
 foreach lef [expr {[info exists ::env(ADDITIONAL_LEFS)] ? $::env(ADDITIONAL_LEFS) : {}}] {
   read_lef $lef
 }
-read_def $::env(RESULTS_DIR)/3_place.def
+read_def $::env(RESULTS_DIR)/$::env(IMAGE_SOURCE).def
+set ::routed [expr {$::env(IMAGE_SOURCE) != "3_place"}]
 
 # cells coloured by unit, in the order of the highlight groups
 set ::units [dict get {
@@ -17,6 +18,12 @@ gui::show {
   gui::set_display_controls "Instances/*" visible true
   gui::set_display_controls "Shape Types/*" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
+  if {$::routed} {
+    gui::set_display_controls "Layers/*" visible true
+    gui::set_display_controls "Nets/Signal" visible true
+    gui::set_display_controls "Nets/Clock" visible true
+    gui::set_display_controls "Instances/Physical/*" visible false
+  }
   set group 0
   foreach unit $::units {
     select -type Inst -name "$unit.*" -highlight $group

@@ -116,3 +116,58 @@ foreach unit $order {
 
 # the cells that tied scan_out low now drive nothing
 eliminate_dead_logic
+
+# The ports were buffered before the chains existed, so a scan port that now
+# meets a flop directly gets a buffer of its own beside it
+set port_buffer [[ord::get_db] findMaster sg13g2_buf_1]
+set buffered 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  foreach name [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
+    set port [$block findBTerm $name]
+    set net [$port getNet]
+    set others [$net getITerms]
+    if {[llength $others] == 1
+        && [string match sg13g2_buf* [[[[lindex $others 0] getInst] getMaster] getName]]} {
+      continue
+    }
+    set buffer [odb::dbInst_create $block $port_buffer "scan_port_buffer_$buffered"]
+    set inner [odb::dbNet_create $block "scan_port_net_$buffered"]
+    set box [[lindex [$port getBPins] 0] getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    if {[$port getIoType] == "INPUT"} {
+      foreach iterm $others {
+        $iterm disconnect
+        $iterm connect $inner
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $inner
+    } else {
+      $port disconnect
+      $port connect $inner
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $inner
+    }
+    incr buffered
+  }
+}
+puts "scan: $buffered scan ports buffered"
+global_connect
+
+# Later repairs take out buffers that gain no time, port buffers among them,
+# and sign-off wants a buffer at every port, so these are kept as they are
+set kept 0
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {$net == "NULL" || [$net getSigType] != "SIGNAL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf* [[$inst getMaster] getName]]} {
+      set_dont_touch [get_cells [$inst getName]]
+      incr kept
+    }
+  }
+}
+puts "scan: $kept port buffers kept"

@@ -1,5 +1,5 @@
 # one corner a session: with several loaded, every view takes the slow
-# clock-to-output
+# clock-to-output, which hides hold misses at the top
 set corner $::env(VIEW_CORNER)
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $lib
@@ -7,9 +7,16 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
 read_db $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).odb
 
 # the view's SDC has no driving cells, which would count into every arc
+set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
+set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+set spef $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).spef
+if {[file exists $spef]} {
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
 
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner \

@@ -5,6 +5,13 @@ patience = 4
 # the tile's views; CI points this at its own placed tile with -D tile=...
 [vars]
 tile = "build/flow/results/ihp-sg13g2/mbf_tile/base"
+# the tile's own whole sign-off run, which levels and the decks read
+tile_signoff = "build/signoff/mbf_tile"
+
+# the top holds over 10,000 cells, so the decks run as at a release, without
+# the kit's extra rules, which take over an hour on one core at this size
+[decks]
+extra_rules = false
 
 [files]
 synth = "build/synth/mbf_top/synth.v"
@@ -30,6 +37,7 @@ name = "mbf_tile"
 lef = "$tile/mbf_tile.lef"
 gds = "$tile/6_final.gds"
 lib = { slow = "$tile/mbf_tile_slow.lib", typical = "$tile/mbf_tile_typ.lib", fast = "$tile/mbf_tile_fast.lib" }
+report = "$tile_signoff/report.json"
 
 # scan ports are idle in func and given half a period there; clock and resets only need their driver
 [[timing.port]]

@@ -7,6 +7,7 @@ FLOW_SCRIPTS := $(PROJECT_ROOT)/flow
 # synthesis
 export SYNTH_NETLIST_FILES ?= $(PROJECT_ROOT)/build/synth/mbf_tile/synth.v
 export SDC_FILE            ?= $(PROJECT_ROOT)/constraints/mbf_tile.flow.sdc
+export FLOW_SDC             = $(SDC_FILE)
 export CORNERS              = slow fast
 
 # floorplan: die and core from the netlist (flow/floorplan.py)
@@ -23,3 +24,14 @@ export PLACE_DENSITY         = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 export TNS_END_PERCENT       = 100
+
+# clock tree below the root gate, with leaves of 8 for the kit's fanout limit,
+# and repair after the tree on constraints read again
+export CTS_CLUSTER_SIZE       = 8
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 0.05
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route.tcl
+export FILL_CELLS           = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
