@@ -44,7 +44,9 @@ about 0.8 ns of delay as the plan foresees.
 
 .. image:: ../doc/images/mbf_top_placed.png
 
-The pictures colour the cells by unit. In the tile the delay state is yellow, the register file
+The pictures are redrawn on each placement, and these show those of ``route-tile-3`` and ``route-top-8``,
+whose floorplans differ from the ones above in the sizes of the tile and the die. They
+colour the cells by unit. In the tile the delay state is yellow, the register file
 green, the sum and multiply cyan and the control magenta. At the top the setup is green, the
 register interface yellow, the compounding cyan (with its banks), the output queue magenta and
 the feeder red.

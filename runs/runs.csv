@@ -11,3 +11,34 @@ placement-top-4,mbf_top,14609,3_place,0.364,0.000,-0.618,4,not run,5724250,"seco
 placement-top-5,mbf_top,14609,3_place,-0.289,-0.577,-0.653,204,not run,5727376,queue region over the east half of the last column
 placement-top-6,mbf_top,14609,3_place,0.407,0.000,-0.619,1,not run,5722532,tile row 250 um short of the east edge
 placement-top-7,mbf_top,14581,3_place,0.526,0.000,-0.632,0,not run,5655540,"third netlists, tiles of 851 um"
+placement-tile-5,mbf_tile,12986,3_place,1.859,0.000,0.023,0,not run,378783,"HISTORY_DEPTH 12 netlist, growth allowance 15%"
+placement-top-8,mbf_top,14635,3_place,0.212,0.000,-0.538,0,not run,6142535,"HISTORY_DEPTH 12 netlists, on the views of placement-tile-5"
+route-tile-1,mbf_tile,12986,4_1_cts,1.849,0.000,0.051,not run,not run,not read,"tree at leaves of 8, repair after the tree on the SDC read again, hold margin 0.05"
+route-tile-1,mbf_tile,12986,5_1_grt,1.687,0.000,not read,0,not run,not read,"adjustments 0.65, 0.15, 0.15 on Metal2 to Metal4"
+route-tile-1,mbf_tile,12986,6_final,1.850,0.000,0.028,0,0,394659,sign-off port_buffers failed on three scan ports
+route-tile-2,mbf_tile,12986,4_1_cts,1.744,0.000,0.051,not run,not run,394648,scan ports buffered after stitching
+route-tile-2,mbf_tile,12986,5_1_grt,1.771,0.000,0.068,0,not run,396138,
+route-tile-2,mbf_tile,12986,6_final,2.002,0.000,0.066,0,0,396247,whole sign-off fails only mutants and record
+route-top-1,mbf_top,14635,4_1_cts,0.311,0.000,0.100,not run,not run,6147555,"on the views of route-tile-2, hold margin 0.1, 522 diodes at the tiles"
+route-top-1,mbf_top,14635,5_1_grt,0.273,0.000,0.101,186,not run,6173510,"tile's adjustments 0.65, 0.15, 0.15; stopped"
+route-top-2,mbf_top,14635,5_1_grt,not read,not read,not read,6,not run,not read,Metal2 at 0.3; stopped
+route-top-3,mbf_top,14635,5_1_grt,not read,not read,not read,2,not run,not read,"Metal2 0.2, Metal3 and Metal4 0.1; stopped"
+route-top-4,mbf_top,14635,5_1_grt,0.201,0.000,0.100,1,not run,6172200,"Metal2 0.15, Metal3 and Metal4 0.05"
+route-top-4,mbf_top,14635,6_final,0.426,0.000,0.009,1,0,6172205,sign-off setup -2.536 from reg_rst_n to s_axi_wready
+route-top-5,mbf_top,14635,6_final,0.156,0.000,0.013,2,0,6173486,"reg_rst_n among the register pins, flow SDC bounds the resets' late side; sign-off port_buffers failed on smp_data[78], tile at 49.0%"
+route-tile-3,mbf_tile,12986,3_place,1.761,0.000,0.018,0,not run,380053,"growth allowance 9%, die 895.20 x 899.64, port buffers dont_touch"
+route-tile-3,mbf_tile,12986,4_1_cts,1.663,0.000,0.050,not run,not run,397178,
+route-tile-3,mbf_tile,12986,5_1_grt,1.689,0.000,0.052,0,not run,398056,
+route-tile-3,mbf_tile,12986,6_final,1.902,0.000,0.060,0,0,398154,final utilization 51.9%
+route-top-6,mbf_top,14635,3_place,0.225,0.000,-0.635,0,not run,5968693,"on the views of route-tile-3, die 4862.40 x 2434.32, port buffers dont_touch"
+route-top-6,mbf_top,14635,4_1_cts,-0.013,-0.013,0.100,not run,not run,5981398,
+route-top-6,mbf_top,14635,5_1_grt,0.063,0.000,0.099,0,not run,6008610,
+route-top-6,mbf_top,14635,6_final,0.228,0.000,0.131,0,0,6013569,"ECO on the extracted route: hold -0.012 at u_bank0 A_ADDR[2] and 161 ends under the 0.1 margin, 558 hold buffers"
+route-top-7,mbf_top,14514,3_place,-0.850,-5.189,-0.620,0,not run,5971054,"netlist with the reset bypass muxes kept; flow SDC still bounds the resets' late side"
+route-top-7,mbf_top,14514,4_1_cts,-0.866,-1.612,0.100,not run,not run,5983513,
+route-top-7,mbf_top,14514,5_1_grt,-0.764,-1.428,0.100,3,not run,6003200,
+route-top-7,mbf_top,14514,6_final,-0.576,-1.091,0.132,3,0,6008008,misses are rst_n through the test bypass to s_axi_awready and s_axi_arready
+route-top-8,mbf_top,14514,3_place,0.189,0.000,-0.531,0,not run,5968232,"resets' late side untimed in the flow again, reg_rst_n back at the middle of the north edge"
+route-top-8,mbf_top,14514,4_1_cts,-0.009,-0.009,0.101,not run,not run,5980180,
+route-top-8,mbf_top,14514,5_1_grt,-0.066,-0.071,0.100,0,not run,5998060,
+route-top-8,mbf_top,14514,6_final,0.073,0.000,0.009,0,0,5998057,ECO found nothing to mend

@@ -1,0 +1,36 @@
+name,figure,value
+mbf_tile,bench_cycles_per_sample_period,8
+mbf_tile,bench_idle_end_ns,88916.7
+mbf_tile,bench_idle_start_ns,11890.9
+mbf_tile,bench_workload_end_ns,382898
+mbf_tile,bench_workload_start_ns,65071.5
+mbf_tile,cell_area_um2,398154
+mbf_tile,core_area_um2,767375
+mbf_tile,die_area_um2,805358
+mbf_tile,excepted_endpoints,0
+mbf_tile,exceptions,2
+mbf_tile,hold_slack_ns,0.050298
+mbf_tile,period_ns,9.615
+mbf_tile,power_mw,12.532
+mbf_tile,setup_slack_ns,1.82514
+mbf_tile,synth_cells,12986
+mbf_tile,timed_endpoints,17764
+mbf_tile,wire_length_um,882243
+mbf_top,bench_cycles_per_sample_period,8
+mbf_top,bench_idle_end_ns,88916.7
+mbf_top,bench_idle_start_ns,11890.9
+mbf_top,bench_workload_end_ns,382898
+mbf_top,bench_workload_start_ns,65071.5
+mbf_top,cell_area_um2,399342
+mbf_top,core_area_um2,1.15198e+07
+mbf_top,die_area_um2,1.18366e+07
+mbf_top,excepted_endpoints,18
+mbf_top,exceptions,6
+mbf_top,hold_slack_ns,0.008852
+mbf_top,max_delays_ns,9.615
+mbf_top,period_ns,9.615
+mbf_top,power_mw,66.4609
+mbf_top,setup_slack_ns,0.540298
+mbf_top,synth_cells,14514
+mbf_top,timed_endpoints,20047
+mbf_top,wire_length_um,2.52079e+06

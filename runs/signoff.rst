@@ -1,0 +1,80 @@
+Sign-off of the routed levels
+=============================
+
+Both levels were judged whole, in both modes (``func`` and ``shift``) and at the slow, typical and fast
+corners, one run at a time on 8 cores. The tile's run is needed first, because the top takes the tile's GDS as
+clean only from a run of its own on that same file. The tile was signed off with::
+
+   signoff run signoff/mbf_tile.toml -j 8 --record --out build/signoff_flow/mbf_tile
+
+and the top with the tile's run named in place of the default folder::
+
+   signoff run signoff/mbf_top.toml -j 8 --record -D tile_signoff=build/signoff_flow/mbf_tile \
+       --out build/signoff_flow/mbf_top
+
+mbf_tile, run on route-tile-3
+-----------------------------
+
+Every check passed. The worst setup and hold ends, the decks and the drop::
+
+   PASS  slack        42 of 42 items passed, 99 s
+   slack pass setup/func/slow_1p08V_125C | 1.8251 ns (at least 0), u_ctrl.write_group[6]$_DFF_PN0_/Q to u_delay_state.g_group[6].entries[47]$_DFF_P_/D
+   slack pass hold/func/fast_1p32V_m40C | 0.050298 ns (at least 0), wr_data[12] to u_regfile.write_data[12]$_DFF_P_/D
+   drc pass deck | ran 862 KLayout rules; markers in /var/cache/mbf-build/signoff_flow/mbf_tile/drc
+   lvs pass top/mbf_tile | compared 50700 instances, 16269 nets and 133 ports
+   routing pass rules | 0 violations
+   ir pass drop/VDD | 0.04125 % (at most 1), 0.495 mV at _08642_ (739.2, 884.026)
+   SIGNOFF PASS mbf_tile: 27 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults, record
+
+An earlier whole run on the same layout failed ``bench``, ``coverage``, ``mutants`` and ``gatesim``, all on the
+bench's own runs (``test=idle``, ``test=core_reset``), which failed on the RTL as well while the testbench was
+being changed. The run above passed them. A whole run on ``route-tile-2`` failed only ``mutants`` (control 65%,
+at least 70) and ``record``.
+
+mbf_top, run on route-top-8
+---------------------------
+
+Every check passed but ``mutants``, which belongs to the testbench. The worst ends are a handshake output at
+setup and a bank address at hold, 9 ps above its limit at the fast corner::
+
+   slack pass output_setup/func/slow_1p08V_125C | 0.5403 ns (at least 0), u_clock_reset.u_core_ready.q$_DFF_P_/Q to s_axi_awready
+   slack pass hold/func/fast_1p32V_m40C | 0.008852 ns (at least 0), u_compound.write_address[2][8]$_DFFE_PP_/Q to u_compound.u_bank2.u_macro/B_ADDR[8]
+   lvs pass top/mbf_top | compared 396858 instances, 22820 nets and 261 ports
+   routing pass rules | 0 violations
+   levels pass mbf_tile | build/signoff_flow/mbf_tile/report.json says PASS
+   crossings pass reset/rst_n | 6 crossings
+   FAIL  mutants      1 of 2 items passed, 1324 s
+           fail all: 80 % (at least 85), 24 of 30 caught (3 others proved equivalent); see /var/cache/mbf-build/signoff_flow/mbf_top/mutants/mutants.csv
+   SIGNOFF FAIL mbf_top (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, faults, record
+
+The decks ran without the kit's extra rules, as at a release of a design over 10,000 cells, and the density
+rules were not checked. The drop was read with ideal supplies over the 64 TopMetal1 pin shapes of each net
+(0.042% on VDD), and each tile counts with the 12.53 mW of its own run.
+
+The first whole run of the top, on ``route-top-6``, failed ``crossings`` on the merged register reset (see
+``route-top-7``), ``lvs`` and ``levels``, because the tile's GDS had been streamed again after the tile's run::
+
+   ERROR lvs          12 of 13 items passed, 1442 s
+           error inside/mbf_tile: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail mbf_tile: no run of its own has judged this GDS; see 'signoff help levels'
+
+The flow's own final stage streams the GDS anew on every call, with new dates in the file. The make targets now
+stream it only when the DEF is newer, and the tile was judged again on the file that the top reads.
+
+Not checked
+-----------
+
+Flat timing across the hierarchy is not part of either run, since the top is timed on the tile's Liberty views.
+The top's hold at the SRAMs' inputs has 9 ps in hand at the fast corner, because the ECO stage mends only ends
+that miss.
+
+Layouts
+-------
+
+.. image:: ../doc/images/mbf_tile_routed.png
+
+.. image:: ../doc/images/mbf_top_routed.png
+
+The routed tile of ``route-tile-3`` and the routed top of ``route-top-8``, with the cells coloured by unit as in
+the placement pictures and the signal and clock wires drawn on Metal2 to Metal4.
