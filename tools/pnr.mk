@@ -164,6 +164,19 @@ top-final: top-eco
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.def $(TILE_RESULTS)/6_final.gds
 	$(call pnr_stage,mbf_top,$(TOP_NETLIST)) do-gds
 
+# the top's views for the chip, one corner a session like the tile's
+.PHONY: top-views
+top-views: top-final
+	$(MAKE) -f $(PNR_MAKEFILE) $(TOP_RESULTS)/mbf_top.lef
+
+$(TOP_RESULTS)/mbf_top.lef: $(TOP_RESULTS)/6_final.odb $(PNR_ROOT)/flow/write_views.tcl
+	grep -v set_driving_cell $(TOP_RESULTS)/6_final.sdc > $(TOP_RESULTS)/6_final_views.sdc
+	for corner in slow typ fast; do \
+		$(call pnr_stage,mbf_top,$(TOP_NETLIST)) run RUN_SCRIPT=$(PNR_ROOT)/flow/write_views.tcl \
+			RUN_LOG_NAME_STEM=6_9_views_$$corner VIEW_CORNER=$$corner VIEW_SOURCE=6_final \
+			VIEW_SDC=$(TOP_RESULTS)/6_final_views.sdc || exit 1; \
+	done
+
 top-report: top-place
 	$(call pnr_stage,mbf_top,$(TOP_NETLIST)) run RUN_SCRIPT=$(PNR_ROOT)/flow/report_placed.tcl \
 		RUN_LOG_NAME_STEM=3_7_report_placed
