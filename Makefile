@@ -17,7 +17,7 @@ help:
 	@echo "make bench      sign-off's lock, design and bench checks at both levels"
 	@echo "make synth      synthesize both levels"
 	@echo "make place      both levels through placement"
-	@echo "make layout     both levels to GDS, with the tile's views"
+	@echo "make layout     both levels to GDS, with the views of both"
 	@echo "make signoff    layouts from a clean checkout, the whole sign-off and the project's own checks"
 	@echo "make checks-cases  the project's own checks, each on its bad input"
 	@echo "make handoff    collect the hand-off views in build/handoff"
@@ -43,7 +43,7 @@ place: synth
 	$(MAKE) tile-report tile-check top-report top-check
 
 layout: synth
-	$(MAKE) tile-final tile-views top-final
+	$(MAKE) tile-final tile-views top-final top-views
 
 # Both levels are judged even when the tile fails, and the project's own checks
 # follow, so that one run shows every miss. The make fails if any step failed.

@@ -25,7 +25,8 @@ export ADDITIONAL_SLOW_LIBS = $(TILE_VIEWS)/mbf_tile_slow.lib \
 export ADDITIONAL_FAST_LIBS = $(TILE_VIEWS)/mbf_tile_fast.lib \
                               $(SRAM_VIEWS)/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_fast_1p32V_m55C.lib \
                               $(SRAM_VIEWS)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_fast_1p32V_m55C.lib
-export ADDITIONAL_TYP_LIBS  = $(SRAM_VIEWS)/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_typ_1p20V_25C.lib \
+export ADDITIONAL_TYP_LIBS  = $(TILE_VIEWS)/mbf_tile_typ.lib \
+                              $(SRAM_VIEWS)/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_typ_1p20V_25C.lib \
                               $(SRAM_VIEWS)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_typ_1p20V_25C.lib
 
 # floorplan: die and core from the netlist and the views (flow/floorplan.py)
