@@ -66,6 +66,7 @@ Not checked
 -----------
 
 Flat timing across the hierarchy is not part of either run, since the top is timed on the tile's Liberty views.
+The project's own ``check-timing`` covers it (see the record of the project's checks).
 The top's hold at the SRAMs' inputs has 9 ps in hand at the fast corner, because the ECO stage mends only ends
 that miss.
 

@@ -31,7 +31,7 @@ was added or removed to move the count.
 Counts at depth 12
 ------------------
 
-Synthesis of commit 3471988, which has the same RTL as 22033aa.
+Synthesis of commit 0527131, which has the same RTL as 22033aa.
 
 .. list-table::
    :header-rows: 1

@@ -6,65 +6,94 @@ copies of one hardened patch tile, compounds the patch sums over up to eight emi
 sends the result to the cable serializer. The core clock is 104 MHz, and the register port is AXI4-Lite on a
 52 MHz clock divided from it.
 
-![mbf_top placed](doc/images/mbf_top_placed.png)
+![mbf_top routed](doc/images/mbf_top_routed.png)
 
-The top as placed (see runs/placement.rst): the four tiles along the south edge, two rows of four banks facing the
-compounding channel, and the coefficient memory at the north-west.
+The routed top (run route-top-8): the four tiles along the south edge, two rows of four banks facing the
+compounding channel, and the coefficient memory at the north-west. The routed tile is in
+doc/images/mbf_tile_routed.png.
+
+**Status.** The tile is signed off (SIGNOFF PASS). The top is not: its whole sign-off run passes every check but
+`mutants`, which stands open in signoff/pending (25 of 30 mutants caught against a bar of 26). The project's own
+checks pass on both levels.
 
 ## Targets and results
 
-Figures from the commit named in each row. The layouts are not signed off yet.
+Layouts route-tile-3 and route-top-8, built with the flow of commit 15408be from the RTL of commit 4293301, judged
+by the whole sign-off runs recorded in runs/signoff.rst and by the project's own checks in runs/checks.rst.
 
-| target | limit | measured | run, commit |
-|---|---|---|---|
-| throughput, cycles per sample period | 8.0 at most | 8 | bench `+test=workload`, 22033aa |
-| tile cells (estimate) | 17,000 (ceiling 34,000) | 12,986 after synthesis | runs/synthesis.rst, 3471988 |
-| top cells (estimate) | 13,000 (ceiling 26,000) | 14,648 after synthesis | runs/synthesis.rst, 3471988 |
-| core clock at the slow corner, tile | 9.615 ns, WNS 0 | WNS +1.86 ns placed, ideal clocks | runs/runs.csv, 3471988 |
-| core clock at the slow corner, top | 9.615 ns, WNS 0 | WNS +0.21 ns placed, ideal clocks | runs/runs.csv, 3471988 |
-| utilization, tile and top | 52% on the final layout | not measured yet | |
-| static IR drop | 1% tile, 2% top | not measured yet | |
-| idle standard-cell power | 15% of the workload's at most | not measured yet | |
-| register file read paths | closed with the tile | not measured yet | |
+| target | limit | tile | top | source |
+|---|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS | PASS | FAIL on `mutants` only | runs/signoff.rst |
+| core clock, setup at the slow corner | 9.615 ns, slack 0 or more | +1.825 ns | +0.540 ns | whole sign-off runs |
+| hold, fast corner | slack 0 or more | +0.050 ns | +0.009 ns | whole sign-off runs |
+| flat timing across the hierarchy | slack 0 or more | | setup +0.467 ns, hold +0.009 ns | `check-timing` |
+| throughput, cycles per sample period | 8.0 at most | 8 | 8 | bench `+test=workload` |
+| utilization on the final layout | 52% | 51.9% | 52.1% | `check-utilization` |
+| static IR drop | 1% tile, 2% top | 0.041% | 0.046% | whole sign-off runs |
+| idle standard-cell power | 15% of the workload's at most | | 5.94% (estimate) | `check-power` |
+| register-file read paths | closed with the tile | setup +5.652 ns, 43.4% of tile cell area | | `check-regfile` |
+| DRC, LVS, router violations | none | 0, clean, 0 | 0, clean, 0 | whole sign-off runs |
+| cells after synthesis (estimate) | 17,000 tile, 13,000 top | 12,986 | 14,514 | runs/synthesis.rst |
+| cells placed, with tree and repair | | 16,172 each | 22,570 | whole sign-off runs |
+| testbench coverage, lines and branches | 90% | 100%, 100% | 100%, 99.7% | sign-off `coverage` |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 28, 15 | 25, 19 (open) | sign-off `mutants`, bench of 93f85ec |
+
+The idle-power figure is an estimate: activity comes from a zero-delay simulation of the final netlists, and power
+is taken at the typical corner with extracted parasitics. The SRAM timing is from the kit's slow, typical and fast
+Liberty views. The decks ran without the kit's extra rules, as sign-off runs them at a release of a design over
+10,000 cells, and the density rules were not checked.
+
+## RTL freeze
+
+The RTL is frozen at commit 4293301. Later RTL changes need a reason from a report, a review or a failing test.
+
+| level | die (um) | die area (mm2) | core area (mm2) | utilization | core area at 52% (mm2) |
+|---|---|---|---|---|---|
+| `mbf_tile` | 895.20 x 899.64 | 0.805 | 0.767 | 51.9% | 0.766 |
+| `mbf_top` | 4862.40 x 2434.32 | 11.837 | 11.520 | 52.1% | 11.535 |
+
+At 52% the outlines stay within a few micrometres of the ones above, so the die areas above can join the limits.
 
 ## Closed and open
 
 Closed:
 
-- the specification, the interface and the design review table (doc/);
+- the specification, the interface and the design review table, with the four cases of the second review (doc/);
 - the bit-exact reference model and its vectors (model/, tests/cases/vectors/);
-- the RTL of both levels at full size, with `HISTORY_DEPTH` 12;
-- the self-checking testbench, twelve runs, passing at both levels in sign-off's bench check;
-- constraints for `func` and `shift` at both levels; sign-off's early runs pass on the placed tile and the top's netlist;
-- placement of both levels at 104 MHz with scan chains stitched, zero global-route overflow;
-- equivalence of the placed tile netlist with the RTL.
+- the RTL of both levels at full size, with `HISTORY_DEPTH` 12, frozen;
+- the self-checking testbench, twelve runs, passing at both levels on the RTL and at gate level;
+- constraints for `func` and `shift` at both levels, and the early sign-off runs in CI;
+- both levels routed to GDS with views; the tile signed off;
+- the project's own checks: scan shift through all ten chains, no unknown control output after reset, flat timing,
+  utilization, clock skew and insertion delay, idle power and the register-file report.
 
 Open:
 
-- clock trees, routing, GDS and the whole sign-off at both levels;
-- mutants and coverage of the testbench;
-- the project's own checks (scan shift, four-state simulation after reset, flat timing, utilization, clock skew,
-  idle power and the register-file report);
-- RTL freeze.
+- `mbf_top:mutants:all`: 25 of 30 mutants caught, against a bar of 26. The five survivors change nothing that
+  the ports show within the specification (signoff/pending gives each).
+- The top's hold at the SRAM address pins has 9 ps in hand at the fast corner, because the ECO stage mends only
+  ends that miss.
 
 ## Building
 
 The project needs these installed tools: the sign-off command `signoff`, OpenROAD-flow-scripts under `FLOW_HOME`,
 the IHP SG13G2 kit under `PDK_ROOT`, Verilator, Python 3 with NumPy and docutils, and the synthesis, layout,
 simulation and equivalence tools that tools/README.rst names with their versions and the steps they run. Only a run
-of `signoff` that ends in SIGNOFF PASS signs the design off.
+of `signoff` that ends in SIGNOFF PASS signs a level off.
 
 The test command is `.ci/run`, which installs the packages it uses and runs `make ci`. Other targets:
 
 | target | does |
 |---|---|
 | `make model` | the reference model's self-checks |
+| `make docs` | the documents as HTML, failing on any warning |
 | `make bench` | sign-off's lock, design and bench checks at both levels |
 | `make synth` | synthesis of both levels |
 | `make place` | both levels through placement, with reports, pictures and the floorplan check |
-| `make layout` | both levels to GDS, with the tile's views |
-| `make signoff` | the layouts from a clean checkout, then the whole sign-off at both levels |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff |
+| `make layout` | both levels to GDS, with the views of both |
+| `make signoff` | the layouts from a clean checkout, the whole sign-off at both levels and the project's own checks |
+| `make checks-cases` | each of the project's own checks on its bad input |
+| `make handoff` | GDS, LEF, Liberty for three corners, netlist, SPEF and SDC of both levels in build/handoff |
 
 build/ holds every result and is never committed. Make it a link to a scratch folder before the first run if the
 checkout is on a small disk.
@@ -74,11 +103,11 @@ checkout is on a small disk.
 | folder | contents |
 |---|---|
 | rtl/ | SystemVerilog, one module per file |
-| tb/ | the testbench |
+| tb/ | the testbench, and the benches of the scan and reset-state checks |
 | model/ | the reference model and the vector generator |
 | doc/ | specification, interface, design review, pictures |
 | constraints/ | SDC by level and mode |
-| flow/ | floorplan, power grid, scan, placement, clock tree and routing scripts and settings |
+| flow/ | floorplan, power grid, scan, placement, clock tree, routing and ECO scripts and settings |
 | signoff/ | sign-off configurations, the specification's limits and the list of open items |
 | scripts/ | the project's own checks |
 | runs/ | the table of runs and a record of each run that decided something |
