@@ -509,5 +509,33 @@ It is 8 times the cycles from the first to the last output word of a frame's las
 RTL freeze
 ----------
 
-The RTL is not frozen yet.
-At RTL freeze the outlines of both levels join the limits, and coverage joins the checks that run on each change.
+The RTL is frozen at commit 4293301, and coverage runs with the other checks on every change.
+A later change to the RTL needs a reason from a report, a review or a failing test.
+
+The final layouts of that RTL (runs route-tile-3 and route-top-8) give these outlines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die (um)
+     - die area (mm2)
+     - core area (mm2)
+     - utilization
+     - core area at 52% (mm2)
+   * - ``mbf_tile``
+     - 895.20 x 899.64
+     - 0.805
+     - 0.767
+     - 51.9%
+     - 0.766
+   * - ``mbf_top``
+     - 4862.40 x 2434.32
+     - 11.837
+     - 11.520
+     - 52.1%
+     - 11.535
+
+Both cores are within 0.2% of the area that 52% gives, so these outlines can join the limits.
+The tile is smaller than the floorplan estimate of 1.12 mm2, because it has 12,986 cells after synthesis against the estimate of 17,000, and its cells grew by 9% through the clock tree, repair and antenna diodes against the 15 to 20% allowed for.
+The top is smaller than the estimate of 14.1 mm2 for the same reason.
