@@ -51,11 +51,13 @@ module mbf_axi_master (
   // reg_phase is high in the clk cycle that ends with a reg_clk edge
   always @(posedge strobe) edge_next = reg_phase;
 
-  // a response comes only for an accepted request
+  // A response comes only for an accepted request. This is judged from the first answered request on, because
+  // a zero-delay simulation from a random start does not clear flops whose clock is stopped in reset.
   bit write_open = 0;
   bit read_open = 0;
+  bit answered = 0;
   always @(posedge strobe) begin
-    if (reg_phase === 1'b1 && reg_rst_n === 1'b1) begin
+    if (answered && reg_phase === 1'b1 && reg_rst_n === 1'b1) begin
       if (bvalid === 1'b1 && !write_open) bench_fail("write response with no write accepted");
       if (rvalid === 1'b1 && !read_open) bench_fail("read data with no read accepted");
     end
@@ -156,6 +158,7 @@ module mbf_axi_master (
     end
     @(negedge clk);
     write_open = 0;
+    answered = 1;
     bready = 1'b0;
   endtask
 
@@ -217,6 +220,7 @@ module mbf_axi_master (
     end
     @(negedge clk);
     read_open = 0;
+    answered = 1;
     rready = 1'b0;
   endtask
 
