@@ -133,11 +133,9 @@ clock buffers behind its gates. Its share is taken of the tile's cell area witho
 Results
 -------
 
-The figures come from the final layouts of runs ``route-tile-3`` and ``route-top-6``, with the tile's whole sign-off
-run (``build/signoff_flow/mbf_tile``) and the top's quick sign-off run of slack and electrical
-(``build/signoff_flow/top_early``). That run's netlist and parasitics were copied aside and given to the checks as
-``SIGNOFF_TOP``, and the layout comparison confirmed both runs against the flow's final DEF. The bench was that of
-commit a8f9a80. Everything else is the default of ``make -f tools/checks.mk checks``, which passed.
+The figures come from ``make signoff`` in a clean clone of commit 0ae59b4, on the final layouts (identical to
+runs ``route-tile-3`` and ``route-top-8``) and the netlists and parasitics of that run's two whole sign-off runs.
+The layout comparison confirmed both runs against the flow's final DEF, and every check passed.
 
 .. list-table::
    :header-rows: 1
@@ -158,17 +156,17 @@ commit a8f9a80. Everything else is the default of ``make -f tools/checks.mk chec
        response
      - pass
    * - flat timing
-     - worst setup +0.201 ns (func, slow), worst hold +0.065 ns (shift, fast), no negative slack (table below)
+     - worst setup +0.467 ns (func, slow), worst hold +0.009 ns (func and shift, fast), no negative slack (table below)
      - pass
    * - utilization, tile
      - 398,154 um2 of cells in a core of 875.04 x 876.96 um (767,375 um2), no decap: 51.9%
      - pass
    * - utilization, top
-     - 414,854 um2 of cells and 5,598,715 um2 of memories and tiles in a core of 4,822.08 x 2,388.96 um
-       (11,519,756 um2): 52.2%
+     - 399,342 um2 of cells and 5,598,715 um2 of memories and tiles in a core of 4,822.08 x 2,388.96 um
+       (11,519,756 um2): 52.1%
      - pass
    * - idle power
-     - 3.868 mW in idle against 60.148 mW in the workload: 6.43%
+     - 3.531 mW in idle against 59.413 mW in the workload: 5.94%
      - pass
    * - register file
      - read setup slack +5.652 ns, read hold +0.734 ns, interpolator setup +3.890 ns and hold +0.882 ns;
@@ -192,37 +190,34 @@ Flat timing
      - hold TNS (ns)
    * - func
      - slow
-     - +0.201
+     - +0.467
      - 0.000
-     - +0.328
+     - +0.043
      - 0.000
    * - func
      - fast
-     - +1.076
+     - +1.163
      - 0.000
-     - +0.105
+     - +0.009
      - 0.000
    * - shift
      - slow
-     - +17.711
+     - +15.462
      - 0.000
-     - +0.311
+     - +0.044
      - 0.000
    * - shift
      - fast
-     - +18.838
+     - +18.056
      - 0.000
-     - +0.065
+     - +0.009
      - 0.000
 
-The worst setup endpoint is ``s_axi_awready`` on ``reg_clk``, and the worst of ``clk`` is ``reg_phase`` (+0.467 ns).
-The top's sign-off on the tile's views reads +0.225 ns of setup and +0.130 ns of hold, so the flat view is 24 ps
-lower in setup and 65 ps lower in hold. Both worst paths end at output ports (hold at ``s_axi_bresp[0]`` in shift),
-whose budgets count from the mean clock arrival, and in the flat view that mean takes in the tiles' registers.
-Across the tile boundary the worst setup is +0.826 ns into the tiles (the synchronized core reset to
-``u_ctrl.write_valid``) and +2.103 ns out of them, both at the slow corner. The worst hold is +0.201 ns into the
-tiles (feeder data to ``u_regfile.write_data``) and +0.304 ns out of them (``sum_data`` into the compounding unit),
-both at the fast corner. The 256 read pins of the banks' port B drive no load and carry no parasitics.
+The top's sign-off on the tile's views reads +0.540 ns of setup and +0.009 ns of hold, so the flat view is 73 ps
+lower in setup and equal in hold. Across the tile boundary the worst setup at the slow corner is +1.447 ns into the
+tiles (the synchronized core reset to ``u_ctrl.write_valid``) and +2.228 ns out of them, and the worst hold at the
+fast corner is +0.145 ns into the tiles (a scan input) and +0.305 ns out of them (``sum_data`` into the compounding
+unit).
 
 Clocks
 ~~~~~~
@@ -258,66 +253,95 @@ the tile's netlist. All figures are in ns, in func.
      - slow
      - ``clk``
      - 3,567 registers
-     - 2.984
-     - 0.223
-     - 0.519
+     - 2.499
+     - 0.240
+     - 0.494
    * - top
      - slow
      - ``clk``
-     - 17 memory and 4 tile clock pins
-     - 2.279
-     - 1.103
-     - 1.303
+     - 21 memory and tile clock pins
+     - 1.861
+     - 1.029
+     - 1.188
    * - top
      - slow
      - ``reg_clk``
      - 762 registers
-     - 3.017
-     - 0.050
-     - 0.353
+     - 2.482
+     - 0.097
+     - 0.348
    * - top
      - fast
      - ``clk``
      - 3,567 registers
-     - 1.296
-     - 0.105
-     - 0.233
+     - 1.084
+     - 0.092
+     - 0.201
+   * - top
+     - fast
+     - ``clk``
+     - 21 memory and tile clock pins
+     - 0.817
+     - 0.444
+     - 0.515
    * - top
      - fast
      - ``reg_clk``
      - 762 registers
-     - 1.319
+     - 1.081
      - 0.049
-     - 0.180
+     - 0.158
    * - flat
      - slow
      - ``clk``
      - 21,187 registers
-     - 3.066
-     - 0.368
-     - 0.671
+     - 2.623
+     - 0.342
+     - 0.601
    * - flat
      - slow
      - ``clk``
      - 17 memory clock pins
-     - 2.451
-     - 0.256
-     - 0.499
+     - 2.036
+     - 0.229
+     - 0.428
+   * - flat
+     - slow
+     - ``reg_clk``
+     - 762 registers
+     - 2.482
+     - 0.097
+     - 0.348
    * - flat
      - fast
      - ``clk``
      - 21,187 registers
-     - 1.318
-     - 0.133
-     - 0.262
+     - 1.127
+     - 0.131
+     - 0.241
+   * - flat
+     - fast
+     - ``clk``
+     - 17 memory clock pins
+     - 0.892
+     - 0.091
+     - 0.180
+   * - flat
+     - fast
+     - ``reg_clk``
+     - 762 registers
+     - 1.081
+     - 0.049
+     - 0.158
 
-In the flat view the tiles' registers arrive 3.083 ns on average at the slow corner, 0.10 ns after the top's, and the
-memory clock pins arrive at 2.303 to 2.558 ns, 0.43 to 0.68 ns before the top's registers.
+In the flat view the registers arrive at 2.412 to 2.754 ns at the slow corner, and the memory clock pins at 1.876 to
+2.105 ns, ahead of the registers that feed them.
 
-The tile alone was also timed by the same scripts (``TIMING_VIEW=tile``). They agree with sign-off's slack within
+In an earlier run of the checks on the same tile layout, the tile alone was also timed by the same scripts
+(``TIMING_VIEW=tile``). They agree with sign-off's slack within
 1 ps, except setup in func at the fast corner, which they read 43 ps lower (+3.948 against +3.991 ns). The clock
-figures agree with sign-off's latency and skew at both levels (tile 1.551 and 0.125 ns, top 2.984 and 0.223 ns for
-``clk`` at the slow corner).
+figures agree with sign-off's latency and skew at the tile (1.551 and 0.125 ns for ``clk`` at the slow corner); at the
+top sign-off reads 2.504 and 0.240 ns, and this script 2.499 and 0.240 ns.
 
 Idle power
 ~~~~~~~~~~
@@ -332,19 +356,19 @@ Idle power
      - memories (mW)
      - drivers with simulated activity
    * - idle
-     - 10,410.2 to the end of the run
-     - 3.868
+     - 11,890.9 to the end of the run
+     - 3.531
      - 0.024
      - 0.006
-     - 87,963 of 88,194
+     - 86,989 of 87,188
    * - workload
      - 65,071.5 to the end of the run
-     - 60.148
-     - 0.026
+     - 59.413
+     - 0.025
      - 2.013
-     - 87,963 of 88,194
+     - 86,989 of 87,188
 
-In idle the clock tree above the root gates draws 2.10 mW and the registers that stay clocked 1.47 mW, which are the
+In idle the clock tree above the root gates draws 1.83 mW and the registers that stay clocked 1.47 mW, which are the
 register domain, the divider and the trigger and arm logic. The drivers without simulated activity are the ungated
 ``clk`` tree, which is given the clock's own activity, and the renamed scan output nets. Tile ``u_tile0`` of run
 ``route-tile-2``, alone with the synthesized top around it, drew 11.221 mW in the workload and 0.006 mW in idle,

@@ -12,6 +12,21 @@ and the top with the tile's run named in place of the default folder::
    signoff run signoff/mbf_top.toml -j 8 --record -D tile_signoff=build/signoff_flow/mbf_tile \
        --out build/signoff_flow/mbf_top
 
+From a clean checkout
+---------------------
+
+``make signoff`` was run once more in a fresh clone of commit 0ae59b4, with an empty build folder and an empty
+``HOME``, on 8 cores. It synthesized both levels, rebuilt both layouts, which came out identical to
+``route-tile-3`` and ``route-top-8`` (the same figures to the last digit), judged both levels whole and ran the
+project's own checks, all in 51 minutes::
+
+   SIGNOFF PASS mbf_tile: 26 passed; not applicable: lock, frozen, macros, rebuilt, levels, goals, faults, record
+   SIGNOFF OPEN mbf_top (not signed off): 28 passed; open: mutants; not applicable: lock, frozen, rebuilt, faults, record
+
+``lock`` has nothing to compare in a clone outside the project's workspace, and ``record`` wrote
+runs/signoff.csv, which equals the committed file. The top's only open item is ``mutants:all`` (25 of 30, bar
+26), listed in signoff/pending.
+
 mbf_tile, run on route-tile-3
 -----------------------------
 

@@ -12,18 +12,20 @@ The routed top (run route-top-8): the four tiles along the south edge, two rows 
 compounding channel, and the coefficient memory at the north-west. The routed tile is in
 doc/images/mbf_tile_routed.png.
 
-**Status.** The tile is signed off (SIGNOFF PASS). The top is not: its whole sign-off run passes every check but
-`mutants`, which stands open in signoff/pending (25 of 30 mutants caught against a bar of 26). The project's own
-checks pass on both levels.
+**Status.** The tile is signed off (SIGNOFF PASS). The top is not: its whole sign-off run ends SIGNOFF OPEN, passing
+every check but `mutants`, which stands in signoff/pending (25 of 30 mutants caught against a bar of 26). The
+project's own checks pass on both levels. `make signoff` from a clean checkout takes 51 minutes on 8 cores, and CI
+(`.ci/run`) 21 minutes on 4.
 
 ## Targets and results
 
-Layouts route-tile-3 and route-top-8, built with the flow of commit 15408be from the RTL of commit 4293301, judged
-by the whole sign-off runs recorded in runs/signoff.rst and by the project's own checks in runs/checks.rst.
+Figures from `make signoff` in a clean checkout of commit 0ae59b4 (RTL of commit 4293301), which rebuilt both
+layouts identical to runs route-tile-3 and route-top-8, judged them by the whole sign-off runs recorded in
+runs/signoff.rst and ran the project's own checks recorded in runs/checks.rst.
 
 | target | limit | tile | top | source |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS | FAIL on `mutants` only | runs/signoff.rst |
+| sign-off verdict | SIGNOFF PASS | PASS | OPEN, on `mutants` only | runs/signoff.rst |
 | core clock, setup at the slow corner | 9.615 ns, slack 0 or more | +1.825 ns | +0.540 ns | whole sign-off runs |
 | hold, fast corner | slack 0 or more | +0.050 ns | +0.009 ns | whole sign-off runs |
 | flat timing across the hierarchy | slack 0 or more | | setup +0.467 ns, hold +0.009 ns | `check-timing` |
@@ -36,7 +38,7 @@ by the whole sign-off runs recorded in runs/signoff.rst and by the project's own
 | cells after synthesis (estimate) | 17,000 tile, 13,000 top | 12,986 | 14,514 | runs/synthesis.rst |
 | cells placed, with tree and repair | | 16,172 each | 22,570 | whole sign-off runs |
 | testbench coverage, lines and branches | 90% | 100%, 100% | 100%, 99.7% | sign-off `coverage` |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 28, 15 | 25, 19 (open) | sign-off `mutants`, bench of 93f85ec |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 28, 15 | 25, 19 (open) | sign-off `mutants` |
 
 The idle-power figure is an estimate: activity comes from a zero-delay simulation of the final netlists, and power
 is taken at the typical corner with extracted parasitics. The SRAM timing is from the kit's slow, typical and fast
