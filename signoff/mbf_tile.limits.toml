@@ -22,3 +22,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0               # scan shift at 25 MHz
 uncertainty_ns = [0.05, 0.3]
+
+# outline: the die that 52% utilization gives for the frozen RTL's cells
+# (about 0.398 mm2 placed, a core of 0.766 mm2), rounded up to the site grid
+[[goal]]
+figure = "die_area_um2"
+max = 806000

@@ -79,3 +79,9 @@ load_ff = 20
 [[goal]]
 figure = "bench_cycles_per_sample_period"
 max = 8.0
+
+# outline: the die that 52% utilization gives for the frozen RTL's cells, memories and tiles
+# (about 5.998 mm2 placed, a core of 11.535 mm2, 2:1), rounded up to the site grid
+[[goal]]
+figure = "die_area_um2"
+max = 11860000
