@@ -20,8 +20,11 @@ proc report_slack {label} {
 
 extract_routed
 report_slack before
-set hold_margin [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 0}]
-if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0} {
+# The stage acts on any end under its hold margin and repairs to that margin.
+# The margin covers the spread between this extraction and sign-off's at the
+# macro pins, on top of the hold that the level must keep there.
+set hold_margin $::env(ECO_HOLD_MARGIN)
+if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= $hold_margin} {
   puts "eco: nothing to mend"
 } else {
   # where every cell stood, to find the nets that the repair touches

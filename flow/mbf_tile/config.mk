@@ -35,3 +35,7 @@ export HOLD_SLACK_MARGIN      = 0.05
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route.tcl
 export FILL_CELLS           = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# ECO on the routed database. Sign-off's hold lay within 10 ps of this
+# extraction's at both levels, so 35 ps here keeps 20 ps at sign-off.
+export ECO_HOLD_MARGIN = 0.035
