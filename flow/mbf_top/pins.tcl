@@ -72,3 +72,38 @@ for {set tile 0} {$tile < 4} {incr tile} {
   place_along [list "scan_in\[$first\]" "scan_in\[$second\]" "scan_out\[$first\]" "scan_out\[$second\]"] \
     Metal2 [expr {$left - 22}] 0 [expr {$left - 17}] 0
 }
+
+# The feeder's input registers sit at the west edge beside the sample pins,
+# so that each sample port drives a short wire and the top's timing views
+# keep their accuracy at the slopes that a driver gives
+set pins_low {}
+set pins_high {}
+foreach bterm [$block getBTerms] {
+  if {[string match "smp_*" [$bterm getName]]} {
+    foreach pin [$bterm getBPins] {
+      set box [$pin getBBox]
+      lappend pins_low [$box yMin]
+      lappend pins_high [$box yMax]
+    }
+  }
+}
+if {[llength $pins_low] == 0} {
+  utl::error FLW 913 "floorplan: no placed sample pins"
+}
+set core [$block getCoreArea]
+set region [odb::dbRegion_create $block feeder_input]
+odb::dbBox_create $region [$core xMin] [expr {[tcl::mathfunc::min {*}$pins_low] - round(40 * $dbu)}] \
+  [expr {[$core xMin] + round(60 * $dbu)}] [expr {[tcl::mathfunc::max {*}$pins_high] + round(40 * $dbu)}]
+$region setRegionType INCLUSIVE
+set group [odb::dbGroup_create $region feeder_input]
+set count 0
+foreach inst [$block getInsts] {
+  if {[string match "u_feeder.input_*" [$inst getName]] && [[$inst getMaster] isSequential]} {
+    $group addInst $inst
+    incr count
+  }
+}
+if {$count != 81} {
+  utl::error FLW 914 "floorplan: $count input registers of the feeder, 81 expected"
+}
+puts "floorplan: $count input registers of the feeder at the west edge"
