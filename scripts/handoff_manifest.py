@@ -1,0 +1,277 @@
+#!/usr/bin/env python3
+"""Manifest of the hand-off package: every file's contents, size, SHA-256, commit and the session that wrote it."""
+
+import argparse
+import csv
+import datetime
+import hashlib
+import json
+import os
+import re
+import subprocess
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+PLATFORM = "ihp-sg13g2"
+LEVELS = ("mbf_tile", "mbf_top")
+MODES = ("func", "shift")
+CORNERS = {"slow": "slow, 1.08 V, 125 C, maximum RC", "typ": "typical, 1.2 V, 25 C, nominal RC",
+           "fast": "fast, 1.32 V, -40 C, minimum RC"}
+COLUMNS = ("level", "file", "contents", "mode", "corner", "bytes", "sha256", "commit", "written_by", "written_at",
+           "signoff")
+
+
+def fail(message):
+    print(f"FAIL: {message}", file=sys.stderr)
+    sys.exit(1)
+
+
+def git(*words):
+    try:
+        return subprocess.run(["git", "-C", ROOT, *words], check=True, capture_output=True,
+                              text=True).stdout.strip()
+    except (OSError, subprocess.CalledProcessError) as error:
+        fail(f"git {' '.join(words)}: {error}")
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as source:
+        for block in iter(lambda: source.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def expected(level):
+    """(file, contents, mode, corner, source, session, marker) for each file of a level's folder"""
+    merged = "the tile and the memories" if level == "mbf_top" else "the cells"
+    files = [
+        (f"{level}.gds", f"layout, with {merged} merged in", "", "", "6_final.gds", "6_1_merge", b"\x00\x06\x00\x02"),
+        (f"{level}.lef", "abstract view: outline, pins and obstructions", "", "", f"{level}.lef", "6_9_views_typ",
+         f"MACRO {level}"),
+        (f"{level}.v", "final netlist, every cell with a signal pin, antenna diodes included", "", "",
+         f"{level}_final.v", "6_10_netlists", f"module {level} ("),
+        (f"{level}_sim.v", "netlist for simulation, without fill, decap, tap and antenna-diode cells", "", "",
+         f"{level}_sim.v", "6_10_netlists", f"module {level} ("),
+    ]
+    for mode in MODES:
+        files.append((f"{level}.{mode}.sdc", f"constraints of the {mode} mode", mode, "",
+                      f"constraints/{level}.{mode}.sdc", "", "create_clock"))
+    for corner in CORNERS:
+        files.append((f"{level}_{corner}.lib", "timing view, both modes", "", corner, f"{level}_{corner}.lib",
+                      f"6_9_views_{corner}", f"library ({level}_{corner})"))
+    for corner in CORNERS:
+        files.append((f"{level}_{corner}.spef", "parasitics of the routed nets", "", corner, f"{level}_{corner}.spef",
+                      f"6_9_views_{corner}", f'*DESIGN "{level}"'))
+    return files
+
+
+def session_of(logs, session):
+    path = os.path.join(logs, f"{session}.log")
+    if not os.path.isfile(path):
+        fail(f"{path}: no log of the session that writes this file")
+    stamp = datetime.datetime.fromtimestamp(os.path.getmtime(path), datetime.timezone.utc)
+    return session, stamp.strftime("%Y-%m-%d %H:%M UTC")
+
+
+def read_signoff(folder):
+    reports = {}
+    if not folder:
+        return reports
+    for level in LEVELS:
+        path = os.path.join(folder, level, "report.json")
+        if not os.path.isfile(path):
+            continue
+        try:
+            with open(path) as source:
+                report = json.load(source)
+        except ValueError as error:
+            fail(f"{path}: {error}")
+        if "inputs" not in report or "verdict" not in report:
+            fail(f"{path}: no inputs or verdict")
+        reports[level] = {"path": os.path.relpath(path, ROOT), "verdict": report["verdict"],
+                          "inputs": report["inputs"]}
+    return reports
+
+
+def judged(reports, key, digest):
+    """what each sign-off run says of the file whose input name ends in key"""
+    words = []
+    for level, report in reports.items():
+        for name, value in report["inputs"].items():
+            if name == key or name.endswith("/" + key):
+                words.append(f"same as {level}'s input" if value == digest else f"differs from {level}'s input")
+    return ", ".join(words)
+
+
+def check_file(path, marker):
+    size = os.path.getsize(path)
+    if size == 0:
+        fail(f"{path}: empty")
+    with open(path, "rb") as source:
+        head = source.read(1 << 20 if path.endswith(".lef") else 4096)
+    if isinstance(marker, bytes):
+        if not head.startswith(marker):
+            fail(f"{path}: does not begin as its kind of file does")
+    elif marker.encode() not in head:
+        fail(f"{path}: '{marker}' not found near its start")
+    return size
+
+
+def collect(package, flow, reports, commit):
+    if not os.path.isdir(package):
+        fail(f"{package}: missing")
+    extra = sorted(set(os.listdir(package)) - set(LEVELS) - {"MANIFEST.rst", "MANIFEST.csv"})
+    if extra:
+        fail(f"{package}: files that the package does not list: {', '.join(extra)}")
+    rows = []
+    layouts = {}
+    for level in LEVELS:
+        folder = os.path.join(package, level)
+        results = os.path.join(flow, "results", PLATFORM, level, "base")
+        logs = os.path.join(flow, "logs", PLATFORM, level, "base")
+        files = expected(level)
+
+        if not os.path.isdir(folder):
+            fail(f"{folder}: missing")
+        extra = sorted(set(os.listdir(folder)) - {name for name, *_ in files})
+        if extra:
+            fail(f"{folder}: files that the package does not list: {', '.join(extra)}")
+
+        for name, contents, mode, corner, source, session, marker in files:
+            path = os.path.join(folder, name)
+            if not os.path.isfile(path):
+                fail(f"{path}: missing")
+            size = check_file(path, marker)
+            digest = sha256(path)
+
+            if source.startswith("constraints/"):
+                origin = os.path.join(ROOT, source)
+                key = source
+                changed = git("status", "--porcelain", "--", source)
+                file_commit = git("log", "-1", "--format=%h", "--", source) or "not committed"
+                if changed:
+                    file_commit += ", changed in the work tree"
+                written_by, written_at = f"committed {source}", ""
+            else:
+                origin = os.path.join(results, source)
+                key = f"results/{PLATFORM}/{level}/base/{source}"
+                file_commit = commit
+                written_by, written_at = session_of(logs, session)
+            if not os.path.isfile(origin) or sha256(origin) != digest:
+                fail(f"{path}: not the same as {origin}")
+
+            rows.append({"level": level, "file": f"{level}/{name}", "contents": contents, "mode": mode,
+                         "corner": corner, "bytes": size, "sha256": digest, "commit": file_commit,
+                         "written_by": written_by, "written_at": written_at,
+                         "signoff": judged(reports, key, digest)})
+
+        definition = os.path.join(results, "6_final.def")
+        if not os.path.isfile(definition):
+            fail(f"{definition}: missing")
+        digest = sha256(definition)
+        layouts[level] = (digest, judged(reports, f"results/{PLATFORM}/{level}/base/6_final.def", digest))
+    return rows, layouts
+
+
+def check_tile_use(flow):
+    """the top's GDS and views must come after the tile's files that they read"""
+    tile = os.path.join(flow, "results", PLATFORM, "mbf_tile", "base")
+    top = os.path.join(flow, "results", PLATFORM, "mbf_top", "base")
+    logs = os.path.join(flow, "logs", PLATFORM, "mbf_top", "base")
+    if os.path.getmtime(os.path.join(top, "6_final.gds")) < os.path.getmtime(os.path.join(tile, "6_final.gds")):
+        fail("the top's GDS is older than the tile's, which it merges")
+    for corner in CORNERS:
+        view = os.path.join(tile, f"mbf_tile_{corner}.lib")
+        log = os.path.join(logs, f"6_9_views_{corner}.log")
+        if not os.path.isfile(log):
+            fail(f"{log}: no log of the top's views at {corner}")
+        with open(log) as source:
+            read = re.findall(rf"^read (\S+/mbf_tile_{corner}\.lib) ", source.read(), re.M)
+        if [os.path.realpath(path) for path in read] != [os.path.realpath(view)]:
+            fail(f"{log}: the top's views at {corner} did not read {view}")
+        if os.path.getmtime(log) < os.path.getmtime(view):
+            fail(f"{log}: the top's views at {corner} are older than the tile's view that they read")
+
+
+def write_csv(path, rows):
+    with open(path, "w", newline="") as out:
+        writer = csv.DictWriter(out, fieldnames=COLUMNS)
+        writer.writeheader()
+        writer.writerows(rows)
+
+
+def cell(text):
+    return str(text).replace("\\", "\\\\").replace("*", "\\*").replace("`", "\\`") or " "
+
+
+def write_rst(path, rows, layouts, reports, commit, flow):
+    today = datetime.datetime.now(datetime.timezone.utc).strftime("%Y-%m-%d %H:%M UTC")
+    lines = [
+        "Timisoara-MBF hand-off manifest",
+        "===============================",
+        "",
+        "This package holds the patch tile ``mbf_tile`` and the top ``mbf_top`` of Timisoara-MBF, the diverging-wave "
+        "micro-beamformer block in IHP SG13G2, as laid out and extracted for the chip.",
+        f"It was collected from the checkout at ``{commit}`` on {today}, with the layout results of "
+        f"``{os.path.relpath(flow, ROOT)}``.",
+        "This file and MANIFEST.csv were written by ``scripts/handoff_manifest.py``, which ``make handoff`` runs, "
+        "and the package is built anew each time.",
+        "",
+        "A session is the layout step whose log carries that name, and its date is that of the log.",
+        "The views sessions write one corner each, and the typical one also writes the LEF.",
+        "The Liberty views were written with ``scan_en`` and ``test_mode`` free, so they serve both modes.",
+        "The sign-off column compares each file with the inputs that the sign-off runs recorded.",
+        "",
+    ]
+    for level in LEVELS:
+        title = f"``{level}``"
+        lines += [title, "-" * len(title), ""]
+        digest, verdict = layouts[level]
+        if level in reports:
+            lines.append(f"Sign-off report ``{reports[level]['path']}``, verdict {reports[level]['verdict']}.")
+        else:
+            lines.append("No sign-off report of this level was given, so no file was compared with one.")
+        lines.append(f"The final DEF of the layout has the SHA-256 ``{digest}``"
+                     + (f" ({verdict})." if verdict else "."))
+        if level == "mbf_top":
+            lines += [
+                "The top instantiates ``mbf_tile`` four times.",
+                "Its GDS holds the tile's layout, and its LEF and Liberty views stand alone.",
+                "Timing from the top's netlist and parasitics also needs the tile's Liberty view at the same corner, "
+                "and simulation the tile's simulation netlist.",
+                "Those are the files of ``mbf_tile/`` above and are not repeated here.",
+            ]
+        lines += ["", ".. list-table::", "   :header-rows: 1", ""]
+        header = ("file", "contents", "mode", "corner", "bytes", "SHA-256", "commit", "written by", "sign-off")
+        lines.append("   * - " + header[0])
+        lines += [f"     - {word}" for word in header[1:]]
+        for row in (row for row in rows if row["level"] == level):
+            written = row["written_by"] + (f", {row['written_at']}" if row["written_at"] else "")
+            values = (f"``{row['file']}``", row["contents"], row["mode"], CORNERS.get(row["corner"], ""),
+                      f"{row['bytes']:,}", f"``{row['sha256']}``", row["commit"], written, row["signoff"])
+            lines.append(f"   * - {values[0]}")
+            lines += [f"     - {cell(value) if not str(value).startswith('``') else value}" for value in values[1:]]
+        lines.append("")
+    with open(path, "w") as out:
+        out.write("\n".join(lines))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("package", help="the hand-off folder, with one folder for each level")
+    parser.add_argument("--flow", required=True, help="the layout's work folder, with results and logs")
+    parser.add_argument("--signoff", help="the folder of the sign-off runs, with LEVEL/report.json")
+    args = parser.parse_args()
+
+    commit = git("describe", "--always", "--dirty")
+    reports = read_signoff(args.signoff)
+    rows, layouts = collect(args.package, os.path.abspath(args.flow), reports, commit)
+    check_tile_use(os.path.abspath(args.flow))
+    write_csv(os.path.join(args.package, "MANIFEST.csv"), rows)
+    write_rst(os.path.join(args.package, "MANIFEST.rst"), rows, layouts, reports, commit, os.path.abspath(args.flow))
+    print(f"manifest of {len(rows)} files in {args.package}, checkout {commit}")
+
+
+if __name__ == "__main__":
+    main()
