@@ -64,6 +64,24 @@ view_spef_flat = $(call spef,$(SIGNOFF_TOP),$(1))
 view_blocks_flat = $(foreach tile,$(TILES),$(tile) $(call spef,$(SIGNOFF_TILE),$(1)))
 view_sdc_flat = $(CHECKS_ROOT)/constraints/mbf_top.$(1).sdc
 
+# Each level's final netlist against its own timing views, with the parasitics
+# handed off beside them and the constraints that the views were written from.
+view_top_tile_handoff := mbf_tile
+view_lefs_tile_handoff := $(CELL_LEFS)
+view_libs_tile_handoff = $(call cell_lib,$(1))
+view_netlists_tile_handoff := $(TILE_FINAL)/6_final.v
+view_spef_tile_handoff = $(TILE_FINAL)/mbf_tile_$(1).spef
+view_blocks_tile_handoff =
+view_sdc_tile_handoff = $(TILE_FINAL)/6_final_views.sdc
+
+view_top_top_handoff := mbf_top
+view_lefs_top_handoff := $(CELL_LEFS) $(SRAM_LEFS) $(TILE_FINAL)/mbf_tile.lef
+view_libs_top_handoff = $(call cell_lib,$(1)) $(call sram_libs,$(1)) $(TILE_FINAL)/mbf_tile_$(1).lib
+view_netlists_top_handoff := $(TOP_FINAL)/6_final.v
+view_spef_top_handoff = $(TOP_FINAL)/mbf_top_$(1).spef
+view_blocks_top_handoff =
+view_sdc_top_handoff = $(TOP_FINAL)/6_final_views.sdc
+
 # laypnr SCRIPT VIEW MODE CORNER
 laypnr_session = CHECK_TOP=$(view_top_$(2)) CHECK_LEFS="$(view_lefs_$(2))" CHECK_LIBS="$(call view_libs_$(2),$(4))" \
 	CHECK_NETLISTS="$(view_netlists_$(2))" CHECK_SPEF="$(call view_spef_$(2),$(4))" \
@@ -86,9 +104,9 @@ no_second_module = ! grep 'is declared twice'
 
 .PHONY: checks check-scan check-scan-tile check-scan-top check-xprop check-xprop-rtl check-xprop-netlist
 .PHONY: check-timing check-utilization check-utilization-tile check-utilization-top check-clocks
-.PHONY: check-power check-regfile FORCE
+.PHONY: check-power check-gating check-regfile check-views FORCE
 
-checks: check-scan check-xprop check-timing check-utilization check-clocks check-power check-regfile
+checks: check-scan check-xprop check-timing check-utilization check-clocks check-power check-gating check-regfile check-views
 
 # the flow's final netlists for the shift and reset benches
 SIM_TILE_NETLIST ?= $(TILE_FINAL)/6_final.v
@@ -250,9 +268,50 @@ check-power: $(CHECK_DIR)/power/power-idle.log $(CHECK_DIR)/power/power-workload
 		--workload $(CHECK_DIR)/power/power-workload.log --limit $(IDLE_POWER_LIMIT) \
 		--summary $(CHECK_DIR)/power/summary.json
 
+# The root clock gates in the same two runs: the tiles', the compounding's, the
+# feeder's and the output queue's pass no edge in idle, setup's only those of
+# register accesses to the coefficient memory, and all of them run under load
+GATES_STOPPED := u_compound_gate.u_gate u_feeder_gate.u_gate u_queue_gate.u_gate
+GATES_QUIET := u_setup_gate.u_gate
+GATING_ARGS = $(addprefix --stopped ,$(GATES_STOPPED)) $(addprefix --quiet ,$(GATES_QUIET)) --tiles $(TILES)
+
+check-gating: $(CHECK_DIR)/power/idle.tcl $(CHECK_DIR)/power/workload.tcl
+	$(PYTHON) $(SCRIPTS)/check_gating.py --idle $(CHECK_DIR)/power/idle.tcl --workload $(CHECK_DIR)/power/workload.tcl \
+		--top-netlist $(TOP_NETLIST) --tile-netlist $(TILE_NETLIST) $(GATING_ARGS) \
+		--summary $(CHECK_DIR)/power/gating.json
+
+# Timing views of both levels against their final netlists, at the slow and
+# fast corners. The first condition is the views' own, with undriven inputs
+# and the constraints' 20 fF. The second lies inside the tables near what the
+# levels meet: 0.1 ns of slew at the tile's clock pin, 0.5 ns on its broadcast
+# inputs and on the top's sample inputs behind the constraints' driving cell,
+# and 60 fF on the tile's outputs.
+VIEW_CONDITIONS ?= 0/0/0.020 0.1/0.5/0.060
+VIEW_RUNS := $(foreach level,tile top,$(foreach corner,slow fast,$(level)_handoff-views-$(corner)))
+view_lib = $(if $(filter tile_%,$(1)),$(TILE_FINAL)/mbf_tile,$(TOP_FINAL)/mbf_top)_$(lastword $(subst -, ,$(1))).lib
+
+# At the tables' points a view and its netlist agree to a few ps. Between the
+# points the tables are read linearly while delays bend with slew and load,
+# which cost up to 10 ps on arcs of 0.3 to 0.8 ns.
+VIEW_TOLERANCE := --tolerance-ps 5 --tolerance-pct 2
+
+# test_mode only selects between the reset paths and is a false path
+VIEW_UNTIMED := mbf_top:test_mode
+
+$(CHECK_DIR)/views/%.log: FORCE
+	@mkdir -p $(@D)
+	CHECK_CONDITIONS="$(VIEW_CONDITIONS)" \
+		$(call laypnr_session,view_paths,$(call stem_word,1),$(call stem_word,2),$(call stem_word,3)) > $@ 2>&1 \
+		|| { grep -E 'CHECK|ERROR|Error' $@ | tail; exit 1; }
+
+check-views: $(foreach run,$(VIEW_RUNS),$(CHECK_DIR)/views/$(run).log)
+	$(PYTHON) $(SCRIPTS)/check_views.py $(foreach run,$(VIEW_RUNS),$(call view_lib,$(run))=$(CHECK_DIR)/views/$(run).log) \
+		$(addprefix --untimed ,$(VIEW_UNTIMED)) $(VIEW_TOLERANCE) --summary $(CHECK_DIR)/views/summary.json
+
 # every check must fail on its bad input, the scan bench also on a chain one flop
 # longer than the layout's
 CASES := $(CHECKS_ROOT)/tests/cases/checks
+VIEW_CASES := $(CHECKS_ROOT)/tests/cases/views
 CASE_DIR := $(CHECK_DIR)/cases
 CASE_RTL = $(subst rtl/mbf_out_queue.sv,tests/cases/checks/out_queue_held_no_reset.sv,$(TOP_RTL))
 
@@ -271,6 +330,11 @@ checks-cases:
 	! $(PYTHON) $(SCRIPTS)/check_regfile.py $(CASES)/utilization_sparse.def --paths $(CASES)/regfile_negative_slack.log \
 		$(addprefix --lef ,$(CELL_LEFS)) --summary $(CASE_DIR)/regfile.json
 	! $(PYTHON) $(SCRIPTS)/same_layout.py $(CASES)/utilization_sparse.def $(CASES)/scan_chain_broken.def
+	! $(PYTHON) $(SCRIPTS)/check_gating.py --idle $(CASES)/gating_idle_running.tcl --workload $(CASES)/gating_workload.tcl \
+		--top-netlist $(CASES)/gating_top.v --tile-netlist $(CASES)/gating_tile.v --tiles u_tile0 u_tile1 \
+		$(addprefix --stopped ,$(GATES_STOPPED)) $(addprefix --quiet ,$(GATES_QUIET)) --summary $(CASE_DIR)/gating.json
+	! $(PYTHON) $(SCRIPTS)/check_views.py $(VIEW_CASES)/tile_hold_lowered.lib=$(VIEW_CASES)/tile_paths.log \
+		$(VIEW_TOLERANCE) --summary $(CASE_DIR)/views.json
 	@echo "every check failed on its bad input"
 
 FORCE:

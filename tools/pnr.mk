@@ -112,7 +112,7 @@ tile-views: tile-final
 
 $(TILE_RESULTS)/mbf_tile.lef: $(TILE_RESULTS)/6_final.odb $(PNR_ROOT)/flow/write_views.tcl
 	grep -v set_driving_cell $(TILE_RESULTS)/6_final.sdc > $(TILE_RESULTS)/6_final_views.sdc
-	for corner in slow typ fast; do \
+	for corner in slow fast typ; do \
 		$(call pnr_stage,mbf_tile,$(TILE_NETLIST)) run RUN_SCRIPT=$(PNR_ROOT)/flow/write_views.tcl \
 			RUN_LOG_NAME_STEM=6_9_views_$$corner VIEW_CORNER=$$corner VIEW_SOURCE=6_final \
 			VIEW_SDC=$(TILE_RESULTS)/6_final_views.sdc || exit 1; \
@@ -171,7 +171,7 @@ top-views: top-final
 
 $(TOP_RESULTS)/mbf_top.lef: $(TOP_RESULTS)/6_final.odb $(PNR_ROOT)/flow/write_views.tcl
 	grep -v set_driving_cell $(TOP_RESULTS)/6_final.sdc > $(TOP_RESULTS)/6_final_views.sdc
-	for corner in slow typ fast; do \
+	for corner in slow fast typ; do \
 		$(call pnr_stage,mbf_top,$(TOP_NETLIST)) run RUN_SCRIPT=$(PNR_ROOT)/flow/write_views.tcl \
 			RUN_LOG_NAME_STEM=6_9_views_$$corner VIEW_CORNER=$$corner VIEW_SOURCE=6_final \
 			VIEW_SDC=$(TOP_RESULTS)/6_final_views.sdc || exit 1; \
@@ -207,3 +207,24 @@ top-check:
 		--config $(PNR_ROOT)/flow/mbf_top/config.mk --config $(PNR_WORK)/floorplan/mbf_top.mk \
 		--lef $(TILE_RESULTS)/mbf_tile.lef --lef $(PNR_SRAM)/RM_IHPSG13_2P_1024x32_c2_bm_bist.lef \
 		--lef $(PNR_SRAM)/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef
+
+# netlists of the final layouts for the hand-off, the final one and one for
+# simulation. A failed session must leave no netlist that make would take as
+# current, so its outputs are removed
+TILE_HANDOFF_NETLISTS := $(TILE_RESULTS)/mbf_tile_final.v $(TILE_RESULTS)/mbf_tile_sim.v
+TOP_HANDOFF_NETLISTS  := $(TOP_RESULTS)/mbf_top_final.v $(TOP_RESULTS)/mbf_top_sim.v
+
+.PHONY: tile-netlists top-netlists
+tile-netlists: tile-final
+	$(MAKE) -f $(PNR_MAKEFILE) $(TILE_HANDOFF_NETLISTS)
+
+top-netlists: top-final
+	$(MAKE) -f $(PNR_MAKEFILE) $(TOP_HANDOFF_NETLISTS)
+
+$(TILE_HANDOFF_NETLISTS) &: $(TILE_RESULTS)/6_final.odb $(PNR_ROOT)/flow/write_netlists.tcl
+	$(call pnr_stage,mbf_tile,$(TILE_NETLIST)) run RUN_SCRIPT=$(PNR_ROOT)/flow/write_netlists.tcl \
+		RUN_LOG_NAME_STEM=6_10_netlists || { rm -f $(TILE_HANDOFF_NETLISTS); exit 1; }
+
+$(TOP_HANDOFF_NETLISTS) &: $(TOP_RESULTS)/6_final.odb $(PNR_ROOT)/flow/write_netlists.tcl
+	$(call pnr_stage,mbf_top,$(TOP_NETLIST)) run RUN_SCRIPT=$(PNR_ROOT)/flow/write_netlists.tcl \
+		RUN_LOG_NAME_STEM=6_10_netlists || { rm -f $(TOP_HANDOFF_NETLISTS); exit 1; }
