@@ -55,8 +55,8 @@ def expected(level):
          f"{level}_sim.v", "6_10_netlists", f"module {level} ("),
     ]
     for mode in MODES:
-        files.append((f"{level}.{mode}.sdc", f"constraints of the {mode} mode", mode, "",
-                      f"constraints/{level}.{mode}.sdc", "", "create_clock"))
+        files.append((f"{level}.{mode}.sdc", f"constraints of the {mode} mode, port budgets placed on the layout",
+                      mode, "slow", f"{level}.{mode}.sdc", f"6_11_sdc_{mode}", "create_clock"))
     for corner in CORNERS:
         files.append((f"{level}_{corner}.lib", "timing view, both modes", "", corner, f"{level}_{corner}.lib",
                       f"6_9_views_{corner}", f"library ({level}_{corner})"))
@@ -145,19 +145,10 @@ def collect(package, flow, reports, commit):
             size = check_file(path, marker)
             digest = sha256(path)
 
-            if source.startswith("constraints/"):
-                origin = os.path.join(ROOT, source)
-                key = source
-                changed = git("status", "--porcelain", "--", source)
-                file_commit = git("log", "-1", "--format=%h", "--", source) or "not committed"
-                if changed:
-                    file_commit += ", changed in the work tree"
-                written_by, written_at = f"committed {source}", ""
-            else:
-                origin = os.path.join(results, source)
-                key = f"results/{PLATFORM}/{level}/base/{source}"
-                file_commit = commit
-                written_by, written_at = session_of(logs, session)
+            origin = os.path.join(results, source)
+            key = f"results/{PLATFORM}/{level}/base/{source}"
+            file_commit = commit
+            written_by, written_at = session_of(logs, session)
             if not os.path.isfile(origin) or sha256(origin) != digest:
                 fail(f"{path}: not the same as {origin}")
 
