@@ -31,6 +31,10 @@ pnr_image = mkdir -p $(PNR_WORK)/images && QT_QPA_PLATFORM=offscreen $(call pnr_
 	IMAGE_SOURCE=$(4) IMAGE_FILE=$(PNR_WORK)/images/$(5).ppm && \
 	$(PYTHON) $(PNR_ROOT)/flow/compact_png.py $(PNR_WORK)/images/$(5).ppm $(PNR_ROOT)/doc/images/$(5).png
 
+# The views and SDC that are handed off and committed lose the line in which
+# laypnr names itself, so that they stay the same under another tool's name
+strip_origin = sed -i '1{/^\(\# \|\/\* \)generated-by: /d}' $(1)
+
 TILE_RESULTS := $(call pnr_results,mbf_tile)
 TOP_RESULTS  := $(call pnr_results,mbf_top)
 
@@ -117,6 +121,8 @@ $(TILE_RESULTS)/mbf_tile.lef: $(TILE_RESULTS)/6_final.odb $(PNR_ROOT)/flow/write
 			RUN_LOG_NAME_STEM=6_9_views_$$corner VIEW_CORNER=$$corner VIEW_SOURCE=6_final \
 			VIEW_SDC=$(TILE_RESULTS)/6_final_views.sdc || exit 1; \
 	done
+	$(call strip_origin,$(TILE_RESULTS)/mbf_tile.lef $(TILE_RESULTS)/mbf_tile_slow.lib $(TILE_RESULTS)/mbf_tile_typ.lib \
+		$(TILE_RESULTS)/mbf_tile_fast.lib)
 
 tile-report: tile-place
 	$(call pnr_stage,mbf_tile,$(TILE_NETLIST)) run RUN_SCRIPT=$(PNR_ROOT)/flow/report_placed.tcl \
@@ -176,6 +182,8 @@ $(TOP_RESULTS)/mbf_top.lef: $(TOP_RESULTS)/6_final.odb $(PNR_ROOT)/flow/write_vi
 			RUN_LOG_NAME_STEM=6_9_views_$$corner VIEW_CORNER=$$corner VIEW_SOURCE=6_final \
 			VIEW_SDC=$(TOP_RESULTS)/6_final_views.sdc || exit 1; \
 	done
+	$(call strip_origin,$(TOP_RESULTS)/mbf_top.lef $(TOP_RESULTS)/mbf_top_slow.lib $(TOP_RESULTS)/mbf_top_typ.lib \
+		$(TOP_RESULTS)/mbf_top_fast.lib)
 
 top-report: top-place
 	$(call pnr_stage,mbf_top,$(TOP_NETLIST)) run RUN_SCRIPT=$(PNR_ROOT)/flow/report_placed.tcl \
@@ -214,12 +222,6 @@ top-check:
 TILE_HANDOFF_NETLISTS := $(TILE_RESULTS)/mbf_tile_final.v $(TILE_RESULTS)/mbf_tile_sim.v
 TOP_HANDOFF_NETLISTS  := $(TOP_RESULTS)/mbf_top_final.v $(TOP_RESULTS)/mbf_top_sim.v
 
-.PHONY: tile-netlists top-netlists
-tile-netlists: tile-final
-	$(MAKE) -f $(PNR_MAKEFILE) $(TILE_HANDOFF_NETLISTS)
-
-top-netlists: top-final
-	$(MAKE) -f $(PNR_MAKEFILE) $(TOP_HANDOFF_NETLISTS)
 
 $(TILE_HANDOFF_NETLISTS) &: $(TILE_RESULTS)/6_final.odb $(PNR_ROOT)/flow/write_netlists.tcl
 	$(call pnr_stage,mbf_tile,$(TILE_NETLIST)) run RUN_SCRIPT=$(PNR_ROOT)/flow/write_netlists.tcl \
@@ -228,3 +230,28 @@ $(TILE_HANDOFF_NETLISTS) &: $(TILE_RESULTS)/6_final.odb $(PNR_ROOT)/flow/write_n
 $(TOP_HANDOFF_NETLISTS) &: $(TOP_RESULTS)/6_final.odb $(PNR_ROOT)/flow/write_netlists.tcl
 	$(call pnr_stage,mbf_top,$(TOP_NETLIST)) run RUN_SCRIPT=$(PNR_ROOT)/flow/write_netlists.tcl \
 		RUN_LOG_NAME_STEM=6_10_netlists || { rm -f $(TOP_HANDOFF_NETLISTS); exit 1; }
+
+# the hand-off SDC of each mode, written by laypnr from the final layout at
+# the slow corner once the views and their parasitics exist
+TILE_HANDOFF_SDC := $(TILE_RESULTS)/mbf_tile.func.sdc $(TILE_RESULTS)/mbf_tile.shift.sdc
+TOP_HANDOFF_SDC  := $(TOP_RESULTS)/mbf_top.func.sdc $(TOP_RESULTS)/mbf_top.shift.sdc
+
+$(TILE_RESULTS)/mbf_tile.%.sdc: $(TILE_RESULTS)/mbf_tile.lef $(PNR_ROOT)/constraints/mbf_tile.%.sdc \
+		$(PNR_ROOT)/flow/write_sdc.tcl
+	$(call pnr_stage,mbf_tile,$(TILE_NETLIST)) run RUN_SCRIPT=$(PNR_ROOT)/flow/write_sdc.tcl \
+		RUN_LOG_NAME_STEM=6_11_sdc_$* MODE=$* MODE_SDC=$(PNR_ROOT)/constraints/mbf_tile.$*.sdc || { rm -f $@; exit 1; }
+	$(call strip_origin,$@)
+
+$(TOP_RESULTS)/mbf_top.%.sdc: $(TOP_RESULTS)/mbf_top.lef $(PNR_ROOT)/constraints/mbf_top.%.sdc \
+		$(PNR_ROOT)/flow/write_sdc.tcl
+	$(call pnr_stage,mbf_top,$(TOP_NETLIST)) run RUN_SCRIPT=$(PNR_ROOT)/flow/write_sdc.tcl \
+		RUN_LOG_NAME_STEM=6_11_sdc_$* MODE=$* MODE_SDC=$(PNR_ROOT)/constraints/mbf_top.$*.sdc || { rm -f $@; exit 1; }
+	$(call strip_origin,$@)
+
+# everything of a level that is handed off besides its GDS and views
+.PHONY: tile-handoff top-handoff
+tile-handoff: tile-views
+	$(MAKE) -f $(PNR_MAKEFILE) $(TILE_HANDOFF_NETLISTS) $(TILE_HANDOFF_SDC)
+
+top-handoff: top-views
+	$(MAKE) -f $(PNR_MAKEFILE) $(TOP_HANDOFF_NETLISTS) $(TOP_HANDOFF_SDC)
