@@ -422,6 +422,10 @@ Word 128e+32p+2i+s holds d in [23:0], v in [47:24] and a in [63:48] for emission
 The contents survive both resets and are undefined at power-up, and software writes the words of an index before its first trigger.
 An access waits while setup reads the memory, at most until setup ends by cycle 256 after the trigger, and it is refused during a core reset, as set out below.
 
+While setup is idle, a ``COEF`` write accepted at a ``reg_clk`` edge raises ``bvalid`` at the third ``reg_clk`` edge after it, and a read raises ``rvalid`` at the fourth.
+The response is therefore taken by the master at the fourth or the fifth edge.
+After a register reset the first access takes one ``reg_clk`` cycle longer, as the specification sets out under Resets.
+
 Tile ports
 ----------
 

@@ -159,6 +159,10 @@ Gaps in ``wr_valid`` only delay the writes and the next schedule.
 After element-sub-beam (e, s) is read in a period, d becomes d+v and v becomes v+a.
 The first period of an emission (depth 0) uses the loaded d.
 The delay state is organized as eight groups of four element-sub-beams.
+A coefficient load and a delay step never meet in a tile, because setup broadcasts the coefficients before the window opens and a step follows a read, which needs a period of beats in the window.
+The RTL asserts this.
+A load writes its group whole and leaves the group's other three element-sub-beams as they are.
+Each group's four element-sub-beams are loaded in lane order, so no load follows the last lane's in the group before the next emission reloads it.
 
 The interpolated values of one sub-beam are added into the beam sum, multiplied by the weight of the patch and sub-beam, and rounded to the patch sum.
 The sub-beam-1 sum of period n leaves the tile at most 15 cycles after the tile accepted beat 7 of period n, and the sub-beam-0 sum leaves one cycle before it.
@@ -421,12 +425,20 @@ The first cycle after a reset is counted from the release.
 For the core reset, let edge 1 be the first ``clk`` edge at which ``rst_n`` is seen high.
 The synchronizer releases the core at edge 2. Inputs sampled at edge 3 are the first that the core takes, and inputs sampled at edges 1 and 2 are ignored like those during the reset.
 A trigger in the cycle that ends with edge 3 is accepted if ``CTRL.arm`` is 1 and its index is 0, and setup starts at once, because nothing is left to drain.
-The register domain sees the end of the core reset within two ``reg_clk`` cycles, and coefficient accesses are accepted again from then on.
+The core tells the register domain that it is out of reset through a register set at edge 3 and a two-stage synchronizer, so the register domain sees it from edge 5 on.
+A ``COEF`` address is refused at every ``reg_clk`` edge up to edge 5 and accepted at the first ``reg_clk`` edge after edge 5, which is edge 6 or 7.
+Such an access completes as in steady operation.
+
+For the assertion of the core reset, let edge 1 be the first ``clk`` edge at which ``rst_n`` is seen low.
+The register domain sees the core in reset from edge 3 on, so a ``COEF`` address can still be accepted at edges 1 and 2 and is refused from edge 3 until the release.
+A coefficient access that the register domain accepted before edge 3 is answered either within the first three ``clk`` cycles of the reset, when setup was already performing it, or after the release, and which of the two applies is free.
 
 For the register reset, let edge 1 be the first ``clk`` edge at which ``reg_rst_n`` is seen high.
-The divider leaves reset at edge 2, and ``reg_clk`` restarts with its first rising edge at edge 3 or 4, which ``reg_phase`` shows.
-The register domain leaves reset at the second ``reg_clk`` edge after the restart.
-A request presented for the third ``reg_clk`` edge is the first that can be accepted, and the slave accepts it no later than 16 ``clk`` cycles after edge 1.
+The divider leaves reset at edge 2 and toggles from edge 3, and ``reg_clk`` restarts with its first rising edge at edge 4, with ``reg_phase`` high in the cycle before it.
+The register domain leaves reset at the second ``reg_clk`` edge after the restart, which is edge 6.
+All ready outputs are low up to edge 6, and a request presented for edge 8, the third ``reg_clk`` edge, is accepted there, whether it is an ordinary register access or a ``COEF`` access.
+The register domain tells the core that it is out of reset through a ``reg_clk`` register set at edge 8 and a two-stage synchronizer on ``clk``, and passes coefficient accesses to setup only from edge 12 on.
+A ``COEF`` write accepted at edge 8 therefore raises ``bvalid`` at edge 16, and a ``COEF`` read accepted there raises ``rvalid`` at edge 18, one ``reg_clk`` cycle later than in steady operation.
 A trigger can be accepted again only after software has set ``CTRL.arm``.
 
 Scan

@@ -130,6 +130,14 @@ module mbf_tile_ctrl #(
     weight_data <= coef_apod;
   end
 
+  // setup broadcasts coefficients before the window opens, and a step needs
+  // beats in the window, so a load never meets the read schedule
+  property load_apart_from_steps;
+    @(posedge clk) disable iff (!rst_n) !(coef_valid && (period_done || active));
+  endproperty
+
+  assert property (load_apart_from_steps);
+
   assign load_lane   = load_index[2:1];
   assign weight_load = load_valid && load_index == 5'd0;
 
