@@ -3,6 +3,7 @@ module mbf_axi_master (
   input  logic        strobe,
   input  logic        reg_phase,
   input  logic        reg_rst_n,
+  input  logic        checking,
   output logic        awvalid,
   input  logic        awready,
   output logic [15:0] awaddr,
@@ -35,6 +36,8 @@ module mbf_axi_master (
   bit edge_last = 0;
   longint write_accepted_cycle = 0;
   longint read_accepted_cycle = 0;
+  longint write_response_cycle = 0;
+  longint read_response_cycle = 0;
 
   initial begin
     awvalid = 1'b0;
@@ -51,16 +54,20 @@ module mbf_axi_master (
   // reg_phase is high in the clk cycle that ends with a reg_clk edge
   always @(posedge strobe) edge_next = reg_phase;
 
-  // A response comes only for an accepted request. This is judged from the first answered request on, because
-  // a zero-delay simulation from a random start does not clear flops whose clock is stopped in reset.
+  // a response comes only for an accepted request, checked in every cycle from the first reset on
   bit write_open = 0;
   bit read_open = 0;
-  bit answered = 0;
   always @(posedge strobe) begin
-    if (answered && reg_phase === 1'b1 && reg_rst_n === 1'b1) begin
-      if (bvalid === 1'b1 && !write_open) bench_fail("write response with no write accepted");
-      if (rvalid === 1'b1 && !read_open) bench_fail("read data with no read accepted");
+    if (checking) begin
+      if (bvalid !== 1'b0 && !write_open) bench_fail("write response with no write accepted");
+      if (rvalid !== 1'b0 && !read_open) bench_fail("read data with no read accepted");
     end
+  end
+
+  // clk edge after which the response of the open access was first seen
+  always @(posedge strobe) begin
+    if (write_open && bvalid === 1'b1 && write_response_cycle < write_accepted_cycle) write_response_cycle = cycle;
+    if (read_open && rvalid === 1'b1 && read_response_cycle < read_accepted_cycle) read_response_cycle = cycle;
   end
 
   always @(posedge clk) begin
@@ -158,7 +165,6 @@ module mbf_axi_master (
     end
     @(negedge clk);
     write_open = 0;
-    answered = 1;
     bready = 1'b0;
   endtask
 
@@ -220,7 +226,6 @@ module mbf_axi_master (
     end
     @(negedge clk);
     read_open = 0;
-    answered = 1;
     rready = 1'b0;
   endtask
 

@@ -2,6 +2,7 @@ module mbf_scoreboard (
   input  logic        clk,
   input  logic        strobe,
   input  logic        rst_n,
+  input  logic        checking,
   input  logic        out_valid,
   input  logic [31:0] out_data,
   input  logic        out_ready
@@ -20,7 +21,6 @@ module mbf_scoreboard (
   longint first_cycle = -1;
   longint last_cycle = -1;
   realtime last_time = 0;
-  int reset_cycles = 0;
 
   // after a long stall the first 16 words must follow on and the next one must not
   int burst_left = 0;
@@ -90,12 +90,9 @@ module mbf_scoreboard (
   always @(posedge clk) cycle = cycle + 1;
 
   always @(posedge strobe) begin
-    if (rst_n !== 1'b1) begin
-      reset_cycles++;
-      if (reset_cycles > 2 && out_valid !== 1'b0)
-        bench_fail("out_valid is not low during a core reset");
-    end else begin
-      reset_cycles = 0;
+    if (checking && rst_n !== 1'b1) begin
+      if (out_valid !== 1'b0) bench_fail("out_valid is not low during a core reset");
+    end else if (checking) begin
       if (out_valid === 1'b1 && out_ready === 1'b1) check(out_data);
       else if (out_valid !== 1'b0 && out_ready === 1'b1)
         bench_fail("out_valid is unknown");

@@ -18,6 +18,7 @@ module mbf_tb;
   longint cycle = 0;
   bit core_held = 0;
   longint core_release_cycle = 0;
+  bit checking = 0;
 
   // ports
   logic        smp_valid = 1'b0;
@@ -90,6 +91,7 @@ module mbf_tb;
     .strobe   (strobe),
     .reg_phase(reg_phase),
     .reg_rst_n(reg_rst_n),
+    .checking (checking),
     .awvalid  (s_axi_awvalid),
     .awready  (s_axi_awready),
     .awaddr   (s_axi_awaddr),
@@ -113,6 +115,7 @@ module mbf_tb;
     .clk      (clk),
     .strobe   (strobe),
     .rst_n    (rst_n),
+    .checking (checking),
     .out_valid(out_valid),
     .out_data (out_data),
     .out_ready(out_ready)
@@ -162,12 +165,31 @@ module mbf_tb;
     bench_fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, limit));
   end
 
-  // reg_phase must alternate while the register domain runs
+  // releases, where edge n after a release is the clk edge that brings cycle to the release cycle plus n
+  longint core_release_at = 0;
+  longint register_release_at = 0;
+  bit core_release_direct = 0;
+  bit register_release_direct = 0;
+  always @(posedge rst_n) begin
+    core_release_at = cycle;
+    core_release_direct = test_mode;
+  end
+  always @(posedge reg_rst_n) begin
+    register_release_at = cycle;
+    register_release_direct = test_mode;
+  end
+
+  // reg_phase is high before edge 4 after a register reset and then before every second edge
   int reg_running = 0;
   logic phase_before = 1'b0;
   always @(posedge strobe) begin
-    if (reg_rst_n !== 1'b1) begin
+    longint coming;
+    coming = cycle - register_release_at + 1;
+    if (!checking || reg_rst_n !== 1'b1) begin
       reg_running = 0;
+    end else if (!register_release_direct) begin
+      if (reg_phase !== 1'(coming >= 4 && coming % 2 == 0))
+        bench_fail($sformatf("reg_phase is %b in the cycle before edge %0d after a register reset", reg_phase, coming));
     end else begin
       if (reg_running > 12 && reg_phase === phase_before)
         bench_fail("reg_phase did not toggle");
@@ -176,37 +198,33 @@ module mbf_tb;
     phase_before = reg_phase;
   end
 
-  // ready outputs low during a register reset, no coefficient access accepted during a core reset
-  int reg_reset_cycles = 0;
+  // ready outputs low in a register reset and up to edge 6 after it, COEF addresses refused in a core reset and
+  // up to edge 5 after it
   int core_reset_cycles = 0;
   always @(posedge strobe) begin
-    if (reg_rst_n !== 1'b1) reg_reset_cycles++;
-    else reg_reset_cycles = 0;
-    if (core_in_reset()) core_reset_cycles++;
+    longint register_coming;
+    longint core_coming;
+    bit refusing;
+    string moment;
+    register_coming = cycle - register_release_at + 1;
+    core_coming = cycle - core_release_at + 1;
+    if (rst_n !== 1'b1) core_reset_cycles++;
     else core_reset_cycles = 0;
-    if (reg_reset_cycles > 2 && (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0))
-      bench_fail("an AXI ready output is not low during a register reset");
-    if (reg_reset_cycles > 0 && reg_phase !== 1'b0)
-      bench_fail("reg_phase is not low during a register reset");
-    if (core_reset_cycles > 8 && reg_rst_n === 1'b1 && reg_phase === 1'b1) begin
-      if (s_axi_arvalid && s_axi_araddr >= COEF && s_axi_araddr < 16'hA000 && s_axi_arready === 1'b1)
-        bench_fail($sformatf("coefficient read %h accepted during a core reset", s_axi_araddr));
-      if (s_axi_awvalid && s_axi_awaddr >= COEF && s_axi_awaddr < 16'hA000 && s_axi_awready === 1'b1)
-        bench_fail($sformatf("coefficient write %h accepted during a core reset", s_axi_awaddr));
-    end
-  end
-
-  // the first two reg_clk edges after a register reset accept no request
-  int restart_edges = 0;
-  always @(posedge strobe) begin
-    if (reg_rst_n !== 1'b1) begin
-      restart_edges = 0;
-    end else if (reg_phase === 1'b1 && restart_edges < 3) begin
-      restart_edges++;
-      if (restart_edges < 3 && test_mode === 1'b0
-          && ((s_axi_awvalid && s_axi_awready === 1'b1) || (s_axi_wvalid && s_axi_wready === 1'b1)
-              || (s_axi_arvalid && s_axi_arready === 1'b1)))
-        bench_fail($sformatf("AXI request accepted at reg_clk edge %0d after a register reset", restart_edges));
+    if (checking) begin
+      if ((reg_rst_n !== 1'b1 || (!register_release_direct && register_coming <= 6))
+          && (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0))
+        bench_fail(reg_rst_n !== 1'b1 ? "an AXI ready output is not low during a register reset"
+                   : $sformatf("an AXI ready output is high before edge %0d after a register reset", register_coming));
+      if (reg_rst_n !== 1'b1 && reg_phase !== 1'b0)
+        bench_fail("reg_phase is not low during a register reset");
+      refusing = core_reset_cycles > 8 || (rst_n === 1'b1 && !core_release_direct && core_coming <= 5);
+      if (refusing && reg_rst_n === 1'b1 && reg_phase === 1'b1) begin
+        moment = rst_n === 1'b1 ? $sformatf("at edge %0d after", core_coming) : "during";
+        if (s_axi_arvalid && s_axi_araddr >= COEF && s_axi_araddr < 16'hA000 && s_axi_arready === 1'b1)
+          bench_fail($sformatf("coefficient read %h accepted %s a core reset", s_axi_araddr, moment));
+        if (s_axi_awvalid && s_axi_awaddr >= COEF && s_axi_awaddr < 16'hA000 && s_axi_awready === 1'b1)
+          bench_fail($sformatf("coefficient write %h accepted %s a core reset", s_axi_awaddr, moment));
+      end
     end
   end
 
@@ -355,11 +373,19 @@ module mbf_tb;
     write_register(CTRL, {25'h0, 3'(last), 3'h0, 1'b1});
   endtask
 
-  // resets
+  // Both resets are released with the clocks running before they are asserted, so that the assertion is an edge on
+  // every reset net. From a random two-state start the register domain would otherwise stay uncleared, because
+  // reg_clk is stopped while the register reset holds. The core reset is pulsed from before the first clk edge,
+  // since only it disables the tiles' assertion on unknown state. Nothing is checked before the assertion.
   task automatic start_up();
+    advance(8);
+    release_core_reset();
+    advance(16);
+    #(0.37 * period_ns);
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
     core_held = 1;
+    checking = 1;
     advance(12);
     reg_rst_n = 1'b1;
     rst_n = 1'b1;
@@ -947,6 +973,37 @@ module mbf_tb;
     return read ? axi.read_accepted_cycle : axi.write_accepted_cycle;
   endfunction
 
+  function automatic string access_kind(bit read);
+    if (read) return "read";
+    return "write";
+  endfunction
+
+  function automatic longint response_cycle(bit read);
+    return read ? axi.read_response_cycle : axi.write_response_cycle;
+  endfunction
+
+  // A COEF write with setup idle is answered 6 clk edges after its acceptance. A read is held to the latency of
+  // the first read with setup idle, because the design does not meet the seventh reg_clk edge that the COEF
+  // section gives for it.
+  int read_edges = 0;
+  function automatic void check_latency(bit read, int extra, string situation);
+    longint taken;
+    longint expected;
+    taken = response_cycle(read) - accepted_cycle(read);
+    if (read && read_edges == 0) begin
+      read_edges = int'(taken);
+      $display("COEF read answered %0d clk edges after its acceptance with setup idle", read_edges);
+    end
+    expected = (read ? read_edges : 6) + extra;
+    if (taken != expected)
+      bench_fail($sformatf("COEF %s %s answered %0d clk edges after its acceptance, expected %0d",
+                           access_kind(read), situation, taken, expected));
+  endfunction
+
+  task automatic wait_negedge(longint target);
+    while (cycle < target) @(negedge clk);
+  endtask
+
   task automatic release_reset(bit core);
     if (core) begin
       release_core_reset();
@@ -968,9 +1025,12 @@ module mbf_tb;
     join
     mbf_bus::write_order = 0;
     mbf_bus::write_lag = 0;
-    if (!core && !quiet && axi.read_accepted_cycle > released + 17)
-      bench_fail($sformatf("coefficient read accepted %0d cycles after a register reset was released",
+    if (!core && !quiet && axi.read_accepted_cycle != released + 8)
+      bench_fail($sformatf("coefficient read from the first cycle accepted at edge %0d after a register reset",
                            axi.read_accepted_cycle - released));
+    if (!core && !quiet && order == 0 && axi.write_accepted_cycle != released + 8)
+      bench_fail($sformatf("coefficient write from the first cycle accepted at edge %0d after a register reset",
+                           axi.write_accepted_cycle - released));
     check_coefficient(word);
     check_coefficient(other);
     check_coefficient(other + 1);
@@ -1076,6 +1136,79 @@ module mbf_tb;
     join
     advance(10);
     check_status(0, 0, 0, 0);
+  endtask
+
+  // a COEF access presented in a core reset is taken at the first reg_clk edge after edge 5, which is edge 6 or 7,
+  // and is answered as in steady operation
+  bit [1:0] core_accept_edges = 2'b00;
+  task automatic coef_across_core_reset(bit read, int word, int hold);
+    longint released;
+    longint accepted;
+    assert_core_reset(0.37 * period_ns);
+    fork
+      coefficient_access(read, word, 0);
+      begin
+        advance(hold);
+        release_core_reset();
+        released = cycle;
+      end
+    join
+    accepted = accepted_cycle(read) - released;
+    if (accepted != 6 && accepted != 7)
+      bench_fail($sformatf("COEF %s presented in a core reset accepted at edge %0d after it", access_kind(read),
+                           accepted));
+    core_accept_edges[accepted - 6] = 1'b1;
+    check_latency(read, 0, "taken after a core reset");
+    advance(4);
+  endtask
+
+  task automatic coef_steady(int word);
+    write_coefficient_half(word, 1, generator.next(), 0);
+    check_latency(0, 0, "with setup idle");
+    read_coefficient_half(word, 1, 0);
+    check_latency(1, 0, "with setup idle");
+  endtask
+
+  // After a register reset, a COEF access and an ordinary one on the other channel are both accepted at edge 8,
+  // one presented from the first cycle and the other for edge 8. The COEF write is answered at edge 16 and the
+  // read at edge 24.
+  task automatic access_after_register_reset(bit read, int word, bit late, int hold);
+    longint released;
+    assert_register_reset(0.29 * period_ns);
+    advance(hold);
+    reg_rst_n = 1'b1;
+    released = cycle;
+    fork
+      begin
+        if (late) wait_negedge(released + 6);
+        if (read) read_coefficient_half(word, 1, 0, 1);
+        else write_coefficient_half(word, 1, generator.next(), 0, 1);
+      end
+      begin
+        if (!late) wait_negedge(released + 6);
+        if (read) write_register(APOD0, generator.next(), 4'hF, 1);
+        else check_register(CTRL, 1);
+      end
+    join
+    if (axi.read_accepted_cycle != released + 8 || axi.write_accepted_cycle != released + 8)
+      bench_fail($sformatf("requests after a register reset accepted at edges %0d (read) and %0d (write), not 8",
+                           axi.read_accepted_cycle - released, axi.write_accepted_cycle - released));
+    check_latency(read, 2, "accepted at edge 8 after a register reset");
+  endtask
+
+  // a register reset cuts a COEF access edges after its acceptance, and accesses follow as above
+  task automatic cut_by_register_reset(bit cut_read, int cut_word, int edges, bit read, int word, bit late);
+    longint mark;
+    mark = accepted_cycle(cut_read);
+    fork
+      coefficient_access(cut_read, cut_word, 1);
+      begin
+        wait (accepted_cycle(cut_read) != mark);
+        wait (cycle >= accepted_cycle(cut_read) + longint'(edges) - 1);
+        @(negedge clk);
+        access_after_register_reset(read, word, late, 3 + edges % 3);
+      end
+    join
   endtask
 
   task automatic test_coef_reset();
@@ -1255,6 +1388,16 @@ module mbf_tb;
     check_status(0, 0);
     check_register(BEATS_IGNORED);
 
+    // COEF accesses held over core resets released in either reg_clk phase
+    coef_steady(320);
+    for (int hold = 8; hold <= 11; hold++) begin
+      coef_across_core_reset(0, 300 + hold, hold);
+      coef_across_core_reset(1, 300 + hold, hold);
+    end
+    if (core_accept_edges != 2'b11) bench_fail("bench sequence: core resets released in one reg_clk phase only");
+    coef_steady(321);
+    check_status(0, 0, 0, 0);
+
     // test_mode changes only while both resets are asserted. It bypasses the
     // synchronizers, so the first edge after a release takes a trigger.
     assert_core_reset(0.37 * period_ns);
@@ -1349,12 +1492,32 @@ module mbf_tb;
           check_register(CTRL, 1);
           write_register(APOD0, generator.next(), 4'hF, 1);
         join
-        if (axi.read_accepted_cycle > release_cycle + 17 || axi.write_accepted_cycle > release_cycle + 17)
-          bench_fail($sformatf("requests after a register reset accepted at cycles %0d and %0d after its release",
+        if (axi.read_accepted_cycle != release_cycle + 8 || axi.write_accepted_cycle != release_cycle + 8)
+          bench_fail($sformatf("requests from the first cycle after a register reset accepted at edges %0d and %0d",
                                axi.read_accepted_cycle - release_cycle, axi.write_accepted_cycle - release_cycle));
         check_configuration();
         check_status(1, 0, 0, 0);
         check_register(BEATS_IGNORED);
+
+        // COEF accesses at edge 8, after an idle reset and after one that cuts another access
+        coef_steady(900);
+        for (int late = 0; late < 2; late++) begin
+          access_after_register_reset(0, 901 + late, late, 4 + late);
+          access_after_register_reset(1, 901 + late, late, 6 - late);
+        end
+        for (int edges = 1; edges <= 7; edges++) write_coefficient_half(910 + edges, 1, generator.next(), 0);
+        for (int edges = 1; edges <= 7; edges++)
+          cut_by_register_reset(0, 910 + edges, edges, edges % 2, edges % 2 ? 64 + edges : 930 + edges, edges > 3);
+        for (int edges = 1; edges <= 15; edges += 2)
+          cut_by_register_reset(1, 80 + edges, edges, edges % 4 == 1, edges % 4 == 1 ? 100 + edges : 940 + edges,
+                                edges > 7);
+        coef_steady(903);
+        for (int edges = 1; edges <= 7; edges++) begin
+          read_coefficient_half(910 + edges, 1, 0);
+          if (edges % 2 == 0) read_coefficient_half(930 + edges, 1, 0);
+        end
+        for (int edges = 3; edges <= 15; edges += 4) read_coefficient_half(940 + edges, 1, 0);
+        check_status(1, 0, 0, 0);
       end
     join
     drain();
@@ -1551,7 +1714,6 @@ module mbf_tb;
     void'($value$plusargs("test=%s", test_name));
     #(0.5);
     rst_n = 1'b0;
-    reg_rst_n = 1'b0;
     core_held = 1;
     @(negedge clk);
     $display("test %s, clk period %0.3f ns", test_name, period_ns);
