@@ -18,9 +18,11 @@ help:
 	@echo "make synth      synthesize both levels"
 	@echo "make place      both levels through placement"
 	@echo "make layout     both levels to GDS, with the views of both"
+	@echo "make views      copy the views and hand-off SDC of both levels into views/ to be committed"
 	@echo "make signoff    layouts from a clean checkout, the whole sign-off and the project's own checks"
 	@echo "make checks-cases  the project's own checks, each on its bad input"
-	@echo "make handoff    collect the hand-off views in build/handoff"
+	@echo "make handoff    views, netlists, parasitics and constraints of both levels, with a manifest, in build/handoff"
+	@echo "make antenna    the stricter antenna check on the top's GDS (antenna-case: on its bad inputs)"
 	@echo "make ci         what CI runs"
 
 model:
@@ -43,14 +45,26 @@ place: synth
 	$(MAKE) tile-report tile-check top-report top-check
 
 layout: synth
-	$(MAKE) tile-final tile-views top-final top-views
+	$(MAKE) tile-final tile-views top-final top-views tile-handoff top-handoff
+
+# The committed views of both levels, which sign-off holds equal to the ones
+# that the layout has just built
+VIEW_FILES = $(1).lef $(1)_slow.lib $(1)_typ.lib $(1)_fast.lib $(1).func.sdc $(1).shift.sdc
+
+views: layout
+	for level in mbf_tile mbf_top; do \
+		mkdir -p views/$$level || exit 1; \
+		for file in $(call VIEW_FILES,$$level); do \
+			cp $(PNR_WORK)/results/ihp-sg13g2/$$level/base/$$file views/$$level/ || exit 1; \
+		done; \
+	done
 
 # Both levels are judged even when the tile fails, and the project's own checks
 # follow, so that one run shows every miss. The make fails if any step failed.
 signoff: layout
 	status=0; \
-	$(SIGNOFF) run signoff/mbf_tile.toml -j $(JOBS) --record --out build/signoff/mbf_tile || status=1; \
-	$(SIGNOFF) run signoff/mbf_top.toml -j $(JOBS) --record --out build/signoff/mbf_top || status=1; \
+	$(SIGNOFF) run signoff/mbf_tile.toml -j $(JOBS) --release --record --out build/signoff/mbf_tile || status=1; \
+	$(SIGNOFF) run signoff/mbf_top.toml -j $(JOBS) --release --record --out build/signoff/mbf_top || status=1; \
 	$(MAKE) -k -f tools/checks.mk checks SIGNOFF_TILE=$(abspath build/signoff/mbf_tile) \
 		SIGNOFF_TOP=$(abspath build/signoff/mbf_top) || status=1; \
 	exit $$status
@@ -59,21 +73,55 @@ signoff: layout
 checks-cases:
 	$(MAKE) -f tools/checks.mk checks-cases
 
-HANDOFF := build/handoff
+# a missing file stops the copy, and the manifest fails on any file that is
+# missing, empty or not the same as its source
+HANDOFF ?= build/handoff
+HANDOFF_SIGNOFF ?= build/signoff
 
 handoff: layout
 	rm -rf $(HANDOFF)
 	for level in mbf_tile mbf_top; do \
-		mkdir -p $(HANDOFF)/$$level; \
 		results=$(PNR_WORK)/results/ihp-sg13g2/$$level/base; \
+		mkdir -p $(HANDOFF)/$$level || exit 1; \
 		cp $$results/6_final.gds $(HANDOFF)/$$level/$$level.gds || exit 1; \
-		cp $$results/6_final.v $(HANDOFF)/$$level/$$level.v || exit 1; \
-		cp $$results/6_final.spef $(HANDOFF)/$$level/$$level.spef || exit 1; \
-		cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/$$level/ || exit 1; \
-		for view in $$level.lef $${level}_slow.lib $${level}_typ.lib $${level}_fast.lib; do \
-			cp $$results/$$view $(HANDOFF)/$$level/ || exit 1; \
+		cp $$results/$${level}_final.v $(HANDOFF)/$$level/$$level.v || exit 1; \
+		cp $$results/$${level}_sim.v $$results/$$level.lef $(HANDOFF)/$$level/ || exit 1; \
+		for corner in slow typ fast; do \
+			cp $$results/$${level}_$$corner.lib $$results/$${level}_$$corner.spef $(HANDOFF)/$$level/ || exit 1; \
 		done; \
+		cp $$results/$$level.func.sdc $$results/$$level.shift.sdc $(HANDOFF)/$$level/ || exit 1; \
 	done
+	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF) --flow $(PNR_WORK) --signoff $(HANDOFF_SIGNOFF)
 
 clean:
 	rm -rf build/synth build/flow build/ci build/signoff build/handoff build/doc
+
+# The stricter antenna check on the top's GDS. A ratio up to 220 may stand when
+# signoff/antenna_allow.txt lists it. The check exits with 1 on markers and with
+# 2 when it cannot judge, so the cases below take only 1 as the failure.
+ANTENNA_DIR := build/antenna
+ANTENNA_CASES := tests/cases/antenna
+ANTENNA_THREADS ?= 4
+ANTENNA_CHECK = $(PYTHON) scripts/antenna_strict.py --threads $(ANTENNA_THREADS)
+
+.PHONY: antenna antenna-case
+
+antenna:
+	$(ANTENNA_CHECK) --gds $(PNR_WORK)/results/ihp-sg13g2/mbf_top/base/6_final.gds --top mbf_top \
+		--allow signoff/antenna_allow.txt --out $(ANTENNA_DIR)/mbf_top
+
+# The bad case fails on four nets: the bare one, the one whose driver joins on
+# Metal4, the block's input without a diode and the net inside the block. The
+# two nets with a diode on Metal2 pass.
+antenna-case:
+	$(PYTHON) $(ANTENNA_CASES)/make_case.py $(ANTENNA_DIR)/case
+	status=0; $(ANTENNA_CHECK) --gds $(ANTENNA_DIR)/case/antenna_case.gds --top antenna_case \
+		--out $(ANTENNA_DIR)/case/bad || status=$$?; test $$status -eq 1
+	$(PYTHON) -c 'import json, sys; gates = json.load(open(sys.argv[1]))["gates"]; \
+		places = sorted(round(x) for gate in gates for x, y in gate["in_top"]); \
+		sys.exit(places != [1, 1, 11, 11, 61, 61, 71, 71])' $(ANTENNA_DIR)/case/bad/summary.json
+	status=0; $(ANTENNA_CHECK) --gds $(ANTENNA_DIR)/case/antenna_near.gds --top antenna_near \
+		--out $(ANTENNA_DIR)/case/near || status=$$?; test $$status -eq 1
+	$(ANTENNA_CHECK) --report $(ANTENNA_DIR)/case/near/antenna.lyrdb --top antenna_near \
+		--allow $(ANTENNA_CASES)/near_allow.txt --out $(ANTENNA_DIR)/case/near_listed
+	@echo "the antenna check failed on both bad inputs and passed the listed one"

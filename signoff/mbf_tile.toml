@@ -90,3 +90,17 @@ name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+# the committed views and hand-off SDC (make views) against the ones that the
+# layout has just built
+[[rebuilt]]
+committed = "views/mbf_tile/mbf_tile.lef"
+built = "build/flow/results/ihp-sg13g2/mbf_tile/base/mbf_tile.lef"
+
+[[rebuilt]]
+committed = "views/mbf_tile/mbf_tile_*.lib"
+built = "build/flow/results/ihp-sg13g2/mbf_tile/base/mbf_tile_*.lib"
+
+[[rebuilt]]
+committed = "views/mbf_tile/mbf_tile.*.sdc"
+built = "build/flow/results/ihp-sg13g2/mbf_tile/base/mbf_tile.*.sdc"

@@ -79,3 +79,17 @@ scheme = "other"
 from = ["rst_n", "reg_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers so that scan controls reset"
+
+# the committed views and hand-off SDC (make views) against the ones that the
+# layout has just built
+[[rebuilt]]
+committed = "views/mbf_top/mbf_top.lef"
+built = "build/flow/results/ihp-sg13g2/mbf_top/base/mbf_top.lef"
+
+[[rebuilt]]
+committed = "views/mbf_top/mbf_top_*.lib"
+built = "build/flow/results/ihp-sg13g2/mbf_top/base/mbf_top_*.lib"
+
+[[rebuilt]]
+committed = "views/mbf_top/mbf_top.*.sdc"
+built = "build/flow/results/ihp-sg13g2/mbf_top/base/mbf_top.*.sdc"

@@ -1,0 +1,661 @@
+Timisoara-MBF integration guide
+===============================
+
+Timisoara-MBF is delivered to the chip as one hard block, ``mbf_top``, in IHP SG13G2.
+It holds four placements of the hardened patch tile ``mbf_tile``, eight compounding banks and the coefficient memory.
+It runs on one core clock of 104 MHz, and its AXI4-Lite register port runs on a clock divided from it.
+The ports, registers and their behaviour are given in the Timisoara-MBF interface, and the rules of operation in the Timisoara-MBF specification.
+
+Layout figures come from the final layouts of runs ``route-tile-3`` and ``route-top-8``.
+Sign-off figures come from the whole sign-off runs on those layouts, recorded in Sign-off of the routed levels.
+The project's own checks ran in a clean checkout of commit 0ae59b4, which rebuilt both layouts identical to those runs, and are recorded in Project checks on the final layouts.
+
+Package
+-------
+
+``make handoff`` collects the package in ``build/handoff``, one folder for each level, with ``MANIFEST.rst`` and ``MANIFEST.csv`` beside them.
+The manifest gives each file's contents, size and SHA-256, the commit of the checkout and the layout session that wrote the file.
+It also says whether each file is the one that the sign-off runs recorded as their input.
+The target fails when a file is missing, empty, of the wrong kind or not the same as its source.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 40 32
+
+   * - file
+     - contents
+     - use
+   * - ``LEVEL.gds``
+     - layout, the top's with the tiles and memories merged in
+     - stream-out of the chip
+   * - ``LEVEL.lef``
+     - abstract with outline, pins, supply straps and obstructions
+     - placement and routing of the chip
+   * - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
+     - timing model at each corner, for both modes
+     - timing of the chip
+   * - ``LEVEL.v``
+     - final netlist, every cell with a signal pin, antenna diodes included, without supplies
+     - timing of the block from its parasitics
+   * - ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
+     - parasitics of the routed nets at each corner
+     - timing of the block from its parasitics
+   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - the constraints that the block was closed to
+     - timing of the block from its parasitics
+   * - ``LEVEL_sim.v``
+     - netlist without fill, decap, tap and antenna-diode cells
+     - gate-level simulation with the kit's cell and memory models
+
+.. list-table:: Corners
+   :header-rows: 1
+
+   * - corner
+     - cells
+     - memories
+     - parasitics
+   * - slow
+     - 1.08 V, 125 C
+     - 1.08 V, 125 C
+     - maximum RC
+   * - typical
+     - 1.2 V, 25 C
+     - 1.2 V, 25 C
+     - nominal RC
+   * - fast
+     - 1.32 V, -40 C
+     - 1.32 V, -55 C
+     - minimum RC
+
+The Liberty views were written from the layout's own constraints, in which ``scan_en`` and ``test_mode`` are free.
+One view for each corner therefore serves both modes, and the chip's constraints choose the mode by case analysis.
+The views carry the block's clock tree as clock-tree path arcs, so the chip adds no latency of its own at the block's clock pin.
+
+The top's views stand alone.
+Timing the top from its netlist also needs the tile's Liberty view at the same corner and the memories' views from the kit, and simulating it needs the tile's simulation netlist.
+These are in the tile's folder and are not repeated in the top's.
+No netlist with supply connections, no SDF and no test patterns come with the package.
+
+Outline and placement
+---------------------
+
+.. list-table:: Outlines of ``route-tile-3`` and ``route-top-8``
+   :header-rows: 1
+
+   * - level
+     - outline (um)
+     - area (mm2)
+     - core (um)
+     - core origin (um)
+     - placed
+   * - ``mbf_tile``
+     - 895.20 x 899.64
+     - 0.805
+     - 875.04 x 876.96
+     - 10.08, 11.34
+     - four times in the top, R0
+   * - ``mbf_top``
+     - 4862.40 x 2434.32
+     - 11.837
+     - 4822.08 x 2388.96
+     - 20.16, 22.68
+     - once in the chip, R0
+
+The origin of each level is its lower-left corner, and both outlines are whole multiples of the cell site (0.48 x 3.78 um).
+The abstracts carry no symmetry statement.
+The top was laid out to stand north up, with the samples entering from the west, the output leaving to the east and the register port on the north edge.
+
+Pins
+----
+
+The pin positions were read from the abstract LEF of each level, written by the views step of ``route-tile-3`` and ``route-top-8``.
+They follow the pin placement of the floorplan scripts (``flow/mbf_tile/floorplan.tcl`` and ``flow/mbf_top/pins.tcl``).
+A position is the centre of the pin shape along its edge, measured from the block's origin.
+Signal pins are 0.20 x 0.72 um on Metal2 at the north and south edges and 0.72 x 0.20 um on Metal3 at the east and west edges.
+They lie on the block's tracks, which run from the origin at 0.48 um in x and 0.42 um in y.
+Pins are listed in order along the edge, from west to east or from south to north, and a bus starts with bit 0.
+
+.. list-table:: Pins of ``mbf_top``
+   :header-rows: 1
+   :widths: 9 9 46 12 12 12
+
+   * - edge
+     - layer
+     - pins in order
+     - first (um)
+     - last (um)
+     - pitch (um)
+   * - north
+     - Metal2
+     - ``trig_valid``, ``trig_index``, ``reg_phase``, ``s_axi_awaddr``, ``s_axi_awready``, ``s_axi_awvalid``, ``s_axi_wdata``, ``s_axi_wready``, ``s_axi_wstrb``, ``s_axi_wvalid``, ``s_axi_bready``, ``s_axi_bresp``, ``s_axi_bvalid``, ``s_axi_araddr``, ``s_axi_arready``, ``s_axi_arvalid``, ``s_axi_rdata``, ``s_axi_rready``, ``s_axi_rresp``, ``s_axi_rvalid``
+     - 30.72
+     - 794.88
+     - 6.24 to 6.72
+   * - north
+     - Metal2
+     - ``clk``, ``rst_n``, ``reg_rst_n``
+     - 2421.12
+     - 2441.28
+     - 10.08
+   * - east
+     - Metal3
+     - ``out_valid``, ``out_data``, ``out_ready``
+     - 1486.38
+     - 1665.72
+     - 5.04 to 5.46
+   * - south
+     - Metal2
+     - ``scan_in[0]``, ``scan_in[1]``, ``scan_out[0]``, ``scan_out[1]``
+     - 40.80
+     - 100.80
+     - 19.68 to 20.16
+   * - south
+     - Metal2
+     - ``scan_in[2]``, ``scan_in[3]``, ``scan_out[2]``, ``scan_out[3]``
+     - 914.40
+     - 919.68
+     - 1.44 to 1.92
+   * - south
+     - Metal2
+     - ``scan_in[4]``, ``scan_in[5]``, ``scan_out[4]``, ``scan_out[5]``
+     - 1834.56
+     - 1839.84
+     - 1.44 to 1.92
+   * - south
+     - Metal2
+     - ``scan_in[6]``, ``scan_in[7]``, ``scan_out[6]``, ``scan_out[7]``, ``scan_en``, ``test_mode``
+     - 2754.72
+     - 2766.72
+     - 1.44 to 4.80
+   * - south
+     - Metal2
+     - ``scan_in[8]``, ``scan_in[9]``, ``scan_out[8]``, ``scan_out[9]``
+     - 3674.88
+     - 3680.16
+     - 1.44 to 1.92
+   * - west
+     - Metal3
+     - ``smp_valid``, ``smp_data``
+     - 932.40
+     - 1071.00
+     - 1.68 to 2.10
+
+.. list-table:: Pins of ``mbf_tile``, all on the north edge on Metal2
+   :header-rows: 1
+   :widths: 58 14 14 14
+
+   * - pins in order
+     - first (um)
+     - last (um)
+     - pitch (um)
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - 9.12
+     - 36.00
+     - 6.72
+   * - ``coef_valid``, ``coef_index``, ``coef_apod``, ``coef_data``
+     - 53.76
+     - 304.32
+     - 2.88 to 3.36
+   * - ``wr_valid``, ``wr_first``, ``wr_data``
+     - 340.32
+     - 519.36
+     - 8.16 to 8.64
+   * - ``clk``, ``rst_n``, ``clk_en``
+     - 554.88
+     - 573.12
+     - 9.12
+   * - ``sum_valid``, ``sum_beam``, ``sum_data``, ``sum_range``
+     - 752.16
+     - 841.44
+     - 6.24 to 6.72
+
+The top has 259 signal pins and the tile 131, and each has the two supply pins below.
+
+Supplies
+--------
+
+Each level has one supply pair, ``VDD`` and ``VSS``, at 1.2 V.
+Inside the top the memories' ``VDD!`` and ``VDDARRAY!`` join ``VDD`` and their ``VSS!`` joins ``VSS``.
+The supply pins are straps of the level's top supply layer, read from the same abstracts as the signal pins.
+A strap's position below is its lower or left edge.
+
+.. list-table:: Supply pins
+   :header-rows: 1
+
+   * - level
+     - layer
+     - straps
+     - width (um)
+     - pitch (um)
+     - first strap (um)
+     - extent (um)
+   * - ``mbf_tile``
+     - Metal5, horizontal
+     - 19 ``VDD``, 20 ``VSS``
+     - 3.00
+     - 45.36
+     - ``VSS`` at y 21.18, ``VDD`` at y 31.74
+     - x 0 to 895.20
+   * - ``mbf_top``
+     - TopMetal1, vertical
+     - 64 ``VDD``, 64 ``VSS``
+     - 3.00
+     - 75.60
+     - ``VSS`` at x 32.26, ``VDD`` at x 45.26
+     - y 22.05 to 2412.27
+
+The top's TopMetal1 straps join the tiles' Metal5 straps where they cross, and reach the memories through Metal5 straps over them.
+TopMetal2 is left to the chip, and the GDS of ``route-top-8`` holds no shape on it.
+The chip feeds the block from TopMetal2 through TopVia2 where its straps cross the top's.
+Sign-off took every strap of each net as an ideal supply, so the static drop given under Power holds only when the chip's grid reaches all 64 straps of each net.
+
+Blockages
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - layers
+     - region
+     - meaning
+   * - ``mbf_tile``
+     - Metal1 to Metal5
+     - whole outline
+     - obstruction in the abstract, so the top routes over the tile only on TopMetal1
+   * - ``mbf_top``
+     - Metal1 to TopMetal1
+     - whole outline
+     - obstruction in the abstract
+   * - ``mbf_top``
+     - TopMetal2
+     - none
+     - free for the chip's wires and supply straps
+
+Nothing of the chip is placed inside the top's outline.
+Inside the top, the 24.96 um channels between the tiles are placement blockages and carry no signal, and the cell rows stop 12.6 um beside each macro and 7.56 um above and below it.
+
+Clocks
+------
+
+``clk`` enters at the north edge and clocks every register of the block, the tiles and the memories.
+The chip drives it at 104 MHz (9.615 ns) in func and at 25 MHz (40 ns) in shift.
+Each tree is gated at its root by a clock gate whose test enable is ``scan_en``.
+The table gives the mean clock arrival at the registers of each level, from ``clk`` at its pin.
+
+.. list-table:: Clock insertion delay (ns)
+   :header-rows: 1
+   :widths: 34 16 12 12 12 14
+
+   * - registers
+     - mode
+     - slow
+     - typical
+     - fast
+     - run
+   * - ``clk``, 3,567 of the top
+     - func
+     - 2.504
+     - 1.592
+     - 1.084
+     - sign-off, ``route-top-8``
+   * - ``reg_clk``, 762 of the top
+     - func
+     - 2.482
+     - 1.583
+     - 1.081
+     - sign-off, ``route-top-8``
+   * - ``clk``, the top's
+     - shift
+     - 2.499
+     - 1.590
+     - 1.084
+     - sign-off, ``route-top-8``
+   * - ``clk``, 4,405 of the tile alone
+     - func and shift
+     - 1.551
+     - 0.976
+     - 0.648
+     - sign-off, ``route-tile-3``
+   * - ``clk``, all 21,187, top and tiles flat
+     - func
+     - 2.623
+     -
+     - 1.127
+     - ``check-clocks``, commit 0ae59b4
+
+The skew at the slow corner is 0.240 ns at the top and 0.125 ns in the tile (the same sign-off runs).
+
+``reg_clk`` is the output of a clock gate on ``clk`` whose enable is a toggle register, so its rising edges fall on every second ``clk`` edge (19.23 ns).
+The AXI4-Lite port is timed on it.
+``reg_phase`` is a ``clk`` register at the north edge that is high in the ``clk`` cycle that ends with a ``reg_clk`` edge.
+A master on ``clk`` sets up its AXI inputs for those edges and samples the block's AXI outputs there.
+While the register reset is asserted, ``reg_clk`` has no edges and ``reg_phase`` is low.
+In shift ``scan_en`` holds the divider's gate open as well, and ``reg_clk`` equals ``clk``.
+
+Resets and test mode
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - resets
+     - assertion
+     - release
+   * - ``rst_n``
+     - the core, the tiles included
+     - asynchronous, active low
+     - two stages on ``clk``
+   * - ``reg_rst_n``
+     - the register domain and the clock divider
+     - asynchronous, active low
+     - two stages on ``reg_clk``, and on ``clk`` for the divider
+
+At power-up both resets are asserted with ``test_mode`` and ``scan_en`` low.
+``clk`` must run for the release, because each release passes a synchronizer.
+The resets may be released together or in either order.
+The project's reset check releases both together after 12 ``clk`` cycles and finds no unknown control output from 40 cycles later on.
+The first cycle whose inputs each domain takes after its release is given in the specification under Resets.
+
+A core reset alone stops the running emission and empties the output queue, and register accesses go on.
+A register reset alone returns the configuration to its defaults with ``CTRL.arm`` low, and the running emission completes.
+A falling ``reg_rst_n`` clears ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` without a clock edge, and a falling ``rst_n`` clears the address ready of a ``COEF`` access in the same way.
+In func each reset pin reaches only its synchronizers, and the constraints bound it at one ``clk`` period (9.615 ns) with no hold check.
+
+``test_mode`` bypasses the reset synchronizers, and the reset pins then act on the flops directly.
+It is low in operation, and it may change only while both resets are asserted, because the switch can pulse a domain's reset.
+
+Port timing
+-----------
+
+Budgets count from the mean clock arrival at the block's port registers, and every input has a minimum delay of 0.
+An input budget is the latest arrival after the clock edge at the mean register, and an output budget is the time taken outside the block before the next edge there.
+At the top's pins at the slow corner, a sample input must therefore settle 4.3 + 2.504 = 6.804 ns after the ``clk`` edge at the ``clk`` pin.
+Each input was timed as driven by ``sg13g2_buf_4`` and each output with a load of 20 fF, with at most 8 loads on a net.
+The Liberty views take the chip's own drivers and loads instead, through their pin capacitances and delay tables.
+
+.. list-table:: Budgets of ``mbf_top`` in func
+   :header-rows: 1
+   :widths: 34 10 12 12 12 20
+
+   * - ports
+     - edge
+     - clock
+     - input (ns)
+     - output (ns)
+     - note
+   * - ``smp_valid``, ``smp_data``
+     - west
+     - ``clk``
+     - 4.3
+     -
+     -
+   * - ``trig_valid``, ``trig_index``
+     - north
+     - ``clk``
+     - 3.4
+     -
+     -
+   * - ``out_ready``
+     - east
+     - ``clk``
+     - 4.8
+     -
+     -
+   * - ``out_valid``, ``out_data``
+     - east
+     - ``clk``
+     -
+     - 4.8
+     -
+   * - AXI inputs
+     - north
+     - ``reg_clk``
+     - 7.7
+     -
+     -
+   * - AXI outputs
+     - north
+     - ``reg_clk``
+     -
+     - 7.7
+     -
+   * - ``reg_phase``
+     - north
+     - ``clk``
+     -
+     - 7.7
+     -
+   * - ``scan_in``, ``scan_out``
+     - south
+     - ``clk``
+     - 4.8
+     - 4.8
+     - idle in func
+   * - ``rst_n``, ``reg_rst_n``
+     - north
+     -
+     -
+     -
+     - 9.615 to the synchronizers
+   * - ``scan_en``, ``test_mode``
+     - south
+     -
+     -
+     -
+     - held at 0
+
+In shift every port has 10.0 ns in and out against ``clk`` at 40 ns, and ``scan_en`` and ``test_mode`` are held at 1.
+At these budgets the top's worst setup slack is +0.540 ns at the slow corner and its worst hold slack +0.009 ns at the fast corner (sign-off, ``route-top-8``).
+
+.. list-table:: Paths from input to output of ``mbf_top``
+   :header-rows: 1
+
+   * - from
+     - to
+     - reason
+   * - ``s_axi_awaddr[15]``
+     - ``s_axi_awready``
+     - A ``COEF`` write address is refused during a core reset.
+   * - ``s_axi_araddr[15]``
+     - ``s_axi_arready``
+     - A ``COEF`` read address is refused during a core reset.
+   * - ``rst_n``, ``reg_rst_n``
+     - ``s_axi_awready``, ``s_axi_arready``
+     - The resets assert asynchronously.
+   * - ``reg_rst_n``
+     - ``s_axi_wready``
+     - The register reset asserts asynchronously.
+
+The Liberty views carry these paths as combinational arcs.
+The address paths take 0.7 to 3.1 ns over the tables of the slow view, and in func they are timed within the AXI budgets.
+
+The tile is placed only inside the top, and its budgets were derived from the top's floorplan.
+They matter to the chip only when the tile is timed alone.
+
+.. list-table:: Budgets of ``mbf_tile`` in func
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input (ns)
+     - output (ns)
+   * - ``wr_valid``, ``wr_first``, ``wr_data``
+     - ``clk``
+     - 1.5
+     -
+   * - ``coef_valid``, ``coef_index``, ``coef_data``, ``coef_apod``
+     - ``clk``
+     - 3.0
+     -
+   * - ``clk_en``, ``rst_n``
+     - ``clk``
+     - 3.0
+     -
+   * - ``sum_valid``, ``sum_beam``, ``sum_data``, ``sum_range``
+     - ``clk``
+     -
+     - 4.5
+   * - ``scan_in``, ``scan_out``
+     - ``clk``
+     - 4.8
+     - 4.8
+
+Scan
+----
+
+The block has ten scan chains of scan flops, two in the top logic and two in each tile, and the memories are not on them.
+In shift ``scan_en`` and ``test_mode`` are high, both resets are held inactive, and ``clk`` runs at 25 MHz.
+``scan_en`` is the test enable of every clock gate, so all gates are open while it is high, and it reaches the flops through a buffer tree.
+A bit that enters ``scan_in[k]`` leaves ``scan_out[k]`` after exactly the chain's length of rising edges, and no chain inverts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - logic
+     - length (flops)
+   * - 0 and 1
+     - the top
+     - 1,784 and 1,783
+   * - 2 and 3
+     - ``u_tile0``
+     - 2,203 and 2,202
+   * - 4 and 5
+     - ``u_tile1``
+     - 2,203 and 2,202
+   * - 6 and 7
+     - ``u_tile2``
+     - 2,203 and 2,202
+   * - 8 and 9
+     - ``u_tile3``
+     - 2,203 and 2,202
+
+The lengths were traced in the final DEF of each level and confirmed by a shift simulation of the final netlists that compared every chain for at least 96 cycles (``check-scan``, commit 0ae59b4).
+No sign-off mode covers a capture cycle, with ``scan_en`` low and ``test_mode`` high.
+Its data paths are those of func, closed at 9.615 ns, and its resets come straight from the pins as in shift.
+
+Power
+-----
+
+Power is given at the typical corner, where the supply is 1.2 V.
+The current on ``VDD`` is the power over 1.2 V, and ``VSS`` returns the same current because the block has one supply pair.
+``scripts/power_figures.py`` prints these tables from the sign-off reports and the project's power check, and it fails when a figure is missing.
+
+.. list-table:: Power and rail current
+   :header-rows: 1
+   :widths: 18 12 12 14 44
+
+   * - level
+     - run
+     - power (mW)
+     - ``VDD``, ``VSS`` (mA)
+     - source
+   * - ``mbf_tile``
+     - workload
+     - 12.532
+     - 10.443
+     - sign-off, ``route-tile-3``
+   * - ``mbf_tile``
+     - idle
+     - none
+     -
+     - The idle run exists only for the top with its tiles.
+   * - ``mbf_top``
+     - workload
+     - 66.461
+     - 55.384
+     - sign-off, ``route-top-8``, of which 14.979 mW in the top's cells and 51.481 mW in the memories and the tiles, each tile counted at the 12.53 mW of its own run
+   * - ``mbf_top``, flat
+     - workload
+     - 61.426
+     - 51.188
+     - ``check-power``, commit 0ae59b4, 59.413 mW in cells and 2.012 mW in memories
+   * - ``mbf_top``, flat
+     - idle
+     - 3.537
+     - 2.947
+     - ``check-power``, commit 0ae59b4, 3.531 mW in cells and 0.006 mW in memories
+
+The workload is the bench's sustained run (``+test=workload``), and idle has ``CTRL.arm`` low with the register port in use (``+test=idle``).
+Activity comes from simulations without delays, so glitches are not counted.
+The flat figures time the top with the tile's netlist in all four places, and they give no split between the levels.
+
+.. list-table:: Static drop, 3% (36 mV) per rail
+   :header-rows: 1
+
+   * - level
+     - rail
+     - drop (%)
+     - drop (mV)
+     - limit (%)
+     - share of the limit
+     - share of 3%
+   * - ``mbf_tile``
+     - ``VDD``
+     - 0.0413
+     - 0.495
+     - 1
+     - 4.1%
+     - 1.4%
+   * - ``mbf_top``
+     - ``VDD``
+     - 0.0422
+     - 0.506
+     - 2
+     - 2.1%
+     - 1.4%
+   * - both
+     - ``VDD``
+     - 0.0834
+     - 1.001
+     - 3
+     -
+     - 2.8%
+   * - ``mbf_tile``
+     - ``VSS``
+     - 0.0396
+     - 0.475
+     - 1
+     - 4.0%
+     - 1.3%
+   * - ``mbf_top``
+     - ``VSS``
+     - 0.0462
+     - 0.554
+     - 2
+     - 2.3%
+     - 1.5%
+   * - both
+     - ``VSS``
+     - 0.0857
+     - 1.029
+     - 3
+     -
+     - 2.9%
+
+Each level's drop is from its sign-off run (``route-tile-3``, ``route-top-8``), static and with ideal supplies at its own supply pins.
+A tile cell sees the sum of both levels, and the drop of the chip's grid up to the top's straps comes on top of that.
+
+Known limits
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - limit
+     - effect on the chip
+   * - The top is not signed off. Its whole sign-off run in the clean checkout of commit 0ae59b4 ended open on ``mutants``, with 25 of 30 mutants caught against a bar of 26, and the run on ``route-top-8`` failed there with 24.
+     - The five survivors change nothing that the ports show within the specification, and the layout and its timing are not affected.
+   * - The top's hold at the memories' address pins has 9 ps in hand at the fast corner (``route-top-8``).
+     - The ECO stage mends only ends that miss, so these ends keep no more margin than that.
+   * - The decks ran without the kit's extra rules, and density was not checked. The block holds no metal fill.
+     - The chip's fill and its density check must cover the block's area.
+   * - The constraints source ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, which places each budget at the mean register clock arrival.
+     - A timer without that file needs the budgets moved by the insertion delay of the corner, or a ``-reference_pin`` at a register near the mean.
+   * - The idle figure is an estimate from a simulation without delays, and it exists only flat.
+     - The tile's own idle power is not known apart from the top's.
+   * - The GDS is streamed again whenever the flow writes the DEF again, with new dates inside.
+     - The manifest's sign-off column tells whether each delivered file is the one that sign-off judged, and a GDS that differs needs a sign-off run of its own before release.
