@@ -430,8 +430,8 @@ A ``COEF`` address is refused at every ``reg_clk`` edge up to edge 5 and accepte
 Such an access completes as in steady operation.
 
 For the assertion of the core reset, let edge 1 be the first ``clk`` edge at which ``rst_n`` is seen low.
-The register domain sees the core in reset from edge 3 on, so a ``COEF`` address can still be accepted at edges 1 and 2 and is refused from edge 3 until the release.
-A coefficient access that the register domain accepted before edge 3 is answered either within the first three ``clk`` cycles of the reset, when setup was already performing it, or after the release, and which of the two applies is free.
+The register domain sees the core in reset from edge 3 on. Up to edge 2 a ``COEF`` address is accepted as in steady operation, and from edge 3 it is refused until the release.
+A coefficient access that the register domain accepted before edge 3 raises its response either at edge 3 at the latest, when setup was already performing it, or after the release, and which of the two applies is free.
 
 For the register reset, let edge 1 be the first ``clk`` edge at which ``reg_rst_n`` is seen high.
 The divider leaves reset at edge 2 and toggles from edge 3, and ``reg_clk`` restarts with its first rising edge at edge 4, with ``reg_phase`` high in the cycle before it.

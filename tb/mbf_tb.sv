@@ -165,9 +165,11 @@ module mbf_tb;
     bench_fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, limit));
   end
 
-  // releases, where edge n after a release is the clk edge that brings cycle to the release cycle plus n
+  // releases, where edge n after a release is the clk edge that brings cycle to the release cycle plus n, and the
+  // assertion of the core reset, counted the same way
   longint core_release_at = 0;
   longint register_release_at = 0;
+  longint core_assert_at = 0;
   bit core_release_direct = 0;
   bit register_release_direct = 0;
   always @(posedge rst_n) begin
@@ -178,6 +180,7 @@ module mbf_tb;
     register_release_at = cycle;
     register_release_direct = test_mode;
   end
+  always @(negedge rst_n) core_assert_at = cycle;
 
   // reg_phase is high before edge 4 after a register reset and then before every second edge
   int reg_running = 0;
@@ -198,18 +201,21 @@ module mbf_tb;
     phase_before = reg_phase;
   end
 
-  // ready outputs low in a register reset and up to edge 6 after it, COEF addresses refused in a core reset and
-  // up to edge 5 after it
-  int core_reset_cycles = 0;
+  function automatic bit coef_address(logic [15:0] address);
+    return address >= COEF && address < 16'hA000;
+  endfunction
+
+  // ready outputs low in a register reset and up to edge 6 after it, COEF addresses refused from edge 3 of a core
+  // reset up to edge 5 after its release
   always @(posedge strobe) begin
     longint register_coming;
     longint core_coming;
+    longint assert_coming;
     bit refusing;
     string moment;
     register_coming = cycle - register_release_at + 1;
     core_coming = cycle - core_release_at + 1;
-    if (rst_n !== 1'b1) core_reset_cycles++;
-    else core_reset_cycles = 0;
+    assert_coming = cycle - core_assert_at + 1;
     if (checking) begin
       if ((reg_rst_n !== 1'b1 || (!register_release_direct && register_coming <= 6))
           && (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0))
@@ -217,15 +223,43 @@ module mbf_tb;
                    : $sformatf("an AXI ready output is high before edge %0d after a register reset", register_coming));
       if (reg_rst_n !== 1'b1 && reg_phase !== 1'b0)
         bench_fail("reg_phase is not low during a register reset");
-      refusing = core_reset_cycles > 8 || (rst_n === 1'b1 && !core_release_direct && core_coming <= 5);
+      refusing = (rst_n !== 1'b1 && assert_coming >= 3)
+                 || (rst_n === 1'b1 && !core_release_direct && core_coming <= 5);
       if (refusing && reg_rst_n === 1'b1 && reg_phase === 1'b1) begin
-        moment = rst_n === 1'b1 ? $sformatf("at edge %0d after", core_coming) : "during";
-        if (s_axi_arvalid && s_axi_araddr >= COEF && s_axi_araddr < 16'hA000 && s_axi_arready === 1'b1)
+        moment = rst_n === 1'b1 ? $sformatf("at edge %0d after", core_coming)
+                 : $sformatf("at edge %0d of", assert_coming);
+        if (s_axi_arvalid && coef_address(s_axi_araddr) && s_axi_arready === 1'b1)
           bench_fail($sformatf("coefficient read %h accepted %s a core reset", s_axi_araddr, moment));
-        if (s_axi_awvalid && s_axi_awaddr >= COEF && s_axi_awaddr < 16'hA000 && s_axi_awready === 1'b1)
+        if (s_axi_awvalid && coef_address(s_axi_awaddr) && s_axi_awready === 1'b1)
           bench_fail($sformatf("coefficient write %h accepted %s a core reset", s_axi_awaddr, moment));
       end
     end
+  end
+
+  // A COEF access still open at edge 3 of a core reset is answered by then or after the release. The address
+  // stays on the bus while the access is open, since the master changes it only for its next request. A release
+  // at the negedge after the last edge still counts that edge as one of the reset.
+  int answered_early = 0;
+  int answered_after_release = 0;
+  bit [1:0] answer_before = 2'b00;
+  always @(posedge strobe) begin
+    longint edge_number;
+    bit [1:0] open;
+    bit [1:0] answer;
+    edge_number = cycle - core_assert_at;
+    open = {axi.read_open && coef_address(s_axi_araddr), axi.write_open && coef_address(s_axi_awaddr)};
+    answer = {s_axi_rvalid === 1'b1, s_axi_bvalid === 1'b1};
+    if (checking && (rst_n !== 1'b1 || cycle == core_release_at))
+      for (int channel = 0; channel < 2; channel++) begin
+        if (open[channel] && answer[channel] && !answer_before[channel] && edge_number > 3)
+          bench_fail($sformatf("COEF %s answered at edge %0d of a core reset", channel ? "read" : "write",
+                               edge_number));
+        if (open[channel] && edge_number == 3) begin
+          if (answer[channel]) answered_early++;
+          else answered_after_release++;
+        end
+      end
+    answer_before = answer;
   end
 
   // helpers
@@ -574,6 +608,9 @@ module mbf_tb;
   task automatic finish();
     if (scoreboard.expected.size() != 0)
       bench_fail($sformatf("%0d output words never came", scoreboard.expected.size()));
+    if (answered_early + answered_after_release > 0)
+      $display("COEF accesses open at edge 3 of a core reset: %0d answered by then, %0d after the release",
+               answered_early, answered_after_release);
     $display("BENCH PASS");
     $finish;
   endtask
@@ -982,19 +1019,12 @@ module mbf_tb;
     return read ? axi.read_response_cycle : axi.write_response_cycle;
   endfunction
 
-  // A COEF write with setup idle is answered 6 clk edges after its acceptance. A read is held to the latency of
-  // the first read with setup idle, because the design does not meet the seventh reg_clk edge that the COEF
-  // section gives for it.
-  int read_edges = 0;
-  function automatic void check_latency(bit read, int extra, string situation);
+  // with setup idle a COEF write is answered at the third reg_clk edge after its acceptance and a read at the fourth
+  function automatic void check_latency(bit read, string situation);
     longint taken;
     longint expected;
     taken = response_cycle(read) - accepted_cycle(read);
-    if (read && read_edges == 0) begin
-      read_edges = int'(taken);
-      $display("COEF read answered %0d clk edges after its acceptance with setup idle", read_edges);
-    end
-    expected = (read ? read_edges : 6) + extra;
+    expected = read ? 8 : 6;
     if (taken != expected)
       bench_fail($sformatf("COEF %s %s answered %0d clk edges after its acceptance, expected %0d",
                            access_kind(read), situation, taken, expected));
@@ -1138,40 +1168,54 @@ module mbf_tb;
     check_status(0, 0, 0, 0);
   endtask
 
-  // a COEF access presented in a core reset is taken at the first reg_clk edge after edge 5, which is edge 6 or 7,
-  // and is answered as in steady operation
+  // A COEF access is first presented for the reg_clk edge that is edge cut of a core reset's assertion. Up to edge 2
+  // it is taken there as in steady operation. From edge 3 it waits for the release, is taken at the first reg_clk
+  // edge after edge 5 of it, which is edge 6 or 7, and is answered as in steady operation.
   bit [1:0] core_accept_edges = 2'b00;
-  task automatic coef_across_core_reset(bit read, int word, int hold);
+  task automatic coef_across_core_assertion(bit read, int word, int cut, bit late, int hold);
+    longint presented;
     longint released;
     longint accepted;
-    assert_core_reset(0.37 * period_ns);
+    register_slot();
+    presented = cycle + 8;
     fork
-      coefficient_access(read, word, 0);
       begin
+        wait_negedge(presented - 1);
+        if (read) read_coefficient_half(word, 1, 0, 1);
+        else write_coefficient_half(word, 1, generator.next(), 0, 1);
+      end
+      begin
+        wait_negedge(presented - cut);
+        assert_core_reset(late ? low_ns - 0.010 : 0.2);
         advance(hold);
         release_core_reset();
         released = cycle;
       end
     join
-    accepted = accepted_cycle(read) - released;
-    if (accepted != 6 && accepted != 7)
-      bench_fail($sformatf("COEF %s presented in a core reset accepted at edge %0d after it", access_kind(read),
-                           accepted));
-    core_accept_edges[accepted - 6] = 1'b1;
-    check_latency(read, 0, "taken after a core reset");
+    accepted = accepted_cycle(read);
+    if (cut <= 2 && accepted != presented)
+      bench_fail($sformatf("COEF %s presented for edge %0d of a core reset accepted at edge %0d", access_kind(read),
+                           cut, accepted - presented + cut));
+    if (cut > 2) begin
+      if (accepted - released != 6 && accepted - released != 7)
+        bench_fail($sformatf("COEF %s presented from edge %0d of a core reset accepted at edge %0d after its release",
+                             access_kind(read), cut, accepted - released));
+      core_accept_edges[accepted - released - 6] = 1'b1;
+      check_latency(read, "taken after a core reset");
+    end
     advance(4);
   endtask
 
   task automatic coef_steady(int word);
     write_coefficient_half(word, 1, generator.next(), 0);
-    check_latency(0, 0, "with setup idle");
+    check_latency(0, "with setup idle");
     read_coefficient_half(word, 1, 0);
-    check_latency(1, 0, "with setup idle");
+    check_latency(1, "with setup idle");
   endtask
 
   // After a register reset, a COEF access and an ordinary one on the other channel are both accepted at edge 8,
   // one presented from the first cycle and the other for edge 8. The COEF write is answered at edge 16 and the
-  // read at edge 24.
+  // read at edge 18.
   task automatic access_after_register_reset(bit read, int word, bit late, int hold);
     longint released;
     assert_register_reset(0.29 * period_ns);
@@ -1193,7 +1237,9 @@ module mbf_tb;
     if (axi.read_accepted_cycle != released + 8 || axi.write_accepted_cycle != released + 8)
       bench_fail($sformatf("requests after a register reset accepted at edges %0d (read) and %0d (write), not 8",
                            axi.read_accepted_cycle - released, axi.write_accepted_cycle - released));
-    check_latency(read, 2, "accepted at edge 8 after a register reset");
+    if (response_cycle(read) - released != (read ? 18 : 16))
+      bench_fail($sformatf("COEF %s accepted at edge 8 after a register reset answered at edge %0d, not %0d",
+                           access_kind(read), response_cycle(read) - released, read ? 18 : 16));
   endtask
 
   // a register reset cuts a COEF access edges after its acceptance, and accesses follow as above
@@ -1388,13 +1434,15 @@ module mbf_tb;
     check_status(0, 0);
     check_register(BEATS_IGNORED);
 
-    // COEF accesses held over core resets released in either reg_clk phase
+    // COEF accesses presented across the assertion of core resets, each word written and read back, and released
+    // in either reg_clk phase
     coef_steady(320);
-    for (int hold = 8; hold <= 11; hold++) begin
-      coef_across_core_reset(0, 300 + hold, hold);
-      coef_across_core_reset(1, 300 + hold, hold);
+    for (int cut = -2; cut <= 5; cut++) begin
+      coef_across_core_assertion(0, 302 + cut, cut, cut % 2 == 0, 8 + (cut + 2) % 4);
+      coef_across_core_assertion(1, 302 + cut, cut, cut % 2 != 0, 9 + (cut + 2) % 4);
     end
     if (core_accept_edges != 2'b11) bench_fail("bench sequence: core resets released in one reg_clk phase only");
+    if (answered_after_release == 0) bench_fail("bench sequence: no COEF access was held over a core reset");
     coef_steady(321);
     check_status(0, 0, 0, 0);
 
