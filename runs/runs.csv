@@ -42,3 +42,7 @@ route-top-8,mbf_top,14514,3_place,0.189,0.000,-0.531,0,not run,5968232,"resets' 
 route-top-8,mbf_top,14514,4_1_cts,-0.009,-0.009,0.101,not run,not run,5980180,
 route-top-8,mbf_top,14514,5_1_grt,-0.066,-0.071,0.100,0,not run,5998060,
 route-top-8,mbf_top,14514,6_final,0.073,0.000,0.009,0,0,5998057,ECO found nothing to mend
+eco-top-8,mbf_top,14514,6_final,0.073,0.000,0.075,0,0,5998057,"ECO stage acting on ends under 35 ps of hold on route-top-8: 115 hold buffers, 234 nets routed again"
+route-top-9,mbf_top,14514,3_place,0.256,0.000,not read,0,not run,5972899,"feeder input registers beside the sample pins, tile views from each corner's parasitics"
+route-top-9,mbf_top,14514,5_1_grt,-0.110,-0.470,not read,14,not run,not read,"14 gcell edges over the adjusted capacity, all with free tracks"
+route-top-9,mbf_top,14514,6_final,0.240,0.000,0.072,14,0,6008871,"ECO from hold +0.019: 11 ends under 35 ps, 146 hold buffers, 272 nets routed again"
