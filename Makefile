@@ -8,7 +8,7 @@ include tools/tools.mk
 include tools/pnr.mk
 include tools/ci.mk
 
-.PHONY: help model vectors docs bench place layout views signoff checks-cases handoff clean
+.PHONY: help model vectors docs bench place layout views signoff record checks-cases handoff clean
 
 help:
 	@echo "make model      reference model self-checks"
@@ -19,7 +19,8 @@ help:
 	@echo "make place      both levels through placement"
 	@echo "make layout     both levels to GDS, with the views of both"
 	@echo "make views      copy the views and hand-off SDC of both levels into views/ to be committed"
-	@echo "make signoff    layouts from a clean checkout, the whole sign-off and the project's own checks"
+	@echo "make signoff    layouts from a clean checkout, the whole sign-off at the release bars and the project's own checks"
+	@echo "make record     whole sign-off runs of both levels that write runs/signoff.csv"
 	@echo "make checks-cases  the project's own checks, each on its bad input"
 	@echo "make handoff    views, netlists, parasitics and constraints of both levels, with a manifest, in build/handoff"
 	@echo "make antenna    the stricter antenna check on the top's GDS (antenna-case: on its bad inputs)"
@@ -63,11 +64,17 @@ views: layout
 # follow, so that one run shows every miss. The make fails if any step failed.
 signoff: layout
 	status=0; \
-	$(SIGNOFF) run signoff/mbf_tile.toml -j $(JOBS) --release --record --out build/signoff/mbf_tile || status=1; \
-	$(SIGNOFF) run signoff/mbf_top.toml -j $(JOBS) --release --record --out build/signoff/mbf_top || status=1; \
+	$(SIGNOFF) run signoff/mbf_tile.toml -j $(JOBS) --release --out build/signoff/mbf_tile || status=1; \
+	$(SIGNOFF) run signoff/mbf_top.toml -j $(JOBS) --release --out build/signoff/mbf_top || status=1; \
 	$(MAKE) -k -f tools/checks.mk checks SIGNOFF_TILE=$(abspath build/signoff/mbf_tile) \
 		SIGNOFF_TOP=$(abspath build/signoff/mbf_top) || status=1; \
 	exit $$status
+
+# After a change that moves the main figures, whole runs of both levels that
+# write them to runs/signoff.csv, which the release runs then compare with
+record: layout
+	$(SIGNOFF) run signoff/mbf_tile.toml -j $(JOBS) --record --out build/signoff/mbf_tile
+	$(SIGNOFF) run signoff/mbf_top.toml -j $(JOBS) --record --out build/signoff/mbf_top
 
 # the project's own checks, each on its bad input
 checks-cases:

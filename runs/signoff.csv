@@ -21,16 +21,16 @@ mbf_top,bench_idle_end_ns,88916.7
 mbf_top,bench_idle_start_ns,11890.9
 mbf_top,bench_workload_end_ns,382898
 mbf_top,bench_workload_start_ns,65071.5
-mbf_top,cell_area_um2,399342
+mbf_top,cell_area_um2,410156
 mbf_top,core_area_um2,1.15198e+07
 mbf_top,die_area_um2,1.18366e+07
 mbf_top,excepted_endpoints,18
 mbf_top,exceptions,6
-mbf_top,hold_slack_ns,0.008852
+mbf_top,hold_slack_ns,0.066952
 mbf_top,max_delays_ns,9.615
 mbf_top,period_ns,9.615
 mbf_top,power_mw,66.4609
-mbf_top,setup_slack_ns,0.540298
+mbf_top,setup_slack_ns,0.339069
 mbf_top,synth_cells,14514
 mbf_top,timed_endpoints,20047
 mbf_top,wire_length_um,2.52079e+06
