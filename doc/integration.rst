@@ -6,9 +6,10 @@ It holds four placements of the hardened patch tile ``mbf_tile``, eight compound
 It runs on one core clock of 104 MHz, and its AXI4-Lite register port runs on a clock divided from it.
 The ports, registers and their behaviour are given in the Timisoara-MBF interface, and the rules of operation in the Timisoara-MBF specification.
 
-Layout figures come from the final layouts of runs ``route-tile-3`` and ``route-top-8``.
-Sign-off figures come from the whole sign-off runs on those layouts, recorded in Sign-off of the routed levels.
-The project's own checks ran in a clean checkout of commit 0ae59b4, which rebuilt both layouts identical to those runs, and are recorded in Project checks on the final layouts.
+Layout figures come from the final layouts of runs ``route-tile-3`` and ``route-top-9``.
+Sign-off figures come from the release runs of ``route-tile-3`` and ``route-top-9``, the whole sign-off runs of those layouts at the release bars, recorded in Sign-off of the routed levels.
+Every check of those runs passed but the top's comparison with the committed record of its main figures, which the new layout had moved and which was renewed after the runs.
+The project's own figures come from the project's checks on ``route-tile-3`` and ``route-top-9``, recorded in Project checks on the final layouts.
 
 Package
 -------
@@ -32,16 +33,16 @@ The target fails when a file is missing, empty, of the wrong kind or not the sam
      - abstract with outline, pins, supply straps and obstructions
      - placement and routing of the chip
    * - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
-     - timing model at each corner, for both modes
+     - timing model at each corner, for both modes, written from that corner's own extraction
      - timing of the chip
    * - ``LEVEL.v``
      - final netlist, every cell with a signal pin, antenna diodes included, without supplies
      - timing of the block from its parasitics
    * - ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
-     - parasitics of the routed nets at each corner
+     - parasitics of the routed nets at each corner, the extraction that the corner's Liberty view was written from
      - timing of the block from its parasitics
    * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
-     - the constraints that the block was closed to
+     - hand-off SDC, the constraints that the block was closed to as read on the final layout
      - timing of the block from its parasitics
    * - ``LEVEL_sim.v``
      - netlist without fill, decap, tap and antenna-diode cells
@@ -67,19 +68,27 @@ The target fails when a file is missing, empty, of the wrong kind or not the sam
      - 1.32 V, -55 C
      - minimum RC
 
+The repository holds committed copies of each level's abstract, Liberty views and hand-off SDC in ``views/``.
+Each level's sign-off run holds them equal to the files that its layout has just built, the Liberty views within 1%, so the committed copies and the package agree.
+
 The Liberty views were written from the layout's own constraints, in which ``scan_en`` and ``test_mode`` are free.
 One view for each corner therefore serves both modes, and the chip's constraints choose the mode by case analysis.
+Each corner's view comes from that corner's own extraction of the routed layout, made with the kit's rules and via resistances as sign-off makes it.
 The views carry the block's clock tree as clock-tree path arcs, so the chip adds no latency of its own at the block's clock pin.
+The project's views check compares every port arc of the slow and fast views with the final netlist timed on its SPEF, at two sets of input slopes and output loads, and allows 5 ps plus 2% of the netlist's figure.
+The largest difference is 9.8 ps of 21.4 ps allowed in the tile, on the setup of ``coef_apod[1]``, and 39.7 ps of 45.7 ps in the top, on the hold of ``s_axi_wvalid``, both at the slow corner (``check-views``, the project's checks on ``route-tile-3`` and ``route-top-9``).
+
+The hand-off SDC of each mode is the committed constraints as the timer reads them on the final layout at the slow corner.
+Its port budgets stand against a register clock pin of the built tree (see Port timing), so it needs no file or procedure of the project's.
 
 The top's views stand alone.
 Timing the top from its netlist also needs the tile's Liberty view at the same corner and the memories' views from the kit, and simulating it needs the tile's simulation netlist.
 These are in the tile's folder and are not repeated in the top's.
-No netlist with supply connections, no SDF and no test patterns come with the package.
 
 Outline and placement
 ---------------------
 
-.. list-table:: Outlines of ``route-tile-3`` and ``route-top-8``
+.. list-table:: Outlines of ``route-tile-3`` and ``route-top-9``
    :header-rows: 1
 
    * - level
@@ -108,7 +117,7 @@ The top was laid out to stand north up, with the samples entering from the west,
 Pins
 ----
 
-The pin positions were read from the abstract LEF of each level, written by the views step of ``route-tile-3`` and ``route-top-8``.
+The pin positions were read from the abstract LEF of each level, written by the views step of ``route-tile-3`` and ``route-top-9`` and committed in ``views/``.
 They follow the pin placement of the floorplan scripts (``flow/mbf_tile/floorplan.tcl`` and ``flow/mbf_top/pins.tcl``).
 A position is the centre of the pin shape along its edge, measured from the block's origin.
 Signal pins are 0.20 x 0.72 um on Metal2 at the north and south edges and 0.72 x 0.20 um on Metal3 at the east and west edges.
@@ -245,7 +254,7 @@ A strap's position below is its lower or left edge.
      - y 22.05 to 2412.27
 
 The top's TopMetal1 straps join the tiles' Metal5 straps where they cross, and reach the memories through Metal5 straps over them.
-TopMetal2 is left to the chip, and the GDS of ``route-top-8`` holds no shape on it.
+TopMetal2 is left to the chip, and the GDS of ``route-top-9`` holds no shape on it.
 The chip feeds the block from TopMetal2 through TopVia2 where its straps cross the top's.
 Sign-off took every strap of each net as an ideal supply, so the static drop given under Power holds only when the chip's grid reaches all 64 straps of each net.
 
@@ -281,7 +290,9 @@ Clocks
 ``clk`` enters at the north edge and clocks every register of the block, the tiles and the memories.
 The chip drives it at 104 MHz (9.615 ns) in func and at 25 MHz (40 ns) in shift.
 Each tree is gated at its root by a clock gate whose test enable is ``scan_en``.
-The table gives the mean clock arrival at the registers of each level, from ``clk`` at its pin.
+The table gives the mean clock arrival from ``clk`` at its pin to the port registers, which are the registers on the paths of each clock's ports.
+The top has 157 of them on ``clk`` and 713 on ``reg_clk`` in func and 2,043 in shift, and the tile has 151.
+The last two rows give the mean over all registers for comparison.
 
 .. list-table:: Clock insertion delay (ns)
    :header-rows: 1
@@ -293,38 +304,45 @@ The table gives the mean clock arrival at the registers of each level, from ``cl
      - typical
      - fast
      - run
-   * - ``clk``, 3,567 of the top
+   * - ``clk``, the top's port registers
      - func
-     - 2.504
-     - 1.592
-     - 1.084
-     - sign-off, ``route-top-8``
-   * - ``reg_clk``, 762 of the top
+     - 2.909
+     - 1.847
+     - 1.250
+     - sign-off, ``route-top-9``
+   * - ``reg_clk``, the top's port registers
      - func
-     - 2.482
-     - 1.583
-     - 1.081
-     - sign-off, ``route-top-8``
-   * - ``clk``, the top's
+     - 2.964
+     - 1.868
+     - 1.252
+     - sign-off, ``route-top-9``
+   * - ``clk``, the top's port registers
      - shift
-     - 2.499
-     - 1.590
-     - 1.084
-     - sign-off, ``route-top-8``
-   * - ``clk``, 4,405 of the tile alone
+     - 2.921
+     - 1.851
+     - 1.251
+     - sign-off, ``route-top-9``
+   * - ``clk``, the tile's port registers
      - func and shift
      - 1.551
      - 0.976
      - 0.648
      - sign-off, ``route-tile-3``
+   * - ``clk``, all 3,567 of the top
+     - func
+     - 2.921
+     -
+     - 1.251
+     - ``check-clocks``
    * - ``clk``, all 21,187, top and tiles flat
      - func
-     - 2.623
+     - 2.924
      -
-     - 1.127
-     - ``check-clocks``, commit 0ae59b4
+     - 1.258
+     - ``check-clocks``
 
-The skew at the slow corner is 0.240 ns at the top and 0.125 ns in the tile (the same sign-off runs).
+The skew at the slow corner is 0.262 ns at the top and 0.125 ns in the tile (the release runs of ``route-tile-3`` and ``route-top-9``).
+The ``check-clocks`` rows are from the project's checks on ``route-tile-3`` and ``route-top-9``.
 
 ``reg_clk`` is the output of a clock gate on ``clk`` whose enable is a toggle register, so its rising edges fall on every second ``clk`` edge (19.23 ns).
 The AXI4-Lite port is timed on it.
@@ -371,7 +389,7 @@ Port timing
 
 Budgets count from the mean clock arrival at the block's port registers, and every input has a minimum delay of 0.
 An input budget is the latest arrival after the clock edge at the mean register, and an output budget is the time taken outside the block before the next edge there.
-At the top's pins at the slow corner, a sample input must therefore settle 4.3 + 2.504 = 6.804 ns after the ``clk`` edge at the ``clk`` pin.
+At the top's pins at the slow corner, a sample input must therefore settle 4.3 + 2.909 = 7.209 ns after the ``clk`` edge at the ``clk`` pin.
 Each input was timed as driven by ``sg13g2_buf_4`` and each output with a load of 20 fF, with at most 8 loads on a net.
 The Liberty views take the chip's own drivers and loads instead, through their pin capacitances and delay tables.
 
@@ -447,7 +465,35 @@ The Liberty views take the chip's own drivers and loads instead, through their p
      - held at 0
 
 In shift every port has 10.0 ns in and out against ``clk`` at 40 ns, and ``scan_en`` and ``test_mode`` are held at 1.
-At these budgets the top's worst setup slack is +0.540 ns at the slow corner and its worst hold slack +0.009 ns at the fast corner (sign-off, ``route-top-8``).
+At these budgets the top's worst setup slack is +0.339 ns at the slow corner and its worst hold slack +0.067 ns at the fast corner, in both modes (sign-off, ``route-top-9``).
+Timed flat, with the tile's netlist in all four places, they are +0.337 ns and +0.067 ns (``check-timing``, the project's checks on ``route-tile-3`` and ``route-top-9``).
+
+The hand-off SDC gives each budget with ``-reference_pin`` at one register clock pin, chosen at the slow corner as the register nearest the mean arrival of its clock.
+
+.. list-table:: Reference pins of the hand-off SDC
+   :header-rows: 1
+   :widths: 14 16 12 58
+
+   * - level
+     - mode
+     - clock
+     - reference pin
+   * - ``mbf_top``
+     - func
+     - ``clk``
+     - ``u_compound.read_capture[6][15]$_DFF_P_/CLK``
+   * - ``mbf_top``
+     - func
+     - ``reg_clk``
+     - ``u_regs.source_position[318]$_DFFE_PN0P_/CLK``
+   * - ``mbf_top``
+     - shift
+     - ``clk``
+     - ``u_compound.write_address[0][3]$_DFFE_PP_/CLK``
+   * - ``mbf_tile``
+     - func and shift
+     - ``clk``
+     - ``u_delay_state.g_group[7].entries[225]$_DFF_P_/CLK``
 
 .. list-table:: Paths from input to output of ``mbf_top``
    :header-rows: 1
@@ -469,7 +515,7 @@ At these budgets the top's worst setup slack is +0.540 ns at the slow corner and
      - The register reset asserts asynchronously.
 
 The Liberty views carry these paths as combinational arcs.
-The address paths take 0.7 to 3.1 ns over the tables of the slow view, and in func they are timed within the AXI budgets.
+The address paths take 1.0 to 3.2 ns over the tables of the slow view, and in func they are timed within the AXI budgets.
 
 The tile is placed only inside the top, and its budgets were derived from the top's floorplan.
 They matter to the chip only when the tile is timed alone.
@@ -532,7 +578,7 @@ A bit that enters ``scan_in[k]`` leaves ``scan_out[k]`` after exactly the chain'
      - ``u_tile3``
      - 2,203 and 2,202
 
-The lengths were traced in the final DEF of each level and confirmed by a shift simulation of the final netlists that compared every chain for at least 96 cycles (``check-scan``, commit 0ae59b4).
+The lengths were traced in the final DEF of each level and confirmed by a shift simulation of the final netlists that compared at least 96 bits of every chain (``check-scan``, the project's checks on ``route-tile-3`` and ``route-top-9``).
 No sign-off mode covers a capture cycle, with ``scan_en`` low and ``test_mode`` high.
 Its data paths are those of func, closed at 9.615 ns, and its resets come straight from the pins as in shift.
 
@@ -554,8 +600,8 @@ The current on ``VDD`` is the power over 1.2 V, and ``VSS`` returns the same cur
      - source
    * - ``mbf_tile``
      - workload
-     - 12.532
-     - 10.443
+     - 12.525
+     - 10.438
      - sign-off, ``route-tile-3``
    * - ``mbf_tile``
      - idle
@@ -564,23 +610,24 @@ The current on ``VDD`` is the power over 1.2 V, and ``VSS`` returns the same cur
      - The idle run exists only for the top with its tiles.
    * - ``mbf_top``
      - workload
-     - 66.461
-     - 55.384
-     - sign-off, ``route-top-8``, of which 14.979 mW in the top's cells and 51.481 mW in the memories and the tiles, each tile counted at the 12.53 mW of its own run
+     - 67.380
+     - 56.150
+     - sign-off, ``route-top-9``, of which 15.926 mW in the top's cells and 51.454 mW in the memories and the tiles, each tile counted at the 12.53 mW of its own run
    * - ``mbf_top``, flat
      - workload
-     - 61.426
-     - 51.188
-     - ``check-power``, commit 0ae59b4, 59.413 mW in cells and 2.012 mW in memories
+     - 62.553
+     - 52.128
+     - ``check-power``, 60.541 mW in cells and 2.013 mW in memories
    * - ``mbf_top``, flat
      - idle
-     - 3.537
-     - 2.947
-     - ``check-power``, commit 0ae59b4, 3.531 mW in cells and 0.006 mW in memories
+     - 3.664
+     - 3.053
+     - ``check-power``, 3.658 mW in cells and 0.006 mW in memories
 
 The workload is the bench's sustained run (``+test=workload``), and idle has ``CTRL.arm`` low with the register port in use (``+test=idle``).
-Activity comes from simulations without delays, so glitches are not counted.
 The flat figures time the top with the tile's netlist in all four places, and they give no split between the levels.
+In the idle run the root clock gates of the four tiles, the compounding, the feeder and the output queue pass no clock edge, and the setup's gate passes 0.07% of the ``clk`` edges (``check-gating``).
+The ``check-power`` and ``check-gating`` figures are from the project's checks on ``route-tile-3`` and ``route-top-9``.
 
 .. list-table:: Static drop, 3% (36 mV) per rail
    :header-rows: 1
@@ -601,18 +648,18 @@ The flat figures time the top with the tile's netlist in all four places, and th
      - 1.4%
    * - ``mbf_top``
      - ``VDD``
-     - 0.0422
-     - 0.506
+     - 0.0546
+     - 0.655
      - 2
-     - 2.1%
-     - 1.4%
+     - 2.7%
+     - 1.8%
    * - both
      - ``VDD``
-     - 0.0834
-     - 1.001
+     - 0.0958
+     - 1.150
      - 3
      -
-     - 2.8%
+     - 3.2%
    * - ``mbf_tile``
      - ``VSS``
      - 0.0396
@@ -622,20 +669,20 @@ The flat figures time the top with the tile's netlist in all four places, and th
      - 1.3%
    * - ``mbf_top``
      - ``VSS``
-     - 0.0462
-     - 0.554
+     - 0.0400
+     - 0.480
      - 2
-     - 2.3%
-     - 1.5%
+     - 2.0%
+     - 1.3%
    * - both
      - ``VSS``
-     - 0.0857
-     - 1.029
+     - 0.0796
+     - 0.955
      - 3
      -
-     - 2.9%
+     - 2.7%
 
-Each level's drop is from its sign-off run (``route-tile-3``, ``route-top-8``), static and with ideal supplies at its own supply pins.
+Each level's drop is from its release run (``route-tile-3``, ``route-top-9``), static and with ideal supplies at its own supply pins.
 A tile cell sees the sum of both levels, and the drop of the chip's grid up to the top's straps comes on top of that.
 
 Known limits
@@ -643,19 +690,29 @@ Known limits
 
 .. list-table::
    :header-rows: 1
-   :widths: 35 65
+   :widths: 45 55
 
    * - limit
      - effect on the chip
-   * - The top is not signed off. Its whole sign-off run in the clean checkout of commit 0ae59b4 ended open on ``mutants``, with 25 of 30 mutants caught against a bar of 26, and the run on ``route-top-8`` failed there with 24.
-     - The five survivors change nothing that the ports show within the specification, and the layout and its timing are not affected.
-   * - The top's hold at the memories' address pins has 9 ps in hand at the fast corner (``route-top-8``).
-     - The ECO stage mends only ends that miss, so these ends keep no more margin than that.
+   * - The stricter antenna check of the top's GDS found no marker, but the largest ratio is 198.7 against the limit of 200, and 19 nets at the tiles' edges carry no diode because the diodes are placed before the repair that follows global routing.
+     - The block leaves almost no antenna margin, and a repair of those nets needs a new layout of the top.
    * - The decks ran without the kit's extra rules, and density was not checked. The block holds no metal fill.
      - The chip's fill and its density check must cover the block's area.
-   * - The constraints source ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, which places each budget at the mean register clock arrival.
-     - A timer without that file needs the budgets moved by the insertion delay of the corner, or a ``-reference_pin`` at a register near the mean.
-   * - The idle figure is an estimate from a simulation without delays, and it exists only flat.
-     - The tile's own idle power is not known apart from the top's.
+   * - The idle power is an estimate from a simulation without delays at the typical corner, and it exists only flat.
+     - Glitches are not counted, and the tile's own idle power is not known apart from the top's.
+   * - The package holds no netlist with supply pins, no SDF and no test patterns.
+     - Checks of the chip that need them, and the scan patterns for the chains under Scan, are made at the chip.
+   * - The hand-off SDC places each port budget against a register clock pin chosen at the slow corner.
+     - At another corner the chosen pin may arrive a little off the mean that sign-off counts from, so a budget can stand slightly off the one that sign-off timed there. The difference was not measured in a recorded run.
+   * - Mutant 8 of the top survives, a tile's history count without reset.
+     - None at the ports, because the first beat of an emission restarts the count before any sum.
+   * - Mutant 13 of the top survives, the tiles' clock enable held on.
+     - Power only, and ``check-gating`` tests the tiles' root gates in idle.
+   * - Mutant 14 of the top survives, one register-file element written half a cycle early.
+     - None at the ports, because the write still follows the element's last read.
+   * - Mutant 30 of the top survives, lane 3's step adder taken during a later load of its group.
+     - None at the ports, because no load follows lane 3's before the group is loaded again.
+   * - Control mutant 98 of the top survives, the clear of the setup's AXI handshake stages removed.
+     - None at the ports, which do not show that clear.
    * - The GDS is streamed again whenever the flow writes the DEF again, with new dates inside.
      - The manifest's sign-off column tells whether each delivered file is the one that sign-off judged, and a GDS that differs needs a sign-off run of its own before release.

@@ -54,7 +54,7 @@ Results
    * - ``route-top-9``
      - +0.339
      - +0.067
-     - ``u_bank5`` ``A_ADDR[6]``
+     - ``u_bank3`` ``A_ADDR[7]``
      - passes, +39.7 ps on ``s_axi_wvalid`` hold (45.7 allowed)
 
 Slack figures are from sign-off runs with ``--only slack,electrical`` (and ``clocks`` on ``route-top-9``), all of
