@@ -1,19 +1,68 @@
 Sign-off of the routed levels
 =============================
 
-Both levels were judged whole, in both modes (``func`` and ``shift``) and at the slow, typical and fast
-corners, one run at a time on 8 cores. The tile's run is needed first, because the top takes the tile's GDS as
-clean only from a run of its own on that same file. The tile was signed off with::
+Both levels are judged whole, in both modes (``func`` and ``shift``) and at the slow, typical and fast corners,
+one run at a time on 8 cores. The tile's run comes first, because the top takes the tile's GDS as clean only from
+a run of its own on that same file. ``make signoff`` runs both at the release bars::
 
-   signoff run signoff/mbf_tile.toml -j 8 --record --out build/signoff_flow/mbf_tile
+   signoff run signoff/mbf_tile.toml -j 8 --release --out build/signoff/mbf_tile
+   signoff run signoff/mbf_top.toml -j 8 --release --out build/signoff/mbf_top
 
-and the top with the tile's run named in place of the default folder::
+A release run compares its main figures with runs/signoff.csv and cannot write them, so ``make record`` (whole
+runs with ``--record``) writes the file after a change that moves them.
 
-   signoff run signoff/mbf_top.toml -j 8 --record -D tile_signoff=build/signoff_flow/mbf_tile \
-       --out build/signoff_flow/mbf_top
+Release runs from a clean checkout
+----------------------------------
 
-From a clean checkout
----------------------
+``make signoff`` ran in a fresh clone of commit 984a07a, inside the project's workspace so that ``lock`` compared
+the limits, with an empty build folder and an empty ``HOME``, on 8 cores. It synthesized both levels, rebuilt both
+layouts byte for byte as ``route-tile-3`` and ``route-top-9``, judged both levels whole at the release bars and ran
+the project's own checks::
+
+   SIGNOFF PASS mbf_tile: 30 passed; not applicable: frozen, macros, levels, faults
+   SIGNOFF PASS mbf_top: 32 passed; not applicable: frozen, faults
+   PASS  record       20 of 20 items passed, 0 s
+   PASS  rebuilt      6 of 6 items passed, 3 s
+
+Both runs passed ``lock``, ``rebuilt``, ``goals`` and ``record`` with nothing in signoff/pending, and the
+project's checks that followed all passed. The whole ``make signoff`` took 57 minutes, and ``make handoff`` in the
+same checkout then wrote the package and its manifest of 24 files in 21 seconds. The figures equal those of the
+release runs on the working layouts below, to the last digit.
+
+Release runs on the working layouts
+-----------------------------------
+
+Before it, the same release runs on the working tree of commits f46010a to cd9693f judged the same layouts. The
+tile passed every check. The top failed only ``record``, because the layout had moved two main figures::
+
+   FAIL  record       18 of 20 items passed, 0 s
+           fail cell_area_um2: 4.1016e+05, recorded as 3.9934e+05 (within 7.99e+03)
+           fail setup_slack_ns: 0.33907, recorded as 0.5403 (within 0.192)
+   SIGNOFF FAIL mbf_top (not signed off): 31 passed; failed: record; not applicable: frozen, faults
+
+A run of ``placement`` and ``slack`` with ``--record`` renewed those figures (commit 984a07a). The worst ends of
+the top, the decks and the drop, from that release run::
+
+   slack pass setup/func/slow_1p08V_125C | 0.34793 ns (at least 0), u_clock_reset.u_core_reset.stage2$_DFF_PN0_/Q to u_tile0/rst_n
+   slack pass output_setup/func/slow_1p08V_125C | 0.65343 ns (at least 0), u_clock_reset.u_core_ready.q$_DFF_P_/Q to s_axi_awready
+   slack pass hold/func/fast_1p32V_m40C | 0.066952 ns (at least 0), u_compound.read_address[3][7]$_DFFE_PP_/Q to u_compound.u_bank3.u_macro/A_ADDR[7]
+   slack pass hold/shift/fast_1p32V_m40C | 0.066977 ns (at least 0), u_compound.read_address[3][7]$_DFFE_PP_/Q to u_compound.u_bank3.u_macro/A_ADDR[7]
+   lvs pass top/mbf_top | compared 397312 instances, 23867 nets and 261 ports
+   ir pass drop/VDD | 0.054583 % (at most 2), 0.655 mV at _16927_ (4402.08, 1841.28)
+   mutants pass all | 86.667 % (at least 85), 26 of 30 caught (3 others proved equivalent)
+   mutants pass control | 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+   goals pass die_area_um2 | 1.1837e+07 (at most 1.186e+07)
+   PASS  rebuilt      6 of 6 items passed, 6 s
+
+The worst setup end of the top is the synchronized core reset into the tile's ``rst_n``, whose setup in the tile's
+views now includes the kit's via resistance. The surviving mutants of the top are 8, 13, 14 and 30, and 98 in
+control logic; the README gives the reason for each.
+
+Earlier runs
+------------
+
+Clean checkout of commit 0ae59b4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make signoff`` was run once more in a fresh clone of commit 0ae59b4, with an empty build folder and an empty
 ``HOME``, on 8 cores. It synthesized both levels, rebuilt both layouts, which came out identical to
@@ -28,7 +77,7 @@ runs/signoff.csv, which equals the committed file. The top's only open item is `
 26), listed in signoff/pending.
 
 mbf_tile, run on route-tile-3
------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every check passed. The worst setup and hold ends, the decks and the drop::
 
@@ -47,7 +96,7 @@ being changed. The run above passed them. A whole run on ``route-tile-2`` failed
 at least 70) and ``record``.
 
 mbf_top, run on route-top-8
----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every check passed but ``mutants``, which belongs to the testbench. The worst ends are a handshake output at
 setup and a bank address at hold, 9 ps above its limit at the fast corner::
@@ -81,9 +130,9 @@ Not checked
 -----------
 
 Flat timing across the hierarchy is not part of either run, since the top is timed on the tile's Liberty views.
-The project's own ``check-timing`` covers it (see the record of the project's checks).
-The top's hold at the SRAMs' inputs has 9 ps in hand at the fast corner, because the ECO stage mends only ends
-that miss.
+The project's own ``check-timing`` covers it (see the record of the project's checks). The decks ran without the
+kit's extra rules, as at a release of a design over 10,000 cells, and the density rules were not checked. The
+antennas of nets that cross the tile's edge are checked by the project's stricter antenna check, not by sign-off.
 
 Layouts
 -------
@@ -92,5 +141,5 @@ Layouts
 
 .. image:: ../doc/images/mbf_top_routed.png
 
-The routed tile of ``route-tile-3`` and the routed top of ``route-top-8``, with the cells coloured by unit as in
+The routed tile of ``route-tile-3`` and the routed top of ``route-top-9``, with the cells coloured by unit as in
 the placement pictures and the signal and clock wires drawn on Metal2 to Metal4.

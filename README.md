@@ -8,73 +8,143 @@ sends the result to the cable serializer. The core clock is 104 MHz, and the reg
 
 ![mbf_top routed](doc/images/mbf_top_routed.png)
 
-The routed top (run route-top-8): the four tiles along the south edge, two rows of four banks facing the
-compounding channel, and the coefficient memory at the north-west. The routed tile is in
-doc/images/mbf_tile_routed.png.
+The routed top (run route-top-9): the four tiles along the south edge, two rows of four banks facing the
+compounding channel, the feeder's input registers beside the sample pins at the west edge, and the coefficient
+memory at the north-west. The routed tile is in doc/images/mbf_tile_routed.png.
 
-**Status.** The tile is signed off (SIGNOFF PASS). The top is not: its whole sign-off run ends SIGNOFF OPEN, passing
-every check but `mutants`, which stands in signoff/pending (25 of 30 mutants caught against a bar of 26). The
-project's own checks pass on both levels. `make signoff` from a clean checkout takes 51 minutes on 8 cores, and CI
-(`.ci/run`) 21 minutes on 4.
+**Status.** Both levels are signed off: `make signoff` in a clean checkout of commit 984a07a, with an empty
+`HOME`, ended in SIGNOFF PASS at both levels under the release bars (`--release`), with nothing in
+signoff/pending, and the project's own checks passed. This is release 1.0 (below). CI (`.ci/run`) passes in
+20 minutes on 4 cores from a clean clone with an empty `HOME`.
 
 ## Targets and results
 
-Figures from `make signoff` in a clean checkout of commit 0ae59b4 (RTL of commit 4293301), which rebuilt both
-layouts identical to runs route-tile-3 and route-top-8, judged them by the whole sign-off runs recorded in
+Figures from the release runs of `make signoff` in a clean checkout of commit 984a07a, which rebuilt both layouts
+byte for byte as runs route-tile-3 and route-top-9, judged them by the whole sign-off runs recorded in
 runs/signoff.rst and ran the project's own checks recorded in runs/checks.rst.
 
 | target | limit | tile | top | source |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS | OPEN, on `mutants` only | runs/signoff.rst |
-| core clock, setup at the slow corner | 9.615 ns, slack 0 or more | +1.825 ns | +0.540 ns | whole sign-off runs |
-| hold, fast corner | slack 0 or more | +0.050 ns | +0.009 ns | whole sign-off runs |
-| flat timing across the hierarchy | slack 0 or more | | setup +0.467 ns, hold +0.009 ns | `check-timing` |
-| throughput, cycles per sample period | 8.0 at most | 8 | 8 | bench `+test=workload` |
-| utilization on the final layout | 52% | 51.9% | 52.1% | `check-utilization` |
-| static IR drop | 1% tile, 2% top | 0.041% | 0.046% | whole sign-off runs |
-| idle standard-cell power | 15% of the workload's at most | | 5.94% (estimate) | `check-power` |
+| sign-off verdict, release bars | SIGNOFF PASS | PASS | PASS | runs/signoff.rst |
+| core clock, setup at the slow corner | 9.615 ns, slack 0 or more | +1.825 ns | +0.339 ns | release runs |
+| hold, fast corner, func and shift | slack 0 or more | +0.050 ns | +0.067 ns | release runs |
+| flat timing across the hierarchy | slack 0 or more | | setup +0.337 ns, hold +0.067 ns | `check-timing` |
+| throughput, cycles per sample period | 8.0 at most | 8.0 | 8.0 | bench `+test=workload` |
+| die area (goal at RTL freeze) | 806,000 um2 tile, 11,860,000 um2 top | 805,358 um2 | 11,836,638 um2 | release runs |
+| utilization on the final layout | 52% | 51.9% | 52.2% | `check-utilization` |
+| static IR drop | 1% tile, 2% top | 0.041% | 0.055% | release runs |
+| idle standard-cell power | 15% of the workload's at most | | 6.04% (estimate) | `check-power` |
+| root clock gates in idle | stopped | 4 tile gates stopped | compounding, feeder, queue stopped | `check-gating` |
 | register-file read paths | closed with the tile | setup +5.652 ns, 43.4% of tile cell area | | `check-regfile` |
-| DRC, LVS, router violations | none | 0, clean, 0 | 0, clean, 0 | whole sign-off runs |
+| DRC, LVS, router violations | none | 0, clean, 0 | 0, clean, 0 | release runs |
+| antennas, stricter deck on the top's GDS | no marker | | none (largest ratio 198.7 of 200) | `make antenna` on route-top-9's GDS in the working tree |
+| timing views against the netlists | within 5 ps + 2% | 9.8 ps of 21.4 | 39.7 ps of 45.7 | `check-views` |
 | cells after synthesis (estimate) | 17,000 tile, 13,000 top | 12,986 | 14,514 | runs/synthesis.rst |
-| cells placed, with tree and repair | | 16,172 each | 22,570 | whole sign-off runs |
+| cells placed, with tree and repair | | 16,172 each | 23,588 | release runs |
 | testbench coverage, lines and branches | 90% | 100%, 100% | 100%, 99.7% | sign-off `coverage` |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 28, 15 | 25, 19 (open) | sign-off `mutants` |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 28, 15 | 26, 19 | sign-off `mutants` |
 
 The idle-power figure is an estimate: activity comes from a zero-delay simulation of the final netlists, and power
 is taken at the typical corner with extracted parasitics. The SRAM timing is from the kit's slow, typical and fast
 Liberty views. The decks ran without the kit's extra rules, as sign-off runs them at a release of a design over
 10,000 cells, and the density rules were not checked.
 
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`. Its design, scripts, views and constraints are those of commit 984a07a,
+at which both levels passed `signoff run --release` in a clean checkout, and the later commits change documents and
+records only. `make handoff` in that checkout packed both levels with their manifest. doc/release_notes.rst says
+what the release contains and what it does not, and doc/integration.rst is the integrator's guide.
+
+| level | verdict | setup, slow | hold, fast | utilization | die (um) |
+|---|---|---|---|---|---|
+| `mbf_tile` | SIGNOFF PASS, release bars | +1.825 ns | +0.050 ns | 51.9% | 895.20 x 899.64 |
+| `mbf_top` | SIGNOFF PASS, release bars | +0.339 ns | +0.067 ns | 52.2% | 4862.40 x 2434.32 |
+
+Nothing is open under sign-off. The weaknesses that remain are listed under Closed and open.
+
+## Idle power
+
+Idle means that no emission is armed while the register port stays alive. The ratio compares the standard-cell
+power of the bench's `+test=idle` run with that of its sustained `+test=workload` run (`out_ready` high, every
+beat valid), both simulated on the final netlists of the top with the tile's netlist in all four places, zero
+delay, from the first cycle that the run marks to its end. The activity of each net goes into a power session at
+the typical corner (1.2 V, 25 C) with the sign-off run's extracted parasitics. Memories are left out of the ratio.
+
+| run | standard cells | memories |
+|---|---|---|
+| idle | 3.658 mW | 0.006 mW |
+| workload | 60.541 mW | 2.013 mW |
+| ratio | 6.04% (limit 15%) | |
+
+The figure is an estimate. A zero-delay simulation has no glitches, the typical corner has the least leakage of
+the three, and the bench's workload is one traffic pattern. `check-gating` reads the same two runs and shows the
+gating behind the figure: the four tiles' root clock gates and those of the compounding, feeder and output queue
+pass no clock edge in idle, setup's passes only the edges of register accesses to the coefficient memory
+(0.07% of `clk`), and all of them run under the workload.
+
+## Register file
+
+The sample register file of each tile holds 16 elements of 12 ten-bit entries, with one two-element write port and
+four pair-read ports. `check-regfile` times the routed tile at the slow corner in func with the sign-off run's
+parasitics, and takes as the file's cells its history, port and pair registers and every cell of their read logic,
+found by name and by tracing the cones between them.
+
+| figure | value |
+|---|---|
+| worst read-path setup slack, history to pair registers | +5.652 ns |
+| worst read-path hold slack | +0.734 ns |
+| worst interpolator setup slack, pair registers onward | +3.890 ns |
+| cells of the file | 2,310 registers and named cells, 4,157 further cells |
+| share of the tile's cell area | 172,940 of 398,154 um2, 43.4% |
+
 ## RTL freeze
 
-The RTL is frozen at commit 4293301. Later RTL changes need a reason from a report, a review or a failing test.
+The RTL is frozen at commit 4293301. One change came later, with its reason: an assertion in the tile's control
+that a coefficient load never meets the read schedule, which the specification now states. Synthesis gives the
+same netlist with it.
 
-| level | die (um) | die area (mm2) | core area (mm2) | utilization | core area at 52% (mm2) |
+| level | die (um) | die area (mm2) | core area (mm2) | utilization | goal (mm2) |
 |---|---|---|---|---|---|
-| `mbf_tile` | 895.20 x 899.64 | 0.805 | 0.767 | 51.9% | 0.766 |
-| `mbf_top` | 4862.40 x 2434.32 | 11.837 | 11.520 | 52.1% | 11.535 |
-
-At 52% the outlines stay within a few micrometres of the ones above, so the die areas above can join the limits.
+| `mbf_tile` | 895.20 x 899.64 | 0.805 | 0.767 | 51.9% | 0.806 |
+| `mbf_top` | 4862.40 x 2434.32 | 11.837 | 11.520 | 52.2% | 11.860 |
 
 ## Closed and open
 
 Closed:
 
-- the specification, the interface and the design review table, with the four cases of the second review (doc/);
+- the specification, the interface and the design review table (doc/), with the register port's cycles after
+  each reset given to the edge;
 - the bit-exact reference model and its vectors (model/, tests/cases/vectors/);
 - the RTL of both levels at full size, with `HISTORY_DEPTH` 12, frozen;
-- the self-checking testbench, twelve runs, passing at both levels on the RTL and at gate level;
+- the self-checking testbench, twelve runs, passing at both levels on the RTL and at gate level from every start,
+  judging every port from the first reset assertion;
 - constraints for `func` and `shift` at both levels, and the early sign-off runs in CI;
-- both levels routed to GDS with views; the tile signed off;
+- both levels routed to GDS with views, signed off at the release bars; hold at least +50 ps at every end at the
+  fast corner in both modes;
+- the hand-off: views and hand-off SDC committed in views/ and held equal by sign-off, and `make handoff`;
 - the project's own checks: scan shift through all ten chains, no unknown control output after reset, flat timing,
-  utilization, clock skew and insertion delay, idle power and the register-file report.
+  utilization, clock skew and insertion delay, idle power, the root clock gates, the register-file report, the
+  timing views against the netlists, and the stricter antenna check on the top's GDS.
 
-Open:
+Open, and weaknesses:
 
-- `mbf_top:mutants:all`: 25 of 30 mutants caught, against a bar of 26. The five survivors change nothing that
-  the ports show within the specification (signoff/pending gives each).
-- The top's hold at the SRAM address pins has 9 ps in hand at the fast corner, because the ECO stage mends only
-  ends that miss.
+- Four mutants at the top survive, within the bar of 26 of 30: a tile's history count without reset (the first
+  beat of an emission restarts it before any sum), the tiles' clock enable held on (power only, and
+  `check-gating` tests the gates), one register-file element written half a cycle early but after its last read,
+  and lane 3's step adder during a later load of its group (no load follows lane 3's before the group is loaded
+  again). None changes what the ports show within the specification.
+- The stricter antenna check passes with little margin: the largest ratio is 198.7 against 200, and 19 nets at
+  the tiles' edges have no diode, because the diodes are placed before the repair that follows global routing.
+- The decks ran without the kit's extra rules, the density rules were not checked, and the layouts have no metal
+  fill.
+- The idle-power ratio is an estimate (see Idle power).
+- A crosstalk warning of the router names `test_mode`, which feeds the reset bypass muxes. In operation both inputs
+  of each mux are high, so a glitch on the select does not reach a reset; only the two cycles of a reset's release
+  are exposed.
+- The hand-off has no netlist with supply pins, no SDF and no test patterns, and the hand-off SDC places its port
+  budgets against a register clock pin chosen at the slow corner.
+- Setup's AXI handshake stages keep a clear that no port shows (control mutant 98 survives).
 
 ## Building
 
@@ -92,10 +162,13 @@ The test command is `.ci/run`, which installs the packages it uses and runs `mak
 | `make bench` | sign-off's lock, design and bench checks at both levels |
 | `make synth` | synthesis of both levels |
 | `make place` | both levels through placement, with reports, pictures and the floorplan check |
-| `make layout` | both levels to GDS, with the views of both |
-| `make signoff` | the layouts from a clean checkout, the whole sign-off at both levels and the project's own checks |
+| `make layout` | both levels to GDS, with the views, hand-off netlists and SDC of both |
+| `make views` | copies the views and hand-off SDC of both levels into views/, to be committed |
+| `make record` | whole sign-off runs of both levels that write their main figures to runs/signoff.csv |
+| `make signoff` | the layouts from a clean checkout, the whole sign-off of both levels at the release bars, and the project's own checks |
 | `make checks-cases` | each of the project's own checks on its bad input |
-| `make handoff` | GDS, LEF, Liberty for three corners, netlist, SPEF and SDC of both levels in build/handoff |
+| `make antenna` | the stricter antenna check on the top's GDS (`make antenna-case`: on its bad inputs) |
+| `make handoff` | GDS, LEF, Liberty and SPEF for three corners, netlists and SDC of both levels, with a manifest, in build/handoff |
 
 build/ holds every result and is never committed. Make it a link to a scratch folder before the first run if the
 checkout is on a small disk.
@@ -107,10 +180,11 @@ checkout is on a small disk.
 | rtl/ | SystemVerilog, one module per file |
 | tb/ | the testbench, and the benches of the scan and reset-state checks |
 | model/ | the reference model and the vector generator |
-| doc/ | specification, interface, design review, pictures |
+| doc/ | specification, interface, design review, integration guide, release notes, pictures |
 | constraints/ | SDC by level and mode |
 | flow/ | floorplan, power grid, scan, placement, clock tree, routing and ECO scripts and settings |
-| signoff/ | sign-off configurations, the specification's limits and the list of open items |
+| signoff/ | sign-off configurations, the specification's limits, the list of open items and the antenna allow list |
+| views/ | the committed views and hand-off SDC of both levels, generated by `make views` |
 | scripts/ | the project's own checks |
 | runs/ | the table of runs and a record of each run that decided something |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools |
