@@ -1,12 +1,16 @@
 Project checks on the final layouts
 ===================================
 
-Sign-off judges most of the block. Seven checks of the project's own cover what it leaves out: the scan chains,
-unknown control outputs after reset, timing across the hierarchy, utilization, clock figures, the idle-power ratio
-and the sample register file. They run on the final layouts with ``make -f tools/checks.mk checks``, once both
-levels are routed and both sign-off runs have finished, because timing and power read the netlists and the
-parasitics that those runs export. ``make -f tools/checks.mk checks-cases`` runs each check on its bad input and
+Sign-off judges most of the block. Nine checks of the project's own cover what it leaves out: the scan chains,
+unknown control outputs after reset, timing across the hierarchy, utilization, clock figures, the idle-power ratio,
+the root clock gates, the sample register file and the timing views of both levels. They run on the final layouts
+with ``make -f tools/checks.mk checks``, once both levels are routed and both sign-off runs have finished, because
+timing, power and the clock gates read the netlists and the parasitics that those runs export. ``make signoff`` runs
+them after the two sign-off runs. ``make -f tools/checks.mk checks-cases`` runs each check on its bad input and
 passes only when every one of them fails. Which tool runs each step is given in the tools folder.
+
+A stricter antenna check on the top's GDS stands outside ``checks``, because KLayout needs about half an hour for
+it. It runs with ``make antenna``, and ``make antenna-case`` runs it on its bad inputs.
 
 A check fails when a file is missing, a report lacks a section or a figure, a line cannot be read, a run ends early
 or a warning comes up while the constraints are read. Before timing and power, the placement and connections of
@@ -28,10 +32,17 @@ Inputs
      - the sign-off run of each level (``layout/final.v``, ``parasitics/CORNER.spef``)
    * - tile views for the top alone
      - the flow's abstract LEF and the tile's Liberty for each corner
+   * - timing views against their netlist
+     - the flow's Liberty views of each level (``LEVEL_CORNER.lib``) with the final netlist, the parasitics
+       extracted for each corner (``LEVEL_CORNER.spef``) and the constraints that the views were written from
+       (``6_final_views.sdc``)
    * - constraints
      - the committed func and shift constraints of each level
    * - activity
-     - the bench's ``+test=idle`` and ``+test=workload`` runs on the final netlists
+     - the bench's ``+test=idle`` and ``+test=workload`` runs on sign-off's netlists, recorded once and read by
+       both the power and the clock-gate check
+   * - GDS for the antenna check
+     - the flow's final GDS of the top (``6_final.gds``), which holds the tile
 
 The corners are slow (cells and memories at 1.08 V and 125 C, maximum RC), fast (cells at 1.32 V and -40 C, memories
 at 1.32 V and -55 C, minimum RC) and typical (1.2 V and 25 C, nominal RC), with the same parasitic files as sign-off.
@@ -66,9 +77,19 @@ Checks
    * - ``check-power``
      - the final netlists with typical parasitics and the activity of the bench's two runs
      - the idle-power ratio is over 15%, or less than 95% of the driving pins get activity from the simulation
+   * - ``check-gating``
+     - the activity of the bench's two runs at the outputs of the eight root clock gates
+     - a gate other than setup's passes any edge in idle, setup's gate passes more than 1% of the clock's edges, or
+       a gate passes no edge under the workload
    * - ``check-regfile``
      - the routed tile at the slow corner in func
      - a read path of the register file has negative slack
+   * - ``check-views``
+     - each level's Liberty views against its final netlist, slow and fast, under two input conditions
+     - an arc differs from the netlist by more than 5 ps plus 2%, or a port or arc is found on one side only
+   * - ``antenna`` (in the main Makefile, not in ``checks``)
+     - the top's final GDS
+     - a gate's ratio is over 200 on a metal or 20 on a via, and no listed exception covers it
 
 Scan
 ~~~~
@@ -121,6 +142,16 @@ run must print the same figure and pass. Each net's activity is set on its drive
 typical corner with typical parasitics and the func constraints. Standard-cell power is the power of the sequential,
 combinational and clock groups, without the memories. The ratio is an estimate, because glitches are not counted.
 
+Root clock gates
+~~~~~~~~~~~~~~~~
+
+The check reads the same two activity files as the power check. The root gates are the clock-gate cells
+``u_root_gate.u_gate`` of each tile and ``u_compound_gate``, ``u_feeder_gate``, ``u_queue_gate`` and
+``u_setup_gate`` at the top. Their output nets are found in sign-off's netlists, and the toggles of each are taken
+as a share of those of ``clk``. In idle the gates of the four tiles, the compounding unit, the feeder and the output
+queue must pass no edge. Setup's gate opens for the register accesses to the coefficient memory, so it may pass up
+to 1% of the edges. Under the workload every gate must pass at least one edge.
+
 Register file
 ~~~~~~~~~~~~~
 
@@ -130,12 +161,51 @@ registers into the interpolators (``g_port*.u_interp.value*``) are reported too.
 ``u_regfile.*`` and every cell whose whole fanout ends in the file, such as the read select, hold buffers and the
 clock buffers behind its gates. Its share is taken of the tile's cell area without fill and decap.
 
+Timing views
+~~~~~~~~~~~~
+
+Each level's final netlist is timed with the parasitics of the corner and the constraints that its views were
+written from, and the figures at its ports are compared with the tables of its Liberty view. For each data input
+the setup and hold at the port are taken from the worst path to a register, for a rising and a falling input. For
+each output the late and early clock-to-output delays are taken from the worst path from a register. Clock
+uncertainty is set to zero, as the views leave it to the top. The output delays are read without derating,
+because the top derates them itself, while the checks at the inputs keep it. An input that the constraints time on one side only, such as a reset, is given the other side against the
+same clock, because the views have both.
+
+Each run covers two input conditions, given as clock slew, data slew and output load:
+
+* 0/0/0.020, the views' own, with undriven inputs and the constraints' 20 fF on every output
+* 0.1/0.5/0.060, inside the tables and near what the levels meet, with 0.1 ns at the clock pin, 0.5 ns at the other
+  inputs and 60 fF on every output
+
+The view's table is read at the clock slew and at the netlist's slew or load at the pin, linearly between the
+points as the timer reads it. An arc may differ from the netlist by 5 ps plus 2% of the netlist's figure. At the
+tables' points a view and its netlist agree within a few ps, but between the points the tables are linear while
+delays bend with slew and load, which costs up to 10 ps on arcs of 0.3 to 0.8 ns. ``test_mode`` at the top only
+selects between the reset paths and is a false path, so it must have neither a path nor an arc. A port without a
+pin in the view, a pin of the view that is no port, and an arc that only one side times fail the check.
+
+Antenna
+~~~~~~~
+
+The kit's antenna deck judges a gate whose net reaches any diffusion by the limit for protected gates (20,000), even
+when the diode joins the net only on a metal above the one being etched. The stricter deck is written at run time
+from the kit's own. It counts a diode of more than 0.16 um2 only from the layer that joins it, counts the layers
+below in full, and judges every gate by the limit without a diode (200 on metal, 20 on vias). It runs on the top's
+GDS with the tile inside, so the nets that cross the tile's edge are judged whole, which sign-off does not do.
+
+A ratio of up to 220 may stand only when ``signoff/antenna_allow.txt`` lists the gate with its ratio and a reason.
+Markers without a ratio never stand. A missing or incomplete report, a failed or timed-out KLayout run and an
+unreadable line end the check with exit code 2, and markers that fail with exit code 1.
+
 Results
 -------
 
-The figures come from ``make signoff`` in a clean clone of commit 0ae59b4, on the final layouts (identical to
-runs ``route-tile-3`` and ``route-top-8``) and the netlists and parasitics of that run's two whole sign-off runs.
-The layout comparison confirmed both runs against the flow's final DEF, and every check passed.
+The figures come from ``make signoff`` in a clean clone of commit 984a07a. It rebuilt the final layouts identical
+to runs ``route-tile-3`` and ``route-top-9``, and both whole sign-off runs passed at the release bars. The checks
+read the netlists and parasitics of those runs. The layout comparison confirmed both runs against the flow's final
+DEF, and every check passed, in 7 minutes. An earlier run of ``checks`` on the same layouts, with release sign-off
+runs of the working tree, gave the same figures to the last digit.
 
 .. list-table::
    :header-rows: 1
@@ -148,7 +218,7 @@ The layout comparison confirmed both runs against the flow's final DEF, and ever
      - chains of 2,203 and 2,202 flops, all 4,405 scan flops, 96 and 97 bits compared, none wrong
      - pass
    * - scan, top
-     - top chains of 1,784 and 1,783 flops (all 3,567), tile chains of 2,203 and 2,202 in each of the four tiles;
+     - top chains of 1,784 and 1,783 flops (all 3,567), tile chains of 2,203 and 2,202 in each of the four tiles,
        96 to 516 bits compared on each, none wrong
      - pass
    * - unknown outputs
@@ -156,25 +226,37 @@ The layout comparison confirmed both runs against the flow's final DEF, and ever
        response
      - pass
    * - flat timing
-     - worst setup +0.467 ns (func, slow), worst hold +0.009 ns (func and shift, fast), no negative slack (table below)
+     - worst setup +0.337 ns (func, slow), worst hold +0.067 ns (func and shift, fast), no negative slack (table
+       below)
      - pass
    * - utilization, tile
      - 398,154 um2 of cells in a core of 875.04 x 876.96 um (767,375 um2), no decap: 51.9%
      - pass
    * - utilization, top
-     - 399,342 um2 of cells and 5,598,715 um2 of memories and tiles in a core of 4,822.08 x 2,388.96 um
-       (11,519,756 um2): 52.1%
+     - 410,156 um2 of cells and 5,598,715 um2 of memories and tiles in a core of 4,822.08 x 2,388.96 um
+       (11,519,756 um2): 52.2%
      - pass
    * - idle power
-     - 3.531 mW in idle against 59.413 mW in the workload: 5.94%
+     - 3.658 mW in idle against 60.541 mW in the workload: 6.04%
+     - pass
+   * - root clock gates
+     - seven gates pass no edge in idle and setup's passes 0.07% of them, all eight pass edges under the workload
+       (table below)
      - pass
    * - register file
-     - read setup slack +5.652 ns, read hold +0.734 ns, interpolator setup +3.890 ns and hold +0.882 ns;
-       6,467 cells, 172,940 um2, 43.4% of the tile's 398,154 um2
+     - read setup slack +5.652 ns, read hold +0.734 ns, interpolator setup +3.890 ns and hold +0.882 ns. The file
+       has 6,467 cells of 172,940 um2, 43.4% of the tile's 398,154 um2
      - pass
    * - clocks
      - measured at all three views (table below)
      - measured
+   * - timing views
+     - largest difference -9.8 ps at the tile (21.4 ps allowed) and +39.7 ps at the top (45.7 ps allowed), no arc
+       outside its tolerance (table below)
+     - pass
+   * - antenna
+     - no marker on the top's GDS, from ``make antenna`` apart from this run
+     - pass
 
 Flat timing
 ~~~~~~~~~~~
@@ -190,34 +272,35 @@ Flat timing
      - hold TNS (ns)
    * - func
      - slow
-     - +0.467
+     - +0.337
      - 0.000
-     - +0.043
+     - +0.227
      - 0.000
    * - func
      - fast
-     - +1.163
+     - +1.193
      - 0.000
-     - +0.009
+     - +0.067
      - 0.000
    * - shift
      - slow
-     - +15.462
+     - +14.596
      - 0.000
-     - +0.044
+     - +0.227
      - 0.000
    * - shift
      - fast
-     - +18.056
+     - +17.712
      - 0.000
-     - +0.009
+     - +0.067
      - 0.000
 
-The top's sign-off on the tile's views reads +0.540 ns of setup and +0.009 ns of hold, so the flat view is 73 ps
-lower in setup and equal in hold. Across the tile boundary the worst setup at the slow corner is +1.447 ns into the
-tiles (the synchronized core reset to ``u_ctrl.write_valid``) and +2.228 ns out of them, and the worst hold at the
-fast corner is +0.145 ns into the tiles (a scan input) and +0.305 ns out of them (``sum_data`` into the compounding
-unit).
+The top's sign-off on the tile's views reads +0.339 ns of setup and +0.067 ns of hold, so the flat view is 2 ps
+lower in setup and equal in hold. The flat view's worst setup end is the reset recovery of the output queue's data
+registers, while sign-off's is the synchronized core reset at the tile's ``rst_n`` pin. Across the tile boundary the
+worst setup at the slow corner is +0.364 ns into the tiles (the same reset to ``u_ctrl.write_valid``) and +1.977 ns
+out of them, and the worst hold at the fast corner is +0.147 ns into the tiles (a scan input) and +0.324 ns out of
+them (``sum_data`` into the compounding unit).
 
 Clocks
 ~~~~~~
@@ -253,95 +336,95 @@ the tile's netlist. All figures are in ns, in func.
      - slow
      - ``clk``
      - 3,567 registers
-     - 2.499
-     - 0.240
-     - 0.494
+     - 2.921
+     - 0.262
+     - 0.551
    * - top
      - slow
      - ``clk``
      - 21 memory and tile clock pins
-     - 1.861
-     - 1.029
-     - 1.188
+     - 2.182
+     - 1.155
+     - 1.347
    * - top
      - slow
      - ``reg_clk``
      - 762 registers
-     - 2.482
-     - 0.097
-     - 0.348
+     - 2.964
+     - 0.081
+     - 0.376
    * - top
      - fast
      - ``clk``
      - 3,567 registers
-     - 1.084
-     - 0.092
-     - 0.201
+     - 1.251
+     - 0.101
+     - 0.225
    * - top
      - fast
      - ``clk``
      - 21 memory and tile clock pins
-     - 0.817
-     - 0.444
-     - 0.515
+     - 0.950
+     - 0.463
+     - 0.547
    * - top
      - fast
      - ``reg_clk``
      - 762 registers
-     - 1.081
-     - 0.049
-     - 0.158
+     - 1.252
+     - 0.045
+     - 0.170
    * - flat
      - slow
      - ``clk``
      - 21,187 registers
-     - 2.623
-     - 0.342
-     - 0.601
+     - 2.924
+     - 0.309
+     - 0.600
    * - flat
      - slow
      - ``clk``
      - 17 memory clock pins
-     - 2.036
-     - 0.229
-     - 0.428
+     - 2.365
+     - 0.202
+     - 0.442
    * - flat
      - slow
      - ``reg_clk``
      - 762 registers
-     - 2.482
-     - 0.097
-     - 0.348
+     - 2.964
+     - 0.081
+     - 0.376
    * - flat
      - fast
      - ``clk``
      - 21,187 registers
-     - 1.127
-     - 0.131
-     - 0.241
+     - 1.258
+     - 0.113
+     - 0.238
    * - flat
      - fast
      - ``clk``
      - 17 memory clock pins
-     - 0.892
-     - 0.091
-     - 0.180
+     - 1.027
+     - 0.072
+     - 0.175
    * - flat
      - fast
      - ``reg_clk``
      - 762 registers
-     - 1.081
-     - 0.049
-     - 0.158
+     - 1.252
+     - 0.045
+     - 0.170
 
-In the flat view the registers arrive at 2.412 to 2.754 ns at the slow corner, and the memory clock pins at 1.876 to
-2.105 ns, ahead of the registers that feed them.
+In the flat view the registers arrive at 2.756 to 3.065 ns at the slow corner, and the memory clock pins at 2.292 to
+2.494 ns, ahead of the registers that feed them.
 
 In an earlier run of the checks on the same tile layout, the tile alone was also timed by the same scripts
-(``TIMING_VIEW=tile``). They agree with sign-off's slack within
-1 ps, except setup in func at the fast corner, which they read 43 ps lower (+3.948 against +3.991 ns). The clock
-figures agree with sign-off's latency and skew at the tile (1.551 and 0.125 ns for ``clk`` at the slow corner); at the
-top sign-off reads 2.504 and 0.240 ns, and this script 2.499 and 0.240 ns.
+(``TIMING_VIEW=tile``). They agree with sign-off's slack within 1 ps, except setup in func at the fast corner, which
+they read 43 ps lower (+3.948 against +3.991 ns). The clock figures agree with sign-off's latency and skew at the
+tile (1.551 and 0.125 ns for ``clk`` at the slow corner). At the top sign-off reads 2.909 and 0.262 ns for ``clk``,
+and this script 2.921 and 0.262 ns.
 
 Idle power
 ~~~~~~~~~~
@@ -356,28 +439,105 @@ Idle power
      - memories (mW)
      - drivers with simulated activity
    * - idle
-     - 11,890.9 to the end of the run
-     - 3.531
+     - 12,121.7 to the end of the run
+     - 3.658
      - 0.024
      - 0.006
-     - 86,989 of 87,188
+     - 88,033 of 88,235
    * - workload
-     - 65,071.5 to the end of the run
-     - 59.413
+     - 65,302.3 to the end of the run
+     - 60.541
      - 0.025
      - 2.013
-     - 86,989 of 87,188
+     - 88,033 of 88,235
 
-In idle the clock tree above the root gates draws 1.83 mW and the registers that stay clocked 1.47 mW, which are the
-register domain, the divider and the trigger and arm logic. The drivers without simulated activity are the ungated
-``clk`` tree, which is given the clock's own activity, and the renamed scan output nets. Tile ``u_tile0`` of run
-``route-tile-2``, alone with the synthesized top around it, drew 11.221 mW in the workload and 0.006 mW in idle,
-nearly all leakage, because its root gate is closed.
+In idle the clock group draws 1.96 mW and the sequential group 1.48 mW. These are the clock tree above the root
+gates and the registers that stay clocked, which are the register domain, the divider and the trigger and arm
+logic. The drivers without simulated activity are the ungated ``clk`` tree, which is given the clock's own activity,
+and the renamed scan output nets.
+
+Root clock gates
+~~~~~~~~~~~~~~~~
+
+Each figure is the gate's output toggles as a share of those of ``clk`` in the same window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - idle (%)
+     - workload (%)
+   * - ``u_root_gate.u_gate`` in each of the four tiles
+     - 0
+     - 99.78
+   * - ``u_compound_gate.u_gate``
+     - 0
+     - 99.39
+   * - ``u_feeder_gate.u_gate``
+     - 0
+     - 100.00
+   * - ``u_queue_gate.u_gate``
+     - 0
+     - 49.46
+   * - ``u_setup_gate.u_gate``
+     - 0.072
+     - 0.468
+
+Timing views
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - corner
+     - arcs
+     - largest difference (ps)
+     - allowed (ps)
+     - arc, view against netlist
+   * - ``mbf_tile``
+     - slow
+     - 1,036
+     - -9.8
+     - 21.4
+     - ``coef_apod[1]`` setup, falling, at 0.1/0.5/0.060 (-0.829 against -0.820 ns)
+   * - ``mbf_tile``
+     - fast
+     - 1,036
+     - -7.1
+     - 11.8
+     - ``coef_apod[1]`` setup, rising, at 0.1/0.5/0.060 (-0.346 against -0.339 ns)
+   * - ``mbf_top``
+     - slow
+     - 2,056
+     - +39.7
+     - 45.7
+     - ``s_axi_wvalid`` hold, falling, at 0.1/0.5/0.060 (2.073 against 2.033 ns)
+   * - ``mbf_top``
+     - fast
+     - 2,056
+     - +16.0
+     - 23.2
+     - ``s_axi_wvalid`` hold, falling, at 0.1/0.5/0.060 (0.928 against 0.912 ns)
+
+Every largest difference lies at the second condition, between the tables' points. The tile's views ask up to
+9.8 ps less setup than the netlist needs, within the tolerance, and the top's views ask up to 39.7 ps more hold on ``s_axi_wvalid``,
+which is on the safe side. The top's resets (``rst_n``, ``reg_rst_n``) are timed by the constraints on their early
+side only, and were given a late side against ``clk``.
+
+Antenna
+~~~~~~~
+
+``make antenna`` found no marker on the GDS of ``route-top-9``. KLayout ran the deck in 31 min on 4 threads, and
+the summary is kept in build/antenna/mbf_top/summary.json. A second run with the limit lowered to 100 showed how
+close the layout comes to 200. Its largest ratio was 198.7, and 58 gates lay between 195 and 200. Of the nets that
+cross the tiles' edges, 19 have no diode.
 
 Bad inputs
 ----------
 
-Each check was seen to fail on the input below, which ``checks-cases`` runs again.
+Each check was seen to fail on the input below. ``checks-cases`` runs them again, and ``make antenna-case`` runs
+the antenna check on its own.
 
 .. list-table::
    :header-rows: 1
@@ -407,11 +567,27 @@ Each check was seen to fail on the input below, which ``checks-cases`` runs agai
    * - idle power
      - ``power_idle_busy.log`` with ``power_workload.log``, power reports whose idle run keeps 8.4 of 48.6 mW
      - idle power ratio 17.28% is over 15%
+   * - root clock gates
+     - ``gating_idle_running.tcl`` with ``gating_workload.tcl``, ``gating_top.v`` and ``gating_tile.v``, two tiles
+       of which the second one's root gate runs in idle
+     - u_tile1/u_root_gate.u_gate passes 100.0000% of clk's edges in idle, more than 0.0%
    * - register file
      - ``regfile_negative_slack.log`` with ``utilization_sparse.def``, a read setup slack of -0.215 ns
      - register file paths with negative slack: read setup
    * - same layout
      - ``utilization_sparse.def`` against ``scan_chain_broken.def``
      - they differ in their COMPONENTS, so they are not the same layout
+   * - timing views
+     - ``tile_hold_lowered.lib`` against ``tile_paths.log``, a tile view whose hold table for ``clk_en`` is 0.5 ns
+       lower at its first point
+     - clk_en hold rise at 0/0/0.020: view -0.9895 ns, netlist -0.4895 ns, -500.0 ps against 14.8 ps allowed
+   * - antenna
+     - ``antenna_case``, written by ``make_case.py``, kit inverters whose inputs carry long wires. One net is bare,
+       one is joined by its driver only on Metal4, one is a block's input without a diode and one lies inside the
+       block, and two more nets have a diode on Metal2
+     - 40 markers on the 8 gates of the four bad nets, antenna check FAIL, and the two nets with a diode pass
+   * - antenna, margin
+     - ``antenna_near``, one input at a ratio of 210.1, first unlisted and then listed in ``near_allow.txt``
+     - 10 markers within the margin but not listed, antenna check FAIL, and PASS once listed
 
 The reports among these inputs are made up for the test. Their figures are no results of the design.

@@ -145,6 +145,8 @@ Open, and weaknesses:
 - The hand-off has no netlist with supply pins, no SDF and no test patterns, and the hand-off SDC places its port
   budgets against a register clock pin chosen at the slow corner.
 - Setup's AXI handshake stages keep a clear that no port shows (control mutant 98 survives).
+- The views check times `6_final.v`, which leaves out the antenna diodes that the SPEF names, so their small pin
+  loads are not counted there (STA-1647 and STA-1654 warnings in its logs).
 
 ## Building
 
