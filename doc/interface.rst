@@ -6,6 +6,9 @@ Inputs are sampled at rising clock edges, and outputs change after them.
 Budgets count from the mean clock arrival at the port registers, and inputs have a minimum delay of 0.
 The formats, rules and timing of the design are given in the Timisoara-MBF specification.
 
+This document describes release 1.1.
+Release 1.1 adds the register ``WORDS_DROPPED`` at 0x000C, which is unmapped in release 1.0, and changes nothing else at the ports or in the register map.
+
 Top ports
 ---------
 
@@ -260,6 +263,10 @@ An address whose two low bits are not 0 is unmapped.
      - ``BEATS_IGNORED``
      - ro, write clears
      - count of ignored beats
+   * - 0x000C
+     - ``WORDS_DROPPED``
+     - ro, write clears
+     - count of output words dropped on overflow (release 1.1)
    * - 0x0010, 0x0014
      - ``APOD0``, ``APOD1``
      - rw
@@ -370,6 +377,33 @@ BEATS_IGNORED
      - Valid beats that arrived while ``CTRL.arm`` was 1, the core was out of reset and no window was open, saturating at 0xFFFF. Any write clears it, whatever its ``wstrb``.
 
 Beats while ``arm`` is 0 are not counted, because the feeder's clock is gated off in idle.
+
+WORDS_DROPPED
+~~~~~~~~~~~~~
+
+Release 1.1 adds this register. In release 1.0, 0x000C is unmapped.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 12 58
+
+   * - bits
+     - field
+     - reset
+     - description
+   * - [15:0]
+     - ``count``
+     - 0
+     - Output words dropped because the output queue was full, saturating at 0xFFFF. Any write clears it, whatever its ``wstrb``.
+
+Each drop is one event that sets ``STATUS.overflow``, that is a push that finds 16 words in the queue at the start of its cycle.
+At most one word is dropped per ``clk`` cycle, and the count takes every drop, two in one ``reg_clk`` cycle included.
+A word dropped in the ``clk`` cycle that ends with edge k is counted at the first ``reg_clk`` edge at or after edge k+2.
+A read returns the count as it stands after the ``reg_clk`` edge at which its address is accepted.
+A clearing write takes effect at the ``reg_clk`` edge at which the write completes, and the count after that edge holds exactly the drops counted at it, so a drop that meets the clear is kept.
+The register belongs to the register domain.
+A register reset clears it, and drops while the register domain is in reset are not counted.
+A core reset alone leaves the count as it is, and the words that a core reset empties out of the queue are not drops.
 
 Configuration registers
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -533,6 +567,8 @@ Requests that meet
      - The bit is set afterwards.
    * - Write to ``BEATS_IGNORED`` in a ``reg_clk`` cycle in which beats are counted
      - The order is free. The count afterwards is 0 or includes the beats of that cycle.
+   * - Write to ``WORDS_DROPPED`` at the ``reg_clk`` edge at which drops are counted (release 1.1)
+     - The clear goes first. The count afterwards is the number of drops counted at that edge, 1 or 2, and later drops add to it.
    * - ``APOD``, ``PATCH_POS`` or ``SRC`` written during a frame
      - The running emission keeps the values copied at its trigger. The next accepted trigger of any index copies the new values. A write answered before a trigger is used by it, one answered more than 8 ``clk`` cycles after it is not, and in between the order is free.
    * - ``CTRL.last_index`` written during a frame
@@ -552,7 +588,7 @@ Requests that meet
    * - Valid beat in cycles 0 to 256 after an accepted trigger
      - The source must not send one. One before setup ends is ignored and counted, and one after setup ends opens the window as beat 0.
    * - Push to a full output queue
-     - A push that finds 16 words in the queue at the start of its cycle is dropped, even if a word leaves in that cycle. The half-word is still cleared, ``STATUS.overflow`` is set, and the pipeline does not stall. Later words follow in order.
+     - A push that finds 16 words in the queue at the start of its cycle is dropped, even if a word leaves in that cycle. The half-word is still cleared, ``STATUS.overflow`` is set, ``WORDS_DROPPED`` counts the word (release 1.1), and the pipeline does not stall. Later words follow in order.
    * - Core reset alone in mid-traffic
      - The emission stops, the queue is emptied, and ``out_valid`` is low. Samples and triggers are ignored, not counted and not flagged. Ordinary register accesses are answered, ``STATUS.core_reset`` is 1, and ``reg_phase`` keeps toggling. After the reset, beats of the interrupted emission find no window and are counted while ``arm`` is 1, and only index 0 is accepted.
    * - AXI access to ``COEF`` during a core reset

@@ -10,6 +10,9 @@ One hardened tile is placed four times at the top.
 
 The ports, the register map and the outcome of requests that meet on one resource are given in the Timisoara-MBF interface.
 
+This specification describes release 1.1, which adds the ``WORDS_DROPPED`` register to release 1.0.
+Release 1.1 is made as an ECO on the signed-off layout of release 1.0, whose RTL stays frozen. The change is held as a patch, as set out under ECO 1.
+
 Levels and names
 ----------------
 
@@ -195,7 +198,7 @@ Top
      - eight banks, read-modify-write with forwarding, output and clear on the last emission
      - 4,000 cells
    * - output queue
-     - 16 words to the serializer, overflow flag
+     - 16 words to the serializer, overflow flag and, from release 1.1, the count of dropped words
      - 1,500 cells
    * - register interface
      - AXI4-Lite slave on ``reg_clk``, configuration, status and coefficient memory access
@@ -248,6 +251,7 @@ Words below an emission's offset get nothing from it, and the last emission of a
 On the last emission of a frame each new half-word is pushed to the output queue and written back as zero.
 The output queue holds 16 words.
 A push that finds 16 words in the queue at the start of its cycle is dropped, the half-word is cleared all the same, and the overflow status bit is set.
+From release 1.1 the register domain also counts the dropped words in ``WORDS_DROPPED``, so that the system can judge how much of a frame was lost.
 The compounding pipeline never stalls.
 With ``out_ready`` held high the queue does not fill, and one word leaves per cycle at most.
 
@@ -392,10 +396,10 @@ Resets
    * - ``rst_n`` (core)
      - Asynchronous assertion and two-stage release on ``clk``. The tiles receive the synchronized reset.
      - tiles, feeder and window, setup and its arbiter, compounding pipeline and frame state, output queue, offsets
-     - the register domain (``CTRL``, configuration, sticky status bits, ``BEATS_IGNORED``), the divider with ``reg_clk`` and ``reg_phase``, an accepted coefficient access, the memory contents
+     - the register domain (``CTRL``, configuration, sticky status bits, ``BEATS_IGNORED``, ``WORDS_DROPPED``), the divider with ``reg_clk`` and ``reg_phase``, an accepted coefficient access, the memory contents
    * - ``reg_rst_n`` (register)
      - Asynchronous assertion and two-stage release on ``reg_clk``, and the same on ``clk`` for the divider.
-     - divider, AXI slave and any transaction in it, configuration registers, ``CTRL`` (``arm`` 0, ``last_index`` 7), sticky status bits, ``BEATS_IGNORED``
+     - divider, AXI slave and any transaction in it, configuration registers, ``CTRL`` (``arm`` 0, ``last_index`` 7), sticky status bits, ``BEATS_IGNORED``, ``WORDS_DROPPED``
      - the core with its running emission, the offsets and the copied values, the memory contents
 
 ``test_mode`` bypasses the reset synchronizers, and the reset pins then act directly.
