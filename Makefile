@@ -23,7 +23,9 @@ help:
 	@echo "make record     whole sign-off runs of both levels that write runs/signoff.csv"
 	@echo "make checks-cases  the project's own checks, each on its bad input"
 	@echo "make handoff    views, netlists, parasitics and constraints of both levels, with a manifest, in build/handoff"
-	@echo "make antenna    the stricter antenna check on the top's GDS (antenna-case: on its bad inputs)"
+	@echo "make antenna    the stricter antenna check on the top's GDS (antenna-eco1: the ECO's; antenna-case: on its bad inputs)"
+	@echo "make layout-eco1  ECO 1 (WORDS_DROPPED) on the routed top, with its views (views-eco1 copies them into views/)"
+	@echo "make signoff-eco1 the ECO's sign-off and the project's checks on its layout (make signoff runs it too)"
 	@echo "make ci         what CI runs"
 
 model:
@@ -61,13 +63,15 @@ views: layout
 	done
 
 # Both levels are judged even when the tile fails, and the project's own checks
-# follow, so that one run shows every miss. The make fails if any step failed.
+# follow, then the ECO's layout with its sign-off and checks, so that one run
+# shows every miss. The make fails if any step failed.
 signoff: layout
 	status=0; \
 	$(SIGNOFF) run signoff/mbf_tile.toml -j $(JOBS) --release --out build/signoff/mbf_tile || status=1; \
 	$(SIGNOFF) run signoff/mbf_top.toml -j $(JOBS) --release --out build/signoff/mbf_top || status=1; \
 	$(MAKE) -k -f tools/checks.mk checks SIGNOFF_TILE=$(abspath build/signoff/mbf_tile) \
 		SIGNOFF_TOP=$(abspath build/signoff/mbf_top) || status=1; \
+	$(MAKE) signoff-eco1 || status=1; \
 	exit $$status
 
 # After a change that moves the main figures, whole runs of both levels that
@@ -75,6 +79,8 @@ signoff: layout
 record: layout
 	$(SIGNOFF) run signoff/mbf_tile.toml -j $(JOBS) --record --out build/signoff/mbf_tile
 	$(SIGNOFF) run signoff/mbf_top.toml -j $(JOBS) --record --out build/signoff/mbf_top
+	$(MAKE) layout-eco1
+	$(SIGNOFF) run signoff/mbf_top_eco1.toml -j $(JOBS) --record --out build/signoff/mbf_top_eco1
 
 # the project's own checks, each on its bad input
 checks-cases:
@@ -111,11 +117,15 @@ ANTENNA_CASES := tests/cases/antenna
 ANTENNA_THREADS ?= 4
 ANTENNA_CHECK = $(PYTHON) scripts/antenna_strict.py --threads $(ANTENNA_THREADS)
 
-.PHONY: antenna antenna-case
+.PHONY: antenna antenna-eco1 antenna-case
 
 antenna:
 	$(ANTENNA_CHECK) --gds $(PNR_WORK)/results/ihp-sg13g2/mbf_top/base/6_final.gds --top mbf_top \
 		--allow signoff/antenna_allow.txt --out $(ANTENNA_DIR)/mbf_top
+
+antenna-eco1:
+	$(ANTENNA_CHECK) --gds $(PNR_WORK)/results/ihp-sg13g2/mbf_top/eco1/6_final.gds --top mbf_top \
+		--allow signoff/antenna_allow.txt --out $(ANTENNA_DIR)/mbf_top_eco1
 
 # The bad case fails on four nets: the bare one, the one whose driver joins on
 # Metal4, the block's input without a diode and the net inside the block. The
@@ -132,3 +142,58 @@ antenna-case:
 	$(ANTENNA_CHECK) --report $(ANTENNA_DIR)/case/near/antenna.lyrdb --top antenna_near \
 		--allow $(ANTENNA_CASES)/near_allow.txt --out $(ANTENNA_DIR)/case/near_listed
 	@echo "the antenna check failed on both bad inputs and passed the listed one"
+
+# ECO 1 (WORDS_DROPPED). The frozen RTL and bench stay as they are, and the
+# patches in eco/eco1 are applied to a copy of them, which the ECO's synthesis,
+# bench and sign-off read.
+ECO1_DIR    := build/eco1
+ECO1_SOURCE := $(ECO1_DIR)/source
+ECO1_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
+
+.PHONY: eco1-source layout-eco1 eco1-frozen views-eco1 signoff-eco1
+
+eco1-source: $(ECO1_SOURCE)/patched.txt
+
+$(ECO1_SOURCE)/patched.txt: $(ECO1_PATCHES) $(wildcard rtl/*.sv) $(wildcard tb/*.sv)
+	rm -rf $(ECO1_SOURCE)
+	mkdir -p $(ECO1_SOURCE)
+	cp -r rtl tb $(ECO1_SOURCE)/
+	for patch in $(ECO1_PATCHES); do \
+		patch -p1 --no-backup-if-mismatch -d $(ECO1_SOURCE) < $$patch || exit 1; \
+	done
+	printf '%s\n' $(ECO1_PATCHES) > $@
+
+# The ECO's layout on the routed top of release 1.0, with its views, netlists
+# and SDC. The frozen table's exceptions that the run gives must be the
+# committed ones, which make eco1-frozen writes after a change.
+ECO1_CHANGES = $(PNR_WORK)/results/ihp-sg13g2/mbf_top/eco1/eco1_changes.txt
+
+layout-eco1: layout eco1-source
+	$(MAKE) eco1-synth
+	$(MAKE) eco1-handoff
+	$(PYTHON) scripts/eco_frozen.py $(ECO1_CHANGES) --out $(ECO1_DIR)/mbf_top_eco1.frozen.toml
+	diff signoff/mbf_top_eco1.frozen.toml $(ECO1_DIR)/mbf_top_eco1.frozen.toml
+
+eco1-frozen: layout-eco1
+	$(PYTHON) scripts/eco_frozen.py $(ECO1_CHANGES) --out signoff/mbf_top_eco1.frozen.toml
+
+# the ECO's views, which all differ from release 1.0's: the LEF in the antenna
+# areas of the AXI inputs' pins, the SDC in the register that its budgets
+# reference, and the Liberty in its timing
+ECO1_VIEW_FILES ?= mbf_top.lef mbf_top_slow.lib mbf_top_typ.lib mbf_top_fast.lib mbf_top.func.sdc mbf_top.shift.sdc
+
+views-eco1: layout-eco1
+	mkdir -p views/mbf_top_eco1
+	for file in $(ECO1_VIEW_FILES); do \
+		cp $(PNR_WORK)/results/ihp-sg13g2/mbf_top/eco1/$$file views/mbf_top_eco1/ || exit 1; \
+	done
+
+# the ECO's sign-off and the project's checks on its layout, after those of
+# release 1.0, whose tile run it reads
+signoff-eco1: layout-eco1
+	status=0; \
+	$(SIGNOFF) run signoff/mbf_top_eco1.toml -j $(JOBS) --release --out build/signoff/mbf_top_eco1 || status=1; \
+	$(MAKE) -k -f tools/checks.mk checks CHECK_DESIGN=mbf_top_eco1 CHECK_DIR=$(abspath build/checks_eco1) \
+		TOP_FINAL=$(abspath $(PNR_WORK)/results/ihp-sg13g2/mbf_top/eco1) \
+		SIGNOFF_TILE=$(abspath build/signoff/mbf_tile) SIGNOFF_TOP=$(abspath build/signoff/mbf_top_eco1) || status=1; \
+	exit $$status

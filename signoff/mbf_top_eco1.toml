@@ -1,0 +1,137 @@
+include = ["signoff/mbf_top_eco1.limits.toml", "signoff/mbf_top_eco1.frozen.toml"]
+design = "designs/mbf_top_eco1.json"
+patience = 4
+
+# the tile's views and its own sign-off run, as for the top of release 1.0
+[vars]
+tile = "build/flow/results/ihp-sg13g2/mbf_tile/base"
+tile_signoff = "build/signoff/mbf_tile"
+eco = "build/flow/results/ihp-sg13g2/mbf_top/eco1"
+
+[decks]
+extra_rules = false
+
+# the patched RTL, synthesized, is what the ECO's layout must equal
+[files]
+synth = "build/eco1/synth/mbf_top/synth.v"
+def = "$eco/6_final.def"
+gds = "$eco/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mbf_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mbf_top.shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+[[macro]]
+name = "mbf_tile"
+lef = "$tile/mbf_tile.lef"
+gds = "$tile/6_final.gds"
+lib = { slow = "$tile/mbf_tile_slow.lib", typical = "$tile/mbf_tile_typ.lib", fast = "$tile/mbf_tile_fast.lib" }
+report = "$tile_signoff/report.json"
+
+# scan ports are idle in func and given half a period there; clock and resets only need their driver
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 4.8]
+output_ns = [0.0, 4.8]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "clk"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "*rst_n"
+modes = ["func"]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func"]
+driver = "sg13g2_buf_4"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement, and the ECO's new flops join a chain"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "asynchronous assertion, two-stage release on the clock of each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers so that scan controls reset"
+
+[frozen]
+start = "build/flow/results/ihp-sg13g2/mbf_top/base/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+
+# The ECO's own targets. The patch needs the cones of 36 registers from the
+# patched RTL's synthesis (624 cells) with a buffer on each of the 21 inputs
+# that they read, 18 new registers and 2 clock leaves, 665 cells, and removes
+# the old cones of 18 registers (465 cells). The bounds leave 35% of that for
+# the repair of the new nets and 10% for its removals. The repair leaves every
+# other cell as it was, so none is resized or moved, and a net is routed again
+# for each net that the cones and the repair touch.
+[[goal]]
+figure = "cells_added"
+max = 900
+
+[[goal]]
+figure = "cells_removed"
+max = 510
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1700
+
+# timing as at release 1.0
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0
+
+[[goal]]
+figure = "hold_slack_func_fast_1p32V_m40C_ns"
+min = 0.020
+
+[[goal]]
+figure = "hold_slack_shift_fast_1p32V_m40C_ns"
+min = 0.020
+
+# the ECO's views (make views-eco1) against the ones that its layout has just built
+[[rebuilt]]
+committed = "views/mbf_top_eco1/mbf_top.lef"
+built = "$eco/mbf_top.lef"
+
+[[rebuilt]]
+committed = "views/mbf_top_eco1/mbf_top_*.lib"
+built = "$eco/mbf_top_*.lib"
+
+[[rebuilt]]
+committed = "views/mbf_top_eco1/mbf_top.*.sdc"
+built = "$eco/mbf_top.*.sdc"
