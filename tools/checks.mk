@@ -96,8 +96,9 @@ CELL_MODELS := $(CELLS)/sg13g2_udp.v -v $(CELLS)/sg13g2_stdcell.v \
 	-v $(SRAM)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 design_files = $(shell $(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); \
 	print(" ".join(d["bench"]["files"] if sys.argv[2] == "bench" else d["files"]))' $(CHECKS_ROOT)/designs/$(1).json $(2))
-TOP_RTL = $(call design_files,mbf_top,rtl)
-BENCH_FILES = $(call design_files,mbf_top,bench)
+CHECK_DESIGN ?= mbf_top
+TOP_RTL = $(call design_files,$(CHECK_DESIGN),rtl)
+BENCH_FILES = $(call design_files,$(CHECK_DESIGN),bench)
 
 # a module given twice stands in its last form, so a netlist could give way to the RTL unseen
 no_second_module = ! grep 'is declared twice'

@@ -19,14 +19,19 @@ ci: ci-docs ci-model ci-bench ci-place ci-placed-checks ci-floorplan ci-eqcheck 
 ci-model:
 	$(PYTHON) -m unittest discover model
 
-ci-bench: ci-bench-tile ci-bench-top
+ci-bench: ci-bench-tile ci-bench-top ci-bench-eco1
 
-.PHONY: ci-bench-tile ci-bench-top
+.PHONY: ci-bench-tile ci-bench-top ci-bench-eco1
 ci-bench-tile:
 	$(SIGNOFF) run signoff/mbf_tile.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_WORK)/bench_tile
 
 ci-bench-top:
 	$(SIGNOFF) run signoff/mbf_top.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_WORK)/bench_top
+
+# ECO 1 on the patched copy of the RTL and bench
+ci-bench-eco1: eco1-source
+	$(SIGNOFF) run signoff/mbf_top_eco1.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) \
+		--out $(CI_WORK)/bench_eco1
 
 ci-place: synth-tile synth-top
 	$(CI_PNR) tile-place

@@ -255,3 +255,78 @@ tile-handoff: tile-views
 
 top-handoff: top-views
 	$(MAKE) -f $(PNR_MAKEFILE) $(TOP_HANDOFF_NETLISTS) $(TOP_HANDOFF_SDC)
+
+# ECO 1 (WORDS_DROPPED) on the routed top of release 1.0, as the flow variant
+# eco1: the cones of the changed registers from the patched RTL's synthesis,
+# then the flow's own final stages, views, netlists and SDC
+ECO1_NETLIST := $(PNR_ROOT)/build/eco1/synth/mbf_top/synth.v
+ECO1_RESULTS := $(PNR_WORK)/results/ihp-sg13g2/mbf_top/eco1
+eco1_flow = $(call pnr_flow,mbf_top,$(ECO1_NETLIST)) FLOW_VARIANT=eco1
+
+.PHONY: eco1-route eco1-final eco1-views eco1-handoff eco1-report-final eco1-image
+
+$(ECO1_RESULTS)/eco1_cones.tcl: $(ECO1_NETLIST) $(PNR_ROOT)/flow/mbf_top_eco1/registers.txt \
+		$(PNR_ROOT)/scripts/eco_cones.py $(TILE_RESULTS)/mbf_tile.lef
+	mkdir -p $(@D)
+	$(PYTHON) $(PNR_ROOT)/scripts/eco_cones.py --netlist $(ECO1_NETLIST) \
+		--registers $(PNR_ROOT)/flow/mbf_top_eco1/registers.txt --out $@ \
+		--lef $(PNR_PLATFORM)/lef/sg13g2_stdcell.lef --lef $(TILE_RESULTS)/mbf_tile.lef \
+		--lef $(PNR_SRAM)/RM_IHPSG13_2P_1024x32_c2_bm_bist.lef --lef $(PNR_SRAM)/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef
+
+$(ECO1_RESULTS)/5_route.odb: $(TOP_RESULTS)/6_final.odb $(ECO1_RESULTS)/eco1_cones.tcl $(PNR_ROOT)/flow/mbf_top_eco1/eco.tcl
+	cp $(TOP_RESULTS)/5_route.sdc $(ECO1_RESULTS)/5_route.sdc
+	$(eco1_flow) run RUN_SCRIPT=$(PNR_ROOT)/flow/mbf_top_eco1/eco.tcl RUN_LOG_NAME_STEM=5_eco1 \
+		ECO_START_ODB=../base/6_final.odb ECO_START_SDC=../base/6_final.sdc \
+		ECO_CONES=$(ECO1_RESULTS)/eco1_cones.tcl || { rm -f $@; exit 1; }
+
+eco1-route: $(ECO1_RESULTS)/5_route.odb
+
+# the flow's fill, final report and GDS, as after its own routing
+$(ECO1_RESULTS)/6_final.odb: $(ECO1_RESULTS)/5_route.odb
+	$(eco1_flow) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(ECO1_RESULTS)/6_final.gds: $(ECO1_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.gds
+	$(eco1_flow) do-gds
+
+eco1-final: $(ECO1_RESULTS)/6_final.gds
+
+$(ECO1_RESULTS)/mbf_top.lef: $(ECO1_RESULTS)/6_final.odb $(PNR_ROOT)/flow/write_views.tcl
+	grep -v set_driving_cell $(ECO1_RESULTS)/6_final.sdc > $(ECO1_RESULTS)/6_final_views.sdc
+	for corner in slow fast typ; do \
+		$(eco1_flow) run RUN_SCRIPT=$(PNR_ROOT)/flow/write_views.tcl \
+			RUN_LOG_NAME_STEM=6_9_views_$$corner VIEW_CORNER=$$corner VIEW_SOURCE=6_final \
+			VIEW_SDC=$(ECO1_RESULTS)/6_final_views.sdc || exit 1; \
+	done
+	$(call strip_origin,$(ECO1_RESULTS)/mbf_top.lef $(ECO1_RESULTS)/mbf_top_slow.lib $(ECO1_RESULTS)/mbf_top_typ.lib \
+		$(ECO1_RESULTS)/mbf_top_fast.lib)
+
+eco1-views: $(ECO1_RESULTS)/mbf_top.lef
+
+ECO1_HANDOFF_NETLISTS := $(ECO1_RESULTS)/mbf_top_final.v $(ECO1_RESULTS)/mbf_top_sim.v
+ECO1_HANDOFF_SDC := $(ECO1_RESULTS)/mbf_top.func.sdc $(ECO1_RESULTS)/mbf_top.shift.sdc
+
+$(ECO1_HANDOFF_NETLISTS) &: $(ECO1_RESULTS)/6_final.odb $(PNR_ROOT)/flow/write_netlists.tcl
+	$(eco1_flow) run RUN_SCRIPT=$(PNR_ROOT)/flow/write_netlists.tcl \
+		RUN_LOG_NAME_STEM=6_10_netlists || { rm -f $(ECO1_HANDOFF_NETLISTS); exit 1; }
+
+$(ECO1_RESULTS)/mbf_top.%.sdc: $(ECO1_RESULTS)/mbf_top.lef $(PNR_ROOT)/constraints/mbf_top.%.sdc \
+		$(PNR_ROOT)/flow/write_sdc.tcl
+	$(eco1_flow) run RUN_SCRIPT=$(PNR_ROOT)/flow/write_sdc.tcl \
+		RUN_LOG_NAME_STEM=6_11_sdc_$* MODE=$* MODE_SDC=$(PNR_ROOT)/constraints/mbf_top.$*.sdc || { rm -f $@; exit 1; }
+	$(call strip_origin,$@)
+
+eco1-handoff: eco1-views
+	$(MAKE) -f $(PNR_MAKEFILE) $(ECO1_HANDOFF_NETLISTS) $(ECO1_HANDOFF_SDC)
+
+eco1-report-final: eco1-final
+	$(eco1_flow) run RUN_SCRIPT=$(PNR_ROOT)/flow/report_final.tcl RUN_LOG_NAME_STEM=6_7_report_final
+	$(call pnr_image,mbf_top,$(ECO1_NETLIST),6_8_image,6_final,mbf_top_eco1_routed) FLOW_VARIANT=eco1
+
+# the ECO's added cells marked on the final top, around the place where they stand
+eco1-image: eco1-final
+	mkdir -p $(PNR_WORK)/images
+	QT_QPA_PLATFORM=offscreen $(eco1_flow) run OPENROAD_EXE=$(PNR_DRAW) \
+		RUN_SCRIPT=$(PNR_ROOT)/flow/mbf_top_eco1/image.tcl RUN_LOG_NAME_STEM=6_8_image_eco1 \
+		ECO_CHANGES=$(ECO1_RESULTS)/eco1_changes.txt IMAGE_FILE=$(PNR_WORK)/images/mbf_top_eco1_cells.ppm
+	$(PYTHON) $(PNR_ROOT)/flow/compact_png.py $(PNR_WORK)/images/mbf_top_eco1_cells.ppm \
+		$(PNR_ROOT)/doc/images/mbf_top_eco1_cells.png

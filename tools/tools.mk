@@ -49,3 +49,17 @@ eqcheck-tile: $(MBF_TILE_NETLIST)
 eqcheck-top: $(MBF_TOP_NETLIST)
 	GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) $(PYTHON) tools/eqcheck_job.py mbf_top $(MBF_TOP_NETLIST) $(SYNTH_DIR)/mbf_top/eqcheck \
 	    $(if $(filter $(SYNTH_DIR)/%,$(MBF_TOP_NETLIST)),--hints $(SYNTH_DIR)/mbf_top/stages) $(MBF_TOP_FILES)
+
+# ECO 1: the patched copy of the RTL (make eco1-source) synthesized as the top
+# is, which the ECO takes its new logic from and sign-off proves its layout against
+ECO1_SYNTH_DIR := build/eco1/synth/mbf_top
+ECO1_TOP_FILES = $(addprefix build/eco1/source/,$(MBF_TOP_FILES))
+
+.PHONY: eco1-synth
+eco1-synth: $(ECO1_SYNTH_DIR)/synth.v
+
+$(ECO1_SYNTH_DIR)/synth.v: tools/synth.tcl $(wildcard constraints/mbf_top.*.sdc) build/eco1/source/patched.txt
+	@mkdir -p $(@D)
+	rm -f $@
+	$(GATESYN) tools/synth.tcl mbf_top $(@D) $(ECO1_TOP_FILES) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; false; }
+	grep -E 'FLOW-04[0-2]' $(@D)/synth.log
