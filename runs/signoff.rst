@@ -84,7 +84,7 @@ Every check passed. The worst setup and hold ends, the decks and the drop::
    PASS  slack        42 of 42 items passed, 99 s
    slack pass setup/func/slow_1p08V_125C | 1.8251 ns (at least 0), u_ctrl.write_group[6]$_DFF_PN0_/Q to u_delay_state.g_group[6].entries[47]$_DFF_P_/D
    slack pass hold/func/fast_1p32V_m40C | 0.050298 ns (at least 0), wr_data[12] to u_regfile.write_data[12]$_DFF_P_/D
-   drc pass deck | ran 862 KLayout rules; markers in /var/cache/mbf-build/signoff_flow/mbf_tile/drc
+   drc pass deck | ran 862 KLayout rules; markers in build/signoff_flow/mbf_tile/drc
    lvs pass top/mbf_tile | compared 50700 instances, 16269 nets and 133 ports
    routing pass rules | 0 violations
    ir pass drop/VDD | 0.04125 % (at most 1), 0.495 mV at _08642_ (739.2, 884.026)
@@ -108,7 +108,7 @@ setup and a bank address at hold, 9 ps above its limit at the fast corner::
    levels pass mbf_tile | build/signoff_flow/mbf_tile/report.json says PASS
    crossings pass reset/rst_n | 6 crossings
    FAIL  mutants      1 of 2 items passed, 1324 s
-           fail all: 80 % (at least 85), 24 of 30 caught (3 others proved equivalent); see /var/cache/mbf-build/signoff_flow/mbf_top/mutants/mutants.csv
+           fail all: 80 % (at least 85), 24 of 30 caught (3 others proved equivalent); see build/signoff_flow/mbf_top/mutants/mutants.csv
    SIGNOFF FAIL mbf_top (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, faults, record
 
 The decks ran without the kit's extra rules, as at a release of a design over 10,000 cells, and the density
