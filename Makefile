@@ -8,7 +8,7 @@ include tools/tools.mk
 include tools/pnr.mk
 include tools/ci.mk
 
-.PHONY: help model vectors docs bench place layout views signoff record checks-cases handoff clean
+.PHONY: help model vectors docs bench place layout views signoff record checks-cases handoff handoff-1.0 clean
 
 help:
 	@echo "make model      reference model self-checks"
@@ -22,7 +22,7 @@ help:
 	@echo "make signoff    layouts from a clean checkout, the whole sign-off at the release bars and the project's own checks"
 	@echo "make record     whole sign-off runs of both levels that write runs/signoff.csv"
 	@echo "make checks-cases  the project's own checks, each on its bad input"
-	@echo "make handoff    views, netlists, parasitics and constraints of both levels, with a manifest, in build/handoff"
+	@echo "make handoff    views, netlists, parasitics and SDC of release 1.1, with a manifest, in build/handoff/release-1.1 (handoff-1.0: 1.0's)"
 	@echo "make antenna    the stricter antenna check on the top's GDS (antenna-eco1: the ECO's; antenna-case: on its bad inputs)"
 	@echo "make layout-eco1  ECO 1 (WORDS_DROPPED) on the routed top, with its views (views-eco1 copies them into views/)"
 	@echo "make signoff-eco1 the ECO's sign-off and the project's checks on its layout (make signoff runs it too)"
@@ -86,25 +86,37 @@ record: layout
 checks-cases:
 	$(MAKE) -f tools/checks.mk checks-cases
 
-# a missing file stops the copy, and the manifest fails on any file that is
-# missing, empty or not the same as its source
+# A missing file stops the copy, and the manifest fails on any file that is
+# missing, empty or not the same as its source. Each release has its own
+# folder, and its sign-off runs are read from HANDOFF_SIGNOFF.
 HANDOFF ?= build/handoff
 HANDOFF_SIGNOFF ?= build/signoff
 
-handoff: layout
-	rm -rf $(HANDOFF)
-	for level in mbf_tile mbf_top; do \
-		results=$(PNR_WORK)/results/ihp-sg13g2/$$level/base; \
-		mkdir -p $(HANDOFF)/$$level || exit 1; \
-		cp $$results/6_final.gds $(HANDOFF)/$$level/$$level.gds || exit 1; \
-		cp $$results/$${level}_final.v $(HANDOFF)/$$level/$$level.v || exit 1; \
-		cp $$results/$${level}_sim.v $$results/$$level.lef $(HANDOFF)/$$level/ || exit 1; \
-		for corner in slow typ fast; do \
-			cp $$results/$${level}_$$corner.lib $$results/$${level}_$$corner.spef $(HANDOFF)/$$level/ || exit 1; \
-		done; \
-		cp $$results/$$level.func.sdc $$results/$$level.shift.sdc $(HANDOFF)/$$level/ || exit 1; \
-	done
-	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF) --flow $(PNR_WORK) --signoff $(HANDOFF_SIGNOFF)
+# one level's files: package folder, level, flow variant
+handoff_level = results=$(PNR_WORK)/results/ihp-sg13g2/$(2)/$(3); \
+	mkdir -p $(1)/$(2) || exit 1; \
+	cp $$results/6_final.gds $(1)/$(2)/$(2).gds || exit 1; \
+	cp $$results/$(2)_final.v $(1)/$(2)/$(2).v || exit 1; \
+	cp $$results/$(2)_sim.v $$results/$(2).lef $(1)/$(2)/ || exit 1; \
+	for corner in slow typ fast; do \
+		cp $$results/$(2)_$$corner.lib $$results/$(2)_$$corner.spef $(1)/$(2)/ || exit 1; \
+	done; \
+	cp $$results/$(2).func.sdc $$results/$(2).shift.sdc $(1)/$(2)/
+
+# release 1.1: the tile of release 1.0 and the top after ECO 1
+handoff: layout layout-eco1
+	rm -rf $(HANDOFF)/release-1.1
+	$(call handoff_level,$(HANDOFF)/release-1.1,mbf_tile,base)
+	$(call handoff_level,$(HANDOFF)/release-1.1,mbf_top,eco1)
+	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF)/release-1.1 --release 1.1 --flow $(PNR_WORK) \
+		--top-variant eco1 --signoff $(HANDOFF_SIGNOFF) --tile-run mbf_tile --top-run mbf_top_eco1
+
+handoff-1.0: layout
+	rm -rf $(HANDOFF)/release-1.0
+	$(call handoff_level,$(HANDOFF)/release-1.0,mbf_tile,base)
+	$(call handoff_level,$(HANDOFF)/release-1.0,mbf_top,base)
+	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF)/release-1.0 --release 1.0 --flow $(PNR_WORK) \
+		--signoff $(HANDOFF_SIGNOFF) --tile-run mbf_tile --top-run mbf_top
 
 clean:
 	rm -rf build/synth build/flow build/ci build/signoff build/handoff build/doc

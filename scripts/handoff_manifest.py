@@ -17,6 +17,8 @@ LEVELS = ("mbf_tile", "mbf_top")
 MODES = ("func", "shift")
 CORNERS = {"slow": "slow, 1.08 V, 125 C, maximum RC", "typ": "typical, 1.2 V, 25 C, nominal RC",
            "fast": "fast, 1.32 V, -40 C, minimum RC"}
+# the top's flow variants that are ECOs: name, what it adds and the release whose routed top it changes
+ECOS = {"eco1": ("ECO 1", "WORDS_DROPPED", "1.0")}
 COLUMNS = ("level", "file", "contents", "mode", "corner", "bytes", "sha256", "commit", "written_by", "written_at",
            "signoff")
 
@@ -74,12 +76,12 @@ def session_of(logs, session):
     return session, stamp.strftime("%Y-%m-%d %H:%M UTC")
 
 
-def read_signoff(folder):
+def read_signoff(folder, runs):
     reports = {}
     if not folder:
         return reports
-    for level in LEVELS:
-        path = os.path.join(folder, level, "report.json")
+    for level, run in runs.items():
+        path = os.path.join(folder, run, "report.json")
         if not os.path.isfile(path):
             continue
         try:
@@ -89,7 +91,7 @@ def read_signoff(folder):
             fail(f"{path}: {error}")
         if "inputs" not in report or "verdict" not in report:
             fail(f"{path}: no inputs or verdict")
-        reports[level] = {"path": os.path.relpath(path, ROOT), "verdict": report["verdict"],
+        reports[level] = {"run": run, "path": os.path.relpath(path, ROOT), "verdict": report["verdict"],
                           "inputs": report["inputs"]}
     return reports
 
@@ -97,10 +99,11 @@ def read_signoff(folder):
 def judged(reports, key, digest):
     """what each sign-off run says of the file whose input name ends in key"""
     words = []
-    for level, report in reports.items():
+    for report in reports.values():
+        run = report["run"]
         for name, value in report["inputs"].items():
             if name == key or name.endswith("/" + key):
-                words.append(f"same as {level}'s input" if value == digest else f"differs from {level}'s input")
+                words.append(f"same as {run}'s input" if value == digest else f"differs from {run}'s input")
     return ", ".join(words)
 
 
@@ -118,7 +121,7 @@ def check_file(path, marker):
     return size
 
 
-def collect(package, flow, reports, commit):
+def collect(package, flow, variants, reports, commit):
     if not os.path.isdir(package):
         fail(f"{package}: missing")
     extra = sorted(set(os.listdir(package)) - set(LEVELS) - {"MANIFEST.rst", "MANIFEST.csv"})
@@ -128,8 +131,9 @@ def collect(package, flow, reports, commit):
     layouts = {}
     for level in LEVELS:
         folder = os.path.join(package, level)
-        results = os.path.join(flow, "results", PLATFORM, level, "base")
-        logs = os.path.join(flow, "logs", PLATFORM, level, "base")
+        variant = variants[level]
+        results = os.path.join(flow, "results", PLATFORM, level, variant)
+        logs = os.path.join(flow, "logs", PLATFORM, level, variant)
         files = expected(level)
 
         if not os.path.isdir(folder):
@@ -146,7 +150,7 @@ def collect(package, flow, reports, commit):
             digest = sha256(path)
 
             origin = os.path.join(results, source)
-            key = f"results/{PLATFORM}/{level}/base/{source}"
+            key = f"results/{PLATFORM}/{level}/{variant}/{source}"
             file_commit = commit
             written_by, written_at = session_of(logs, session)
             if not os.path.isfile(origin) or sha256(origin) != digest:
@@ -161,15 +165,24 @@ def collect(package, flow, reports, commit):
         if not os.path.isfile(definition):
             fail(f"{definition}: missing")
         digest = sha256(definition)
-        layouts[level] = (digest, judged(reports, f"results/{PLATFORM}/{level}/base/6_final.def", digest))
+        layouts[level] = (digest, judged(reports, f"results/{PLATFORM}/{level}/{variant}/6_final.def", digest))
     return rows, layouts
 
 
-def check_tile_use(flow):
+def eco_start(flow, reports):
+    """the final DEF of the routed top that the ECO changed"""
+    definition = os.path.join(flow, "results", PLATFORM, "mbf_top", "base", "6_final.def")
+    if not os.path.isfile(definition):
+        fail(f"{definition}: missing")
+    digest = sha256(definition)
+    return digest, judged(reports, f"results/{PLATFORM}/mbf_top/base/6_final.def", digest)
+
+
+def check_tile_use(flow, variants):
     """the top's GDS and views must come after the tile's files that they read"""
-    tile = os.path.join(flow, "results", PLATFORM, "mbf_tile", "base")
-    top = os.path.join(flow, "results", PLATFORM, "mbf_top", "base")
-    logs = os.path.join(flow, "logs", PLATFORM, "mbf_top", "base")
+    tile = os.path.join(flow, "results", PLATFORM, "mbf_tile", variants["mbf_tile"])
+    top = os.path.join(flow, "results", PLATFORM, "mbf_top", variants["mbf_top"])
+    logs = os.path.join(flow, "logs", PLATFORM, "mbf_top", variants["mbf_top"])
     if os.path.getmtime(os.path.join(top, "6_final.gds")) < os.path.getmtime(os.path.join(tile, "6_final.gds")):
         fail("the top's GDS is older than the tile's, which it merges")
     for corner in CORNERS:
@@ -196,19 +209,31 @@ def cell(text):
     return str(text).replace("\\", "\\\\").replace("*", "\\*").replace("`", "\\`") or " "
 
 
-def write_rst(path, rows, layouts, reports, commit, flow):
+def write_rst(path, rows, layouts, reports, commit, flow, release, variants, runs, start):
     today = datetime.datetime.now(datetime.timezone.utc).strftime("%Y-%m-%d %H:%M UTC")
+    title = f"Timisoara-MBF release {release} hand-off manifest"
     lines = [
-        "Timisoara-MBF hand-off manifest",
-        "===============================",
+        title,
+        "=" * len(title),
         "",
-        "This package holds the patch tile ``mbf_tile`` and the top ``mbf_top`` of Timisoara-MBF, the diverging-wave "
-        "micro-beamformer block in IHP SG13G2, as laid out and extracted for the chip.",
+        f"This package holds release {release} of Timisoara-MBF, the diverging-wave micro-beamformer block in "
+        "IHP SG13G2, with the patch tile ``mbf_tile`` and the top ``mbf_top`` as laid out and extracted for the chip.",
         f"It was collected from the checkout at ``{commit}`` on {today}, with the layout results of "
         f"``{os.path.relpath(flow, ROOT)}``.",
-        "This file and MANIFEST.csv were written by ``scripts/handoff_manifest.py``, which ``make handoff`` runs, "
-        "and the package is built anew each time.",
+        "This file and MANIFEST.csv were written by ``scripts/handoff_manifest.py``, and the package is built anew "
+        "each time.",
         "",
+    ]
+    if variants["mbf_top"] in ECOS:
+        eco, register, base = ECOS[variants["mbf_top"]]
+        lines += [
+            f"The top of release {release} is the routed top of release {base} with {eco}, which adds the "
+            f"``{register}`` register.",
+            f"{eco} is laid out as the flow variant ``{variants['mbf_top']}`` and leaves the tile unchanged, "
+            f"so ``mbf_tile/`` holds the tile of release {base}.",
+            "",
+        ]
+    lines += [
         "A session is the layout step whose log carries that name, and its date is that of the log.",
         "The views sessions write one corner each, and the typical one also writes the LEF.",
         "The Liberty views were written with ``scan_en`` and ``test_mode`` free, so they serve both modes.",
@@ -222,9 +247,14 @@ def write_rst(path, rows, layouts, reports, commit, flow):
         if level in reports:
             lines.append(f"Sign-off report ``{reports[level]['path']}``, verdict {reports[level]['verdict']}.")
         else:
-            lines.append("No sign-off report of this level was given, so no file was compared with one.")
+            lines.append(f"No report of the sign-off run ``{runs[level]}`` was given, so no file was compared "
+                         "with one.")
         lines.append(f"The final DEF of the layout has the SHA-256 ``{digest}``"
                      + (f" ({verdict})." if verdict else "."))
+        if level == "mbf_top" and start:
+            eco, _, base = ECOS[variants[level]]
+            lines.append(f"{eco} was made on the final DEF of release {base}'s top, whose SHA-256 is ``{start[0]}``"
+                         + (f" ({start[1]})." if start[1] else "."))
         if level == "mbf_top":
             lines += [
                 "The top instantiates ``mbf_tile`` four times.",
@@ -251,17 +281,29 @@ def write_rst(path, rows, layouts, reports, commit, flow):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("package", help="the hand-off folder, with one folder for each level")
+    parser.add_argument("--release", required=True, help="the release that the package holds, such as 1.1")
     parser.add_argument("--flow", required=True, help="the layout's work folder, with results and logs")
-    parser.add_argument("--signoff", help="the folder of the sign-off runs, with LEVEL/report.json")
+    parser.add_argument("--top-variant", default="base",
+                        help=f"the top's flow variant: base or an ECO ({', '.join(ECOS)}); the tile's is base")
+    parser.add_argument("--signoff", help="the folder of the sign-off runs, with RUN/report.json")
+    parser.add_argument("--tile-run", default="mbf_tile", help="the tile's sign-off run in that folder")
+    parser.add_argument("--top-run", default="mbf_top", help="the top's sign-off run in that folder")
     args = parser.parse_args()
+    if args.top_variant != "base" and args.top_variant not in ECOS:
+        fail(f"{args.top_variant}: neither base nor a known ECO of the top")
 
+    flow = os.path.abspath(args.flow)
+    variants = {"mbf_tile": "base", "mbf_top": args.top_variant}
+    runs = {"mbf_tile": args.tile_run, "mbf_top": args.top_run}
     commit = git("describe", "--always", "--dirty")
-    reports = read_signoff(args.signoff)
-    rows, layouts = collect(args.package, os.path.abspath(args.flow), reports, commit)
-    check_tile_use(os.path.abspath(args.flow))
+    reports = read_signoff(args.signoff, runs)
+    rows, layouts = collect(args.package, flow, variants, reports, commit)
+    start = eco_start(flow, reports) if args.top_variant in ECOS else None
+    check_tile_use(flow, variants)
     write_csv(os.path.join(args.package, "MANIFEST.csv"), rows)
-    write_rst(os.path.join(args.package, "MANIFEST.rst"), rows, layouts, reports, commit, os.path.abspath(args.flow))
-    print(f"manifest of {len(rows)} files in {args.package}, checkout {commit}")
+    write_rst(os.path.join(args.package, "MANIFEST.rst"), rows, layouts, reports, commit, flow, args.release,
+              variants, runs, start)
+    print(f"manifest of release {args.release}, {len(rows)} files in {args.package}, checkout {commit}")
 
 
 if __name__ == "__main__":

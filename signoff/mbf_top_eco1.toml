@@ -88,8 +88,10 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 # that they read, 18 new registers and 2 clock leaves, 665 cells, and removes
 # the old cones of 18 registers (465 cells). The bounds leave 35% of that for
 # the repair of the new nets and 10% for its removals. The repair leaves every
-# other cell as it was, so none is resized or moved, and a net is routed again
-# for each net that the cones and the repair touch.
+# other cell as it was, so none is resized or moved. The script routes again
+# the 1,412 nets that the cones and the repair touch, and sign-off counts every
+# net whose wires changed, which adds about as many neighbours that the router
+# moved aside.
 [[goal]]
 figure = "cells_added"
 max = 900
@@ -108,7 +110,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1700
+max = 3300
 
 # timing as at release 1.0
 [[goal]]
