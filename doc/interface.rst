@@ -400,10 +400,12 @@ Each drop is one event that sets ``STATUS.overflow``, that is a push that finds 
 At most one word is dropped per ``clk`` cycle, and the count takes every drop, two in one ``reg_clk`` cycle included.
 A word dropped in the ``clk`` cycle that ends with edge k is counted at the first ``reg_clk`` edge at or after edge k+2.
 A read returns the count as it stands after the ``reg_clk`` edge at which its address is accepted.
-A clearing write takes effect at the ``reg_clk`` edge at which the write completes, and the count after that edge holds exactly the drops counted at it, so a drop that meets the clear is kept.
+A clearing write takes effect at the ``reg_clk`` edge at which the later of its address and data is accepted, and the count after that edge holds exactly the drops counted at it, so a drop that meets the clear is kept.
 The register belongs to the register domain.
-A register reset clears it, and drops while the register domain is in reset are not counted.
+A register reset clears it.
+After the register reset's release, with the edges numbered as the specification does under Resets, drops counted at edge 8 or later are counted, and drops counted at edge 6 or earlier are lost.
 A core reset alone leaves the count as it is, and the words that a core reset empties out of the queue are not drops.
+A drop in the ``clk`` cycle that ends with edge k is lost when ``rst_n`` falls before edge k+1, as it is for ``STATUS.overflow``.
 
 Configuration registers
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -555,3 +555,26 @@ The final layouts of that RTL (runs route-tile-3 and route-top-8) give these out
 Both cores are within 0.2% of the area that 52% gives, so these outlines can join the limits.
 The tile is smaller than the floorplan estimate of 1.12 mm2, because it has 12,986 cells after synthesis against the estimate of 17,000, and its cells grew by 9% through the clock tree, repair and antenna diodes against the 15 to 20% allowed for.
 The top is smaller than the estimate of 14.1 mm2 for the same reason.
+
+ECO 1
+-----
+
+Release 1.1 adds ``WORDS_DROPPED`` as an ECO on the routed top of release 1.0.
+The RTL and constraints of release 1.0 stay frozen, so that its tile and top can still be rebuilt as they were signed off.
+The RTL change and the testbench change are patches in eco/eco1/, applied to a copy of rtl/ and tb/, and the patched copy is synthesized as the top is.
+
+In the register interface the change touches 36 registers.
+The 16 bits of the count and the 2 bits of its hold in the ``clk`` domain are new.
+Bits [15:0] of the read data and the SLVERR bit of each response change, because the read mux gains the count and the address decode maps 0x000C.
+Bits [31:16] of the read data and the other response bits keep their function.
+The path from the hold to the count crosses from ``clk`` to ``reg_clk`` and is timed in one ``clk`` period like every such path.
+
+The fan-in cones of those 36 registers are taken from the patched synthesis into the routed database of the release 1.0 top.
+The cones read the registers and inputs of release 1.0, and each input through a buffer of its own, so that the input's existing paths keep the load that they were timed with.
+The old cones of the changed registers are removed as dead gates.
+Each new flop is a scan flop and takes the reset and scan enable of its counterpart in the count of ignored beats, the same bit of the count or of its hold.
+The two hold flops join their counterparts' clock leaf.
+The 16 count flops hang on two new leaf buffers, copies of their counterparts' leaf buffer on nets of the same depth of the ``reg_clk`` tree, because those leaves already drive the eight sinks that the kit's fanout limit allows.
+The new flops join one of the top's two scan chains, which grows by 18 flops.
+Only new cells are placed, and only the nets whose pins changed are routed again.
+The tile, the floorplan, the pins, the power grid and every other cell of the top stay as they were, and sign-off's frozen table holds them so.
