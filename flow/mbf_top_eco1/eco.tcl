@@ -332,6 +332,9 @@ puts "eco: [llength $new_registers] registers and [llength $cone_cells] cone cel
 
 # Each new cell starts at the mean of the cells it connects to, the new ones
 # included, which a few rounds settle. Clock, reset and scan nets do not pull.
+# Global placement then spreads the new cells over the free sites with every
+# other cell locked. From the means alone, legalization had moved cells up to
+# 176 um and the new nets were 125 mm long; spread first, they were 78 mm.
 proc pull_nets {inst} {
   set nets {}
   foreach iterm [$inst getITerms] {
@@ -370,6 +373,17 @@ for {set round 0} {$round < 30} {incr round} {
   }
 }
 foreach inst $cone_cells {
+  $inst setPlacementStatus PLACED
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] == "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+global_placement -skip_initial_place -incremental -density 0.6 -pad_left 0 -pad_right 0
+foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
