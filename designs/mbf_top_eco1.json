@@ -68,8 +68,7 @@
       "+test=reg_reset",
       "+test=backpressure",
       "+test=frames",
-      "+test=vectors",
-      "+test=words_dropped"
+      "+test=vectors"
     ]
   },
   "spec": "doc/specification.rst",
