@@ -89,7 +89,7 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 # the old cones of 18 registers (465 cells). The bounds leave 35% of that for
 # the repair of the new nets and 10% for its removals. The repair leaves every
 # other cell as it was, so none is resized or moved. The script routes again
-# the 1,412 nets that the cones and the repair touch, and sign-off counts every
+# the 1,346 nets that the cones and the repair touch, and sign-off counts every
 # net whose wires changed, which adds about as many neighbours that the router
 # moved aside.
 [[goal]]
