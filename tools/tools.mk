@@ -63,3 +63,11 @@ $(ECO1_SYNTH_DIR)/synth.v: tools/synth.tcl $(wildcard constraints/mbf_top.*.sdc)
 	rm -f $@
 	$(GATESYN) tools/synth.tcl mbf_top $(@D) $(ECO1_TOP_FILES) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; false; }
 	grep -E 'FLOW-04[0-2]' $(@D)/synth.log
+
+# the ECO's final netlist against the patched RTL
+ECO1_FINAL_NETLIST ?= build/flow/results/ihp-sg13g2/mbf_top/eco1/6_final.v
+
+.PHONY: eqcheck-eco1
+eqcheck-eco1: $(ECO1_FINAL_NETLIST)
+	GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) $(PYTHON) tools/eqcheck_job.py mbf_top $(ECO1_FINAL_NETLIST) \
+	    $(ECO1_SYNTH_DIR)/eqcheck $(ECO1_TOP_FILES)
