@@ -182,7 +182,7 @@ ECO1_CHANGES = $(PNR_WORK)/results/ihp-sg13g2/mbf_top/eco1/eco1_changes.txt
 
 layout-eco1: layout eco1-source
 	$(MAKE) eco1-synth
-	$(MAKE) eco1-handoff
+	$(MAKE) eco1-final eco1-handoff
 	$(PYTHON) scripts/eco_frozen.py $(ECO1_CHANGES) --out $(ECO1_DIR)/mbf_top_eco1.frozen.toml
 	diff signoff/mbf_top_eco1.frozen.toml $(ECO1_DIR)/mbf_top_eco1.frozen.toml
 
