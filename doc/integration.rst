@@ -6,15 +6,63 @@ It holds four placements of the hardened patch tile ``mbf_tile``, eight compound
 It runs on one core clock of 104 MHz, and its AXI4-Lite register port runs on a clock divided from it.
 The ports, registers and their behaviour are given in the Timisoara-MBF interface, and the rules of operation in the Timisoara-MBF specification.
 
+This guide describes release 1.1, whose top is release 1.0's with ECO 1, and whose tile is release 1.0's.
+Release 1.1 changes the top as Release 1.1 below sets out, and the rest of this guide holds for both releases.
+Figures of the top below that section are release 1.0's, because ECO 1 moves them only slightly, and the section gives release 1.1's where they differ.
+
 Layout figures come from the final layouts of runs ``route-tile-3`` and ``route-top-9``.
 Sign-off figures come from the release runs of ``route-tile-3`` and ``route-top-9``, the whole sign-off runs of those layouts at the release bars, recorded in Sign-off of the routed levels.
 Every check of those runs passed but the top's comparison with the committed record of its main figures, which the new layout had moved and which was renewed after the runs.
 The project's own figures come from the project's checks on ``route-tile-3`` and ``route-top-9``, recorded in Project checks on the final layouts.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the register ``WORDS_DROPPED`` at 0x000C, the count of output words dropped on overflow, and changes nothing else at the ports or in the register map.
+The top was changed by ECO 1 on its routed layout, and the outline, pins, pin order, supplies, power grid, floorplan and every cell outside the change are those of release 1.0, as sign-off's frozen table holds.
+The change added 723 cells and removed 465, all in the register interface at the north-west corner, and left every other cell where it was (run ``eco1-top-1``).
+
+Every view of the top differs from release 1.0's: the LEF in the antenna areas of the AXI input pins, the Liberty views in their timing, and the hand-off SDC in the register clock pin that its budgets stand against.
+Replace all of them, with the GDS, netlists and SPEF.
+
+.. list-table:: Figures of the top that change, release 1.0 (``route-top-9``) and release 1.1 (``eco1-top-1``)
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 1.1
+   * - setup slack, slow corner, worst end
+     - +0.339 ns, core reset to ``u_tile0/rst_n``
+     - +0.293 ns, core reset recovery at the output queue
+   * - hold slack, fast corner, func and shift
+     - +0.067 ns
+     - +0.067 ns
+   * - flat timing, setup and hold
+     - +0.337 ns, +0.067 ns
+     - +0.291 ns, +0.067 ns
+   * - power on the workload, typical corner
+     - 67.38 mW
+     - 67.47 mW
+   * - idle power ratio (estimate)
+     - 6.04%
+     - 6.18%
+   * - static IR drop, VDD
+     - 0.055%
+     - 0.056%
+   * - clock skew at the top's registers, slow corner
+     - 0.262 ns
+     - 0.266 ns
+   * - top's scan chain 0
+     - 1,784 flops
+     - 1,802 flops
+
+The release 1.1 figures come from the ECO's whole sign-off run and from the project's checks on its layout, recorded in ECO 1 on the routed top.
+
 Package
 -------
 
-``make handoff`` collects the package in ``build/handoff``, one folder for each level, with ``MANIFEST.rst`` and ``MANIFEST.csv`` beside them.
+``make handoff`` collects the package of release 1.1 in ``build/handoff/release-1.1``, one folder for each level, with ``MANIFEST.rst`` and ``MANIFEST.csv`` beside them.
+``make handoff-1.0`` collects release 1.0's in ``build/handoff/release-1.0``.
 The manifest gives each file's contents, size and SHA-256, the commit of the checkout and the layout session that wrote the file.
 It also says whether each file is the one that the sign-off runs recorded as their input.
 The target fails when a file is missing, empty, of the wrong kind or not the same as its source.

@@ -591,3 +591,50 @@ the antenna check on its own.
      - 10 markers within the margin but not listed, antenna check FAIL, and PASS once listed
 
 The reports among these inputs are made up for the test. Their figures are no results of the design.
+
+Results on the ECO's layout
+---------------------------
+
+``make signoff`` runs the same checks on the top after ECO 1 (``make signoff-eco1``), with the patched RTL and
+testbench, the ECO's final layout and the netlists and parasitics of its whole sign-off run, and the tile of
+release 1.0. The figures come from that run in a clean checkout of commit 362b73c, which rebuilt the ECO's layout
+identical to run ``eco1-top-1``, and again from ``make signoff-eco1`` there at commit bfbddd0, with the same figures.
+The stricter antenna check ran in the working tree, on the GDS of the same layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 60 20
+
+   * - check
+     - figure on ``eco1-top-1``
+     - result
+   * - scan, top
+     - top chains of 1,802 and 1,783 flops (all 3,585, the 18 new flops in chain 0), tile chains as in release
+       1.0, 96 to 516 bits compared on each, none wrong
+     - pass
+   * - unknown outputs
+     - patched RTL: 572 samples, none unknown. Final netlists: 576 samples, none unknown
+     - pass
+   * - flat timing
+     - worst setup +0.291 ns (func, slow), worst hold +0.067 ns (func and shift, fast)
+     - pass
+   * - utilization, top
+     - 413,444 um2 of cells and 5,598,715 um2 of memories and tiles in the same core: 52.2%
+     - pass
+   * - clocks
+     - top, slow corner: ``clk`` registers from 2.756 to 3.022 ns (0.266 ns), ``reg_clk`` registers 0.082 ns
+       apart at 2.979 ns on average
+     - pass
+   * - idle power
+     - 3.745 mW in idle against 60.624 mW in the workload: 6.18% (estimate)
+     - pass
+   * - root clock gates
+     - the tiles', the compounding's, the feeder's and the queue's pass no edge in idle; setup's passes 0.07%;
+       all run in the workload
+     - pass
+   * - timing views, top
+     - largest difference 39.7 ps of 45.2 ps allowed (slow, ``s_axi_wvalid`` hold), 16.0 ps of 23.0 ps (fast)
+     - pass
+   * - antenna, stricter deck
+     - no marker on the ECO's GDS (``make antenna-eco1``, 2,071 s of KLayout)
+     - pass

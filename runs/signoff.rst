@@ -29,6 +29,37 @@ project's checks that followed all passed. The whole ``make signoff`` took 57 mi
 same checkout then wrote the package and its manifest of 24 files in 21 seconds. The figures equal those of the
 release runs on the working layouts below, to the last digit.
 
+Release 1.1: runs from a clean checkout
+---------------------------------------
+
+``make signoff`` ran in a fresh clone of commit 362b73c in the same way. It rebuilt release 1.0's tile and top
+with their final DEF byte for byte as before, judged them at the release bars, ran the project's checks on them,
+then built ECO 1 on that top, with a final DEF equal to that of ``eco1-top-1`` in the working tree, and ran the
+ECO's release run and the project's checks on its layout::
+
+   SIGNOFF PASS mbf_tile: 30 passed; not applicable: frozen, macros, levels, faults
+   SIGNOFF PASS mbf_top: 32 passed; not applicable: frozen, faults
+   ERROR drc          0 of 1 items passed, 48 s
+           error run: files.gds: there is no file build/flow/results/ihp-sg13g2/mbf_top/eco1/6_final.gds
+   SIGNOFF FAIL mbf_top_eco1 (not signed off): 31 passed; failed: drc, lvs; not applicable: faults
+
+``make layout-eco1`` had built the ECO's views, netlists and SDC, but not its GDS, which the working tree had built
+by hand. Commit bfbddd0 adds it to the target. ``make signoff-eco1`` in the same checkout, updated to that
+commit, built the GDS, ran the ECO's release run and the checks again in 36 minutes. From its log and, for the
+slack and goal lines, its report::
+
+   PASS  frozen       7 of 7 items passed, 377 s
+   slack pass recovery/func/slow_1p08V_125C | 0.29294 ns (at least 0), u_clock_reset.u_core_reset.stage2$_DFF_PN0_/Q to u_out_queue.out_data[5]$_DFFE_PN0P_/RESET_B
+   goals pass hold_slack_func_fast_1p32V_m40C_ns | 0.067087 (at least 0.02)
+   goals pass nets_rerouted | 2556 (at most 3300)
+   PASS  drc          3 of 3 items passed, 1803 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS mbf_top_eco1: 33 passed; not applicable: faults
+
+The project's checks passed on both releases' layouts, with the figures of runs/checks.rst. ``make handoff`` and
+``make handoff-1.0`` then packed release 1.1 and release 1.0, 24 files each with their manifests, in 18 and 15
+seconds. runs/eco1-top-1.rst records how the ECO's layout was made.
+
 Release runs on the working layouts
 -----------------------------------
 
