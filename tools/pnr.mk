@@ -396,22 +396,166 @@ eco2-image: eco2-final
 		$(PNR_ROOT)/doc/images/mbf_top_eco2_nets.png
 
 # SDF of a final layout at each corner, LEVEL/VARIANT/LEVEL_CORNER.sdf for any
-# level and flow variant, from the SPEF that its views were written from and
+# level and flow variant, with the variant's own configuration where it has one, from the SPEF that its views were written from and
 # its hand-off SDC, one corner a session like the views. The header's optional
 # VENDOR and PROGRAM entries name laypnr, so they are dropped, as the views
 # drop their first line.
 PNR_RESULTS_ROOT := $(PNR_WORK)/results/ihp-sg13g2
 sdf_level = $(word 1,$(subst /, ,$*))
+sdf_variant = $(word 2,$(subst /, ,$*))
+sdf_config = $(if $(wildcard $(PNR_ROOT)/flow/$(sdf_level)_$(sdf_variant)/config.mk),$(sdf_level)_$(sdf_variant),$(sdf_level))
 
 $(PNR_RESULTS_ROOT)/%_slow.sdf $(PNR_RESULTS_ROOT)/%_typ.sdf $(PNR_RESULTS_ROOT)/%_fast.sdf &: \
 		$(PNR_RESULTS_ROOT)/%_slow.spef $(PNR_RESULTS_ROOT)/%_typ.spef $(PNR_RESULTS_ROOT)/%_fast.spef \
 		$(PNR_RESULTS_ROOT)/%.func.sdc $(PNR_ROOT)/flow/write_sdf.tcl
 	for corner in slow typ fast; do \
-		$(call pnr_flow,$(sdf_level),$(PNR_ROOT)/build/synth/$(sdf_level)/synth.v) \
-			FLOW_VARIANT=$(word 2,$(subst /, ,$*)) run RUN_SCRIPT=$(PNR_ROOT)/flow/write_sdf.tcl \
+		$(call pnr_flow,$(sdf_config),$(PNR_ROOT)/build/synth/$(sdf_level)/synth.v) \
+			FLOW_VARIANT=$(sdf_variant) run RUN_SCRIPT=$(PNR_ROOT)/flow/write_sdf.tcl \
 			RUN_LOG_NAME_STEM=6_12_sdf_$$corner SDF_CORNER=$$corner || { rm -f $(PNR_RESULTS_ROOT)/$*_*.sdf; exit 1; }; \
 	done
 	for corner in slow typ fast; do \
 		sed -i -e '/^ *(VENDOR /d' -e '/^ *(PROGRAM /d' $(PNR_RESULTS_ROOT)/$*_$$corner.sdf || exit 1; \
 		! grep -n -m 1 -i laypnr $(PNR_RESULTS_ROOT)/$*_$$corner.sdf || { rm -f $(PNR_RESULTS_ROOT)/$*_*.sdf; exit 1; }; \
 	done
+
+# Release 1.3's low-power tile, as the flow variant lp of the tile on its own
+# netlist. The floorplan is release 1.0's, from the tile's first netlist.
+LP_NETLIST := $(PNR_ROOT)/build/lp/synth/mbf_tile/synth.v
+LP_RESULTS := $(PNR_WORK)/results/ihp-sg13g2/mbf_tile/lp
+lp_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(PNR_ROOT)/flow/mbf_tile_lp/config.mk WORK_HOME=$(PNR_WORK) \
+	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_CORES) SYNTH_NETLIST_FILES=$(LP_NETLIST) FLOW_VARIANT=lp
+lp_stage = $(lp_flow) -o $(LP_RESULTS)/1_2_yosys.v -o $(LP_RESULTS)/1_2_yosys.sdc
+
+.PHONY: lp-floorplan lp-place lp-cts lp-global-route lp-route lp-eco lp-final lp-views lp-handoff
+.PHONY: lp-report lp-report-final lp-redo
+
+$(LP_RESULTS)/1_synth.odb: $(LP_NETLIST) $(PNR_WORK)/floorplan/mbf_tile.mk
+	$(lp_flow) synth
+
+lp-floorplan: $(LP_RESULTS)/1_synth.odb
+	$(lp_stage) floorplan
+
+lp-place: lp-floorplan
+	$(lp_stage) place
+
+lp-cts: lp-place
+	$(lp_stage) cts
+
+lp-global-route: lp-cts
+	$(lp_stage) $(LP_RESULTS)/5_1_grt.odb
+
+lp-route: lp-global-route
+	$(lp_stage) route
+
+lp-redo:
+	$(lp_stage) do-$(STEP)
+	$(MAKE) -f $(PNR_MAKEFILE) lp-$(REDO_UNTIL)
+
+lp-eco: lp-route
+	$(MAKE) -f $(PNR_MAKEFILE) $(LP_RESULTS)/5_4_eco.odb
+
+$(LP_RESULTS)/5_4_eco.odb: $(LP_RESULTS)/5_3_fillcell.odb $(PNR_ROOT)/flow/eco.tcl
+	$(lp_stage) run RUN_SCRIPT=$(PNR_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $@ $(LP_RESULTS)/5_route.odb
+
+lp-final: lp-eco
+	$(lp_stage) $(LP_RESULTS)/6_final.v $(LP_RESULTS)/6_final.sdc
+	$(MAKE) -f $(PNR_MAKEFILE) $(LP_RESULTS)/6_final.gds
+
+$(LP_RESULTS)/6_final.gds: $(LP_RESULTS)/6_final.def
+	$(lp_stage) do-gds
+
+lp-views: lp-final
+	$(MAKE) -f $(PNR_MAKEFILE) $(LP_RESULTS)/mbf_tile.lef
+
+$(LP_RESULTS)/mbf_tile.lef: $(LP_RESULTS)/6_final.odb $(PNR_ROOT)/flow/write_views.tcl
+	grep -v set_driving_cell $(LP_RESULTS)/6_final.sdc > $(LP_RESULTS)/6_final_views.sdc
+	for corner in slow fast typ; do \
+		$(lp_stage) run RUN_SCRIPT=$(PNR_ROOT)/flow/write_views.tcl \
+			RUN_LOG_NAME_STEM=6_9_views_$$corner VIEW_CORNER=$$corner VIEW_SOURCE=6_final \
+			VIEW_SDC=$(LP_RESULTS)/6_final_views.sdc || exit 1; \
+	done
+	$(call strip_origin,$(LP_RESULTS)/mbf_tile.lef $(LP_RESULTS)/mbf_tile_slow.lib $(LP_RESULTS)/mbf_tile_typ.lib \
+		$(LP_RESULTS)/mbf_tile_fast.lib)
+
+LP_HANDOFF_NETLISTS := $(LP_RESULTS)/mbf_tile_final.v $(LP_RESULTS)/mbf_tile_sim.v $(LP_RESULTS)/mbf_tile_supply.v
+
+$(LP_HANDOFF_NETLISTS) &: $(LP_RESULTS)/6_final.odb $(PNR_ROOT)/flow/write_netlists.tcl
+	$(lp_stage) run RUN_SCRIPT=$(PNR_ROOT)/flow/write_netlists.tcl \
+		RUN_LOG_NAME_STEM=6_10_netlists || { rm -f $(LP_HANDOFF_NETLISTS); exit 1; }
+
+$(LP_RESULTS)/mbf_tile.%.sdc: $(LP_RESULTS)/mbf_tile.lef $(PNR_ROOT)/constraints/mbf_tile.%.sdc \
+		$(PNR_ROOT)/flow/write_sdc.tcl
+	$(lp_stage) run RUN_SCRIPT=$(PNR_ROOT)/flow/write_sdc.tcl \
+		RUN_LOG_NAME_STEM=6_11_sdc_$* MODE=$* MODE_SDC=$(PNR_ROOT)/constraints/mbf_tile.$*.sdc || { rm -f $@; exit 1; }
+	$(call strip_origin,$@)
+
+lp-handoff: lp-views
+	$(MAKE) -f $(PNR_MAKEFILE) $(LP_HANDOFF_NETLISTS) $(LP_RESULTS)/mbf_tile.func.sdc $(LP_RESULTS)/mbf_tile.shift.sdc
+
+lp-report: lp-place
+	$(lp_stage) run RUN_SCRIPT=$(PNR_ROOT)/flow/report_placed.tcl RUN_LOG_NAME_STEM=3_7_report_placed
+
+lp-report-final: lp-final
+	$(lp_stage) run RUN_SCRIPT=$(PNR_ROOT)/flow/report_final.tcl RUN_LOG_NAME_STEM=6_7_report_final
+	mkdir -p $(PNR_WORK)/images && QT_QPA_PLATFORM=offscreen $(lp_stage) run OPENROAD_EXE=$(PNR_DRAW) \
+		RUN_SCRIPT=$(PNR_ROOT)/flow/save_image.tcl RUN_LOG_NAME_STEM=6_8_image IMAGE_SOURCE=6_final \
+		IMAGE_FILE=$(PNR_WORK)/images/mbf_tile_lp_routed.ppm && \
+	$(PYTHON) $(PNR_ROOT)/flow/compact_png.py $(PNR_WORK)/images/mbf_tile_lp_routed.ppm \
+		$(PNR_ROOT)/doc/images/mbf_tile_lp_routed.png
+
+# The top of release 1.3: release 1.2's routed top (ECO 2) read again over the
+# low-power tile's views, as the flow variant lp of the top, then the flow's
+# own final stages, views, netlists and SDC
+LPTOP_RESULTS := $(PNR_WORK)/results/ihp-sg13g2/mbf_top/lp
+lptop_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(PNR_ROOT)/flow/mbf_top_lp/config.mk WORK_HOME=$(PNR_WORK) \
+	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_CORES) SYNTH_NETLIST_FILES=$(ECO1_NETLIST) FLOW_VARIANT=lp
+
+.PHONY: lptop-final lptop-views lptop-handoff lptop-report-final
+
+$(LPTOP_RESULTS)/5_route.odb: $(ECO2_RESULTS)/6_final.def $(LP_RESULTS)/mbf_tile.lef $(PNR_ROOT)/flow/mbf_top_lp/start.tcl
+	mkdir -p $(@D)
+	cp $(ECO2_RESULTS)/6_final.sdc $(LPTOP_RESULTS)/5_route.sdc
+	$(lptop_flow) run RUN_SCRIPT=$(PNR_ROOT)/flow/mbf_top_lp/start.tcl RUN_LOG_NAME_STEM=5_lp \
+		TOP_START_DEF=$(ECO2_RESULTS)/6_final.def || { rm -f $@; exit 1; }
+
+$(LPTOP_RESULTS)/6_final.odb: $(LPTOP_RESULTS)/5_route.odb
+	$(lptop_flow) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(LPTOP_RESULTS)/6_final.gds: $(LPTOP_RESULTS)/6_final.odb $(LP_RESULTS)/6_final.gds
+	$(lptop_flow) do-gds
+
+lptop-final: $(LPTOP_RESULTS)/6_final.gds
+
+$(LPTOP_RESULTS)/mbf_top.lef: $(LPTOP_RESULTS)/6_final.odb $(PNR_ROOT)/flow/write_views.tcl
+	grep -v set_driving_cell $(LPTOP_RESULTS)/6_final.sdc > $(LPTOP_RESULTS)/6_final_views.sdc
+	for corner in slow fast typ; do \
+		$(lptop_flow) run RUN_SCRIPT=$(PNR_ROOT)/flow/write_views.tcl \
+			RUN_LOG_NAME_STEM=6_9_views_$$corner VIEW_CORNER=$$corner VIEW_SOURCE=6_final \
+			VIEW_SDC=$(LPTOP_RESULTS)/6_final_views.sdc || exit 1; \
+	done
+	$(call strip_origin,$(LPTOP_RESULTS)/mbf_top.lef $(LPTOP_RESULTS)/mbf_top_slow.lib $(LPTOP_RESULTS)/mbf_top_typ.lib \
+		$(LPTOP_RESULTS)/mbf_top_fast.lib)
+
+lptop-views: $(LPTOP_RESULTS)/mbf_top.lef
+
+LPTOP_HANDOFF_NETLISTS := $(LPTOP_RESULTS)/mbf_top_final.v $(LPTOP_RESULTS)/mbf_top_sim.v $(LPTOP_RESULTS)/mbf_top_supply.v
+LPTOP_HANDOFF_SDC := $(LPTOP_RESULTS)/mbf_top.func.sdc $(LPTOP_RESULTS)/mbf_top.shift.sdc
+
+$(LPTOP_HANDOFF_NETLISTS) &: $(LPTOP_RESULTS)/6_final.odb $(PNR_ROOT)/flow/write_netlists.tcl
+	$(lptop_flow) run RUN_SCRIPT=$(PNR_ROOT)/flow/write_netlists.tcl \
+		RUN_LOG_NAME_STEM=6_10_netlists || { rm -f $(LPTOP_HANDOFF_NETLISTS); exit 1; }
+
+$(LPTOP_RESULTS)/mbf_top.%.sdc: $(LPTOP_RESULTS)/mbf_top.lef $(PNR_ROOT)/constraints/mbf_top.%.sdc \
+		$(PNR_ROOT)/flow/write_sdc.tcl
+	$(lptop_flow) run RUN_SCRIPT=$(PNR_ROOT)/flow/write_sdc.tcl \
+		RUN_LOG_NAME_STEM=6_11_sdc_$* MODE=$* MODE_SDC=$(PNR_ROOT)/constraints/mbf_top.$*.sdc || { rm -f $@; exit 1; }
+	$(call strip_origin,$@)
+
+lptop-handoff: lptop-views
+	$(MAKE) -f $(PNR_MAKEFILE) $(LPTOP_HANDOFF_NETLISTS) $(LPTOP_HANDOFF_SDC)
+
+lptop-report-final: lptop-final
+	$(lptop_flow) run RUN_SCRIPT=$(PNR_ROOT)/flow/report_final.tcl RUN_LOG_NAME_STEM=6_7_report_final

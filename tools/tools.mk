@@ -71,3 +71,22 @@ ECO1_FINAL_NETLIST ?= build/flow/results/ihp-sg13g2/mbf_top/eco1/6_final.v
 eqcheck-eco1: $(ECO1_FINAL_NETLIST)
 	GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) $(PYTHON) tools/eqcheck_job.py mbf_top $(ECO1_FINAL_NETLIST) \
 	    $(ECO1_SYNTH_DIR)/eqcheck $(ECO1_TOP_FILES)
+
+# release 1.3's low-power tile: the files of designs/mbf_tile_lp.json,
+# synthesized as the tile is
+LP_SYNTH_DIR := build/lp/synth/mbf_tile
+MBF_TILE_LP_FILES = $(call design_files,mbf_tile_lp,)
+
+.PHONY: lp-synth eqcheck-lp
+lp-synth: $(LP_SYNTH_DIR)/synth.v
+
+$(LP_SYNTH_DIR)/synth.v: tools/synth.tcl $(wildcard constraints/mbf_tile.*.sdc) $(MBF_TILE_LP_FILES)
+	@mkdir -p $(@D)
+	rm -f $@
+	$(GATESYN) tools/synth.tcl mbf_tile $(@D) $(MBF_TILE_LP_FILES) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; false; }
+	grep -E 'FLOW-04[0-2]' $(@D)/synth.log
+	cp constraints/mbf_tile.func.sdc constraints/mbf_tile.shift.sdc constraints/mbf_tile.flow.sdc $(@D)/
+
+eqcheck-lp: $(LP_SYNTH_DIR)/synth.v
+	GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) $(PYTHON) tools/eqcheck_job.py mbf_tile $(LP_SYNTH_DIR)/synth.v $(LP_SYNTH_DIR)/eqcheck \
+	    --hints $(LP_SYNTH_DIR)/stages $(MBF_TILE_LP_FILES)
