@@ -590,3 +590,21 @@ Each net with such a gate is routed again with a bridge: its run is lifted to th
 Metal4 stays the highest routing layer.
 No cell is added, removed, moved or resized, and every layer below Metal1 stays as it was, which an XOR of the two GDS shows.
 Gates inside the tile are left as they are, because the tile is release 1.0's.
+
+Low-power tile
+--------------
+
+Release 1.3 replaces the tile with ``mbf_tile_lp``, a derivative that draws less power and keeps the macro name ``mbf_tile``.
+Its ports, their timing budgets and their behaviour in every cycle are those of release 1.0's tile, so the top of release 1.2 takes it without change to its netlist or layout.
+Its RTL is release 1.1's with the files in rtl_lp/ in place of those of the same name.
+
+The delay state keeps its eight groups of four element-sub-beams and its one write path per lane, which loads and steps share.
+Two things change inside it.
+
+* The second-order step a of each element-sub-beam is held in a register of its own, clocked only by a load of that element-sub-beam.
+  Its clock gate hangs below the group's gate and is enabled by a load of its lane, so a step no longer rewrites a.
+  The write path reads a from these registers through the same group select as d and v.
+* The value that the write path offers to a group's d and v registers is held at zero in every cycle in which the group is not written.
+  The write path changes every cycle, because it serves a different group in each cycle, and a register's data input that changes under a closed clock gate costs nearly as much as a clock edge.
+
+The contents of every delay-state register are the same as in release 1.0's tile in every cycle, so the read indices, fractions and range flags are too.
