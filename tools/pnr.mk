@@ -469,12 +469,16 @@ $(LP_RESULTS)/6_final.gds: $(LP_RESULTS)/6_final.def
 lp-views: lp-final
 	$(MAKE) -f $(PNR_MAKEFILE) $(LP_RESULTS)/mbf_tile.lef
 
-$(LP_RESULTS)/mbf_tile.lef: $(LP_RESULTS)/6_final.odb $(PNR_ROOT)/flow/write_views.tcl
+# Views, SPEF and SDF of the low-power tile and of the top over it read a SPEF
+# that openroad extracts from the DEF, because laypnr's extraction of the same
+# DEF held 3.7% more wire capacitance than sign-off's.
+$(LP_RESULTS)/mbf_tile.lef: $(LP_RESULTS)/6_final.odb $(PNR_ROOT)/flow/write_views.tcl $(PNR_ROOT)/flow/extract_spef.tcl
 	grep -v set_driving_cell $(LP_RESULTS)/6_final.sdc > $(LP_RESULTS)/6_final_views.sdc
+	$(lp_stage) run OPENROAD_EXE=$(PNR_DRAW) RUN_SCRIPT=$(PNR_ROOT)/flow/extract_spef.tcl RUN_LOG_NAME_STEM=6_9_extract
 	for corner in slow fast typ; do \
 		$(lp_stage) run RUN_SCRIPT=$(PNR_ROOT)/flow/write_views.tcl \
 			RUN_LOG_NAME_STEM=6_9_views_$$corner VIEW_CORNER=$$corner VIEW_SOURCE=6_final \
-			VIEW_SDC=$(LP_RESULTS)/6_final_views.sdc || exit 1; \
+			VIEW_SDC=$(LP_RESULTS)/6_final_views.sdc VIEW_SPEF_GIVEN=1 || exit 1; \
 	done
 	$(call strip_origin,$(LP_RESULTS)/mbf_tile.lef $(LP_RESULTS)/mbf_tile_slow.lib $(LP_RESULTS)/mbf_tile_typ.lib \
 		$(LP_RESULTS)/mbf_tile_fast.lib)
@@ -529,12 +533,13 @@ $(LPTOP_RESULTS)/6_final.gds: $(LPTOP_RESULTS)/6_final.odb $(LP_RESULTS)/6_final
 
 lptop-final: $(LPTOP_RESULTS)/6_final.gds
 
-$(LPTOP_RESULTS)/mbf_top.lef: $(LPTOP_RESULTS)/6_final.odb $(PNR_ROOT)/flow/write_views.tcl
+$(LPTOP_RESULTS)/mbf_top.lef: $(LPTOP_RESULTS)/6_final.odb $(PNR_ROOT)/flow/write_views.tcl $(PNR_ROOT)/flow/extract_spef.tcl
 	grep -v set_driving_cell $(LPTOP_RESULTS)/6_final.sdc > $(LPTOP_RESULTS)/6_final_views.sdc
+	$(lptop_flow) run OPENROAD_EXE=$(PNR_DRAW) RUN_SCRIPT=$(PNR_ROOT)/flow/extract_spef.tcl RUN_LOG_NAME_STEM=6_9_extract
 	for corner in slow fast typ; do \
 		$(lptop_flow) run RUN_SCRIPT=$(PNR_ROOT)/flow/write_views.tcl \
 			RUN_LOG_NAME_STEM=6_9_views_$$corner VIEW_CORNER=$$corner VIEW_SOURCE=6_final \
-			VIEW_SDC=$(LPTOP_RESULTS)/6_final_views.sdc || exit 1; \
+			VIEW_SDC=$(LPTOP_RESULTS)/6_final_views.sdc VIEW_SPEF_GIVEN=1 || exit 1; \
 	done
 	$(call strip_origin,$(LPTOP_RESULTS)/mbf_top.lef $(LPTOP_RESULTS)/mbf_top_slow.lib $(LPTOP_RESULTS)/mbf_top_typ.lib \
 		$(LPTOP_RESULTS)/mbf_top_fast.lib)
