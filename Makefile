@@ -8,7 +8,8 @@ include tools/tools.mk
 include tools/pnr.mk
 include tools/ci.mk
 
-.PHONY: help model vectors docs bench place layout views signoff record checks-cases handoff handoff-1.1 handoff-1.0 clean
+.PHONY: help model vectors docs bench place layout views signoff record checks-cases handoff handoff-1.2 handoff-1.1
+.PHONY: handoff-1.0 clean
 
 help:
 	@echo "make model      reference model self-checks"
@@ -22,8 +23,8 @@ help:
 	@echo "make signoff    layouts from a clean checkout, the whole sign-off at the release bars and the project's own checks"
 	@echo "make record     whole sign-off runs of both levels that write runs/signoff.csv"
 	@echo "make checks-cases  the project's own checks, each on its bad input"
-	@echo "make handoff    views, netlists, parasitics, SDF and SDC of release 1.2, with a manifest, in build/handoff/release-1.2"
-	@echo "                (HANDOFF_TOP_VARIANT=eco1 packs ECO 1's top in place of ECO 2's; handoff-1.1 and handoff-1.0: those releases)"
+	@echo "make handoff    views, netlists, parasitics, SDF and SDC of release 1.3, with a manifest, in build/handoff/release-1.3"
+	@echo "                (handoff-1.2, handoff-1.1 and handoff-1.0: those releases)"
 	@echo "make handoff-checks  the netlists with supplies and the SDF of the package's levels as the chip takes them"
 	@echo "make handoff-sim     a test of the bench on the package's netlists with the SDF, slow and fast corners"
 	@echo "make antenna    the stricter antenna check on the top's GDS (antenna-eco1: the ECO's; antenna-case: on its bad inputs)"
@@ -33,6 +34,8 @@ help:
 	@echo "make signoff-eco1 the ECO's sign-off and the project's checks on its layout (make signoff runs it too)"
 	@echo "make layout-eco2  ECO 2 (antenna margin) on the routed top of release 1.1, with its views"
 	@echo "make signoff-eco2 ECO 2's sign-off, the project's checks and the stricter antenna check on its layout"
+	@echo "make layout-lp  the low-power tile and the top of release 1.2 over it, with their views (views-lp copies them)"
+	@echo "make signoff-lp their sign-off, the project's checks and the stricter antenna check on the pair"
 	@echo "make ci         what CI runs"
 
 model:
@@ -80,6 +83,7 @@ signoff: layout
 		SIGNOFF_TOP=$(abspath build/signoff/mbf_top) || status=1; \
 	$(MAKE) signoff-eco1 || status=1; \
 	$(MAKE) signoff-eco2 || status=1; \
+	$(MAKE) signoff-lp || status=1; \
 	exit $$status
 
 # After a change that moves the main figures, whole runs of both levels that
@@ -91,6 +95,9 @@ record: layout
 	$(SIGNOFF) run signoff/mbf_top_eco1.toml -j $(JOBS) --record --out build/signoff/mbf_top_eco1
 	$(MAKE) layout-eco2
 	$(SIGNOFF) run signoff/mbf_top_eco2.toml -j $(JOBS) --record --out build/signoff/mbf_top_eco2
+	$(MAKE) layout-lp
+	$(SIGNOFF) run signoff/mbf_tile_lp.toml -j $(JOBS) --record --out build/signoff/mbf_tile_lp
+	$(SIGNOFF) run signoff/mbf_top_lp.toml -j $(JOBS) --record --out build/signoff/mbf_top_lp
 
 # the project's own checks, each on its bad input
 checks-cases:
@@ -114,12 +121,12 @@ handoff_level = results=$(PNR_WORK)/results/ihp-sg13g2/$(2)/$(3); \
 	cp $$results/$(2).func.sdc $$results/$(2).shift.sdc $(1)/$(2)/
 
 # Release 1.2 adds each level's netlist with supplies and its SDF at each
-# corner. Its top is ECO 2's, and HANDOFF_TOP_VARIANT names another flow
-# variant of the top to pack in its place, such as eco1.
-HANDOFF_TOP_VARIANT ?= eco2
-HANDOFF_TOP_RUN ?= mbf_top_$(HANDOFF_TOP_VARIANT)
+# corner. Its top is ECO 2's over release 1.0's tile. Release 1.3 packs the
+# low-power tile and the top of release 1.2 over it.
 HANDOFF_TILE_RESULTS = $(PNR_WORK)/results/ihp-sg13g2/mbf_tile/base
-HANDOFF_TOP_RESULTS = $(PNR_WORK)/results/ihp-sg13g2/mbf_top/$(HANDOFF_TOP_VARIANT)
+HANDOFF_TOP_RESULTS = $(PNR_WORK)/results/ihp-sg13g2/mbf_top/eco2
+LP_TILE_FINAL = $(PNR_WORK)/results/ihp-sg13g2/mbf_tile/lp
+LP_TOP_FINAL = $(PNR_WORK)/results/ihp-sg13g2/mbf_top/lp
 
 # a level's netlist with supplies and SDF: package folder, level, flow variant
 handoff_timing = results=$(PNR_WORK)/results/ihp-sg13g2/$(2)/$(3); \
@@ -128,16 +135,27 @@ handoff_timing = results=$(PNR_WORK)/results/ihp-sg13g2/$(2)/$(3); \
 		cp $$results/$(2)_$$corner.sdf $(1)/$(2)/ || exit 1; \
 	done
 
-handoff: layout layout-$(HANDOFF_TOP_VARIANT)
+handoff: layout-lp
+	$(MAKE) handoff-views-lp
+	rm -rf $(HANDOFF)/release-1.3
+	$(call handoff_level,$(HANDOFF)/release-1.3,mbf_tile,lp)
+	$(call handoff_timing,$(HANDOFF)/release-1.3,mbf_tile,lp)
+	$(call handoff_level,$(HANDOFF)/release-1.3,mbf_top,lp)
+	$(call handoff_timing,$(HANDOFF)/release-1.3,mbf_top,lp)
+	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF)/release-1.3 --release 1.3 --flow $(PNR_WORK) \
+		--tile-variant lp --top-variant lp --timing --signoff $(HANDOFF_SIGNOFF) --tile-run mbf_tile_lp \
+		--top-run mbf_top_lp
+
+handoff-1.2: layout layout-eco2
 	$(MAKE) handoff-views
 	rm -rf $(HANDOFF)/release-1.2
 	$(call handoff_level,$(HANDOFF)/release-1.2,mbf_tile,base)
 	$(call handoff_timing,$(HANDOFF)/release-1.2,mbf_tile,base)
-	$(call handoff_level,$(HANDOFF)/release-1.2,mbf_top,$(HANDOFF_TOP_VARIANT))
-	$(call handoff_timing,$(HANDOFF)/release-1.2,mbf_top,$(HANDOFF_TOP_VARIANT))
+	$(call handoff_level,$(HANDOFF)/release-1.2,mbf_top,eco2)
+	$(call handoff_timing,$(HANDOFF)/release-1.2,mbf_top,eco2)
 	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF)/release-1.2 --release 1.2 --flow $(PNR_WORK) \
-		--top-variant $(HANDOFF_TOP_VARIANT) --timing --signoff $(HANDOFF_SIGNOFF) --tile-run mbf_tile \
-		--top-run $(HANDOFF_TOP_RUN)
+		--top-variant eco2 --timing --signoff $(HANDOFF_SIGNOFF) --tile-run mbf_tile \
+		--top-run mbf_top_eco2
 
 # release 1.1: the tile of release 1.0 and the top after ECO 1
 handoff-1.1: layout layout-eco1
@@ -154,31 +172,41 @@ handoff-1.0: layout
 	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF)/release-1.0 --release 1.0 --flow $(PNR_WORK) \
 		--signoff $(HANDOFF_SIGNOFF) --tile-run mbf_tile --top-run mbf_top
 
-# The SDF of the tile and of the top's variant at each corner. The netlists
-# with supplies come with the other hand-off netlists of the layout.
-.PHONY: handoff-views handoff-checks handoff-sim
+# The SDF of each release's tile and top at each corner. The netlists with
+# supplies come with the other hand-off netlists of the layout.
+.PHONY: handoff-views handoff-views-lp handoff-checks handoff-sim
 
 handoff-views: $(HANDOFF_TILE_RESULTS)/mbf_tile_slow.sdf $(HANDOFF_TOP_RESULTS)/mbf_top_slow.sdf
+handoff-views-lp: $(LP_TILE_FINAL)/mbf_tile_slow.sdf $(LP_TOP_FINAL)/mbf_top_slow.sdf
 
 # The new views as the chip takes them: the netlists with supplies against the
 # final ones and the LEF, and the SDF in the timer against the sign-off runs
-# of the tile and of the top's variant. The bench is release 1.1's, which
-# ECO 2 keeps (designs/mbf_top_eco1.json).
+# of the release's tile and top. HANDOFF_RELEASE=1.2 checks release 1.2's,
+# whose bench is release 1.1's, which ECO 2 keeps (designs/mbf_top_eco1.json).
+HANDOFF_RELEASE ?= 1.3
 HANDOFF_CHECK_DIR ?= build/checks_handoff
-HANDOFF_DESIGN ?= mbf_top_eco1
+ifeq ($(HANDOFF_RELEASE),1.2)
+HANDOFF_CHECK_VIEWS = handoff-views
 HANDOFF_CHECKS = $(MAKE) -f tools/checks.mk CHECK_DIR=$(abspath $(HANDOFF_CHECK_DIR)) \
 	TILE_FINAL=$(abspath $(HANDOFF_TILE_RESULTS)) TOP_FINAL=$(abspath $(HANDOFF_TOP_RESULTS)) \
-	SIGNOFF_TILE=$(abspath $(HANDOFF_SIGNOFF)/mbf_tile) SIGNOFF_TOP=$(abspath $(HANDOFF_SIGNOFF)/$(HANDOFF_TOP_RUN)) \
-	CHECK_DESIGN=$(HANDOFF_DESIGN)
+	SIGNOFF_TILE=$(abspath $(HANDOFF_SIGNOFF)/mbf_tile) SIGNOFF_TOP=$(abspath $(HANDOFF_SIGNOFF)/mbf_top_eco2) \
+	CHECK_DESIGN=mbf_top_eco1
+else
+HANDOFF_CHECK_VIEWS = handoff-views-lp
+HANDOFF_CHECKS = $(MAKE) -f tools/checks.mk CHECK_DIR=$(abspath $(HANDOFF_CHECK_DIR)) \
+	TILE_FINAL=$(abspath $(LP_TILE_FINAL)) TOP_FINAL=$(abspath $(LP_TOP_FINAL)) \
+	SIGNOFF_TILE=$(abspath $(HANDOFF_SIGNOFF)/mbf_tile_lp) SIGNOFF_TOP=$(abspath $(HANDOFF_SIGNOFF)/mbf_top_lp) \
+	CHECK_DESIGN=mbf_top_lp
+endif
 
-handoff-checks: handoff-views
+handoff-checks: $(HANDOFF_CHECK_VIEWS)
 	status=0; \
 	$(HANDOFF_CHECKS) -k check-supply || status=1; \
 	$(HANDOFF_CHECKS) check-sdf || status=1; \
 	exit $$status
 
 # a short test of the bench on the netlists with the SDF, slow and fast corners
-handoff-sim: handoff-views
+handoff-sim: $(HANDOFF_CHECK_VIEWS)
 	$(HANDOFF_CHECKS) sim-sdf
 
 clean:
@@ -398,4 +426,49 @@ signoff-eco2: layout-eco2
 		SIGNOFF_TILE=$(abspath build/signoff/mbf_tile) SIGNOFF_TOP=$(abspath build/signoff/mbf_top_eco2) || status=1; \
 	wait $$side || status=1; \
 	tail -n 3 $(ECO2_DIR)/antenna.log $(ECO2_DIR)/base_xor.log; \
+	exit $$status
+
+# Release 1.3: the low-power tile (the tile's flow variant lp, on its own
+# synthesis) and release 1.2's routed top over it (the top's variant lp)
+LP_DIR := build/lp
+
+.PHONY: layout-lp views-lp signoff-lp antenna-lp
+
+layout-lp: layout-eco2
+	$(MAKE) lp-synth
+	$(MAKE) lp-handoff lptop-handoff
+
+# views of the pair. The top's LEF holds release 1.2's lines in another
+# order, because its layout is read again from the DEF.
+LP_TILE_VIEW_FILES ?= mbf_tile.lef mbf_tile_slow.lib mbf_tile_typ.lib mbf_tile_fast.lib mbf_tile.func.sdc mbf_tile.shift.sdc
+
+views-lp: layout-lp
+	mkdir -p views/mbf_tile_lp views/mbf_top_lp
+	for file in $(LP_TILE_VIEW_FILES); do \
+		cp $(LP_TILE_FINAL)/$$file views/mbf_tile_lp/ || exit 1; \
+	done
+	for file in $(call VIEW_FILES,mbf_top); do \
+		cp $(LP_TOP_FINAL)/$$file views/mbf_top_lp/ || exit 1; \
+	done
+
+# the stricter antenna check on the new top's GDS, which holds the new tile,
+# with every gate of both below 90% of its limit and none listed
+antenna-lp:
+	$(ANTENNA_CHECK) --gds $(LP_TOP_FINAL)/6_final.gds --top mbf_top --headroom 0.9 --fail-near \
+		--allow signoff/antenna_allow.txt --out $(ANTENNA_DIR)/mbf_top_lp
+
+# The pair's sign-off and the project's checks on its layout, with the
+# function of release 1.1 (designs/mbf_top_lp.json), and beside them the
+# stricter antenna check.
+signoff-lp: layout-lp
+	mkdir -p $(LP_DIR)
+	status=0; \
+	{ $(MAKE) antenna-lp ANTENNA_THREADS=4 > $(LP_DIR)/antenna.log 2>&1; } & side=$$!; \
+	$(SIGNOFF) run signoff/mbf_tile_lp.toml -j $(JOBS) --release --out build/signoff/mbf_tile_lp || status=1; \
+	$(SIGNOFF) run signoff/mbf_top_lp.toml -j $(JOBS) --release --out build/signoff/mbf_top_lp || status=1; \
+	$(MAKE) -k -f tools/checks.mk checks CHECK_DESIGN=mbf_top_lp CHECK_DIR=$(abspath build/checks_lp) \
+		TILE_FINAL=$(abspath $(LP_TILE_FINAL)) TOP_FINAL=$(abspath $(LP_TOP_FINAL)) \
+		SIGNOFF_TILE=$(abspath build/signoff/mbf_tile_lp) SIGNOFF_TOP=$(abspath build/signoff/mbf_top_lp) || status=1; \
+	wait $$side || status=1; \
+	tail -n 3 $(LP_DIR)/antenna.log; \
 	exit $$status

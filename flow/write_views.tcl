@@ -19,7 +19,12 @@ foreach net [[ord::get_db_block] getNets] {
 # rules and cut resistances, and each corner's capacitance scale in the
 # SPEF's unit. The SPEF is handed off beside the views.
 set spef $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.spef
-if {$routed} {
+if {$routed && [info exists ::env(VIEW_SPEF_GIVEN)]} {
+  # extracted beforehand (extract_spef.tcl)
+  if {![file exists $spef]} {
+    error "views: no $spef"
+  }
+} elseif {$routed} {
   foreach {layer ohms} {Cont 22 Via1 20 Via2 20 Via3 20 Via4 20 TopVia1 4 TopVia2 2.2} {
     [[ord::get_db_tech] findLayer $layer] setResistance $ohms
   }

@@ -20,7 +20,11 @@ CORNERS = {"slow": "slow, 1.08 V, 125 C, maximum RC", "typ": "typical, 1.2 V, 25
 # the top's flow variants that are ECOs: name, what it changes, the release whose routed top it changes and
 # that top's flow variant
 ECOS = {"eco1": ("ECO 1", "adds the ``WORDS_DROPPED`` register", "1.0", "base"),
-        "eco2": ("ECO 2", "reroutes about 50 nets for antenna margin, on the metal layers alone", "1.1", "eco1")}
+        "eco2": ("ECO 2", "reroutes about 50 nets for antenna margin, on the metal layers alone", "1.1", "eco1"),
+        "lp": ("the low-power tile", "takes the tile's new views and layout, with every cell and wire of the top "
+               "as it was", "1.2", "eco2")}
+# the tile's flow variants besides base, with the release that made each
+TILES = {"lp": "1.3"}
 COLUMNS = ("level", "file", "contents", "mode", "corner", "bytes", "sha256", "commit", "written_by", "written_at",
            "signoff")
 
@@ -46,7 +50,7 @@ def sha256(path):
     return digest.hexdigest()
 
 
-def expected(level, timing):
+def expected(level, timing, extracted):
     """(file, contents, mode, corner, source, session, marker) for each file of a level's folder"""
     merged = "the tile and the memories" if level == "mbf_top" else "the cells"
     files = [
@@ -66,7 +70,7 @@ def expected(level, timing):
                       f"6_9_views_{corner}", f"library ({level}_{corner})"))
     for corner in CORNERS:
         files.append((f"{level}_{corner}.spef", "parasitics of the routed nets", "", corner, f"{level}_{corner}.spef",
-                      f"6_9_views_{corner}", f'*DESIGN "{level}"'))
+                      "6_9_extract" if extracted else f"6_9_views_{corner}", f'*DESIGN "{level}"'))
     if timing:
         files.append((f"{level}_supply.v", "final netlist with the supply pins of every cell, memory and tile, and "
                       "the supply ports", "", "", f"{level}_supply.v", "6_10_netlists", "inout VDD;"))
@@ -142,7 +146,7 @@ def collect(package, flow, variants, reports, commit, timing):
         variant = variants[level]
         results = os.path.join(flow, "results", PLATFORM, level, variant)
         logs = os.path.join(flow, "logs", PLATFORM, level, variant)
-        files = expected(level, timing)
+        files = expected(level, timing, os.path.isfile(os.path.join(logs, "6_9_extract.log")))
 
         if not os.path.isdir(folder):
             fail(f"{folder}: missing")
@@ -233,7 +237,15 @@ def write_rst(path, rows, layouts, reports, commit, flow, release, variants, run
         "each time.",
         "",
     ]
-    if variants["mbf_top"] in ECOS:
+    if variants["mbf_tile"] in TILES:
+        eco, change, base, _ = ECOS[variants["mbf_top"]]
+        lines += [
+            f"The tile of release {release} is the low-power tile of release {TILES[variants['mbf_tile']]}, laid out "
+            f"as the tile's flow variant ``{variants['mbf_tile']}`` with release 1.0's outline, pins and macro name.",
+            f"The top of release {release} is the routed top of release {base}, which {change}.",
+            "",
+        ]
+    elif variants["mbf_top"] in ECOS:
         eco, change, base, _ = ECOS[variants["mbf_top"]]
         lines += [
             f"The top of release {release} is the routed top of release {base} with {eco}, which {change}.",
@@ -261,7 +273,8 @@ def write_rst(path, rows, layouts, reports, commit, flow, release, variants, run
                      + (f" ({verdict})." if verdict else "."))
         if level == "mbf_top" and start:
             eco, _, base, _ = ECOS[variants[level]]
-            lines.append(f"{eco} was made on the final DEF of release {base}'s top, whose SHA-256 is ``{start[0]}``"
+            made = "It was read again from" if variants[level] == "lp" else f"{eco} was made on"
+            lines.append(f"{made} the final DEF of release {base}'s top, whose SHA-256 is ``{start[0]}``"
                          + (f" ({start[1]})." if start[1] else "."))
         if level == "mbf_top":
             lines += [
@@ -297,7 +310,8 @@ def main():
     parser.add_argument("--release", required=True, help="the release that the package holds, such as 1.1")
     parser.add_argument("--flow", required=True, help="the layout's work folder, with results and logs")
     parser.add_argument("--top-variant", default="base",
-                        help=f"the top's flow variant: base or an ECO ({', '.join(ECOS)}); the tile's is base")
+                        help=f"the top's flow variant: base, an ECO or the top over the low-power tile ({', '.join(ECOS)})")
+    parser.add_argument("--tile-variant", default="base", help=f"the tile's flow variant: base or {', '.join(TILES)}")
     parser.add_argument("--timing", action="store_true",
                         help="the package also holds each level's netlist with supplies and its SDF")
     parser.add_argument("--signoff", help="the folder of the sign-off runs, with RUN/report.json")
@@ -306,9 +320,11 @@ def main():
     args = parser.parse_args()
     if args.top_variant != "base" and args.top_variant not in ECOS:
         fail(f"{args.top_variant}: neither base nor a known ECO of the top")
+    if args.tile_variant != "base" and args.tile_variant not in TILES:
+        fail(f"{args.tile_variant}: neither base nor a known variant of the tile")
 
     flow = os.path.abspath(args.flow)
-    variants = {"mbf_tile": "base", "mbf_top": args.top_variant}
+    variants = {"mbf_tile": args.tile_variant, "mbf_top": args.top_variant}
     runs = {"mbf_tile": args.tile_run, "mbf_top": args.top_run}
     commit = git("describe", "--always", "--dirty")
     reports = read_signoff(args.signoff, runs)
