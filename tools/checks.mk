@@ -409,6 +409,15 @@ supply_case = $(PYTHON) $(SCRIPTS)/check_supply.py $(SUPPLY_CASES)/$(1).v $(SUPP
 CASE_DIR := $(CHECK_DIR)/cases
 CASE_RTL = $(subst rtl/mbf_out_queue.sv,tests/cases/checks/out_queue_held_no_reset.sv,$(TOP_RTL))
 
+# the power breakdown of a tile's sign-off run, which fails with exit 1 and
+# its own message on each bad table and on a missing netlist
+POWER_CASES := $(CHECKS_ROOT)/tests/cases/power_breakdown
+power_case = $(PYTHON) $(SCRIPTS)/power_breakdown.py --instances $(POWER_CASES)/$(1).tsv \
+	--netlist $(POWER_CASES)/$(2) --liberty $(call cell_lib,typ) \
+	--out-json $(CASE_DIR)/power_$(1).json --out-rst $(CASE_DIR)/power_$(1).rst
+power_fails = $(call power_case,$(1),$(2)) 2> $(CASE_DIR)/power_$(1).err; \
+	test $$? -eq 1 && grep -q '$(3)' $(CASE_DIR)/power_$(1).err
+
 .PHONY: checks-cases
 checks-cases:
 	@mkdir -p $(CASE_DIR)
@@ -437,6 +446,12 @@ checks-cases:
 	! $(PYTHON) $(SCRIPTS)/check_sdf.py $(SDF_CASES)/tile_setup_moved.log=$(SDF_CASES)/tile_report.json \
 		$(VIEW_TOLERANCE) --summary $(CASE_DIR)/sdf_setup_moved.json
 	! $(MAKE) --no-print-directory -f Makefile ci-tools EQCHECK=$(CASE_DIR)/no-such-tool
+	$(call power_case,good,tile_small.v)
+	$(call power_fails,missing_column,tile_small.v,missing column leakage_w)
+	$(call power_fails,not_in_netlist,tile_small.v,is not in the netlist)
+	$(call power_fails,bad_number,tile_small.v,could not convert)
+	$(call power_fails,parts_off,tile_small.v,not the sum of its parts)
+	$(call power_fails,good,no_such.v,no such file)
 	@echo "every check failed on its bad input"
 
 FORCE:
