@@ -472,3 +472,16 @@ signoff-lp: layout-lp
 	wait $$side || status=1; \
 	tail -n 3 $(LP_DIR)/antenna.log; \
 	exit $$status
+
+# The tile's power by cell group and unit, from the power check of a tile's
+# sign-off run (POWER_RUN) and the final netlist of its layout (POWER_FINAL)
+POWER_RUN ?= build/signoff/mbf_tile_lp
+POWER_FINAL ?= $(LP_TILE_FINAL)
+POWER_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+
+.PHONY: power-breakdown
+power-breakdown:
+	mkdir -p build/breakdown
+	$(PYTHON) scripts/power_breakdown.py --instances $(POWER_RUN)/power/instances.tsv --netlist $(POWER_FINAL)/6_final.v \
+		--liberty $(POWER_LIBERTY) --out-json build/breakdown/$(notdir $(POWER_RUN)).json \
+		--out-rst build/breakdown/$(notdir $(POWER_RUN)).rst
