@@ -111,3 +111,75 @@ Each held for the plan, and the specification now settles it as follows.
      - An asynchronously asserted reset could clear the request, address and data of a coefficient write between ``clk`` edges, while the memory's enable register still captured 1. The macro would then write a mixture of old and cleared bits to a wrong word, and RTL simulation cannot show it.
      - No register on the coefficient memory's input path has an asynchronous reset. The request and enable registers are cleared synchronously from a reset registered on their clock, the address and data registers have no reset, and the memory's clock gate is open while its enable is set. A write in progress at either reset lands whole on its word or not at all.
      - ``+test=coef_reset`` for the contents after both resets, and ``scripts/coef_input_resets.tcl`` in CI for the structure on the top's netlist (52 registers, none with an asynchronous reset).
+
+Review of the low-power tile
+----------------------------
+
+The delay-state change of release 1.3 was read by a reviewer who had no part in it and got only the requirements and the specification's data flow, number formats, patch tile and low-power tile sections.
+The review worked loads, steps, resets, scan and the hold at zero through the change cycle by cycle.
+The specification now settles each case as follows, and runs are named as in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - L1
+     - medium
+     - The section gave the a registers' lower clock gate only the load of its lane as enable. In scan shift that enable decodes shifting data, so the 512 a registers would miss shift edges and break their chains.
+     - Every clock gate of the tile, the lower ones too, takes the scan enable as its test enable (``sg13g2_slgcp_1`` behind ``mbf_clock_gate``). The specification says so.
+     - scan shift through every chain of both tiles and the top on the low-power pair (``make signoff-lp``)
+   * - L2
+     - medium
+     - The lower gate adds a stage to the a registers' clock, so either the tile's insertion delay grows and the top of release 1.2 must be timed again with the new views, or the a registers capture late and lose hold.
+     - The tree builder balances the new gates with the rest. The top over the new tile is judged again with the new views, and flat across both levels.
+     - sign-off of ``mbf_tile_lp`` (hold +0.078 ns fast) and ``mbf_top_lp``, and the flat timing and clock checks on the pair
+   * - L3
+     - medium
+     - The hold at zero needs a gate on each of 1,568 d and v inputs and 32 more clock gates, about 15,000 um2 in an outline that cannot grow, which takes utilization to about 54%.
+     - Measured 11,700 um2 more cells and 53.4% utilization, inside the project's band of 50% to 54%, with no router violation. The README states the figure.
+     - ``route-tile-lp-1``, the utilization check on the pair
+   * - L4
+     - medium
+     - Bits that are equal in every group, such as the sign bits of v, never changed before, and the hold at zero makes them toggle twice a write whenever they are one. With a small negative v in every group of a lane, the hold on v could cost more than it saves.
+     - The sign-off power check on the workload measures the hold at 1.645 mW saved net (9.466 mW with it, 11.110 mW without). A hold on the low-order bits alone might save more, and is not tried.
+     - ``route-tile-lp-1`` and its scratch run of the first measure alone
+   * - L5
+     - low
+     - The section did not say what drives the a registers. On the shared write path their inputs would still change every cycle.
+     - They take the load data, which changes only during setup (0.34 input changes a microsecond on the workload). The specification says so.
+     - power check of ``mbf_tile_lp``
+   * - L6
+     - low
+     - The a registers save power only in steps, so the idle-to-workload ratio rises.
+     - The idle-power check judges the ratio on the pair.
+     - idle-power check on the low-power pair
+   * - L7
+     - low
+     - With registers matched by name, a combinational proof of the a registers against release 1.0 meets states that only the RTL's assertions exclude.
+     - Sign-off proves the new netlist against the new RTL. The new RTL is not proved against release 1.0's. The locked bench, which checks every port against the reference model in every cycle, judges the change, as do its mutants.
+     - sign-off bench, coverage and mutants of ``mbf_tile_lp`` and ``mbf_top_lp``
+   * - L8
+     - low
+     - If release 1.0 reset the delay state, the a registers would hold old values after a core reset where release 1.0 held zero.
+     - The delay state has no reset in either release, and setup loads every element-sub-beam before its first step. The specification says so.
+     - ``+test=core_reset``, ``+test=config_mid_frame``
+   * - L9
+     - low
+     - The scan chains of a tile laid out again are stitched in a new order, so the scan outputs in shift differ from release 1.0's.
+     - The claim of equal behaviour is for functional mode. The integration guide states that the chip's scan patterns must be generated again.
+     - scan shift through every chain on the pair
+   * - L10
+     - low
+     - Behaviour is claimed as release 1.0's, the RTL is release 1.1's and the top is release 1.2's, and the sign-off name differs from the module name.
+     - Release 1.1 changes only the register interface, so its tile is release 1.0's. The module and macro stay ``mbf_tile`` and only the sign-off configuration is named ``mbf_tile_lp``.
+     - the lock and design checks of ``mbf_tile_lp``
+   * - L11 to L17
+     - none
+     - Loads of each lane of a group, loads of several groups in a row, the last load before the first step, a step with a negative a, the hold in the written cycle and the others, the lower gate's enable and glitches, and a core reset in mid-emission with a load in the first cycle after it all held.
+     - None needed. The hold acts on the write path's output, which the review found necessary for a negative a.
+     - ``+test=max_delay``, ``+test=core_reset``, ``+test=back_to_back``, ``+test=workload``

@@ -10,8 +10,9 @@ One hardened tile is placed four times at the top.
 
 The ports, the register map and the outcome of requests that meet on one resource are given in the Timisoara-MBF interface.
 
-This specification describes release 1.1, which adds the ``WORDS_DROPPED`` register to release 1.0.
-Release 1.1 is made as an ECO on the signed-off layout of release 1.0, whose RTL stays frozen. The change is held as a patch, as set out under ECO 1.
+This specification describes release 1.3.
+Release 1.1 adds the ``WORDS_DROPPED`` register to release 1.0, as an ECO on the signed-off layout of release 1.0, whose RTL stays frozen. The change is held as a patch, as set out under ECO 1.
+Release 1.2 widens the top's antenna margin in metal alone (ECO 2), and release 1.3 places a low-power tile under the top of release 1.2 (Low-power tile).
 
 Levels and names
 ----------------
@@ -594,17 +595,21 @@ Gates inside the tile are left as they are, because the tile is release 1.0's.
 Low-power tile
 --------------
 
-Release 1.3 replaces the tile with ``mbf_tile_lp``, a derivative that draws less power and keeps the macro name ``mbf_tile``.
-Its ports, their timing budgets and their behaviour in every cycle are those of release 1.0's tile, so the top of release 1.2 takes it without change to its netlist or layout.
-Its RTL is release 1.1's with the files in rtl_lp/ in place of those of the same name.
+Release 1.3 replaces the tile with a derivative that draws less power.
+Its sign-off name is ``mbf_tile_lp``, and its module and macro keep the name ``mbf_tile``, so the top's netlist does not change.
+In functional mode its ports, their timing budgets and their values in every cycle are those of release 1.0's tile, and the top of release 1.2 takes it without change to its netlist or layout.
+Its RTL is release 1.1's, whose tile is release 1.0's, with the files in rtl_lp/ in place of those of the same name.
 
 The delay state keeps its eight groups of four element-sub-beams and its one write path per lane, which loads and steps share.
 Two things change inside it.
 
-* The second-order step a of each element-sub-beam is held in a register of its own, clocked only by a load of that element-sub-beam.
-  Its clock gate hangs below the group's gate and is enabled by a load of its lane, so a step no longer rewrites a.
-  The write path reads a from these registers through the same group select as d and v.
+* The second-order step a of each element-sub-beam is held in a register of its own, which takes the load data and is clocked only by a load of that element-sub-beam.
+  Its clock gate hangs below the group's gate and is enabled by a load of its lane.
+  Like every clock gate it takes the scan enable as its test enable, so scan shift clocks the a registers as it clocks all others.
+  A step no longer rewrites a, and the write path reads a from these registers through the same group select as d and v.
 * The value that the write path offers to a group's d and v registers is held at zero in every cycle in which the group is not written.
   The write path changes every cycle, because it serves a different group in each cycle, and a register's data input that changes under a closed clock gate costs nearly as much as a clock edge.
 
-The contents of every delay-state register are the same as in release 1.0's tile in every cycle, so the read indices, fractions and range flags are too.
+The delay-state registers have no reset, as in release 1.0, and setup loads d, v and a of every element-sub-beam before the first step.
+The contents of every delay-state register are the same as in release 1.0's tile in every cycle after its first load, so the read indices, fractions and range flags are too.
+The scan chains of the tile are stitched again by location, so their order differs from release 1.0's, and the chip's scan patterns must be generated again.

@@ -262,3 +262,54 @@ Recovery on every path with slack would size down the cells that repair enlarged
 2.843 mW, most of it switching in the wires. Predicted saving 0.1 mW.
 
 Both are trials on ``route-tile-lp-1`` in a scratch layout, measured by the same power check.
+
+.. list-table:: The two trials on ``route-tile-lp-1`` (scratch layouts, sign-off power check)
+   :header-rows: 1
+
+   * - trial
+     - power (mW)
+     - clock tree (mW)
+     - combinational (mW)
+     - setup slow (ns)
+     - hold fast (ns)
+     - predicted saving
+     - measured saving
+   * - ``route-tile-lp-1``
+     - 9.466
+     - 1.620
+     - 2.843
+     - +1.635
+     - +0.078
+     -
+     -
+   * - clock tree of ``sg13g2_buf_2`` and ``sg13g2_buf_4``
+     - 9.295
+     - 1.454
+     - 2.837
+     - +1.597
+     - +0.059
+     - 0.3 mW
+     - 0.171 mW
+   * - power recovery on all paths after global routing
+     - 9.423
+     - 1.619
+     - 2.801
+     - +1.173
+     - +0.077
+     - 0.1 mW
+     - 0.042 mW
+
+The smaller clock buffers save 0.17 mW, 1.8% of the tile, and less than predicted, because the tree's switching
+power in the wires and registers' clock pins stays. The flow's own power recovery could not run, since its step
+reports power without naming a corner and stops (STA-0103) when two corners are loaded, so the trial ran
+``repair_timing -recover_power 100`` in a hook after global routing. It resized few cells and gave 0.04 mW for
+0.46 ns of setup slack. Neither is taken into release 1.3. The tile already meets its target by 1.18 mW, and the
+smaller tree would move the tile's clock insertion, which the top of release 1.2 was closed against, for a saving
+that the top's power goal does not need.
+
+What failed or was not run
+--------------------------
+
+The new RTL is proved equal to its netlist by sign-off, but not proved equal to release 1.0's RTL. The locked bench,
+its coverage and its mutants judge the change against the reference model. The register file's circular write is
+predicted, not tried.
