@@ -302,8 +302,8 @@ Both are trials on ``route-tile-lp-1`` in a scratch layout, measured by the same
 The smaller clock buffers save 0.17 mW, 1.8% of the tile, and less than predicted, because the tree's switching
 power in the wires and registers' clock pins stays. The flow's own power recovery could not run, since its step
 reports power without naming a corner and stops when two corners are loaded, so the trial ran
-``repair_timing -recover_power 100`` in a hook after global routing. It resized few cells and gave 0.04 mW for
-0.46 ns of setup slack. Neither is taken into release 1.3. The tile already meets its target by 1.18 mW, and the
+``repair_timing -recover_power 100`` in a hook after global routing. It removed 406 buffers, added 115 and resized 858
+cells, 488 of them down, and gave 0.04 mW for 0.46 ns of setup slack. Neither is taken into release 1.3. The tile already meets its target by 1.18 mW, and the
 smaller tree would move the tile's clock insertion, which the top of release 1.2 was closed against, for a saving
 that the top's power goal does not need.
 
