@@ -12,8 +12,9 @@ CI_PNR    = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) PNR_WO
 ci-docs: docs
 
 .PHONY: ci ci-tools ci-docs ci-model ci-bench ci-place ci-placed-checks ci-floorplan ci-eqcheck ci-views ci-early ci-coef-resets
+.PHONY: ci-lp
 
-ci: ci-tools ci-docs ci-model ci-bench ci-place ci-placed-checks ci-floorplan ci-eqcheck ci-views ci-early ci-coef-resets
+ci: ci-tools ci-docs ci-model ci-bench ci-place ci-placed-checks ci-floorplan ci-eqcheck ci-views ci-early ci-coef-resets ci-lp
 	@echo "CI PASS"
 
 # the flow's own tools, besides sign-off and openroad, which .ci/run looks for
@@ -91,3 +92,41 @@ ci-coef-resets: ci-views
 	NETLIST=$(COEF_NETLIST) TILE_VIEWS=$(CI_TILE) $(LAYPNR) -exit scripts/coef_input_resets.tcl \
 		> $(CI_WORK)/coef_input_resets.log 2>&1 || { tail -5 $(CI_WORK)/coef_input_resets.log; false; }
 	tail -1 $(CI_WORK)/coef_input_resets.log
+
+# Release 1.3: lock, design and bench of the low-power tile with its coverage and
+# mutants, and of the top over it, whose function is release 1.1's; the low-power
+# tile through placement on release 1.0's floorplan, and the early runs of both
+CI_LP_TILE := $(CI_FLOW)/results/ihp-sg13g2/mbf_tile/lp
+
+.PHONY: ci-bench-lp-tile ci-bench-lp-top ci-place-lp ci-view-lp ci-early-lp
+ci-lp: ci-bench-lp-tile ci-bench-lp-top ci-early-lp
+
+ci-bench-lp-tile:
+	$(SIGNOFF) run signoff/mbf_tile_lp.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) \
+		--out $(CI_WORK)/bench_tile_lp
+
+ci-bench-lp-top: eco1-source
+	$(SIGNOFF) run signoff/mbf_top_lp.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI_WORK)/bench_top_lp
+
+ci-place-lp: ci-place lp-synth
+	$(CI_PNR) lp-place
+	rm -f $(CI_LP_TILE)/3_place.odb.def
+	$(CI_PNR) ci-lp-def
+	grep -v set_driving_cell $(CI_LP_TILE)/3_place.sdc > $(CI_LP_TILE)/3_place_views.sdc
+	for corner in slow typ fast; do \
+		$(CI_PNR) ci-view-lp VIEW_CORNER=$$corner || exit 1; \
+	done
+
+.PHONY: ci-lp-def
+ci-lp-def:
+	$(lp_stage) 3_place.odb.def
+
+ci-view-lp:
+	$(lp_stage) run RUN_SCRIPT=$(PNR_ROOT)/flow/write_views.tcl \
+		RUN_LOG_NAME_STEM=3_9_views_$(VIEW_CORNER) VIEW_CORNER=$(VIEW_CORNER) VIEW_SOURCE=3_place \
+		VIEW_SDC=$(LP_RESULTS)/3_place_views.sdc
+
+ci-early-lp: ci-place-lp eco1-synth
+	$(SIGNOFF) run signoff/mbf_tile_lp.toml --early $(CI_LP_TILE)/3_place.odb.def -j $(CI_JOBS) --out $(CI_WORK)/early_tile_lp
+	$(SIGNOFF) run signoff/mbf_top_lp.toml --early build/eco1/synth/mbf_top/synth.v -D tile=$(CI_LP_TILE) -j $(CI_JOBS) \
+		--out $(CI_WORK)/early_top_lp
