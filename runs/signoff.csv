@@ -16,6 +16,23 @@ mbf_tile,setup_slack_ns,1.82514
 mbf_tile,synth_cells,12986
 mbf_tile,timed_endpoints,17764
 mbf_tile,wire_length_um,882243
+mbf_tile_lp,bench_cycles_per_sample_period,8
+mbf_tile_lp,bench_idle_end_ns,89147.5
+mbf_tile_lp,bench_idle_start_ns,12121.7
+mbf_tile_lp,bench_workload_end_ns,383128
+mbf_tile_lp,bench_workload_start_ns,65302.3
+mbf_tile_lp,cell_area_um2,409851
+mbf_tile_lp,core_area_um2,767375
+mbf_tile_lp,die_area_um2,805358
+mbf_tile_lp,excepted_endpoints,0
+mbf_tile_lp,exceptions,2
+mbf_tile_lp,hold_slack_ns,0.077518
+mbf_tile_lp,period_ns,9.615
+mbf_tile_lp,power_mw,9.46569
+mbf_tile_lp,setup_slack_ns,1.63517
+mbf_tile_lp,synth_cells,14458
+mbf_tile_lp,timed_endpoints,17828
+mbf_tile_lp,wire_length_um,964464
 mbf_top,bench_cycles_per_sample_period,8
 mbf_top,bench_idle_end_ns,88916.7
 mbf_top,bench_idle_start_ns,11890.9
@@ -70,3 +87,21 @@ mbf_top_eco2,setup_slack_ns,0.292936
 mbf_top_eco2,synth_cells,14624
 mbf_top_eco2,timed_endpoints,20157
 mbf_top_eco2,wire_length_um,2.6375e+06
+mbf_top_lp,bench_cycles_per_sample_period,8
+mbf_top_lp,bench_idle_end_ns,89147.5
+mbf_top_lp,bench_idle_start_ns,12121.7
+mbf_top_lp,bench_workload_end_ns,383128
+mbf_top_lp,bench_workload_start_ns,65302.3
+mbf_top_lp,cell_area_um2,413444
+mbf_top_lp,core_area_um2,1.15198e+07
+mbf_top_lp,die_area_um2,1.18366e+07
+mbf_top_lp,excepted_endpoints,22
+mbf_top_lp,exceptions,6
+mbf_top_lp,hold_slack_ns,0.067087
+mbf_top_lp,max_delays_ns,9.615
+mbf_top_lp,period_ns,9.615
+mbf_top_lp,power_mw,55.1893
+mbf_top_lp,setup_slack_ns,0.053952
+mbf_top_lp,synth_cells,14624
+mbf_top_lp,timed_endpoints,20157
+mbf_top_lp,wire_length_um,2.6375e+06
