@@ -436,7 +436,7 @@ LP_DIR := build/lp
 
 layout-lp: layout-eco2
 	$(MAKE) lp-synth
-	$(MAKE) lp-handoff lptop-handoff
+	$(MAKE) lp-handoff lptop-final lptop-handoff
 
 # views of the pair. The top's LEF holds release 1.2's lines in another
 # order, because its layout is read again from the DEF.
