@@ -48,3 +48,11 @@ route-top-9,mbf_top,14514,5_1_grt,-0.110,-0.470,not read,14,not run,not read,"14
 route-top-9,mbf_top,14514,6_final,0.240,0.000,0.072,14,0,6008871,"ECO from hold +0.019: 11 ends under 35 ps, 146 hold buffers, 272 nets routed again"
 eco1-top-1,mbf_top,14624,6_final,0.209,0.000,0.070,not read,0,6012159,"ECO 1 on route-top-9: 36 registers' cones in (723 cells added, 465 removed, none resized or moved), 1,346 nets routed again"
 eco2-top-1,mbf_top,14624,6_final,0.224,0.000,0.072,not read,0,6012159,"ECO 2 on eco1-top-1: bridges on the 49 nets of the gates at 0.9 of the antenna limits or more, no cell changed, base layers equal"
+route-tile-lp-1,mbf_tile,14458,3_place,1.540,0.000,not read,0,not run,not read,"low-power tile: a registers apart, write path held at zero on groups not written; release 1.0's floorplan"
+route-tile-lp-1,mbf_tile,14458,5_1_grt,not read,not read,not read,3,not run,not read,"antenna repairs 10% below the limits after global routing"
+route-tile-lp-1,mbf_tile,14458,6_final,1.705,0.000,0.077,3,0,409851,"ECO stage found nothing to mend; sign-off 9.466 mW against 12.525 mW for route-tile-3"
+lp-top-1,mbf_top,14624,6_final,0.054,0.000,0.067,not read,0,6012159,"eco2-top-1 read again from its DEF over route-tile-lp-1's views; timing and power (55.19 mW) from sign-off, worst setup at the tiles' rst_n"
+route-tile-lp-2,mbf_tile,14458,3_place,0.940,0.000,not read,0,not run,not read,"route-tile-lp-1 with rst_n arriving at 7.2 ns in the layout's constraints, as the top delivers it"
+route-tile-lp-2,mbf_tile,14458,5_1_grt,not read,not read,not read,4,not run,not read,"antenna repairs 10% below the limits after global routing"
+route-tile-lp-2,mbf_tile,14458,6_final,1.223,0.000,0.049,4,0,409042,"ECO stage found nothing to mend; sign-off 9.474 mW, setup +1.422 ns at the reset path, hold +0.054 ns"
+lp-top-2,mbf_top,14624,6_final,0.293,0.000,0.067,not read,0,6012159,"eco2-top-1 read again from its DEF over route-tile-lp-2's views; timing and power (55.23 mW) from sign-off"

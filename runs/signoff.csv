@@ -21,18 +21,18 @@ mbf_tile_lp,bench_idle_end_ns,89147.5
 mbf_tile_lp,bench_idle_start_ns,12121.7
 mbf_tile_lp,bench_workload_end_ns,383128
 mbf_tile_lp,bench_workload_start_ns,65302.3
-mbf_tile_lp,cell_area_um2,409851
+mbf_tile_lp,cell_area_um2,409042
 mbf_tile_lp,core_area_um2,767375
 mbf_tile_lp,die_area_um2,805358
 mbf_tile_lp,excepted_endpoints,0
 mbf_tile_lp,exceptions,2
-mbf_tile_lp,hold_slack_ns,0.077518
+mbf_tile_lp,hold_slack_ns,0.054018
 mbf_tile_lp,period_ns,9.615
-mbf_tile_lp,power_mw,9.46569
-mbf_tile_lp,setup_slack_ns,1.63517
+mbf_tile_lp,power_mw,9.47365
+mbf_tile_lp,setup_slack_ns,1.4217
 mbf_tile_lp,synth_cells,14458
 mbf_tile_lp,timed_endpoints,17828
-mbf_tile_lp,wire_length_um,964464
+mbf_tile_lp,wire_length_um,965138
 mbf_top,bench_cycles_per_sample_period,8
 mbf_top,bench_idle_end_ns,88916.7
 mbf_top,bench_idle_start_ns,11890.9
@@ -100,8 +100,8 @@ mbf_top_lp,exceptions,6
 mbf_top_lp,hold_slack_ns,0.067087
 mbf_top_lp,max_delays_ns,9.615
 mbf_top_lp,period_ns,9.615
-mbf_top_lp,power_mw,55.1893
-mbf_top_lp,setup_slack_ns,0.053952
+mbf_top_lp,power_mw,55.23
+mbf_top_lp,setup_slack_ns,0.292936
 mbf_top_lp,synth_cells,14624
 mbf_top_lp,timed_endpoints,20157
 mbf_top_lp,wire_length_um,2.6375e+06
