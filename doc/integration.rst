@@ -6,14 +6,69 @@ It holds four placements of the hardened patch tile ``mbf_tile``, eight compound
 It runs on one core clock of 104 MHz, and its AXI4-Lite register port runs on a clock divided from it.
 The ports, registers and their behaviour are given in the Timisoara-MBF interface, and the rules of operation in the Timisoara-MBF specification.
 
-This guide describes release 1.2, whose top is release 1.1's with ECO 2, and whose tile is release 1.0's.
-Releases 1.1 and 1.2 change the top as the sections Release 1.1 and Release 1.2 below set out, and the rest of this guide holds for all three releases.
-Figures of the top below those sections are release 1.0's, because the ECOs move them only slightly, and the sections give the later releases' where they differ.
+This guide describes release 1.3, whose tile is the low-power tile and whose top is release 1.2's, which is release 1.1's with ECO 2.
+Releases 1.1 to 1.3 change the block as the sections Release 1.1 to Release 1.3 below set out, and the rest of this guide holds for all four releases.
+Figures below those sections are release 1.0's where the later releases move them only slightly, and the sections give the later releases' where they differ.
 
 Layout figures come from the final layouts of runs ``route-tile-3`` and ``route-top-9``.
 Sign-off figures come from the release runs of ``route-tile-3`` and ``route-top-9``, the whole sign-off runs of those layouts at the release bars, recorded in Sign-off of the routed levels.
 Every check of those runs passed but the top's comparison with the committed record of its main figures, which the new layout had moved and which was renewed after the runs.
 The project's own figures come from the project's checks on ``route-tile-3`` and ``route-top-9``, recorded in Project checks on the final layouts.
+
+Release 1.3
+-----------
+
+Release 1.3 is a drop-in: it replaces the tile with a low-power tile of the same macro name, ``mbf_tile``, and the same outline, pins, pin order, supplies and port timing budgets, and it keeps the top of release 1.2, its netlist, cells and wires.
+In functional mode the tile behaves at its ports in every cycle as release 1.0's tile does, so the block behaves at its ports as release 1.2 does.
+Inside, the tile's delay state holds each element's second-order step apart and keeps its shared write path off the registers that are not written, as the specification's Low-power tile section sets out.
+Replace every view of both levels, with the GDS, netlists, SPEF and SDF.
+
+The tile's views, SPEF and SDF, and the top's, come from an extraction of the final DEF that equals sign-off's.
+The views of releases 1.0 to 1.2 came from the layout tool's own extraction, which held 3.7% more wire capacitance.
+The tile's scan chains keep their lengths (2,203 and 2,202 flops) but are stitched in a new order, so the chip's scan patterns must be made again for the new tile.
+The top's LEF holds release 1.2's lines in another order, because the top was read again from its DEF.
+
+.. list-table:: Figures that change, release 1.2 (``route-tile-3``, ``eco2-top-1``) and release 1.3 (``route-tile-lp-2``, ``lp-top-2``)
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - release 1.3
+   * - tile power on the workload, typical corner
+     - 12.53 mW
+     - 9.47 mW
+   * - top power on the workload, typical corner, four tiles included
+     - 67.47 mW
+     - 55.23 mW
+   * - idle power ratio (estimate)
+     - 6.18%
+     - 7.12%
+   * - tile utilization and cell area
+     - 51.9%, 398,154 um2
+     - 53.3%, 409,042 um2
+   * - tile setup slack, slow corner
+     - +1.825 ns
+     - +1.422 ns
+   * - tile hold slack, fast corner
+     - +0.050 ns
+     - +0.054 ns
+   * - tile clock insertion, mean at the registers, slow and fast
+     - 1.551 ns, 0.648 ns
+     - 1.611 ns, 0.673 ns
+   * - ``rst_n`` setup in the tile's slow view
+     - 0.684 ns
+     - -0.783 ns
+   * - top setup slack, slow corner, and flat setup
+     - +0.293 ns, +0.291 ns
+     - +0.293 ns, +0.291 ns
+   * - top hold slack, fast corner, func and shift, and flat hold
+     - +0.067 ns, +0.067 ns
+     - +0.067 ns, +0.054 ns inside a tile
+   * - gates at 0.9 of an antenna limit or more, stricter check, whole block
+     - 3 in the tile, up to 188.3
+     - none
+
+The release 1.3 figures come from the sign-off runs of the two levels and the project's checks on them, and the tile's insertion delays from ``check-clocks``.
 
 Release 1.2
 -----------
@@ -97,9 +152,9 @@ The release 1.1 figures come from the ECO's whole sign-off run and from the proj
 Package
 -------
 
-``make handoff`` collects the package of release 1.2 in ``build/handoff/release-1.2``, one folder for each level, with ``MANIFEST.rst`` and ``MANIFEST.csv`` beside them.
+``make handoff`` collects the package of release 1.3 in ``build/handoff/release-1.3``, one folder for each level, with ``MANIFEST.rst`` and ``MANIFEST.csv`` beside them.
 It holds the files below and the views of Netlists with supplies and SDF.
-``make handoff-1.1`` and ``make handoff-1.0`` collect the packages of the earlier releases, without those views, in ``build/handoff/release-1.1`` and ``build/handoff/release-1.0``.
+``make handoff-1.2`` collects release 1.2's package with the same views, and ``make handoff-1.1`` and ``make handoff-1.0`` the packages of the earlier releases without them, each in ``build/handoff/release-N``.
 The manifest gives each file's contents, size and SHA-256, the commit of the checkout and the layout session that wrote the file.
 It also says whether each file is the one that the sign-off runs recorded as their input.
 The target fails when a file is missing, empty, of the wrong kind or not the same as its source.
@@ -159,7 +214,8 @@ Each level's sign-off run holds them equal to the files that its layout has just
 The Liberty views were written from the layout's own constraints, in which ``scan_en`` and ``test_mode`` are free.
 One view for each corner therefore serves both modes, and the chip's constraints choose the mode by case analysis.
 Each corner's view comes from that corner's own extraction of the routed layout, made with the kit's rules and via resistances.
-That extraction holds 3.7% more wire capacitance than sign-off's in the tile, so the views are slightly pessimistic on long paths (Known limits).
+In release 1.3 that extraction is made from the final DEF as sign-off makes it, and its SPEF equals sign-off's.
+In releases 1.0 to 1.2 the layout tool's own extraction was used, which holds 3.7% more wire capacitance than sign-off's in the tile, so those views are slightly pessimistic on long paths (Known limits).
 The views carry the block's clock tree as clock-tree path arcs, so the chip adds no latency of its own at the block's clock pin.
 The project's views check compares every port arc of the slow and fast views with the final netlist timed on its SPEF, at two sets of input slopes and output loads, and allows 5 ps plus 2% of the netlist's figure.
 The largest difference is 9.8 ps of 21.4 ps allowed in the tile, on the setup of ``coef_apod[1]``, and 39.7 ps of 45.7 ps in the top, on the hold of ``s_axi_wvalid``, both at the slow corner (``check-views``, the project's checks on ``route-tile-3`` and ``route-top-9``).
@@ -214,6 +270,7 @@ Checks
 
 ``make handoff-checks`` compares each netlist with supplies with the final netlist and with the LEF of every cell, memory and tile, and times each level's final netlist on each SDF in both modes.
 Every supply pin was connected to the net of its kind, and no connection but the supplies differs from the final netlist.
+The figures below are those of release 1.3's package, and release 1.2's are in the release notes.
 
 .. list-table:: Netlists with supplies (``check-supply``)
    :header-rows: 1
@@ -223,18 +280,17 @@ Every supply pin was connected to the net of its kind, and no connection but the
      - supply pins connected
      - not connected
    * - ``mbf_tile``
-     - 16,172 cells
-     - 32,344
+     - 17,649 cells
+     - 35,298
      - 0
    * - ``mbf_top``
      - 23,846 cells, 9 memories, 4 tiles
      - 47,692 on cells, 27 on memories, 8 on tiles
      - 0
 
-Every delay arc and timing check of each level was annotated from the SDF at every corner: 118,602 arcs and 44,175 checks in the tile, 132,469 arcs and 42,313 checks in the top.
-Timed on the SDF, each level gives the same worst slacks as the same netlist timed on the SPEF of the package, within 0.3 ps at the slow corner.
-The check also holds the worst slacks within 5 ps plus 2% of the figures of the sign-off runs, the tolerance of the views check.
-Hold meets that at every corner, and setup misses it in five runs.
+Every delay arc and timing check of each level was annotated from the SDF at every corner: 124,121 arcs and 44,335 checks in the tile, 132,469 arcs and 42,313 checks in the top.
+The check holds the worst slacks within 5 ps plus 2% of the figures of the sign-off runs, the tolerance of the views check.
+The tile meets it in all six runs, within 0.7 ps at the slow corner, and the top in five of six.
 
 .. list-table:: Worst slack on the SDF against sign-off (``check-sdf``), in ns
    :header-rows: 1
@@ -249,64 +305,63 @@ Hold meets that at every corner, and setup misses it in five runs.
    * - ``mbf_tile``
      - func
      - slow
-     - 1.7474
-     - 1.8251
-     - 0.2089
-     - 0.2084
+     - 1.4213
+     - 1.4217
+     - 0.2271
+     - 0.2276
    * - ``mbf_tile``
      - func
      - typical
-     - 3.5844
-     - 3.6526
-     - 0.1065
-     - 0.1107
+     - 3.6660
+     - 3.7356
+     - 0.1186
+     - 0.1186
    * - ``mbf_tile``
      - func
      - fast
-     - 3.9429
-     - 3.9910
-     - 0.0445
-     - 0.0503
+     - 3.9964
+     - 4.0475
+     - 0.0541
+     - 0.0540
    * - ``mbf_tile``
      - shift
      - slow
-     - 25.5989
-     - 25.6331
-     - 0.2089
-     - 0.2084
+     - 25.6677
+     - 25.6697
+     - 0.2271
+     - 0.2277
    * - ``mbf_top``
      - func
      - slow
-     - 0.2666
+     - 0.2904
      - 0.2929
-     - 0.2354
+     - 0.2266
      - 0.2265
    * - ``mbf_top``
      - func
      - typical
-     - 0.8370
+     - 0.8566
      - 0.8961
-     - 0.1314
+     - 0.1263
      - 0.1262
    * - ``mbf_top``
      - func
      - fast
-     - 1.1108
+     - 1.1349
      - 1.1545
-     - 0.0697
+     - 0.0672
      - 0.0671
    * - ``mbf_top``
      - shift
      - slow
-     - 14.5010
+     - 14.5394
      - 14.8327
-     - 0.2354
+     - 0.2266
      - 0.2265
 
-Setup falls outside the tolerance in the tile's func mode at the slow corner (77.7 ps against 41.5 ps allowed) and in the top's func mode at all three corners and its shift mode at the slow corner.
-The SDF is not the cause, because the SPEF of the package gives the same slacks.
-The layout's extraction of the tile, which the views, the SPEF and the SDF come from, holds 3.7% more wire capacitance than sign-off's extraction of the same layout, and the tile's netlist timed on sign-off's SPEF gives a setup slack of 1.8243 ns at the slow corner against sign-off's 1.8251 ns.
-The SDF, the SPEF and the Liberty views of the package are therefore slightly pessimistic against sign-off on long paths.
+The top's func mode at the typical corner misses by 39.5 ps, on the output ``s_axi_awready`` of the register port, whose budget stands against the ``reg_clk`` pin of a register.
+The timer of the check, the layout tool's, gives that pin 1.7901 ns of clock latency from the SDF, where OpenSTA gives 1.8379 ns from the same netlist, SDF and SDC, and a worst slack of +0.9044 ns, as sign-off's +0.8961 ns and OpenSTA's +0.9043 ns from the SPEF.
+The difference therefore lies in how the check's timer carries the divided clock's latency through its clock gate, and not in the SDF.
 
 ``make handoff-sim`` runs one test of the bench, the short ``idle`` unless ``SDF_SIM_TEST`` names another, on the simulation netlists of the top and its tiles with the SDF of the slow and of the fast corner.
 A run passes when the bench passes, each SDF matches all its cells, and no timing check is violated after the release of the bench's start-up reset.
