@@ -642,6 +642,11 @@ the antenna check on its own.
      - a short SDF file whose ``VERSION`` entry names the layout tool, run once by hand through the same two
        commands, not kept as a case
      - the name is found after the ``VENDOR`` and ``PROGRAM`` entries are dropped, and the step fails
+   * - power breakdown (``scripts/power_breakdown.py``)
+     - ``tests/cases/power_breakdown``: a small tile netlist with instance tables that lack a column, name an instance
+       that the netlist lacks, hold a word in place of a number and give a total 5 nW off its parts, and a netlist
+       path that does not exist
+     - exit 1 with its own message on each, and the good table passes
 
 The reports among these inputs are made up for the test. Their figures are no results of the design.
 
@@ -729,3 +734,17 @@ top near a limit and listed the tile's three (2,175 s of KLayout), and the XOR b
 top was empty (436 s). ``make signoff`` in a clean checkout of commit c899358 ran them again, with the same
 figures, and the antenna check (1,992 s) and the XOR (313 s) passed there too.
 
+
+Results on the low-power pair
+-----------------------------
+
+``make signoff-lp`` runs the same checks on release 1.3's pair, the low-power tile (``route-tile-lp-2``) and the top
+of release 1.2 over it (``lp-top-2``), with release 1.1's patched testbench and the netlists and parasitics of both
+whole sign-off runs. In the working tree at commit 3a0bb3e they all passed in 4 minutes: scan through all ten
+chains with the tiles' chains at 2,203 and 2,202 flops, no unknown control output after reset on the RTL or the
+netlists, flat timing of +0.291 ns setup and +0.054 ns hold (the hold inside a tile), utilization 53.3% in the tile
+and 52.2% in the top, a clock spread of 0.209 ns over the tile's registers and 0.266 ns over the top's at the slow
+corner, an idle power ratio of 7.12% (estimate), every root gate stopped in idle, the register file's read setup at
++5.976 ns with 42.1% of the tile's cell area, and the views within 7.1 of 21.9 ps in the tile and 40.0 of 45.4 ps
+in the top. Beside them, the stricter antenna check at 0.9 of the limits found no marker in the new top's GDS,
+which holds the new tile (1,213 s of KLayout on ``route-tile-lp-1``'s pair and 1,201 s on ``route-tile-lp-2``'s).
