@@ -31,6 +31,7 @@ Levels and names
      -
 
 The limits are ``signoff/mbf_tile.limits.toml`` and ``signoff/mbf_top.limits.toml``.
+Release 1.3 signs off the low-power tile as ``mbf_tile_lp`` and the top over it as ``mbf_top_lp``, with the same limits in ``signoff/mbf_tile_lp.limits.toml`` and ``signoff/mbf_top_lp.limits.toml``.
 The modes are ``func`` and ``shift``, and the clocks are ``clk`` and ``reg_clk``.
 The top instantiates the tile without parameter overrides.
 
