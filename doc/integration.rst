@@ -362,6 +362,7 @@ The tile meets it in all six runs, within 0.7 ps at the slow corner, and the top
 The top's func mode at the typical corner misses by 39.5 ps, on the output ``s_axi_awready`` of the register port, whose budget stands against the ``reg_clk`` pin of a register.
 The timer of the check, the layout tool's, gives that pin 1.7901 ns of clock latency from the SDF, where OpenSTA gives 1.8379 ns from the same netlist, SDF and SDC, and a worst slack of +0.9044 ns, as sign-off's +0.8961 ns and OpenSTA's +0.9043 ns from the SPEF.
 The difference therefore lies in how the check's timer carries the divided clock's latency through its clock gate, and not in the SDF.
+Those figures come from the path timed by hand in both timers in the working tree at commit 3a0bb3e, and tools/sdf_timing_excerpt.txt holds the lines.
 
 ``make handoff-sim`` runs one test of the bench, the short ``idle`` unless ``SDF_SIM_TEST`` names another, on the simulation netlists of the top and its tiles with the SDF of the slow and of the fast corner.
 A run passes when the bench passes, each SDF matches all its cells, and no timing check is violated after the release of the bench's start-up reset.
