@@ -368,33 +368,37 @@ Those figures come from the path timed by hand in both timers in the working tre
 A run passes when the bench passes, each SDF matches all its cells, and no timing check is violated after the release of the bench's start-up reset.
 Before that release, at 2 ns plus 36.37 periods, the registers leave their unknown state and the bench asserts the reset between edges, and the checks fire on those transitions.
 
-.. list-table:: Simulation with the SDF (``make handoff-sim``, ``backpressure`` on ``eco1-top-1`` and ``idle`` on ``eco2-top-1``, with ``route-tile-3``)
+.. list-table:: Simulation with the SDF (``make handoff-sim``, release 1.3's package, ``lp-top-2`` with ``route-tile-lp-2``)
    :header-rows: 1
 
    * - test
      - corner
      - result
      - timing checks violated after the start-up reset
+   * - ``idle``
+     - slow
+     - passed
+     - none
+   * - ``idle``
+     - fast
+     - passed
+     - none
    * - ``backpressure``
      - slow
      - failed after 887 of its 888 us: ``out_valid`` still high at the bench's first sample after a core reset's assertion
      - none
    * - ``backpressure``
      - fast
-     - failed after 887 us: ``WORDS_DROPPED`` one higher than the bench expects after a core reset asserted 10 ps before a ``clk`` edge
-     - one setup check of ``u_compound.done[2]`` at that reset
-   * - ``idle``
-     - slow
-     - passed
-     - none
-   * - ``idle``
-     - fast
-     - passed
-     - none
+     - failed after 887 us: ``WORDS_DROPPED`` reads 0x32 where the bench expects 0x31
+     - three setup checks, of ``u_compound.done[2]`` and two ``u_regs.patch_position`` flops, at that reset
 
-Both failures come from the core resets that ``backpressure`` asserts between edges in its last part.
-The bench expects those resets to act at once, while in the layout a reset passes through the synchronizers' asynchronous clear and the reset tree before it reaches the output queue and ``WORDS_DROPPED``.
-Up to that point the whole test, with its 11,850 delivered and 4,534 dropped words, matched the bench's model at both corners.
+Up to that point the whole test, with its 11,850 delivered and 4,534 dropped words, matched the bench's model at both corners, and release 1.2's package failed at the same times in the same way.
+Both failures come from the first of the two core resets in the test's last part, whose ``rst_n`` falls 1.25 ns before a ``clk`` edge while the output queue is full, and not from the second one, which the run never reaches.
+The bench takes the reset as acting at that edge, and the specification sets no time by which ``rst_n`` must fall before it.
+In the layout the fall of ``rst_n`` passes 24 buffers to the core reset synchronizer and, through its asynchronous clear, 55 more to the output queue at the east edge, 10.28 ns at the slow corner and 4.28 ns at the fast one, so the queue still shows ``out_valid`` after the edge at the slow corner, and at the fast corner the register port still counts a drop that the interface says is lost.
+The constraints time ``rst_n`` only up to the synchronizers, and static timing does not follow an asynchronous clear, so no timing run covered this path.
+This is a fault of the design, listed in Known limits with the fix that it needs.
+The delays were summed from release 1.2's SDF, whose top and reset tree release 1.3 keeps.
 The typical corner was not simulated, and the netlists with supplies were not run through LVS.
 
 Outline and placement
@@ -1006,18 +1010,18 @@ Known limits
 
    * - limit
      - effect on the chip
-   * - The stricter antenna check of the top's GDS found no marker, but the largest ratio is 198.7 against the limit of 200, and 19 nets at the tiles' edges carry no diode because the diodes are placed before the repair that follows global routing.
-     - The block leaves almost no antenna margin, and a repair of those nets needs a new layout of the top.
+   * - Release 1.0's top left a largest antenna ratio of 198.7 against the limit of 200. ECO 2 bridged every gate of the top at 180 or more, and release 1.3's tile has none, but the top's largest ratio is 179.9 in the router's model.
+     - The block keeps a thin antenna margin in the top, and a wider one needs a new layout of the top with the tile diodes placed after the repair that follows global routing.
    * - The decks ran without the kit's extra rules, and density was not checked. The block holds no metal fill.
      - The chip's fill and its density check must cover the block's area.
    * - The idle power is an estimate from a simulation without delays at the typical corner, and it exists only flat.
      - Glitches are not counted, and the tile's own idle power is not known apart from the top's.
    * - The package holds no test patterns, and the packages of releases 1.0 and 1.1 hold no netlist with supplies and no SDF.
      - The scan patterns for the chains under Scan are made at the chip, and checks that need the new views take them from release 1.2.
-   * - The layout's extraction, which the package's views, SPEF and SDF come from, gives the tile 3.7% more wire capacitance than sign-off's extraction.
-     - Timing from the package is slightly pessimistic on long paths, by up to 78 ps of setup in the tile and 59 ps in the top's func mode. The sign-off figures remain those of the block.
-   * - A core reset takes effect after the delay of the reset synchronizers' asynchronous clear and of the reset tree, which the simulation with the SDF showed but did not measure.
-     - ``out_valid`` can stay high past the first sample after ``rst_n`` falls at the slow corner, and a drop in the cycle that ends with the edge after ``rst_n`` falls can still be counted when ``rst_n`` falls just before that edge.
+   * - In releases 1.0 to 1.2, the layout's extraction, which the package's views, SPEF and SDF come from, gives the tile 3.7% more wire capacitance than sign-off's extraction. Release 1.3's equals sign-off's.
+     - Timing from those packages is slightly pessimistic on long paths, by up to 78 ps of setup in the tile and 59 ps in the top's func mode. The sign-off figures remain those of the block.
+   * - A core reset takes effect after the delay of the reset synchronizers' asynchronous clear and of the reset tree, 10.28 ns from ``rst_n`` to the output queue at the slow corner and 4.28 ns at the fast one, which no timing run covers.
+     - ``out_valid`` can stay high past the first sample after ``rst_n`` falls at the slow corner, and a drop in the cycle that ends with the edge after ``rst_n`` falls can still be counted. A later release needs that path timed and bounded, a shorter and balanced reset tree, and a stated time before an edge by which ``rst_n`` must fall.
    * - The hand-off SDC places each port budget against a register clock pin chosen at the slow corner.
      - At another corner the chosen pin may arrive a little off the mean that sign-off counts from, so a budget can stand slightly off the one that sign-off timed there. The difference was not measured in a recorded run.
    * - Mutant 8 of the top survives, a tile's history count without reset.
