@@ -68,7 +68,7 @@ The top's LEF holds release 1.2's lines in another order, because the top was re
      - 3 in the tile, up to 188.3
      - none
 
-The release 1.3 figures come from the sign-off runs of the two levels and the project's checks on them, and the tile's insertion delays from ``check-clocks``.
+The release 1.3 figures come from the release run of ``make signoff`` in a clean checkout of commit 3bf7a87, which gave the working runs' figures, and the tile's insertion delays from its ``check-clocks``.
 
 Release 1.2
 -----------

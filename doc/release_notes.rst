@@ -7,8 +7,14 @@ Release 1.3
 Release 1.3 replaces the patch tile with a low-power tile and keeps everything else of release 1.2.
 The tile's ports, pins, outline and macro name are release 1.0's, and it behaves at its ports in every cycle of the functional mode as release 1.0's tile does, so the routed top of release 1.2 takes it without change.
 On the bench's workload at the typical corner the tile draws 9.47 mW against 12.53 mW, 24% less, and the top 55.19 mW against 67.47 mW.
-The release is the commit tagged ``v1.3``.
-``make signoff`` judges all six levels, and every level of releases 1.0 to 1.3 ends in SIGNOFF PASS under the release bars in the working tree, with signoff/pending empty.
+The release is the commit tagged ``v1.3`` (3bf7a87).
+The commits after it change documents, run records and tool excerpts, and not the design, the layouts, the views or sign-off.
+
+``make signoff`` ran once, in one piece, in a clean checkout of that commit with an empty ``HOME``, on 8 cores, in 1 hour 47 minutes.
+It built every layout, judged all six levels and ended in SIGNOFF PASS under the release bars for ``mbf_tile`` (30 passed), ``mbf_top`` (32), ``mbf_top_eco1`` (33), ``mbf_top_eco2`` (33), ``mbf_tile_lp`` (31) and ``mbf_top_lp`` (33), with signoff/pending empty.
+The project's checks passed on the layouts of every release, and the stricter antenna check found no marker in the new top, which holds the new tile.
+Every committed view and every final DEF was rebuilt byte for byte, release 1.0's tile included.
+``make handoff``, ``handoff-1.2``, ``handoff-1.1`` and ``handoff-1.0`` then packed the four releases there, and CI passed on the same commit in 25 minutes on 4 cores (runs/signoff.rst).
 
 How it was made
 ~~~~~~~~~~~~~~~
@@ -48,7 +54,7 @@ Contents
 Targets and results
 ~~~~~~~~~~~~~~~~~~~
 
-The figures come from the whole sign-off runs of ``route-tile-lp-2`` and ``lp-top-2``, the project's checks on them, the stricter antenna check and the package built from them in the working tree.
+The figures come from the release run of ``make signoff`` in the clean checkout of commit 3bf7a87, the project's checks and the stricter antenna check there, and the package built there. The working runs of ``route-tile-lp-2`` and ``lp-top-2`` gave the same figures.
 
 .. list-table::
    :header-rows: 1

@@ -60,6 +60,35 @@ The project's checks passed on both releases' layouts, with the figures of runs/
 ``make handoff-1.0`` then packed release 1.1 and release 1.0, 24 files each with their manifests, in 18 and 15
 seconds. runs/eco1-top-1.rst records how the ECO's layout was made.
 
+Release 1.3: release run from a clean checkout
+----------------------------------------------
+
+``make signoff`` ran once, in one piece, in a fresh clone of commit 3bf7a87 (tag ``v1.3``) with an empty ``HOME`` on
+8 cores, beside CI on 4. It built every layout from the checkout, the low-power tile and the top over it included,
+judged all six levels at the release bars and ran the project's checks on each release's layouts. It took 6,406 s
+(1 hour 47 minutes) and ended with exit code 0::
+
+   SIGNOFF PASS mbf_tile: 30 passed; not applicable: frozen, macros, levels, faults
+   SIGNOFF PASS mbf_top: 32 passed; not applicable: frozen, faults
+   SIGNOFF PASS mbf_top_eco1: 33 passed; not applicable: faults
+   SIGNOFF PASS mbf_top_eco2: 33 passed; not applicable: faults
+   antenna check PASS (build/antenna/mbf_top_eco2/summary.json)
+   base-layer XOR PASS in 170 s (build/xor/top/summary.json)
+   SIGNOFF PASS mbf_tile_lp: 31 passed; not applicable: macros, levels, faults
+   SIGNOFF PASS mbf_top_lp: 33 passed; not applicable: faults
+   antenna check PASS (build/antenna/mbf_top_lp/summary.json)
+
+Every ``record`` check passed, and the figures of the new levels equal those of the working runs: the low-power
+tile at 9.474 mW, setup +1.422 ns and hold +0.054 ns, and the top over it at 55.23 mW, +0.293 ns and +0.067 ns. The
+final DEF of every layout equals the working tree's, and release 1.0's tile equals release 1.2's release run byte
+for byte. Each of the 35 files in views/ equals the one that the run built. The stricter antenna check found no
+marker in the new top's GDS (1,287 s) and again only the 30 listed markers of release 1.0's tile beside ECO 2's run
+(1,269 s). The project's checks passed on the layouts of all four releases. ``make handoff``, ``make handoff-1.2``,
+``make handoff-1.1`` and ``make handoff-1.0`` then packed 32, 32, 24 and 24 files in 52 seconds, with manifests that
+name the checkout ``v1.3``. ``make handoff-checks`` tied every supply pin (35,298 in the tile, 47,727 in the top)
+and failed only on the top's func mode at the typical corner of ``check-sdf`` (39.5 ps against 22.9 ps allowed), and
+``make handoff-sim`` passed ``idle`` at the slow and fast corners.
+
 Release 1.2: release run from a clean checkout
 ----------------------------------------------
 

@@ -18,8 +18,8 @@ doc/images/mbf_tile_lp_routed.png.
 Release 1.3 replaces the tile with a low-power tile of the same macro, pins and outline (`mbf_tile_lp`, run
 route-tile-lp-2) and keeps the top of release 1.2, read again over it (`mbf_top_lp`, run lp-top-2). Inside the tile
 the delay state holds each second-order step apart and keeps its shared write path off the registers that are not
-written. The figures come from the whole sign-off runs of both new levels at the release bars, the project's
-checks and the package, built in the working tree from the release commit's sources.
+written. Every figure comes from the one run of `make signoff` in a clean checkout of commit 3bf7a87 (tag `v1.3`),
+which passed at all six levels (runs/signoff.rst), or from the package that `make handoff` built there.
 
 | target | limit | tile | top | run |
 |---|---|---|---|---|
