@@ -8,7 +8,7 @@ include tools/tools.mk
 include tools/pnr.mk
 include tools/ci.mk
 
-.PHONY: help model vectors docs bench place layout views signoff record checks-cases handoff handoff-1.2 handoff-1.1
+.PHONY: help model vectors docs bench place layout views signoff record checks-cases handoff handoff-1.3 handoff-1.2 handoff-1.1
 .PHONY: handoff-1.0 clean
 
 help:
@@ -23,8 +23,8 @@ help:
 	@echo "make signoff    layouts from a clean checkout, the whole sign-off at the release bars and the project's own checks"
 	@echo "make record     whole sign-off runs of both levels that write runs/signoff.csv"
 	@echo "make checks-cases  the project's own checks, each on its bad input"
-	@echo "make handoff    views, netlists, parasitics, SDF and SDC of release 1.3, with a manifest, in build/handoff/release-1.3"
-	@echo "                (handoff-1.2, handoff-1.1 and handoff-1.0: those releases)"
+	@echo "make handoff    views, netlists, parasitics, SDF and SDC of release 1.4, with a manifest, in build/handoff/release-1.4"
+	@echo "                (handoff-1.3, handoff-1.2, handoff-1.1 and handoff-1.0: those releases)"
 	@echo "make handoff-checks  the netlists with supplies and the SDF of the package's levels as the chip takes them"
 	@echo "make handoff-sim     a test of the bench on the package's netlists with the SDF, slow and fast corners"
 	@echo "make antenna    the stricter antenna check on the top's GDS (antenna-eco1: the ECO's; antenna-case: on its bad inputs)"
@@ -36,6 +36,8 @@ help:
 	@echo "make signoff-eco2 ECO 2's sign-off, the project's checks and the stricter antenna check on its layout"
 	@echo "make layout-lp  the low-power tile and the top of release 1.2 over it, with their views (views-lp copies them)"
 	@echo "make signoff-lp their sign-off, the project's checks and the stricter antenna check on the pair"
+	@echo "make layout-eco3  ECO 3 (the reset networks) on the routed top of release 1.3, with its views (views-eco3)"
+	@echo "make signoff-eco3 its sign-off, the project's checks, the reset assertion check and the stricter antenna check"
 	@echo "make ci         what CI runs"
 
 model:
@@ -84,6 +86,7 @@ signoff: layout
 	$(MAKE) signoff-eco1 || status=1; \
 	$(MAKE) signoff-eco2 || status=1; \
 	$(MAKE) signoff-lp || status=1; \
+	$(MAKE) signoff-eco3 || status=1; \
 	exit $$status
 
 # After a change that moves the main figures, whole runs of both levels that
@@ -98,6 +101,8 @@ record: layout
 	$(MAKE) layout-lp
 	$(SIGNOFF) run signoff/mbf_tile_lp.toml -j $(JOBS) --record --out build/signoff/mbf_tile_lp
 	$(SIGNOFF) run signoff/mbf_top_lp.toml -j $(JOBS) --record --out build/signoff/mbf_top_lp
+	$(MAKE) layout-eco3
+	$(SIGNOFF) run signoff/mbf_top_eco3.toml -j $(JOBS) --record --out build/signoff/mbf_top_eco3
 
 # the project's own checks, each on its bad input
 checks-cases:
@@ -122,11 +127,13 @@ handoff_level = results=$(PNR_WORK)/results/ihp-sg13g2/$(2)/$(3); \
 
 # Release 1.2 adds each level's netlist with supplies and its SDF at each
 # corner. Its top is ECO 2's over release 1.0's tile. Release 1.3 packs the
-# low-power tile and the top of release 1.2 over it.
+# low-power tile and the top of release 1.2 over it, and release 1.4 the same
+# tile and ECO 3's top.
 HANDOFF_TILE_RESULTS = $(PNR_WORK)/results/ihp-sg13g2/mbf_tile/base
 HANDOFF_TOP_RESULTS = $(PNR_WORK)/results/ihp-sg13g2/mbf_top/eco2
 LP_TILE_FINAL = $(PNR_WORK)/results/ihp-sg13g2/mbf_tile/lp
 LP_TOP_FINAL = $(PNR_WORK)/results/ihp-sg13g2/mbf_top/lp
+ECO3_TOP_FINAL = $(PNR_WORK)/results/ihp-sg13g2/mbf_top/eco3
 
 # a level's netlist with supplies and SDF: package folder, level, flow variant
 handoff_timing = results=$(PNR_WORK)/results/ihp-sg13g2/$(2)/$(3); \
@@ -135,7 +142,18 @@ handoff_timing = results=$(PNR_WORK)/results/ihp-sg13g2/$(2)/$(3); \
 		cp $$results/$(2)_$$corner.sdf $(1)/$(2)/ || exit 1; \
 	done
 
-handoff: layout-lp
+handoff: layout-eco3
+	$(MAKE) handoff-views-eco3
+	rm -rf $(HANDOFF)/release-1.4
+	$(call handoff_level,$(HANDOFF)/release-1.4,mbf_tile,lp)
+	$(call handoff_timing,$(HANDOFF)/release-1.4,mbf_tile,lp)
+	$(call handoff_level,$(HANDOFF)/release-1.4,mbf_top,eco3)
+	$(call handoff_timing,$(HANDOFF)/release-1.4,mbf_top,eco3)
+	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF)/release-1.4 --release 1.4 --flow $(PNR_WORK) \
+		--tile-variant lp --top-variant eco3 --timing --signoff $(HANDOFF_SIGNOFF) --tile-run mbf_tile_lp \
+		--top-run mbf_top_eco3
+
+handoff-1.3: layout-lp
 	$(MAKE) handoff-views-lp
 	rm -rf $(HANDOFF)/release-1.3
 	$(call handoff_level,$(HANDOFF)/release-1.3,mbf_tile,lp)
@@ -174,16 +192,17 @@ handoff-1.0: layout
 
 # The SDF of each release's tile and top at each corner. The netlists with
 # supplies come with the other hand-off netlists of the layout.
-.PHONY: handoff-views handoff-views-lp handoff-checks handoff-sim
+.PHONY: handoff-views handoff-views-lp handoff-views-eco3 handoff-checks handoff-sim
 
 handoff-views: $(HANDOFF_TILE_RESULTS)/mbf_tile_slow.sdf $(HANDOFF_TOP_RESULTS)/mbf_top_slow.sdf
 handoff-views-lp: $(LP_TILE_FINAL)/mbf_tile_slow.sdf $(LP_TOP_FINAL)/mbf_top_slow.sdf
+handoff-views-eco3: $(LP_TILE_FINAL)/mbf_tile_slow.sdf $(ECO3_TOP_FINAL)/mbf_top_slow.sdf
 
 # The new views as the chip takes them: the netlists with supplies against the
 # final ones and the LEF, and the SDF in the timer against the sign-off runs
 # of the release's tile and top. HANDOFF_RELEASE=1.2 checks release 1.2's,
 # whose bench is release 1.1's, which ECO 2 keeps (designs/mbf_top_eco1.json).
-HANDOFF_RELEASE ?= 1.3
+HANDOFF_RELEASE ?= 1.4
 HANDOFF_CHECK_DIR ?= build/checks_handoff
 ifeq ($(HANDOFF_RELEASE),1.2)
 HANDOFF_CHECK_VIEWS = handoff-views
@@ -191,12 +210,18 @@ HANDOFF_CHECKS = $(MAKE) -f tools/checks.mk CHECK_DIR=$(abspath $(HANDOFF_CHECK_
 	TILE_FINAL=$(abspath $(HANDOFF_TILE_RESULTS)) TOP_FINAL=$(abspath $(HANDOFF_TOP_RESULTS)) \
 	SIGNOFF_TILE=$(abspath $(HANDOFF_SIGNOFF)/mbf_tile) SIGNOFF_TOP=$(abspath $(HANDOFF_SIGNOFF)/mbf_top_eco2) \
 	CHECK_DESIGN=mbf_top_eco1
-else
+else ifeq ($(HANDOFF_RELEASE),1.3)
 HANDOFF_CHECK_VIEWS = handoff-views-lp
 HANDOFF_CHECKS = $(MAKE) -f tools/checks.mk CHECK_DIR=$(abspath $(HANDOFF_CHECK_DIR)) \
 	TILE_FINAL=$(abspath $(LP_TILE_FINAL)) TOP_FINAL=$(abspath $(LP_TOP_FINAL)) \
 	SIGNOFF_TILE=$(abspath $(HANDOFF_SIGNOFF)/mbf_tile_lp) SIGNOFF_TOP=$(abspath $(HANDOFF_SIGNOFF)/mbf_top_lp) \
 	CHECK_DESIGN=mbf_top_lp
+else
+HANDOFF_CHECK_VIEWS = handoff-views-eco3
+HANDOFF_CHECKS = $(MAKE) -f tools/checks.mk CHECK_DIR=$(abspath $(HANDOFF_CHECK_DIR)) \
+	TILE_FINAL=$(abspath $(LP_TILE_FINAL)) TOP_FINAL=$(abspath $(ECO3_TOP_FINAL)) \
+	SIGNOFF_TILE=$(abspath $(HANDOFF_SIGNOFF)/mbf_tile_lp) SIGNOFF_TOP=$(abspath $(HANDOFF_SIGNOFF)/mbf_top_eco3) \
+	CHECK_DESIGN=mbf_top_eco3
 endif
 
 handoff-checks: $(HANDOFF_CHECK_VIEWS)
@@ -485,3 +510,54 @@ power-breakdown:
 	$(PYTHON) scripts/power_breakdown.py --instances $(POWER_RUN)/power/instances.tsv --netlist $(POWER_FINAL)/6_final.v \
 		--liberty $(POWER_LIBERTY) --out-json build/breakdown/$(notdir $(POWER_RUN)).json \
 		--out-rst build/breakdown/$(notdir $(POWER_RUN)).rst
+
+# Release 1.4: ECO 3 (the reset networks) on the routed top of release 1.3,
+# over release 1.3's tile. The frozen table's exceptions that the run gives must
+# be the committed ones, which make eco3-frozen writes after a change.
+ECO3_DIR := build/eco3
+ECO3_CHANGES = $(ECO3_TOP_FINAL)/eco3_changes.txt
+
+.PHONY: layout-eco3 eco3-frozen views-eco3 antenna-eco3 signoff-eco3 reset-assertion-1.3
+
+layout-eco3: layout-lp
+	$(MAKE) eco3-final eco3-handoff
+	mkdir -p $(ECO3_DIR)
+	$(PYTHON) scripts/eco_frozen.py $(ECO3_CHANGES) --eco 3 --out $(ECO3_DIR)/mbf_top_eco3.frozen.toml
+	diff signoff/mbf_top_eco3.frozen.toml $(ECO3_DIR)/mbf_top_eco3.frozen.toml
+
+eco3-frozen:
+	$(PYTHON) scripts/eco_frozen.py $(ECO3_CHANGES) --eco 3 --out signoff/mbf_top_eco3.frozen.toml
+
+views-eco3: layout-eco3
+	mkdir -p views/mbf_top_eco3
+	for file in $(call VIEW_FILES,mbf_top); do \
+		cp $(ECO3_TOP_FINAL)/$$file views/mbf_top_eco3/ || exit 1; \
+	done
+
+antenna-eco3:
+	$(ANTENNA_CHECK) --gds $(ECO3_TOP_FINAL)/6_final.gds --top mbf_top --headroom 0.9 --fail-near \
+		--allow signoff/antenna_allow.txt --out $(ANTENNA_DIR)/mbf_top_eco3
+
+# The assertion check on release 1.3's pair, whose figures stand beside the new
+# ones. Its bound there is the clock period, so that it still fails on an
+# untimed pin or a missing input, but not on the old network's delay.
+reset-assertion-1.3:
+	$(MAKE) -f tools/checks.mk check-reset-assertion CHECK_DESIGN=mbf_top_lp CHECK_DIR=$(abspath build/checks_lp) \
+		TILE_FINAL=$(abspath $(LP_TILE_FINAL)) TOP_FINAL=$(abspath $(LP_TOP_FINAL)) RESET_ASSERT_LIMIT_NS=9.615 \
+		SIGNOFF_TILE=$(abspath build/signoff/mbf_tile_lp) SIGNOFF_TOP=$(abspath build/signoff/mbf_top_lp)
+
+# The ECO's sign-off and the project's checks on its layout, with the
+# function of release 1.1 (designs/mbf_top_eco3.json), and beside them the
+# stricter antenna check. The assertion check runs on the new top and on
+# release 1.3's.
+signoff-eco3: layout-eco3
+	status=0; \
+	{ $(MAKE) antenna-eco3 ANTENNA_THREADS=4 > $(ECO3_DIR)/antenna.log 2>&1; } & side=$$!; \
+	$(SIGNOFF) run signoff/mbf_top_eco3.toml -j $(JOBS) --release --out build/signoff/mbf_top_eco3 || status=1; \
+	$(MAKE) -k -f tools/checks.mk checks check-reset-assertion CHECK_DESIGN=mbf_top_eco3 \
+		CHECK_DIR=$(abspath build/checks_eco3) TILE_FINAL=$(abspath $(LP_TILE_FINAL)) TOP_FINAL=$(abspath $(ECO3_TOP_FINAL)) \
+		SIGNOFF_TILE=$(abspath build/signoff/mbf_tile_lp) SIGNOFF_TOP=$(abspath build/signoff/mbf_top_eco3) || status=1; \
+	$(MAKE) reset-assertion-1.3 || status=1; \
+	wait $$side || status=1; \
+	tail -n 3 $(ECO3_DIR)/antenna.log; \
+	exit $$status

@@ -22,7 +22,9 @@ CORNERS = {"slow": "slow, 1.08 V, 125 C, maximum RC", "typ": "typical, 1.2 V, 25
 ECOS = {"eco1": ("ECO 1", "adds the ``WORDS_DROPPED`` register", "1.0", "base"),
         "eco2": ("ECO 2", "reroutes about 50 nets for antenna margin, on the metal layers alone", "1.1", "eco1"),
         "lp": ("the low-power tile", "takes the tile's new views and layout, with every cell and wire of the top "
-               "as it was", "1.2", "eco2")}
+               "as it was", "1.2", "eco2"),
+        "eco3": ("ECO 3", "ECO 3 changes in its reset networks alone, with the core and divider synchronizers "
+                 "moved beside the reset pins", "1.3", "lp")}
 # the tile's flow variants besides base, with the release that made each
 TILES = {"lp": "1.3"}
 COLUMNS = ("level", "file", "contents", "mode", "corner", "bytes", "sha256", "commit", "written_by", "written_at",
