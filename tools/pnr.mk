@@ -564,3 +564,71 @@ lptop-handoff: lptop-views
 
 lptop-report-final: lptop-final
 	$(lptop_flow) run RUN_SCRIPT=$(PNR_ROOT)/flow/report_final.tcl RUN_LOG_NAME_STEM=6_7_report_final
+
+# ECO 3 (the reset networks) on the routed top of release 1.3, as the flow
+# variant eco3 over the low-power tile, then the flow's own final stages,
+# views, netlists and SDC
+ECO3_RESULTS := $(PNR_WORK)/results/ihp-sg13g2/mbf_top/eco3
+eco3_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(PNR_ROOT)/flow/mbf_top_eco3/config.mk WORK_HOME=$(PNR_WORK) \
+	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_CORES) SYNTH_NETLIST_FILES=$(ECO1_NETLIST) FLOW_VARIANT=eco3
+
+.PHONY: eco3-route eco3-final eco3-views eco3-handoff eco3-report-final eco3-image
+
+$(ECO3_RESULTS)/5_route.odb: $(LPTOP_RESULTS)/6_final.odb $(PNR_ROOT)/flow/mbf_top_eco3/eco.tcl \
+		$(PNR_ROOT)/flow/mbf_top_eco3/config.mk
+	mkdir -p $(@D)
+	cp $(LPTOP_RESULTS)/6_final.sdc $(ECO3_RESULTS)/5_route.sdc
+	$(eco3_flow) run RUN_SCRIPT=$(PNR_ROOT)/flow/mbf_top_eco3/eco.tcl RUN_LOG_NAME_STEM=5_eco3 \
+		ECO_START_ODB=../lp/6_final.odb ECO_START_SDC=../lp/6_final.sdc || { rm -f $@; exit 1; }
+
+eco3-route: $(ECO3_RESULTS)/5_route.odb
+
+$(ECO3_RESULTS)/6_final.odb: $(ECO3_RESULTS)/5_route.odb
+	$(eco3_flow) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(ECO3_RESULTS)/6_final.gds: $(ECO3_RESULTS)/6_final.odb $(LP_RESULTS)/6_final.gds
+	$(eco3_flow) do-gds
+
+eco3-final: $(ECO3_RESULTS)/6_final.gds
+
+$(ECO3_RESULTS)/mbf_top.lef: $(ECO3_RESULTS)/6_final.odb $(PNR_ROOT)/flow/write_views.tcl $(PNR_ROOT)/flow/extract_spef.tcl
+	grep -v set_driving_cell $(ECO3_RESULTS)/6_final.sdc > $(ECO3_RESULTS)/6_final_views.sdc
+	$(eco3_flow) run OPENROAD_EXE=$(PNR_DRAW) RUN_SCRIPT=$(PNR_ROOT)/flow/extract_spef.tcl RUN_LOG_NAME_STEM=6_9_extract
+	for corner in slow fast typ; do \
+		$(eco3_flow) run RUN_SCRIPT=$(PNR_ROOT)/flow/write_views.tcl \
+			RUN_LOG_NAME_STEM=6_9_views_$$corner VIEW_CORNER=$$corner VIEW_SOURCE=6_final \
+			VIEW_SDC=$(ECO3_RESULTS)/6_final_views.sdc VIEW_SPEF_GIVEN=1 || exit 1; \
+	done
+	$(call strip_origin,$(ECO3_RESULTS)/mbf_top.lef $(ECO3_RESULTS)/mbf_top_slow.lib $(ECO3_RESULTS)/mbf_top_typ.lib \
+		$(ECO3_RESULTS)/mbf_top_fast.lib)
+
+eco3-views: $(ECO3_RESULTS)/mbf_top.lef
+
+ECO3_HANDOFF_NETLISTS := $(ECO3_RESULTS)/mbf_top_final.v $(ECO3_RESULTS)/mbf_top_sim.v $(ECO3_RESULTS)/mbf_top_supply.v
+ECO3_HANDOFF_SDC := $(ECO3_RESULTS)/mbf_top.func.sdc $(ECO3_RESULTS)/mbf_top.shift.sdc
+
+$(ECO3_HANDOFF_NETLISTS) &: $(ECO3_RESULTS)/6_final.odb $(PNR_ROOT)/flow/write_netlists.tcl
+	$(eco3_flow) run RUN_SCRIPT=$(PNR_ROOT)/flow/write_netlists.tcl \
+		RUN_LOG_NAME_STEM=6_10_netlists || { rm -f $(ECO3_HANDOFF_NETLISTS); exit 1; }
+
+$(ECO3_RESULTS)/mbf_top.%.sdc: $(ECO3_RESULTS)/mbf_top.lef $(PNR_ROOT)/constraints/mbf_top.%.sdc \
+		$(PNR_ROOT)/flow/write_sdc.tcl
+	$(eco3_flow) run RUN_SCRIPT=$(PNR_ROOT)/flow/write_sdc.tcl \
+		RUN_LOG_NAME_STEM=6_11_sdc_$* MODE=$* MODE_SDC=$(PNR_ROOT)/constraints/mbf_top.$*.sdc || { rm -f $@; exit 1; }
+	$(call strip_origin,$@)
+
+eco3-handoff: eco3-views
+	$(MAKE) -f $(PNR_MAKEFILE) $(ECO3_HANDOFF_NETLISTS) $(ECO3_HANDOFF_SDC)
+
+eco3-report-final: eco3-final
+	$(eco3_flow) run RUN_SCRIPT=$(PNR_ROOT)/flow/report_final.tcl RUN_LOG_NAME_STEM=6_7_report_final
+
+# the cells that the ECO added, the new reset trees, marked on the final top
+eco3-image: eco3-final
+	mkdir -p $(PNR_WORK)/images
+	QT_QPA_PLATFORM=offscreen $(eco3_flow) run OPENROAD_EXE=$(PNR_DRAW) \
+		RUN_SCRIPT=$(PNR_ROOT)/flow/mbf_top_eco1/image.tcl RUN_LOG_NAME_STEM=6_8_image_eco3 \
+		ECO_CHANGES=$(ECO3_RESULTS)/eco3_changes.txt IMAGE_FILE=$(PNR_WORK)/images/mbf_top_eco3_resets.ppm
+	$(PYTHON) $(PNR_ROOT)/flow/compact_png.py $(PNR_WORK)/images/mbf_top_eco3_resets.ppm \
+		$(PNR_ROOT)/doc/images/mbf_top_eco3_resets.png
