@@ -539,11 +539,12 @@ antenna-eco3:
 		--allow signoff/antenna_allow.txt --out $(ANTENNA_DIR)/mbf_top_eco3
 
 # The assertion check on release 1.3's pair, whose figures stand beside the new
-# ones. Its bound there is the clock period, so that it still fails on an
-# untimed pin or a missing input, but not on the old network's delay.
+# ones. Its bound there is lifted to 20 ns, above release 1.3's 12.0 ns, so
+# that the run reports the old network and still fails on an untimed pin, a
+# missing input or a session that does not finish.
 reset-assertion-1.3:
 	$(MAKE) -f tools/checks.mk check-reset-assertion CHECK_DESIGN=mbf_top_lp CHECK_DIR=$(abspath build/checks_lp) \
-		TILE_FINAL=$(abspath $(LP_TILE_FINAL)) TOP_FINAL=$(abspath $(LP_TOP_FINAL)) RESET_ASSERT_LIMIT_NS=9.615 \
+		TILE_FINAL=$(abspath $(LP_TILE_FINAL)) TOP_FINAL=$(abspath $(LP_TOP_FINAL)) RESET_ASSERT_LIMIT_NS=20 \
 		SIGNOFF_TILE=$(abspath build/signoff/mbf_tile_lp) SIGNOFF_TOP=$(abspath build/signoff/mbf_top_lp)
 
 # The ECO's sign-off and the project's checks on its layout, with the
