@@ -182,6 +182,11 @@ $(CHECK_DIR)/clocks/%.log: FORCE | same-layout-tile same-layout-top
 	$(call laypnr_session,clock_report,$(call stem_word,1),$(call stem_word,2),$(call stem_word,3)) > $@ 2>&1 \
 		|| { grep -E 'CHECK|ERROR|Error' $@ | tail; exit 1; }
 
+$(CHECK_DIR)/reset_assertion/%.log: FORCE | same-layout-tile same-layout-top
+	@mkdir -p $(@D)
+	$(call laypnr_session,reset_assertion,$(call stem_word,1),$(call stem_word,2),$(call stem_word,3)) > $@ 2>&1 \
+		|| { grep -E 'CHECK|ERROR|Error' $@ | tail; exit 1; }
+
 $(CHECK_DIR)/regfile/%.log: FORCE | same-layout-tile
 	@mkdir -p $(@D)
 	$(call laypnr_session,regfile_paths,$(call stem_word,1),$(call stem_word,2),$(call stem_word,3)) > $@ 2>&1 \
@@ -194,6 +199,25 @@ TIMING_RUNS := $(foreach mode,func shift,$(foreach corner,slow fast,\
 
 check-timing: $(TIMING_RUNS)
 	$(PYTHON) $(SCRIPTS)/check_timing.py $(TIMING_RUNS) --summary $(CHECK_DIR)/timing/summary.json
+
+# Assertion of both resets through their synchronizers' clear to every
+# asynchronous reset pin, within the specification's bound less its margin.
+# RESET_ASSERT_LIMIT_NS, when given, stands in place of both. The shift mode
+# times the fall through the bypass that test_mode selects.
+RESET_ASSERT_VIEW ?= flat
+RESET_ASSERT_BOUND_NS ?= 4.8
+RESET_ASSERT_MARGIN_NS ?= 0.3
+RESET_ASSERT_LIMIT_NS ?=
+RESET_ASSERT_RUNS := $(foreach mode,func shift,$(foreach corner,slow fast,\
+	$(CHECK_DIR)/reset_assertion/$(RESET_ASSERT_VIEW)-$(mode)-$(corner).log))
+RESET_ASSERT_ARGS = --bound $(RESET_ASSERT_BOUND_NS) --margin $(RESET_ASSERT_MARGIN_NS) \
+	$(if $(RESET_ASSERT_LIMIT_NS),--limit $(RESET_ASSERT_LIMIT_NS)) --port rst_n --port reg_rst_n \
+	$(addprefix --group ,u_out_queue $(if $(filter flat,$(RESET_ASSERT_VIEW)),$(TILES)))
+
+.PHONY: check-reset-assertion
+check-reset-assertion: $(RESET_ASSERT_RUNS)
+	$(PYTHON) $(SCRIPTS)/check_reset_assertion.py $(RESET_ASSERT_RUNS) $(RESET_ASSERT_ARGS) \
+		--summary $(CHECK_DIR)/reset_assertion/summary.json
 
 # utilization of both final layouts against the 52% target
 UTILIZATION_TARGET ?= 52
@@ -418,6 +442,13 @@ power_case = $(PYTHON) $(SCRIPTS)/power_breakdown.py --instances $(POWER_CASES)/
 power_fails = $(call power_case,$(1),$(2)) 2> $(CASE_DIR)/power_$(1).err; \
 	test $$? -eq 1 && grep -q '$(3)' $(CASE_DIR)/power_$(1).err
 
+# the reset assertion on short logs, each of which must fail with its own message
+RESET_CASES := $(CHECKS_ROOT)/tests/cases/reset_assertion
+reset_case = $(PYTHON) $(SCRIPTS)/check_reset_assertion.py $(RESET_CASES)/$(1).log --bound 4.8 --margin 0.3 \
+	--port rst_n --port reg_rst_n --group u_out_queue --group u_tile0 --summary $(CASE_DIR)/reset_$(1).json
+reset_fails = $(call reset_case,$(1)) > /dev/null 2> $(CASE_DIR)/reset_$(1).err; \
+	test $$? -eq 1 && grep -q '$(2)' $(CASE_DIR)/reset_$(1).err
+
 .PHONY: checks-cases
 checks-cases:
 	@mkdir -p $(CASE_DIR)
@@ -452,6 +483,15 @@ checks-cases:
 	$(call power_fails,bad_number,tile_small.v,could not convert)
 	$(call power_fails,parts_off,tile_small.v,not the sum of its parts)
 	$(call power_fails,good,no_such.v,no such file)
+	$(call reset_case,good)
+	$(call reset_fails,late,assert later than 4.500 ns)
+	$(call reset_fails,untimed,neither timed from a reset port nor tied)
+	$(call reset_fails,other_source,from another source than the reset ports)
+	$(call reset_fails,no_such,No such file or directory)
+	$(call reset_fails,truncated,did not load its design or did not finish)
+	$(call reset_fails,crashed,did not load its design or did not finish)
+	$(call reset_fails,unparsed,unparsed line)
+	$(call reset_fails,no_results,0 lines counting the reset pins)
 	@echo "every check failed on its bad input"
 
 FORCE:
