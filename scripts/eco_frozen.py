@@ -19,8 +19,8 @@ GROUPS_ECO1 = [
     ("moved", "moved: cells that the repair resized, which legalization then moved", lambda name, master: True),
 ]
 GROUPS_ECO3 = [
-    ("removed", "removed: the repeaters of the old reset networks, and the diodes on their nets",
-     lambda name, master: True),
+    ("removed", "removed: the repeaters of the old reset networks",
+     lambda name, master: master != "sg13g2_antennanp"),
     ("moved", "moved: the core and divider synchronizers, with their tie cells and bypass, beside the reset pins",
      lambda name, master: True),
 ]

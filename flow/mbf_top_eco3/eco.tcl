@@ -6,6 +6,16 @@ set_propagated_clock [all_clocks]
 # bypass. No mode has that path, and the functional mode is what the ECO
 # repairs; the shift mode is judged at sign-off.
 set_case_analysis 0 [get_ports test_mode]
+
+# the top's routing layers and supply connections, which a database read from
+# DEF does not carry
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -149,13 +159,9 @@ proc walk_network {net} {
 # what the new wires need.
 set kept_diodes {}
 proc clear_network {root network} {
-  foreach iterm [dict get $network sinks] {
-    $iterm disconnect
-  }
   foreach diode [dict get $network diodes] {
-    set pin [[$diode findITerm A] getNet]
     set tile_pin ""
-    foreach iterm [$pin getITerms] {
+    foreach iterm [[[$diode findITerm A] getNet] getITerms] {
       if {[[[$iterm getInst] getMaster] getName] == "mbf_tile"} {
         set tile_pin $iterm
       }
@@ -166,6 +172,9 @@ proc clear_network {root network} {
     } else {
       odb::dbInst_destroy $diode
     }
+  }
+  foreach iterm [dict get $network sinks] {
+    $iterm disconnect
   }
   foreach inst [dict get $network repeaters] {
     odb::dbInst_destroy $inst
@@ -207,6 +216,45 @@ dict for {name network} $networks {
   clear_network [dict get $roots $name] $network
 }
 puts "eco: $removed_repeaters repeaters removed"
+
+# Each reset pin feeds one input buffer beside it, which drives the
+# synchronizers' clear, and a second buffer for the test arm of the bypasses.
+# The test arm alone takes the delay that the shift mode's removal checks ask
+# for, so the functional assertion does not pass it.
+foreach port $ports {
+  set root [dict get $roots $port]
+  set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {[$box yMin] - 3780}]
+  set input [odb::dbInst_create $block [find_master sg13g2_buf_8] eco3_${port}_input_buf]
+  set input_net [odb::dbNet_create $block eco3_${port}_input]
+  set bypass [odb::dbInst_create $block [find_master sg13g2_buf_2] eco3_${port}_bypass_buf]
+  set bypass_net [odb::dbNet_create $block eco3_${port}_bypass]
+  foreach net [list $input_net $bypass_net] {
+    $net setSigType SIGNAL
+    lappend root_nets [$net getName]
+  }
+  set loads {}
+  foreach iterm [$root getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  [$input findITerm A] connect $root
+  [$input findITerm X] connect $input_net
+  [$bypass findITerm A] connect $input_net
+  [$bypass findITerm X] connect $bypass_net
+  foreach iterm $loads {
+    set arm [expr {[string match sg13g2_mux2* [[[$iterm getInst] getMaster] getName]]
+                   && [[$iterm getMTerm] getName] == "A1" ? $bypass_net : $input_net}]
+    $iterm disconnect
+    $iterm connect $arm
+  }
+  foreach inst [list $input $bypass] {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+}
 
 # The core and divider synchronizers move beside their pins on the north edge,
 # with their tie cells and test bypass. Their flops share a new leaf there. It
@@ -601,6 +649,17 @@ proc repair_networks {start_cells hold} {
   }
   puts "eco: [dict size $free_nets] nets open to repair"
   repair_design -slew_margin 20 -cap_margin 20
+
+  # The reset pins' own nets take no functional repair: the synchronizers
+  # release the resets, so no hold applies from the pins in that mode.
+  foreach port $::ports {
+    foreach net [dict get [walk_network [[$::block findBTerm $port] getNet]] nets] {
+      if {![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend held $net
+      }
+    }
+  }
   if {$hold} {
     repair_timing -setup -hold -setup_margin 0.1 -hold_margin $::env(ECO_HOLD_MARGIN) -repair_tns 100
   } else {
@@ -630,6 +689,35 @@ set round_cells [cell_states]
 set round_nets [net_states]
 global_route -start_incremental
 repair_networks $start_cells 1
+
+# The shift mode hands the pins to the synchronizers' flops and, through the
+# test arm, to every reset pin. Their removal checks get their delay on the
+# pins' own nets, with all else held.
+set_case_analysis 1 [get_ports test_mode]
+set held {}
+set arm_nets {}
+foreach port $ports {
+  foreach net [dict get [walk_network [[$block findBTerm $port] getNet]] nets] {
+    dict set arm_nets [$net getName] 1
+  }
+}
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 1
+  lappend held $inst
+}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && ![dict exists $arm_nets [$net getName]]} {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+report_slack shift
+foreach object $held {
+  $object setDoNotTouch 0
+}
+set_case_analysis 0 [get_ports test_mode]
+legalize
 route_changes $round_cells $round_nets eco3_repair
 
 filler_placement $::env(FILL_CELLS)
