@@ -12,6 +12,7 @@ KNOWN = [
     ("synchronizer", re.compile(r"^CHECK reset synchronizer (\S+) (\S+)$")),
     ("arrival", re.compile(r"^CHECK reset arrival (\S+) (-?\d+\.\d+) (\S+)$")),
     ("boundary", re.compile(r"^CHECK reset boundary (\S+) (\S+) (-?\d+\.\d+|none)$")),
+    ("output", re.compile(r"^CHECK reset output (\S+) (\S+) (-?\d+\.\d+|none)$")),
     ("other", re.compile(r"^CHECK reset other (-?\d+\.\d+) (\S+)$")),
     ("untimed", re.compile(r"^CHECK reset untimed (\S+)$")),
 ]
@@ -29,7 +30,7 @@ def group_of(pin):
 
 def read_run(path, ports, allowed):
     text, run = read_report(path, allowed)
-    run.update(log=path, ports={port: {"synchronizers": [], "arrivals": {}, "boundaries": {}} for port in ports},
+    run.update(log=path, ports={port: {"synchronizers": [], "arrivals": {}, "boundaries": {}, "outputs": {}} for port in ports},
                other=[], untimed=[])
     counts = []
     for line in text.splitlines():
@@ -59,7 +60,8 @@ def read_run(path, ports, allowed):
             elif kind == "arrival":
                 port["arrivals"][values[2]] = float(values[1])
             else:
-                port["boundaries"][values[1]] = None if values[2] == "none" else float(values[2])
+                port[kind + "s" if kind == "output" else "boundaries"][values[1]] = \
+                    None if values[2] == "none" else float(values[2])
 
     if len(counts) != 1:
         fail(f"{path}: {len(counts)} lines counting the reset pins")
@@ -109,6 +111,8 @@ def main():
     parser.add_argument("--port", action="append", dest="ports", default=[])
     parser.add_argument("--group", action="append", dest="groups", default=[],
                         help="a unit or tile that must hold timed reset pins")
+    parser.add_argument("--output", action="append", dest="outputs", default=[], metavar="PORT:OUTPUT",
+                        help="an output port that the reset port must bring to its reset value within the bound")
     parser.add_argument("--allow-warning", action="append", default=[], metavar="ID")
     parser.add_argument("--summary", required=True)
     args = parser.parse_args()
@@ -132,6 +136,14 @@ def main():
                 print(f"    {group:16} {figures['count']:5d} {figures['worst']:9.3f}  {figures['pin']}")
             for pin, arrival in sorted(port["boundaries"].items()):
                 print(f"    {'at ' + pin:22} {'none' if arrival is None else f'{arrival:9.3f}'}")
+            for output in [item.split(":", 1)[1] for item in args.outputs if item.split(":", 1)[0] == name]:
+                arrival = port["outputs"].get(output)
+                print(f"    {'output ' + output:22} {'none' if arrival is None else f'{arrival:9.3f}'}")
+                if arrival is None:
+                    problems.append(f"{where}: the fall of {name} does not reach the output {output}")
+                elif arrival > args.bound:
+                    problems.append(f"{where}: the output {output} takes its reset value {arrival:.3f} ns after "
+                                    f"the fall of {name}, later than the bound of {args.bound:.3f} ns")
             late = sorted((-arrival, pin) for pin, arrival in port["arrivals"].items() if arrival > limit)
             if late:
                 problems.append(f"{where}: {len(late)} pins assert later than {limit:.3f} ns after the fall of "
@@ -148,7 +160,7 @@ def main():
         "runs": [{key: run[key] for key in ("design", "mode", "corner", "log", "pins", "tied", "timed")}
                  | {"untimed": run["untimed"], "other": [pin for _, pin in run["other"]],
                     "ports": {name: {key: port[key] for key in
-                                     ("synchronizers", "count", "worst", "groups", "boundaries")}
+                                     ("synchronizers", "count", "worst", "groups", "boundaries", "outputs")}
                               for name, port in run["ports"].items()}}
                  for run in runs],
         "problems": problems,

@@ -1,6 +1,10 @@
 source [file join [file dirname [info script]] timing_load.tcl]
 
 set ports {rst_n reg_rst_n}
+if {![info exists ::env(CHECK_RESET_OUTPUTS)] || $::env(CHECK_RESET_OUTPUTS) == ""} {
+  puts "CHECK ERROR: CHECK_RESET_OUTPUTS is not set"
+  exit 1
+}
 foreach port $ports {
   if {[get_ports -quiet $port] == ""} {
     puts "CHECK ERROR: no port $port"
@@ -26,6 +30,15 @@ if {$stages == ""} {
   exit 1
 }
 set_disable_timing -from CLK -to Q $stages
+
+# A clock gate's enable starts or stops its clock and launches no data, so
+# the fall of the divider's enable is not followed into the register domain.
+set gates [get_cells -quiet -hierarchical -filter "ref_name =~ sg13g2_*lgcp*" *]
+if {$gates == ""} {
+  puts "CHECK ERROR: no clock gate"
+  exit 1
+}
+set_disable_timing -from GATE -to GCLK $gates
 
 # reset pins and their ties
 set pins {}
@@ -80,6 +93,13 @@ foreach port [concat $ports none] {
       if {[fall_arrival [get_pins [get_full_name $stage]/RESET_B]] != ""} {
         puts "CHECK reset synchronizer $port [get_full_name $stage]"
       }
+    }
+    # outputs, from this pin's fall alone, since clocked paths end there too
+    foreach output [get_ports -quiet $::env(CHECK_RESET_OUTPUTS)] {
+      set path [lindex [find_timing_paths -from [get_ports $port] -fall_to $output -path_delay max \
+        -group_path_count 1] 0]
+      set arrival [expr {$path == "" ? "none" : [format %.3f [get_property $path arrival]]}]
+      puts "CHECK reset output $port [get_full_name $output] $arrival"
     }
     foreach block [get_cells -quiet -filter "is_hierarchical == 1" *] {
       set entry [get_pins -quiet [get_full_name $block]/$port]
