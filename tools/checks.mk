@@ -184,6 +184,7 @@ $(CHECK_DIR)/clocks/%.log: FORCE | same-layout-tile same-layout-top
 
 $(CHECK_DIR)/reset_assertion/%.log: FORCE | same-layout-tile same-layout-top
 	@mkdir -p $(@D)
+	CHECK_RESET_OUTPUTS="$(RESET_ASSERT_OUTPUTS)" \
 	$(call laypnr_session,reset_assertion,$(call stem_word,1),$(call stem_word,2),$(call stem_word,3)) > $@ 2>&1 \
 		|| { grep -E 'CHECK|ERROR|Error' $@ | tail; exit 1; }
 
@@ -210,7 +211,12 @@ RESET_ASSERT_MARGIN_NS ?= 0.3
 RESET_ASSERT_LIMIT_NS ?=
 RESET_ASSERT_RUNS := $(foreach mode,func shift,$(foreach corner,slow fast,\
 	$(CHECK_DIR)/reset_assertion/$(RESET_ASSERT_VIEW)-$(mode)-$(corner).log))
+# the outputs that each reset must bring to their reset values within the bound
+RESET_ASSERT_OUTPUTS := out_valid s_axi_awready s_axi_wready s_axi_arready reg_phase
+RESET_ASSERT_RESULTS := rst_n:out_valid reg_rst_n:s_axi_awready reg_rst_n:s_axi_wready reg_rst_n:s_axi_arready \
+	reg_rst_n:reg_phase
 RESET_ASSERT_ARGS = --bound $(RESET_ASSERT_BOUND_NS) --margin $(RESET_ASSERT_MARGIN_NS) \
+	$(addprefix --output ,$(RESET_ASSERT_RESULTS)) \
 	$(if $(RESET_ASSERT_LIMIT_NS),--limit $(RESET_ASSERT_LIMIT_NS)) --port rst_n --port reg_rst_n \
 	$(addprefix --group ,u_out_queue $(if $(filter flat,$(RESET_ASSERT_VIEW)),$(TILES)))
 
