@@ -451,7 +451,8 @@ power_fails = $(call power_case,$(1),$(2)) 2> $(CASE_DIR)/power_$(1).err; \
 # the reset assertion on short logs, each of which must fail with its own message
 RESET_CASES := $(CHECKS_ROOT)/tests/cases/reset_assertion
 reset_case = $(PYTHON) $(SCRIPTS)/check_reset_assertion.py $(RESET_CASES)/$(1).log --bound 4.8 --margin 0.3 \
-	--port rst_n --port reg_rst_n --group u_out_queue --group u_tile0 --summary $(CASE_DIR)/reset_$(1).json
+	--port rst_n --port reg_rst_n --group u_out_queue --group u_tile0 --output rst_n:out_valid \
+	--output reg_rst_n:s_axi_awready --summary $(CASE_DIR)/reset_$(1).json
 reset_fails = $(call reset_case,$(1)) > /dev/null 2> $(CASE_DIR)/reset_$(1).err; \
 	test $$? -eq 1 && grep -q '$(2)' $(CASE_DIR)/reset_$(1).err
 
@@ -498,6 +499,8 @@ checks-cases:
 	$(call reset_fails,crashed,did not load its design or did not finish)
 	$(call reset_fails,unparsed,unparsed line)
 	$(call reset_fails,no_results,0 lines counting the reset pins)
+	$(call reset_fails,output_late,takes its reset value 5.312 ns)
+	$(call reset_fails,output_unreached,does not reach the output s_axi_awready)
 	@echo "every check failed on its bad input"
 
 FORCE:
