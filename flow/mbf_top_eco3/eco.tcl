@@ -257,12 +257,11 @@ foreach port $ports {
 }
 
 # The core and divider synchronizers move beside their pins on the north edge,
-# with their tie cells and test bypass. Their flops share a new leaf there. It
-# hangs on a net one level up the tree of their old leaf, beside which a
-# strong buffer takes the long wire to the pins, so that the nets of that level
-# keep their load and the synchronizers' clock keeps its depth. The register
-# synchronizer stays with the register domain, which lies far from any reg_clk
-# net near the pins.
+# with their tie cells and test bypass. Their flops share a new leaf there,
+# driven over the long wire from a strong buffer beside a net of their old
+# tree, so that the nets of that tree keep their load. The register
+# synchronizer stays with the register domain, which lies far from any
+# reg_clk net near the pins.
 set leaf_limit 8
 proc tree_root {net} {
   set depth 0
@@ -274,24 +273,43 @@ proc tree_root {net} {
   list [$net getName] $depth
 }
 
-proc nearest_parent {leaf x y} {
-  lassign [tree_root $leaf] root depth
-  set best ""
-  foreach net [$::block getNets] {
-    if {![string match clknet_* [$net getName]] || [load_count $net] >= $::leaf_limit} {
-      continue
+# The new leaf is early enough for the shift mode's removal checks of the
+# synchronizers, whose clear the pins drive directly there: its parent is
+# chosen 0.9 ns (slow corner) above the old leaf, so that with the long wire
+# to the pins the flops are clocked about 0.5 ns before they were.
+set leaf_advance 0.9
+proc clock_arrival {inst pin} {
+  get_property [get_pins [$inst getName]/$pin] arrival_max_rise
+}
+
+proc early_parent {leaf x y} {
+  set root [lindex [tree_root $leaf] 0]
+  set target [expr {[clock_arrival [[driver_iterm $leaf] getInst] A] - $::leaf_advance}]
+  foreach window {0.15 0.3} {
+    set best ""
+    foreach net [$::block getNets] {
+      if {![string match clknet_* [$net getName]] || [load_count $net] >= $::leaf_limit} {
+        continue
+      }
+      if {[lindex [tree_root $net] 0] != $root} {
+        continue
+      }
+      set driver [[driver_iterm $net] getInst]
+      if {abs([clock_arrival $driver X] - $target) > $window} {
+        continue
+      }
+      lassign [inst_center $driver] net_x net_y
+      set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+      if {$best == "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
     }
-    if {[tree_root $net] != [list $root [expr {$depth - 1}]]} {
-      continue
-    }
-    lassign [inst_center [[driver_iterm $net] getInst]] net_x net_y
-    set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
-    if {$best == "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
+    if {$best != ""} {
+      return [list $best $best_distance]
     }
   }
-  list $best $best_distance
+  list "" 0
 }
 
 set row_height 3780
@@ -311,7 +329,7 @@ foreach {domain port} {core rst_n divider reg_rst_n} {
     set stage2 [find_inst "u_clock_reset.u_${domain}_reset.stage2\$_DFF_PN0_"]
     set leaf [[$stage2 findITerm CLK] getNet]
     set leaf_buffer [[driver_iterm $leaf] getInst]
-    lassign [nearest_parent $leaf {*}[inst_center $leaf_buffer]] parent distance
+    lassign [early_parent $leaf $x $y] parent distance
     if {$parent == ""} {
       utl::error FLW 983 "eco: no clock net with room above the leaf of the $domain synchronizer"
     }
@@ -329,7 +347,8 @@ foreach {domain port} {core rst_n divider reg_rst_n} {
     [$buffer findITerm X] connect $clock_net
     $buffer setLocation $x [expr {$y - 2 * $row_height}]
     $buffer setPlacementStatus PLACED
-    puts "eco: synchronizers' leaf beside $port on [$parent getName], [expr {$distance / 1000.0}] um from their old leaf"
+    puts [format "eco: synchronizers' leaf beside %s on %s (clock at %.3f ns), %.1f um from the pin" $port \
+      [$parent getName] [clock_arrival [[driver_iterm $parent] getInst] X] [expr {$distance / 1000.0}]]
   }
   puts "eco: $domain synchronizer ([llength $group] cells) beside $port"
   foreach inst $group {
