@@ -112,15 +112,18 @@ def main():
     parser.add_argument("--group", action="append", dest="groups", default=[],
                         help="a unit or tile that must hold timed reset pins")
     parser.add_argument("--output", action="append", dest="outputs", default=[], metavar="PORT:OUTPUT",
-                        help="an output port that the reset port must bring to its reset value within the bound")
+                        help="an output port that the reset port must bring to its reset value")
+    parser.add_argument("--output-bound", type=float, help="ns, the bound of the outputs, by default the bound")
     parser.add_argument("--allow-warning", action="append", default=[], metavar="ID")
     parser.add_argument("--summary", required=True)
     args = parser.parse_args()
     ports = args.ports or ["rst_n", "reg_rst_n"]
     limit = args.limit if args.limit is not None else args.bound - args.margin
+    output_bound = args.output_bound if args.output_bound is not None else args.bound
+    output_limit = output_bound - args.margin if args.limit is None else max(limit, output_bound)
 
     runs = [read_run(path, ports, args.allow_warning) for path in args.logs]
-    print(f"limit {limit:.3f} ns")
+    print(f"limit {limit:.3f} ns at the reset pins and {output_limit:.3f} ns at the outputs")
     problems = []
     for run in runs:
         where = f"{run['design']} {run['mode']} {run['corner']}"
@@ -141,9 +144,9 @@ def main():
                 print(f"    {'output ' + output:22} {'none' if arrival is None else f'{arrival:9.3f}'}")
                 if arrival is None:
                     problems.append(f"{where}: the fall of {name} does not reach the output {output}")
-                elif arrival > args.bound:
+                elif arrival > output_limit:
                     problems.append(f"{where}: the output {output} takes its reset value {arrival:.3f} ns after "
-                                    f"the fall of {name}, later than the bound of {args.bound:.3f} ns")
+                                    f"the fall of {name}, later than {output_limit:.3f} ns")
             late = sorted((-arrival, pin) for pin, arrival in port["arrivals"].items() if arrival > limit)
             if late:
                 problems.append(f"{where}: {len(late)} pins assert later than {limit:.3f} ns after the fall of "
@@ -157,6 +160,7 @@ def main():
 
     summary = {
         "limit_ns": limit,
+        "output_limit_ns": output_limit,
         "runs": [{key: run[key] for key in ("design", "mode", "corner", "log", "pins", "tied", "timed")}
                  | {"untimed": run["untimed"], "other": [pin for _, pin in run["other"]],
                     "ports": {name: {key: port[key] for key in
@@ -169,7 +173,7 @@ def main():
         json.dump(summary, out, indent=1)
     if problems:
         fail("; ".join(problems))
-    print(f"every reset pin asserts within {limit:.3f} ns")
+    print(f"every reset pin asserts within {limit:.3f} ns, and every output within {output_limit:.3f} ns")
 
 
 if __name__ == "__main__":

@@ -11,44 +11,109 @@ from layout_files import fail, read_report
 TABLES = {"delay": ("CHECK annotated delay", "CHECK annotated check"),
           "check": ("CHECK annotated check", "CHECK annotated end")}
 
+# the rows of each table and the kind of arc that names them in the list of unannotated arcs
+ROWS = {"delay": {"cell arcs": "delay", "internal net arcs": "internal net",
+                  "net arcs from primary inputs": "primary input net",
+                  "net arcs to primary outputs": "primary output net"},
+        "check": {f"cell {role} arcs": role
+                  for role in ("setup", "hold", "recovery", "removal", "nochange", "width", "period", "skew")}}
+
+HEADING = re.compile(r"^\s+Not\s*$|^(Delay|Check) type\s+Total\s+Annotated\s+Annotated$|^-+$|^Unannotated Arcs$|^$")
+ROW = re.compile(r"^(\S.*?)\s+(\d+)\s+(\d+)\s+(\d+)$")
+TOTAL = re.compile(r"^\s+(\d+)\s+(\d+)\s+(\d+)$")
+ARC = re.compile(r"^ (\S+(?: \S+)*?)\s+(\S+) -> (\S+)(?: (.*?))?\s*$")
+SESSION = re.compile(r"^CHECK (sdc|sdc read|sdf \S+|sdf read|loaded \S+ mode \S+ corner \S+"
+                     r"|annotated delay|annotated check|annotated end|setup|hold|end)$")
+SLACK = re.compile(r"^worst slack (max|min) (\S+)$")
+WARNING = re.compile(r"^Warning (\d+): ")
+
 
 def read_table(text, kind, path):
-    """rows of an annotation report as {arc kind: (total, annotated, not annotated)}"""
+    """rows of an annotation report as {row: (total, annotated, not annotated)}, and its unannotated arcs"""
     start, end = TABLES[kind]
-    match = re.search(rf"^{start}$(.*?)^{end}$", text, re.M | re.S)
+    match = re.search(rf"^{start}$\n(.*?)^{end}$", text, re.M | re.S)
     if not match:
         fail(f"{path}: no report of annotated {kind}s")
     rows = {}
     total = None
+    arcs = []
     for line in match.group(1).splitlines():
-        found = re.match(r"^\s*(\S.*?)?\s+(\d+)\s+(\d+)\s+(\d+)\s*$", line)
-        if not found:
+        if HEADING.match(line):
             continue
-        counts = tuple(int(value) for value in found.group(2, 3, 4))
-        if counts[0] != counts[1] + counts[2]:
-            fail(f"{path}: cannot read '{line.strip()}'")
-        if found.group(1):
-            rows[found.group(1)] = counts
-        else:
-            total = counts
+        found = ROW.match(line) or TOTAL.match(line)
+        if found:
+            counts = tuple(int(value) for value in found.groups()[-3:])
+            if counts[0] != counts[1] + counts[2]:
+                fail(f"{path}: cannot read '{line.strip()}'")
+            if found.re is TOTAL:
+                total = counts
+            elif found.group(1) in ROWS[kind]:
+                rows[found.group(1)] = counts
+            else:
+                fail(f"{path}: unknown row '{line.strip()}' of annotated {kind}s")
+            continue
+        found = ARC.match(line)
+        if found and found.group(1) in ROWS[kind].values():
+            arcs.append(found.group(1, 2, 3))
+            continue
+        fail(f"{path}: unparsed line '{line}'")
     if not rows or total is None:
         fail(f"{path}: the report of annotated {kind}s has no rows or no total")
     if tuple(sum(row[i] for row in rows.values()) for i in range(3)) != total:
         fail(f"{path}: the rows of annotated {kind}s do not add up to their total")
-    return rows, total
+    return rows, total, arcs
+
+
+def sdf_periods(path):
+    """pins that the SDF gives a PERIOD check"""
+    try:
+        text = open(path).read()
+    except OSError as error:
+        fail(f"{path}: {error.strerror}")
+    found = re.search(r"\(DIVIDER\s+(\S)\s*\)", text)
+    divider = found.group(1) if found else "."
+    pins = set()
+    instance = None
+    for match in re.finditer(r"\(INSTANCE\s*([^()\s]*)\s*\)|\(PERIOD\s+(?:\((?:posedge|negedge)\s+)?([^()\s]+)", text):
+        if match.group(2) is None:
+            instance = match.group(1).replace("\\", "").replace(divider, "/")
+        elif instance is not None:
+            pins.add(f"{instance}/{match.group(2)}" if instance else match.group(2))
+    return pins
 
 
 def read_run(path, allowed):
     text, figures = read_report(path, allowed)
-    loading = re.search(r"^CHECK sdf$(.*?)^CHECK sdf read$", text, re.M | re.S)
+    tables = "|".join(start for start, _ in TABLES.values())
+    outside = re.sub(rf"^({tables})$.*?^CHECK annotated end$", "", text, flags=re.M | re.S)
+    block = None
+    for line in outside.splitlines():
+        if line.startswith("Error"):
+            fail(f"{path}: {line}")
+        warning = WARNING.match(line)
+        if warning:
+            name = f"STA-{int(warning.group(1)):04d}"
+            if name not in allowed:
+                where = {"constraints": "while the constraints were read",
+                         "SDF": "while the SDF was read"}.get(block, "in the session")
+                fail(f"{path}: warning {where}: {line}")
+            continue
+        if SLACK.match(line) or not line.strip():
+            continue
+        if not SESSION.match(line):
+            fail(f"{path}: unparsed line '{line}'")
+        if line == "CHECK sdc":
+            block = "constraints"
+        elif line.startswith("CHECK sdf ") and line != "CHECK sdf read":
+            block = "SDF"
+        else:
+            block = None
+    loading = re.search(r"^CHECK sdf (\S+)$.*?^CHECK sdf read$", text, re.M | re.S)
     if not loading:
         fail(f"{path}: no record of the SDF being read")
-    warnings = [line for line in re.findall(r"^\[WARNING.*$", loading.group(1), re.M)
-                if re.match(r"\[WARNING (\S+)\]", line).group(1) not in allowed]
-    if warnings:
-        fail(f"{path}: {len(warnings)} warnings while the SDF was read, the first: {warnings[0]}")
+    figures["sdf"] = loading.group(1)
     for kind in TABLES:
-        figures[kind], figures[f"{kind}_total"] = read_table(text, kind, path)
+        figures[kind], figures[f"{kind}_total"], figures[f"{kind}_arcs"] = read_table(text, kind, path)
     for side, key in (("max", "setup"), ("min", "hold")):
         found = re.findall(rf"^worst slack {side} (\S+)$", text, re.M)
         if len(found) != 1:
@@ -58,6 +123,18 @@ def read_run(path, allowed):
         except ValueError:
             fail(f"{path}: the worst {key} slack is '{found[0]}'")
     return figures
+
+
+# OpenSTA applies an SDF PERIOD to its pin but still lists the check as
+# unannotated, so each listed period check is looked up in the SDF instead.
+def periods_missing(figures):
+    """period checks that neither the timer nor the SDF shows annotated"""
+    listed = [source for role, source, _ in figures["check_arcs"] if role == "period"]
+    missing = figures["check"]["cell period arcs"][2]
+    if len(listed) != missing:
+        return missing
+    given = sdf_periods(figures["sdf"])
+    return len([pin for pin in listed if pin not in given])
 
 
 def read_signoff(path, design):
@@ -76,7 +153,7 @@ def main():
     parser.add_argument("runs", nargs="+", metavar="LOG=REPORT",
                         help="the log of a session and the report.json of its level's sign-off run")
     parser.add_argument("--allow-warning", action="append", default=[], metavar="ID",
-                        help="a warning that may appear while the constraints or the SDF are read")
+                        help="a warning that the session may give, by its number as STA-NNNN")
     parser.add_argument("--tolerance-ps", type=float, required=True)
     parser.add_argument("--tolerance-pct", type=float, required=True)
     parser.add_argument("--summary", required=True)
@@ -97,6 +174,8 @@ def main():
 
         for kind in TABLES:
             for name, (total, annotated, missing) in figures[kind].items():
+                if name == "cell period arcs" and missing:
+                    missing = periods_missing(figures)
                 if missing:
                     problems.append(f"{where}: {missing} of {total} {name} without a value from the SDF")
             if not figures[f"{kind}_total"][1]:

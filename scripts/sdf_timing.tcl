@@ -25,7 +25,7 @@ read_sdc $::env(CHECK_SDC)
 puts "CHECK sdc read"
 
 # delays and checks from the SDF alone, without parasitics
-puts "CHECK sdf"
+puts "CHECK sdf $::env(CHECK_SDF)"
 read_sdf $::env(CHECK_SDF)
 puts "CHECK sdf read"
 
