@@ -4,6 +4,7 @@ CHECKS_MAKEFILE := $(abspath $(lastword $(MAKEFILE_LIST)))
 CHECKS_ROOT := $(abspath $(dir $(CHECKS_MAKEFILE))/..)
 POPPY ?= poppy
 LAYPNR ?= laypnr
+STA ?= sta
 PYTHON ?= python3
 FLOW_HOME ?= /opt/orfs/flow
 
@@ -202,12 +203,14 @@ check-timing: $(TIMING_RUNS)
 	$(PYTHON) $(SCRIPTS)/check_timing.py $(TIMING_RUNS) --summary $(CHECK_DIR)/timing/summary.json
 
 # Assertion of both resets through their synchronizers' clear to every
-# asynchronous reset pin, within the specification's bound less its margin.
+# asynchronous reset pin within the specification's bound T_a, and to the
+# outputs that take reset values within T_o, each less the margin.
 # RESET_ASSERT_LIMIT_NS, when given, stands in place of both. The shift mode
 # times the fall through the bypass that test_mode selects.
 RESET_ASSERT_VIEW ?= flat
-RESET_ASSERT_BOUND_NS ?= 4.8
-RESET_ASSERT_MARGIN_NS ?= 0.3
+RESET_ASSERT_BOUND_NS ?= 4.0
+RESET_ASSERT_OUTPUT_BOUND_NS ?= 4.8
+RESET_ASSERT_MARGIN_NS ?= 0.5
 RESET_ASSERT_LIMIT_NS ?=
 RESET_ASSERT_RUNS := $(foreach mode,func shift,$(foreach corner,slow fast,\
 	$(CHECK_DIR)/reset_assertion/$(RESET_ASSERT_VIEW)-$(mode)-$(corner).log))
@@ -215,7 +218,8 @@ RESET_ASSERT_RUNS := $(foreach mode,func shift,$(foreach corner,slow fast,\
 RESET_ASSERT_OUTPUTS := out_valid s_axi_awready s_axi_wready s_axi_arready reg_phase
 RESET_ASSERT_RESULTS := rst_n:out_valid reg_rst_n:s_axi_awready reg_rst_n:s_axi_wready reg_rst_n:s_axi_arready \
 	reg_rst_n:reg_phase
-RESET_ASSERT_ARGS = --bound $(RESET_ASSERT_BOUND_NS) --margin $(RESET_ASSERT_MARGIN_NS) \
+RESET_ASSERT_ARGS = --bound $(RESET_ASSERT_BOUND_NS) --output-bound $(RESET_ASSERT_OUTPUT_BOUND_NS) \
+	--margin $(RESET_ASSERT_MARGIN_NS) \
 	$(addprefix --output ,$(RESET_ASSERT_RESULTS)) \
 	$(if $(RESET_ASSERT_LIMIT_NS),--limit $(RESET_ASSERT_LIMIT_NS)) --port rst_n --port reg_rst_n \
 	$(addprefix --group ,u_out_queue $(if $(filter flat,$(RESET_ASSERT_VIEW)),$(TILES)))
@@ -356,11 +360,12 @@ sdf_results_top := $(TOP_FINAL)
 sdf_libs_top = $(call cell_lib,$(1)) $(call sram_libs,$(1)) $(TILE_FINAL)/mbf_tile_$(1).lib
 sdf_signoff_top := $(SIGNOFF_TOP)
 
-# laypnr LEVEL MODE CORNER
+# sta LEVEL MODE CORNER. The session runs in OpenSTA, the timer of sign-off,
+# because laypnr read the same SDF into 48 ps less latency at the top's reg_clk pins.
 sdf_session = CHECK_TOP=$(sdf_design_$(1)) CHECK_LIBS="$(call sdf_libs_$(1),$(3))" \
 	CHECK_NETLISTS=$(sdf_results_$(1))/$(sdf_design_$(1))_final.v \
 	CHECK_SDF=$(sdf_results_$(1))/$(sdf_design_$(1))_$(3).sdf CHECK_SDC=$(sdf_results_$(1))/$(sdf_design_$(1)).$(2).sdc \
-	CHECK_MODE=$(2) CHECK_CORNER=$(CORNER_$(3)) $(LAYPNR) -exit $(SCRIPTS)/sdf_timing.tcl
+	CHECK_MODE=$(2) CHECK_CORNER=$(CORNER_$(3)) $(STA) -no_init -no_splash -exit $(SCRIPTS)/sdf_timing.tcl
 
 $(CHECK_DIR)/sdf/%.log: FORCE | same-layout-tile same-layout-top
 	@mkdir -p $(@D)
@@ -370,7 +375,7 @@ $(CHECK_DIR)/sdf/%.log: FORCE | same-layout-tile same-layout-top
 check-sdf: $(foreach run,$(SDF_RUNS),$(CHECK_DIR)/sdf/$(run).log)
 	$(PYTHON) $(SCRIPTS)/check_sdf.py $(foreach run,$(SDF_RUNS),\
 		$(CHECK_DIR)/sdf/$(run).log=$(sdf_signoff_$(firstword $(subst -, ,$(run))))/report.json) \
-		$(addprefix --allow-warning ,$(CLOCK_WARNINGS)) $(VIEW_TOLERANCE) --summary $(CHECK_DIR)/sdf/summary.json
+		$(VIEW_TOLERANCE) --summary $(CHECK_DIR)/sdf/summary.json
 
 # Each level's netlist with supplies against its final netlist, and every
 # supply pin of its cells, memories and tiles against the LEF
