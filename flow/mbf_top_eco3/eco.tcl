@@ -124,9 +124,10 @@ proc walk_network {net} {
   set nets {}
   set sinks {}
   set diodes {}
-  set work [list $net 0]
+  set depth 0
+  set work [list $net 0 0]
   while {[llength $work] > 0} {
-    set work [lassign $work current parity]
+    set work [lassign $work current parity level]
     lappend nets $current
     foreach iterm [$current getITerms] {
       if {![$iterm isInputSignal]} {
@@ -141,16 +142,28 @@ proc walk_network {net} {
         set inverting [string match sg13g2_inv_* [[$inst getMaster] getName]]
         lappend repeaters $inst
         set output [[$inst getMaster] findMTerm [expr {$inverting ? "Y" : "X"}]]
-        lappend work [[$inst getITerm $output] getNet] [expr {$parity ^ $inverting}]
+        lappend work [[$inst getITerm $output] getNet] [expr {$parity ^ $inverting}] [expr {$level + 1}]
         continue
       }
       if {$parity} {
         utl::error FLW 982 "eco: [$inst getName] takes [$net getName] inverted through repeaters"
       }
       lappend sinks $iterm
+      set depth [expr {max($depth, $level)}]
     }
   }
-  dict create repeaters $repeaters nets $nets sinks $sinks diodes $diodes
+  dict create repeaters $repeaters nets $nets sinks $sinks diodes $diodes depth $depth
+}
+
+proc network_length {network} {
+  set length 0
+  foreach net [dict get $network nets] {
+    set wire [$net getWire]
+    if {$wire != "NULL"} {
+      incr length [$wire getLength]
+    }
+  }
+  expr {$length / 1000.0}
 }
 
 # Each network loses its repeaters and its own nets, and every sink is left on
@@ -207,8 +220,9 @@ set networks {}
 dict for {name root} $roots {
   set network [walk_network $root]
   dict set networks $name $network
-  puts "eco: $name network of [llength [dict get $network repeaters]] repeaters\
-    and [llength [dict get $network sinks]] sinks"
+  puts [format "eco: %s network of %d repeaters, at most %d deep, and %d sinks, %.0f um of wire" $name \
+    [llength [dict get $network repeaters]] [dict get $network depth] [llength [dict get $network sinks]] \
+    [network_length $network]]
 }
 set removed_repeaters 0
 dict for {name network} $networks {
@@ -274,10 +288,12 @@ proc tree_root {net} {
 }
 
 # The new leaf is early enough for the shift mode's removal checks of the
-# synchronizers, whose clear the pins drive directly there: its parent is
-# chosen 0.9 ns (slow corner) above the old leaf, so that with the long wire
-# to the pins the flops are clocked about 0.5 ns before they were.
-set leaf_advance 0.9
+# synchronizers, whose clear the pins drive directly there, and late enough
+# for its skew limit at port registers: its parent is chosen 0.7 ns (slow
+# corner) above the old leaf's input, which with the long wire to the pins
+# clocks the flops about 0.3 ns earlier than before. At 0.9 ns they were
+# 1.31 ns before the mean of the shift mode's port registers, over its 1.2.
+set leaf_advance 0.7
 proc clock_arrival {inst pin} {
   get_property [get_pins [$inst getName]/$pin] arrival_max_rise
 }
@@ -750,8 +766,9 @@ foreach name [dict keys $roots] {
   foreach inst [dict get $network repeaters] {
     dict incr masters [[$inst getMaster] getName]
   }
-  puts "eco: $name network after, [llength [dict get $network repeaters]] repeaters ($masters)\
-    and [llength [dict get $network sinks]] sinks"
+  puts [format "eco: %s network after, %d repeaters (%s), at most %d deep, and %d sinks, %.0f um of wire" $name \
+    [llength [dict get $network repeaters]] $masters [dict get $network depth] [llength [dict get $network sinks]] \
+    [network_length $network]]
 }
 
 # what changed, for the run's record and the frozen table
