@@ -461,6 +461,22 @@ reset_case = $(PYTHON) $(SCRIPTS)/check_reset_assertion.py $(RESET_CASES)/$(1).l
 reset_fails = $(call reset_case,$(1)) > /dev/null 2> $(CASE_DIR)/reset_$(1).err; \
 	test $$? -eq 1 && grep -q '$(2)' $(CASE_DIR)/reset_$(1).err
 
+.PHONY: reset-assertion-cases
+reset-assertion-cases:
+	@mkdir -p $(CASE_DIR)
+	$(call reset_case,good)
+	$(call reset_fails,late,assert later than 4.500 ns)
+	$(call reset_fails,untimed,neither timed from a reset port nor tied)
+	$(call reset_fails,other_source,from another source than the reset ports)
+	$(call reset_fails,no_such,No such file or directory)
+	$(call reset_fails,truncated,did not load its design or did not finish)
+	$(call reset_fails,crashed,did not load its design or did not finish)
+	$(call reset_fails,unparsed,unparsed line)
+	$(call reset_fails,no_results,0 lines counting the reset pins)
+	$(call reset_fails,output_late,takes its reset value 5.312 ns)
+	$(call reset_fails,output_unreached,does not reach the output s_axi_awready)
+	@echo "the reset assertion check failed on each bad input"
+
 .PHONY: checks-cases
 checks-cases:
 	@mkdir -p $(CASE_DIR)
@@ -495,17 +511,7 @@ checks-cases:
 	$(call power_fails,bad_number,tile_small.v,could not convert)
 	$(call power_fails,parts_off,tile_small.v,not the sum of its parts)
 	$(call power_fails,good,no_such.v,no such file)
-	$(call reset_case,good)
-	$(call reset_fails,late,assert later than 4.500 ns)
-	$(call reset_fails,untimed,neither timed from a reset port nor tied)
-	$(call reset_fails,other_source,from another source than the reset ports)
-	$(call reset_fails,no_such,No such file or directory)
-	$(call reset_fails,truncated,did not load its design or did not finish)
-	$(call reset_fails,crashed,did not load its design or did not finish)
-	$(call reset_fails,unparsed,unparsed line)
-	$(call reset_fails,no_results,0 lines counting the reset pins)
-	$(call reset_fails,output_late,takes its reset value 5.312 ns)
-	$(call reset_fails,output_unreached,does not reach the output s_axi_awready)
+	$(MAKE) -f $(CHECKS_MAKEFILE) reset-assertion-cases
 	@echo "every check failed on its bad input"
 
 FORCE:

@@ -12,9 +12,10 @@ CI_PNR    = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) PNR_WO
 ci-docs: docs
 
 .PHONY: ci ci-tools ci-docs ci-model ci-bench ci-place ci-placed-checks ci-floorplan ci-eqcheck ci-views ci-early ci-coef-resets
-.PHONY: ci-lp
+.PHONY: ci-lp ci-eco3
 
-ci: ci-tools ci-docs ci-model ci-bench ci-place ci-placed-checks ci-floorplan ci-eqcheck ci-views ci-early ci-coef-resets ci-lp
+ci: ci-tools ci-docs ci-model ci-bench ci-place ci-placed-checks ci-floorplan ci-eqcheck ci-views ci-early ci-coef-resets ci-lp \
+	ci-eco3
 	@echo "CI PASS"
 
 # the flow's own tools, besides sign-off and openroad, which .ci/run looks for
@@ -130,3 +131,14 @@ ci-early-lp: ci-place-lp eco1-synth
 	$(SIGNOFF) run signoff/mbf_tile_lp.toml --early $(CI_LP_TILE)/3_place.odb.def -j $(CI_JOBS) --out $(CI_WORK)/early_tile_lp
 	$(SIGNOFF) run signoff/mbf_top_lp.toml --early build/eco1/synth/mbf_top/synth.v -D tile=$(CI_LP_TILE) -j $(CI_JOBS) \
 		--out $(CI_WORK)/early_top_lp
+
+# Release 1.4: lock, design and bench of ECO 3's top, whose function is release
+# 1.1's, and the reset assertion check on its bad inputs
+.PHONY: ci-bench-eco3 ci-reset-cases
+ci-eco3: ci-bench-eco3 ci-reset-cases
+
+ci-bench-eco3: eco1-source
+	$(SIGNOFF) run signoff/mbf_top_eco3.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI_WORK)/bench_top_eco3
+
+ci-reset-cases:
+	$(MAKE) -f tools/checks.mk reset-assertion-cases PYTHON=$(PYTHON)

@@ -72,6 +72,14 @@ eqcheck-eco1: $(ECO1_FINAL_NETLIST)
 	GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) $(PYTHON) tools/eqcheck_job.py mbf_top $(ECO1_FINAL_NETLIST) \
 	    $(ECO1_SYNTH_DIR)/eqcheck $(ECO1_TOP_FILES)
 
+# ECO 3's final netlist against the RTL of release 1.1's top, which it keeps
+ECO3_FINAL_NETLIST ?= build/flow/results/ihp-sg13g2/mbf_top/eco3/6_final.v
+
+.PHONY: eqcheck-eco3
+eqcheck-eco3: $(ECO3_FINAL_NETLIST)
+	GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) $(PYTHON) tools/eqcheck_job.py mbf_top $(ECO3_FINAL_NETLIST) \
+	    build/eco3/eqcheck $(ECO1_TOP_FILES)
+
 # release 1.3's low-power tile: the files of designs/mbf_tile_lp.json,
 # synthesized as the tile is
 LP_SYNTH_DIR := build/lp/synth/mbf_tile
