@@ -6,7 +6,7 @@ Release 1.3
 
 Release 1.3 replaces the patch tile with a low-power tile and keeps everything else of release 1.2.
 The tile's ports, pins, outline and macro name are release 1.0's, and it behaves at its ports in every cycle of the functional mode as release 1.0's tile does, so the routed top of release 1.2 takes it without change.
-On the bench's workload at the typical corner the tile draws 9.47 mW against 12.53 mW, 24% less, and the top 55.19 mW against 67.47 mW.
+On the bench's workload at the typical corner the tile draws 9.47 mW against 12.53 mW, 24% less, and the top 55.23 mW against 67.47 mW.
 The release is the commit tagged ``v1.3`` (3bf7a87).
 The commits after it change documents, run records and tool excerpts, and not the design, the layouts, the views or sign-off.
 
