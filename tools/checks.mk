@@ -432,6 +432,42 @@ $(CHECK_DIR)/sdf_sim/%.log: FORCE
 	test -f $(@D)/$*.violations
 	test $$(awk -F '\t' 'NR > 1 && $$1 > $(SDF_SIM_FROM_PS)' $(@D)/$*.violations | wc -l) -eq 0
 
+# Every test of the bench with the SDF at both corners, each in a log of its own
+# named TEST-CORNER with its run time, under the same bars as sim-sdf. Make -k
+# runs them all, and the summary lists each with its verdict.
+SDF_SIM_TESTS ?= workload idle wrap back_to_back max_delay config_mid_frame coef_reset core_reset reg_reset \
+	backpressure frames vectors
+SDF_SIM_ALL := $(foreach test,$(SDF_SIM_TESTS),$(foreach corner,slow fast,$(CHECK_DIR)/sdf_tests/$(test)-$(corner).log))
+
+.PHONY: sim-sdf-all sim-sdf-summary
+sim-sdf-all: $(SDF_SIM_ALL)
+	$(MAKE) -f $(CHECKS_MAKEFILE) sim-sdf-summary CHECK_DIR=$(CHECK_DIR)
+
+sim-sdf-summary:
+	@for log in $(SDF_SIM_ALL); do \
+		verdict=FAIL; grep -q '^BENCH PASS' $$log 2>/dev/null && test -f $$log.passed && verdict=PASS; \
+		printf '%-18s %-5s %s %s\n' $$(basename $$log .log | tr '-' ' ') $$verdict \
+			"$$(grep -h '^run time' $$log 2>/dev/null || echo 'not run')"; \
+	done
+
+$(CHECK_DIR)/sdf_tests/%.log: FORCE
+	@mkdir -p $(@D)
+	rm -f $@.passed $(@D)/$*.violations
+	start=$$(date +%s); cd $(CHECKS_ROOT) && $(POPPY) sim $(CELL_MODELS) $(TOP_FINAL)/mbf_top_sim.v \
+		$(TILE_FINAL)/mbf_tile_sim.v $(BENCH_FILES) --top mbf_tb --seed 1 +test=$(call stem_word,1) +period_ns=9.615 \
+		--threads $(SDF_SIM_THREADS) -sdf_port_wires -sdf_macro none \
+		-sdf max:mbf_tb.dut=$(TOP_FINAL)/mbf_top_$(call stem_word,2).sdf \
+		$(foreach tile,$(TILES),-sdf max:mbf_tb.dut.$(tile)=$(TILE_FINAL)/mbf_tile_$(call stem_word,2).sdf) \
+		-tchk_report $(@D)/$*.violations > $@ 2>&1; status=$$?; \
+		echo "run time $$(( $$(date +%s) - start )) s" >> $@; test $$status -eq 0 || { tail -20 $@; exit 1; }
+	test $$(grep -c '^\[sdf\] .*(0 not found, 0 CELLTYPE mismatch).* parse errors 0;' $@) -eq 4
+	test $$(grep -c '^\[sdf\] .*(4 not found, 0 CELLTYPE mismatch).* parse errors 0;' $@) -eq 1
+	grep -q '^BENCH PASS' $@
+	$(no_second_module) $@
+	test -f $(@D)/$*.violations
+	test $$(awk -F '\t' 'NR > 1 && $$1 > $(SDF_SIM_FROM_PS)' $(@D)/$*.violations | wc -l) -eq 0
+	touch $@.passed
+
 # every check must fail on its bad input, the scan bench also on a chain one flop
 # longer than the layout's, and the netlist check with supplies must pass its
 # good case beside its bad ones
