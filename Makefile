@@ -192,7 +192,7 @@ handoff-1.0: layout
 
 # The SDF of each release's tile and top at each corner. The netlists with
 # supplies come with the other hand-off netlists of the layout.
-.PHONY: handoff-views handoff-views-lp handoff-views-eco3 handoff-checks handoff-sim
+.PHONY: handoff-views handoff-views-lp handoff-views-eco3 handoff-checks handoff-sim handoff-sim-all
 
 handoff-views: $(HANDOFF_TILE_RESULTS)/mbf_tile_slow.sdf $(HANDOFF_TOP_RESULTS)/mbf_top_slow.sdf
 handoff-views-lp: $(LP_TILE_FINAL)/mbf_tile_slow.sdf $(LP_TOP_FINAL)/mbf_top_slow.sdf
@@ -233,6 +233,10 @@ handoff-checks: $(HANDOFF_CHECK_VIEWS)
 # a short test of the bench on the netlists with the SDF, slow and fast corners
 handoff-sim: $(HANDOFF_CHECK_VIEWS)
 	$(HANDOFF_CHECKS) sim-sdf
+
+# every test of the bench on the netlists with the SDF, slow and fast corners
+handoff-sim-all: $(HANDOFF_CHECK_VIEWS)
+	$(HANDOFF_CHECKS) -k sim-sdf-all
 
 clean:
 	rm -rf build/synth build/flow build/ci build/signoff build/handoff build/doc
