@@ -624,11 +624,11 @@ eco3-handoff: eco3-views
 eco3-report-final: eco3-final
 	$(eco3_flow) run RUN_SCRIPT=$(PNR_ROOT)/flow/report_final.tcl RUN_LOG_NAME_STEM=6_7_report_final
 
-# the cells that the ECO added, the new reset trees, marked on the final top
+# the nets that the ECO routed again, the new reset trees among them, on the final top
 eco3-image: eco3-final
 	mkdir -p $(PNR_WORK)/images
 	QT_QPA_PLATFORM=offscreen $(eco3_flow) run OPENROAD_EXE=$(PNR_DRAW) \
-		RUN_SCRIPT=$(PNR_ROOT)/flow/mbf_top_eco1/image.tcl RUN_LOG_NAME_STEM=6_8_image_eco3 \
+		RUN_SCRIPT=$(PNR_ROOT)/flow/mbf_top_eco3/image.tcl RUN_LOG_NAME_STEM=6_8_image_eco3 \
 		ECO_CHANGES=$(ECO3_RESULTS)/eco3_changes.txt IMAGE_FILE=$(PNR_WORK)/images/mbf_top_eco3_resets.ppm
 	$(PYTHON) $(PNR_ROOT)/flow/compact_png.py $(PNR_WORK)/images/mbf_top_eco3_resets.ppm \
 		$(PNR_ROOT)/doc/images/mbf_top_eco3_resets.png
