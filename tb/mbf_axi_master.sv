@@ -3,6 +3,7 @@ module mbf_axi_master (
   input  logic        strobe,
   input  logic        reg_phase,
   input  logic        reg_rst_n,
+  input  logic        window,
   input  logic        checking,
   output logic        awvalid,
   input  logic        awready,
@@ -54,11 +55,12 @@ module mbf_axi_master (
   // reg_phase is high in the clk cycle that ends with a reg_clk edge
   always @(posedge strobe) edge_next = reg_phase;
 
-  // a response comes only for an accepted request, checked in every cycle from the first reset on
+  // A response comes only for an accepted request, checked in every cycle from the first reset on. Before a register
+  // reset has acted, a response that the master took at an edge since the fall may still be shown.
   bit write_open = 0;
   bit read_open = 0;
   always @(posedge strobe) begin
-    if (checking) begin
+    if (checking && !window) begin
       if (bvalid !== 1'b0 && !write_open) bench_fail("write response with no write accepted");
       if (rvalid !== 1'b0 && !read_open) bench_fail("read data with no read accepted");
     end

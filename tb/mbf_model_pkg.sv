@@ -343,6 +343,12 @@ package mbf_model_pkg;
     bit [1:0] coef_either [1024];
     bit [10:0] offset_value [PATCHES];
 
+    // a drop that an edge before a core reset acted may have passed on, and the drops taken that way since the count
+    // was cleared, for the drop count of release 1.1 at 0x000C
+    bit drop_either;
+    bit overflow_either;
+    int drops_taken;
+
     // expected status
     bit expect_overflow;
     bit expect_trig_ignored;
@@ -369,10 +375,18 @@ package mbf_model_pkg;
       position = '{default: 0};
       source_xy = '{default: 0};
       source_z = '{default: 0};
+      drop_either = 0;
+      overflow_either = 0;
+      drops_taken = 0;
       expect_overflow = 0;
       expect_trig_ignored = 0;
       expect_ignored = 0;
       model.range_seen = 0;
+    endfunction
+
+    function void window_drop();
+      drop_either = 1;
+      overflow_either = 1;
     endfunction
 
     function bit [31:0] merge(bit [31:0] old, bit [31:0] data, bit [3:0] strobes);
@@ -384,6 +398,10 @@ package mbf_model_pkg;
     function void update(logic [15:0] address, bit [31:0] data, bit [3:0] strobes);
       int word;
       int half;
+      if (address == 16'h000C) begin
+        drop_either = 0;
+        drops_taken = 0;
+      end
       if (!address_mapped(address)) return;
       if (address >= COEF) begin
         word = int'((address - COEF) >> 3);
@@ -397,7 +415,10 @@ package mbf_model_pkg;
         arm = ctrl_value[0];
         last_index = ctrl_value[6:4];
       end else if (address == STATUS) begin
-        if (strobes[0] && data[0]) expect_overflow = 0;
+        if (strobes[0] && data[0]) begin
+          expect_overflow = 0;
+          overflow_either = 0;
+        end
         if (strobes[0] && data[1]) expect_trig_ignored = 0;
         if (strobes[0] && data[2]) model.range_seen = 0;
       end else if (address == BEATS_IGNORED) begin
@@ -450,13 +471,29 @@ package mbf_model_pkg;
         bench_fail($sformatf("read of unmapped %h returned %h", address, data));
     endfunction
 
+    // the drop count may hold one drop more after a core reset, which it then keeps
     function void compare(logic [15:0] address, logic [31:0] data);
-      if ((data & mask(address)) !== (value(address) & mask(address)))
-        bench_fail($sformatf("register %h reads %h, expected %h (mask %h)", address, data, value(address),
-                             mask(address)));
+      bit [31:0] expected;
+      bit either;
+      expected = value(address);
+      either = 0;
+      if (address == 16'h000C && address_mapped(address)) begin
+        expected = expected + 32'(drops_taken) > 32'hFFFF ? 32'hFFFF : expected + 32'(drops_taken);
+        either = drop_either && expected < 32'hFFFF;
+        drop_either = 0;
+        if (either && data === expected + 1) begin
+          drops_taken++;
+          expected++;
+        end
+      end
+      if ((data & mask(address)) !== (expected & mask(address)))
+        bench_fail($sformatf("register %h reads %h, expected %h%s (mask %h)", address, data, expected,
+                             either ? $sformatf(" or %h", expected + 1) : "", mask(address)));
     endfunction
 
     function void compare_status(logic [31:0] data, int window, int setup, bit in_reset, bit quiet);
+      if (overflow_either && data[0] === 1'b1) expect_overflow = 1;
+      overflow_either = 0;
       if (data[0] !== expect_overflow) bench_fail($sformatf("STATUS.overflow is %b", data[0]));
       if (data[1] !== expect_trig_ignored) bench_fail($sformatf("STATUS.trig_ignored is %b", data[1]));
       if (quiet && data[2] !== model.range_seen)

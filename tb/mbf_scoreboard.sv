@@ -2,6 +2,7 @@ module mbf_scoreboard (
   input  logic        clk,
   input  logic        strobe,
   input  logic        rst_n,
+  input  logic        window,
   input  logic        checking,
   input  logic        out_valid,
   input  logic [31:0] out_data,
@@ -89,9 +90,13 @@ module mbf_scoreboard (
 
   always @(posedge clk) cycle = cycle + 1;
 
+  // before a core reset has acted out_valid may be low or as in steady operation, and no word is checked
   always @(posedge strobe) begin
-    if (checking && rst_n !== 1'b1) begin
+    if (checking && rst_n !== 1'b1 && !window) begin
       if (out_valid !== 1'b0) bench_fail("out_valid is not low during a core reset");
+    end else if (checking && rst_n !== 1'b1) begin
+      if (out_valid !== 1'b0 && out_valid !== 1'b1 && out_ready === 1'b1)
+        bench_fail("out_valid is unknown before a core reset has acted");
     end else if (checking) begin
       if (out_valid === 1'b1 && out_ready === 1'b1) check(out_data);
       else if (out_valid !== 1'b0 && out_ready === 1'b1)

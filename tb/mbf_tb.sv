@@ -20,6 +20,17 @@ module mbf_tb;
   longint core_release_cycle = 0;
   bit checking = 0;
 
+  // A reset's fall acts at the first clk edge that comes assertion_bound_ns or more after it. Up to that edge the
+  // domain's outputs may still show steady operation, and an edge in between may count as edge 1 of a core reset.
+  real assertion_bound_ns = 4.8;
+  realtime core_fall_time = 0;
+  realtime register_fall_time = 0;
+  bit core_window = 0;
+  bit register_window = 0;
+  bit core_edge_in_window = 0;
+  bit register_edge_in_window = 0;
+  logic out_ready_before = 1'b1;
+
   // ports
   logic        smp_valid = 1'b0;
   logic [79:0] smp_data = '0;
@@ -91,6 +102,7 @@ module mbf_tb;
     .strobe   (strobe),
     .reg_phase(reg_phase),
     .reg_rst_n(reg_rst_n),
+    .window   (register_window),
     .checking (checking),
     .awvalid  (s_axi_awvalid),
     .awready  (s_axi_awready),
@@ -115,6 +127,7 @@ module mbf_tb;
     .clk      (clk),
     .strobe   (strobe),
     .rst_n    (rst_n),
+    .window   (core_window),
     .checking (checking),
     .out_valid(out_valid),
     .out_data (out_data),
@@ -166,7 +179,7 @@ module mbf_tb;
   end
 
   // releases, where edge n after a release is the clk edge that brings cycle to the release cycle plus n, and the
-  // assertion of the core reset, counted the same way
+  // assertion of the core reset, counted the same way from the edge at which it acts
   longint core_release_at = 0;
   longint register_release_at = 0;
   longint core_assert_at = 0;
@@ -175,12 +188,50 @@ module mbf_tb;
   always @(posedge rst_n) begin
     core_release_at = cycle;
     core_release_direct = test_mode;
+    core_window = 0;
+    if (checking && $realtime - core_fall_time < period_ns - 0.0005)
+      bench_fail("bench sequence: core reset held for less than a clk period");
   end
   always @(posedge reg_rst_n) begin
     register_release_at = cycle;
     register_release_direct = test_mode;
+    register_window = 0;
+    if (checking && $realtime - register_fall_time < 2.0 * period_ns - 0.0005)
+      bench_fail("bench sequence: register reset held for less than a reg_clk period");
   end
-  always @(negedge rst_n) core_assert_at = cycle;
+
+  // falls, and the edges between each fall and the edge at which it acts
+  initial if (!$value$plusargs("assertion_bound_ns=%f", assertion_bound_ns)) assertion_bound_ns = 4.8;
+  always @(negedge rst_n) begin
+    core_assert_at = cycle;
+    core_fall_time = $realtime;
+    core_window = 1;
+    core_edge_in_window = 0;
+  end
+  always @(negedge reg_rst_n) begin
+    register_fall_time = $realtime;
+    register_window = 1;
+    register_edge_in_window = 0;
+  end
+
+  // With out_ready low at a core reset's window edge or at the edge before it, a drop may be in flight there, and it
+  // may be passed to the register domain or lost.
+  always @(posedge clk) begin
+    if (core_window) begin
+      if ($realtime - core_fall_time >= assertion_bound_ns - 0.0005) begin
+        core_window = 0;
+      end else begin
+        core_assert_at++;
+        core_edge_in_window = 1;
+        if (out_ready !== 1'b1 || out_ready_before !== 1'b1) shadow.window_drop();
+      end
+    end
+    if (register_window) begin
+      if ($realtime - register_fall_time >= assertion_bound_ns - 0.0005) register_window = 0;
+      else register_edge_in_window = 1;
+    end
+    out_ready_before = out_ready;
+  end
 
   // reg_phase is high before edge 4 after a register reset and then before every second edge
   int reg_running = 0;
@@ -205,8 +256,9 @@ module mbf_tb;
     return address >= COEF && address < 16'hA000;
   endfunction
 
-  // ready outputs low in a register reset and up to edge 6 after it, COEF addresses refused from edge 3 of a core
-  // reset up to edge 5 after its release
+  // Ready outputs low in a register reset from the edge at which it acts and up to edge 6 after it, COEF addresses
+  // refused from edge 3 of a core reset up to edge 5 after its release. reg_phase is a register at the pin, so with no
+  // edge since the fall it is low once the assertion bound and 1.6 ns for the register and its wire have passed.
   always @(posedge strobe) begin
     longint register_coming;
     longint core_coming;
@@ -217,12 +269,15 @@ module mbf_tb;
     core_coming = cycle - core_release_at + 1;
     assert_coming = cycle - core_assert_at + 1;
     if (checking) begin
-      if ((reg_rst_n !== 1'b1 || (!register_release_direct && register_coming <= 6))
+      if (((reg_rst_n !== 1'b1 && !register_window) || (!register_release_direct && register_coming <= 6))
           && (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0))
         bench_fail(reg_rst_n !== 1'b1 ? "an AXI ready output is not low during a register reset"
                    : $sformatf("an AXI ready output is high before edge %0d after a register reset", register_coming));
-      if (reg_rst_n !== 1'b1 && reg_phase !== 1'b0)
+      if (reg_rst_n !== 1'b1 && !register_window && reg_phase !== 1'b0)
         bench_fail("reg_phase is not low during a register reset");
+      if (register_window && !register_edge_in_window && $realtime - register_fall_time >= assertion_bound_ns + 1.6
+          && reg_phase !== 1'b0)
+        bench_fail("reg_phase is not low after the assertion bound of a register reset");
       refusing = (rst_n !== 1'b1 && assert_coming >= 3)
                  || (rst_n === 1'b1 && !core_release_direct && core_coming <= 5);
       if (refusing && reg_rst_n === 1'b1 && reg_phase === 1'b1) begin
@@ -1168,14 +1223,20 @@ module mbf_tb;
     check_status(0, 0, 0, 0);
   endtask
 
-  // A COEF access is first presented for the reg_clk edge that is edge cut of a core reset's assertion. Up to edge 2
-  // it is taken there as in steady operation. From edge 3 it waits for the release, is taken at the first reg_clk
-  // edge after edge 5 of it, which is edge 6 or 7, and is answered as in steady operation.
+  // A COEF access is first presented for the reg_clk edge that is edge cut of a core reset's assertion. An early fall
+  // comes in the high phase, more than the assertion bound before edge 1. A late fall comes 10 ps before edge 0, which
+  // then lies between the fall and edge 1 and may already count as edge 1. The access is taken at edge 1 or earlier as
+  // in steady operation, and at edge 2 after an early fall. From edge 3 it waits for the release, is taken at the
+  // first reg_clk edge after edge 5 of it, which is edge 6 or 7, and is answered as in steady operation. At edge 2
+  // after a late fall either may happen.
   bit [1:0] core_accept_edges = 2'b00;
+  int second_edge_taken = 0;
+  int second_edge_refused = 0;
   task automatic coef_across_core_assertion(bit read, int word, int cut, bit late, int hold);
     longint presented;
     longint released;
     longint accepted;
+    longint number;
     register_slot();
     presented = cycle + 8;
     fork
@@ -1185,23 +1246,29 @@ module mbf_tb;
         else write_coefficient_half(word, 1, generator.next(), 0, 1);
       end
       begin
-        wait_negedge(presented - cut);
-        assert_core_reset(late ? low_ns - 0.010 : 0.2);
+        wait_negedge(presented - cut - 1);
+        assert_core_reset(late ? low_ns - 0.010 : low_ns + high_ns / 2.0);
         advance(hold);
         release_core_reset();
         released = cycle;
       end
     join
     accepted = accepted_cycle(read);
-    if (cut <= 2 && accepted != presented)
-      bench_fail($sformatf("COEF %s presented for edge %0d of a core reset accepted at edge %0d", access_kind(read),
-                           cut, accepted - presented + cut));
-    if (cut > 2) begin
+    number = presented - core_assert_at;
+    if (!late && core_edge_in_window) bench_fail("bench sequence: an early fall with an edge before edge 1");
+    if (number <= 1 || (number == 2 && !core_edge_in_window)) begin
+      if (accepted != presented)
+        bench_fail($sformatf("COEF %s presented for edge %0d of a core reset accepted at edge %0d", access_kind(read),
+                             number, accepted - core_assert_at));
+    end else if (number == 2 && accepted == presented) begin
+      second_edge_taken++;
+    end else begin
       if (accepted - released != 6 && accepted - released != 7)
         bench_fail($sformatf("COEF %s presented from edge %0d of a core reset accepted at edge %0d after its release",
-                             access_kind(read), cut, accepted - released));
+                             access_kind(read), number, accepted - released));
       core_accept_edges[accepted - released - 6] = 1'b1;
       check_latency(read, "taken after a core reset");
+      if (number == 2) second_edge_refused++;
     end
     advance(4);
   endtask
@@ -1215,10 +1282,10 @@ module mbf_tb;
 
   // After a register reset, a COEF access and an ordinary one on the other channel are both accepted at edge 8,
   // one presented from the first cycle and the other for edge 8. The COEF write is answered at edge 16 and the
-  // read at edge 18.
-  task automatic access_after_register_reset(bit read, int word, bit late, int hold);
+  // read at edge 18. An early fall comes 0.1 ns after the next edge, and acts at the edge after it.
+  task automatic access_after_register_reset(bit read, int word, bit late, int hold, bit early = 0);
     longint released;
-    assert_register_reset(0.29 * period_ns);
+    assert_register_reset(early ? low_ns + 0.1 : 0.29 * period_ns);
     advance(hold);
     reg_rst_n = 1'b1;
     released = cycle;
@@ -1437,11 +1504,14 @@ module mbf_tb;
     // COEF accesses presented across the assertion of core resets, each word written and read back, and released
     // in either reg_clk phase
     coef_steady(320);
-    for (int cut = -2; cut <= 5; cut++) begin
-      coef_across_core_assertion(0, 302 + cut, cut, cut % 2 == 0, 8 + (cut + 2) % 4);
-      coef_across_core_assertion(1, 302 + cut, cut, cut % 2 != 0, 9 + (cut + 2) % 4);
-    end
+    for (int cut = -2; cut <= 5; cut++)
+      for (int late = 0; late < 2; late++) begin
+        coef_across_core_assertion(0, 302 + cut, cut, late, 8 + (cut + 2 + late) % 4);
+        coef_across_core_assertion(1, 302 + cut, cut, late, 9 + (cut + 2 + late) % 4);
+      end
     if (core_accept_edges != 2'b11) bench_fail("bench sequence: core resets released in one reg_clk phase only");
+    $display("COEF accesses at edge 2 of a core reset with an edge before edge 1: %0d taken, %0d refused",
+             second_edge_taken, second_edge_refused);
     if (answered_after_release == 0) bench_fail("bench sequence: no COEF access was held over a core reset");
     coef_steady(321);
     check_status(0, 0, 0, 0);
@@ -1552,6 +1622,16 @@ module mbf_tb;
         for (int late = 0; late < 2; late++) begin
           access_after_register_reset(0, 901 + late, late, 4 + late);
           access_after_register_reset(1, 901 + late, late, 6 - late);
+        end
+
+        // early falls in either reg_clk phase
+        for (int phase = 0; phase < 2; phase++) begin
+          register_slot();
+          advance(phase);
+          access_after_register_reset(0, 904, phase, 4, 1);
+          register_slot();
+          advance(phase);
+          access_after_register_reset(1, 904, phase, 5, 1);
         end
         for (int edges = 1; edges <= 7; edges++) write_coefficient_half(910 + edges, 1, generator.next(), 0);
         for (int edges = 1; edges <= 7; edges++)
