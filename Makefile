@@ -554,7 +554,8 @@ reset-assertion-1.3:
 # The ECO's sign-off and the project's checks on its layout, with the
 # function of release 1.1 (designs/mbf_top_eco3.json), and beside them the
 # stricter antenna check. The assertion check runs on the new top and on
-# release 1.3's.
+# release 1.3's, and the equivalence tool proves the final netlist against
+# release 1.1's RTL.
 signoff-eco3: layout-eco3
 	status=0; \
 	{ $(MAKE) antenna-eco3 ANTENNA_THREADS=4 > $(ECO3_DIR)/antenna.log 2>&1; } & side=$$!; \
@@ -563,6 +564,7 @@ signoff-eco3: layout-eco3
 		CHECK_DIR=$(abspath build/checks_eco3) TILE_FINAL=$(abspath $(LP_TILE_FINAL)) TOP_FINAL=$(abspath $(ECO3_TOP_FINAL)) \
 		SIGNOFF_TILE=$(abspath build/signoff/mbf_tile_lp) SIGNOFF_TOP=$(abspath build/signoff/mbf_top_eco3) || status=1; \
 	$(MAKE) reset-assertion-1.3 || status=1; \
+	$(MAKE) eqcheck-eco3 || status=1; \
 	wait $$side || status=1; \
 	tail -n 3 $(ECO3_DIR)/antenna.log; \
 	exit $$status

@@ -405,7 +405,7 @@ The register belongs to the register domain.
 A register reset clears it.
 After the register reset's release, with the edges numbered as the specification does under Resets, drops counted at edge 8 or later are counted, and drops counted at edge 6 or earlier are lost.
 A core reset alone leaves the count as it is, and the words that a core reset empties out of the queue are not drops.
-A drop in the ``clk`` cycle that ends with edge k is lost when ``rst_n`` falls before edge k+1, as it is for ``STATUS.overflow``.
+A drop in the ``clk`` cycle that ends with edge k is lost when a core reset acts at edge k+1 or earlier, as it is for ``STATUS.overflow``, with the edge at which it acts given in the specification under Reset timing. A drop at an edge between the fall of ``rst_n`` and that edge may be counted once or not at all.
 
 Configuration registers
 ~~~~~~~~~~~~~~~~~~~~~~~
