@@ -87,6 +87,24 @@ mbf_top_eco2,setup_slack_ns,0.292936
 mbf_top_eco2,synth_cells,14624
 mbf_top_eco2,timed_endpoints,20157
 mbf_top_eco2,wire_length_um,2.6375e+06
+mbf_top_eco3,bench_cycles_per_sample_period,8
+mbf_top_eco3,bench_idle_end_ns,89147.5
+mbf_top_eco3,bench_idle_start_ns,12121.7
+mbf_top_eco3,bench_workload_end_ns,383128
+mbf_top_eco3,bench_workload_start_ns,65302.3
+mbf_top_eco3,cell_area_um2,422300
+mbf_top_eco3,core_area_um2,1.15198e+07
+mbf_top_eco3,die_area_um2,1.18366e+07
+mbf_top_eco3,excepted_endpoints,22
+mbf_top_eco3,exceptions,6
+mbf_top_eco3,hold_slack_ns,0.067995
+mbf_top_eco3,max_delays_ns,9.615
+mbf_top_eco3,period_ns,9.615
+mbf_top_eco3,power_mw,55.3035
+mbf_top_eco3,setup_slack_ns,0.404455
+mbf_top_eco3,synth_cells,14624
+mbf_top_eco3,timed_endpoints,20157
+mbf_top_eco3,wire_length_um,2.69308e+06
 mbf_top_lp,bench_cycles_per_sample_period,8
 mbf_top_lp,bench_idle_end_ns,89147.5
 mbf_top_lp,bench_idle_start_ns,12121.7
