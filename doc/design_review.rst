@@ -183,3 +183,56 @@ The specification now settles each case as follows, and runs are named as in ``r
      - Loads of each lane of a group, loads of several groups in a row, the last load before the first step, a step with a negative a, the hold in the written cycle and the others, the lower gate's enable and glitches, and a core reset in mid-emission with a load in the first cycle after it all held.
      - None needed. The hold acts on the write path's output, which the review found necessary for a negative a.
      - ``+test=max_delay``, ``+test=core_reset``, ``+test=back_to_back``, ``+test=workload``
+
+Review of the reset timing
+--------------------------
+
+Release 1.4 states when each reset acts and rebuilds both reset networks as ECO 3.
+The specification's Resets section, with its new Reset timing, was read by a reviewer who had no part in it and got only the requirements, that section and a short account of the change.
+The review worked falls at and near the bound, short pulses, a fall during a coefficient write, a core reset with words in the queue, a register reset alone, scan, the pins' drive and the corners through the text.
+The design itself was not changed by the review, and no RTL changed in the release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - E1
+     - high, as reported
+     - The request and enable registers of the coefficient memory were said to be cleared from a reset signal registered on their clock. Read as one register with an asynchronous clear, its fall is not aligned with an edge, and the enable could go unknown in a write.
+     - No fault of the design: that signal passes a two-stage synchronizer on the register's clock, as the text now says. The text also no longer claims that every register is cleared at edge 1. Registers with an asynchronous reset are, and the synchronously cleared ones follow by edge 3.
+     - ``+test=coef_reset`` and ``+test=reg_reset`` (resets during ``COEF`` writes, then read back), on the RTL and the SDF
+   * - E2
+     - high
+     - A fall exactly T_a before an edge clears ``out_valid``'s register by that edge, but the pin follows after its clear-to-output delay, so the serializer can take a word whose bits are partly cleared.
+     - A second bound, T_o of 4.8 ns, covers the outputs, and a transfer at an edge less than T_o plus the port's output budget after the fall is declared not to be taken. That covers at most the acting edge and the one before it, and such a word is one that the reset discards anyway.
+     - the reset assertion check, which times ``out_valid``, ``reg_phase`` and the AXI ready outputs against T_o less 0.5 ns
+   * - E3
+     - medium
+     - The register reset clears the divider's enable asynchronously, which could cut a ``reg_clk`` pulse short.
+     - No change. ``reg_clk`` comes from a latch-based clock gate, whose latch holds the enable while ``clk`` is high, so an enable that falls then takes effect after the pulse. Only a fall within the latch's resolution time of the falling ``clk`` edge is left, while the register domain is being cleared and its ready outputs are low.
+     - none beyond the gate cell's own structure; listed as a residual case
+   * - E4
+     - medium
+     - The rise of a pin had no stated timing, so neither a bench nor the chip could tell which edge is edge 1, and the drive assumed for T_a was not stated.
+     - A rise at least half a period before an edge is seen at that edge, and a later one at that edge or the next. The pins reach their synchronizers through buffers alone, which the fall passes within 1.1 ns at the slow corner, and the pins are driven like the other inputs.
+     - the reset assertion check (arrival at the synchronizers), sign-off's recovery and removal checks in both modes
+   * - E5
+     - medium
+     - Moving the synchronizers to an earlier clock leaf risks removal at the fast corner, and a delay for the shift mode on the pin's net would slow the functional assertion.
+     - Sign-off times recovery and removal of every release path in both modes and corners. The final ECO places the synchronizers' leaf so that the shift mode needs no delay on the pins' nets, which an earlier run had (1.5 ns).
+     - sign-off slack of ``mbf_top_eco3``, ``runs/eco3-top-1.rst`` and ``runs/eco3-top-2.rst``
+   * - E6
+     - medium
+     - A ``COEF`` read held off during a core reset keeps ``arvalid`` high, so the master cannot read ``STATUS`` on that channel meanwhile.
+     - No change in this release. The interface holds the address off with its ready output low since release 1.0, and the master waits for the core to leave reset.
+     - ``+test=core_reset``
+   * - E7
+     - low
+     - The sentence that a late fall may count an earlier edge as edge 1 reads against the rule that it acts at the following edge, and the register reset's edge 6 was counted ambiguously.
+     - Both sentences are reworded: the register domain may see the core in reset one edge earlier, and the restart at edge 4 counts as the first ``reg_clk`` edge.
+     - the bench's release checks, unchanged

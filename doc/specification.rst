@@ -10,9 +10,10 @@ One hardened tile is placed four times at the top.
 
 The ports, the register map and the outcome of requests that meet on one resource are given in the Timisoara-MBF interface.
 
-This specification describes release 1.3.
+This specification describes release 1.4.
 Release 1.1 adds the ``WORDS_DROPPED`` register to release 1.0, as an ECO on the signed-off layout of release 1.0, whose RTL stays frozen. The change is held as a patch, as set out under ECO 1.
 Release 1.2 widens the top's antenna margin in metal alone (ECO 2), and release 1.3 places a low-power tile under the top of release 1.2 (Low-power tile).
+Release 1.4 states when each reset acts (Reset timing) and rebuilds both reset networks of release 1.3's top to meet that, as ECO 3 on its routed layout.
 
 Levels and names
 ----------------
@@ -421,7 +422,7 @@ Status events in that time are not recorded.
 
 No register on the coefficient memory's input path has an asynchronous reset.
 This covers the AXI request, address and data held for the memory, setup's request to it, and the memory's address, data and enable registers.
-The request and enable registers are cleared synchronously by either reset, from a reset signal that is itself registered on its clock. The clear is then aligned with a clock edge like any other input.
+The request and enable registers are cleared synchronously by either reset, from a signal that is set by the reset and passed through a two-stage synchronizer on the register's clock. The clear is then aligned with a clock edge like any other input.
 The address and data registers have no reset.
 The clock gate of setup and the coefficient memory is open while the enable register is set, and the clear takes effect at the next edge.
 A coefficient write in progress when either reset is asserted is written whole to the intended word, or not at all.
@@ -435,17 +436,52 @@ The core tells the register domain that it is out of reset through a register se
 A ``COEF`` address is refused at every ``reg_clk`` edge up to edge 5 and accepted at the first ``reg_clk`` edge after edge 5, which is edge 6 or 7.
 Such an access completes as in steady operation.
 
-For the assertion of the core reset, let edge 1 be the first ``clk`` edge at which ``rst_n`` is seen low.
+For the assertion of the core reset, let edge 1 be the edge at which the assertion acts, as set out under Reset timing.
 The register domain sees the core in reset from edge 3 on. Up to edge 2 a ``COEF`` address is accepted as in steady operation, and from edge 3 it is refused until the release.
+Where a ``clk`` edge lies between the fall and edge 1, the register domain may see the core in reset one edge earlier, from edge 2, and refuse a ``COEF`` address there.
 A coefficient access that the register domain accepted before edge 3 raises its response either at edge 3 at the latest, when setup was already performing it, or after the release, and which of the two applies is free.
 
 For the register reset, let edge 1 be the first ``clk`` edge at which ``reg_rst_n`` is seen high.
 The divider leaves reset at edge 2 and toggles from edge 3, and ``reg_clk`` restarts with its first rising edge at edge 4, with ``reg_phase`` high in the cycle before it.
-The register domain leaves reset at the second ``reg_clk`` edge after the restart, which is edge 6.
+The register domain leaves reset at the second ``reg_clk`` edge, counting the restart at edge 4 as the first, which is edge 6.
 All ready outputs are low up to edge 6, and a request presented for edge 8, the third ``reg_clk`` edge, is accepted there, whether it is an ordinary register access or a ``COEF`` access.
 The register domain tells the core that it is out of reset through a ``reg_clk`` register set at edge 8 and a two-stage synchronizer on ``clk``, and passes coefficient accesses to setup only from edge 12 on.
 A ``COEF`` write accepted at edge 8 therefore raises ``bvalid`` at edge 16, and a ``COEF`` read accepted there raises ``rvalid`` at edge 18, one ``reg_clk`` cycle later than in steady operation.
 A trigger can be accepted again only after software has set ``CTRL.arm``.
+
+Reset timing
+~~~~~~~~~~~~
+
+A fall of either reset pin reaches every register of its domain within the assertion bound T_a of 4.0 ns, and brings every output of the domain to its reset value within T_o of 4.8 ns.
+For ``rst_n`` the domain is the core: the top's core registers and every register of the four tiles, the tiles' own reset distribution included.
+For ``reg_rst_n`` it is the register domain on ``reg_clk`` and the divider on ``clk``.
+Both bounds hold at every corner with the sign-off derates of 5%. T_a is counted from the pin to the reset pin of the last register, and T_o from the pin to the output pins ``out_valid``, ``reg_phase`` and the AXI ready outputs.
+The bounds lie 0.5 ns or more above the timed figures, which the release notes give with the margin that each release leaves.
+
+The assertion acts at a ``clk`` edge.
+A fall at least T_a before a ``clk`` edge has acted at that edge: every register of the domain that has an asynchronous reset is cleared, and ``reg_clk`` is stopped by a register reset.
+A fall later than that acts at the following ``clk`` edge.
+The registers on the coefficient memory's input path, which are cleared synchronously as set out above, follow at edge 3 at the latest.
+Between the fall and the edge at which it acts, the domain's registers are cleared one after another.
+The domain's outputs may then show their reset values or the values of steady operation, and an edge in that time may or may not take effect in the domain.
+An event that such an edge passes to another domain, such as a drop counted in ``WORDS_DROPPED`` or a coefficient access answered, may therefore be seen once or not at all.
+Nothing of the domain's operation before the fall remains after the edge at which it acts, but for those registers.
+
+An output follows its register after a clear-to-output delay, so a port shows its reset value later than its register holds it.
+A transfer at an edge less than T_o plus the port's output budget after the fall may therefore be incomplete, and the chip must not take it.
+For ``out_valid`` with its 4.8 ns budget, and for the AXI ready outputs with their 7.7 ns budget, this covers the edge at which the reset acts and at most the one edge before it.
+A word that the chip would take there is one that the core reset empties from the queue anyway.
+From the next edge on, every port shows its reset value.
+
+Each reset must be held low for at least one period of its domain's clock, 9.615 ns for ``rst_n`` and 19.23 ns for ``reg_rst_n``.
+Its release follows the edge numbering given above, which is that of release 1.0.
+Even a pulse of one period with a late fall has acted before the release, which comes at edge 2 after the rise.
+A rise at least half a period (4.8 ns) before a ``clk`` edge is seen at that edge, and a later rise is seen at that edge or at the next.
+The pins reach their synchronizers through buffers alone, which the fall passes within 1.1 ns at the slow corner, so half a period leaves the rise ample margin.
+The pins are driven like the other inputs, by a buffer of the strength of ``sg13g2_buf_4``.
+With ``test_mode`` high the synchronizers are bypassed, and a fall reaches every register of its domain within T_a and the outputs within T_o.
+The rise then releases the registers directly, and it is timed against ``clk`` in the shift mode like any other input.
+Both resets are held high while the chains shift.
 
 Scan
 ----
@@ -592,6 +628,25 @@ Each net with such a gate is routed again with a bridge: its run is lifted to th
 Metal4 stays the highest routing layer.
 No cell is added, removed, moved or resized, and every layer below Metal1 stays as it was, which an XOR of the two GDS shows.
 Gates inside the tile are left as they are, because the tile is release 1.0's.
+
+ECO 3
+-----
+
+Release 1.4 rebuilds the reset networks of release 1.3's top as an ECO on its routed layout, over release 1.3's tile.
+No RTL, constraint or tile view changes, and the ports, pins, outline, SRAMs, tiles and every cell outside the networks keep their places, as sign-off's frozen table holds.
+
+The old repeaters between each reset pin and its synchronizers, and between each synchronizer and the reset pins of its domain, are removed.
+The core and divider synchronizers, with their tie cells and test bypasses, move beside ``rst_n`` and ``reg_rst_n`` on the north edge.
+Their flops share a new clock leaf there, which hangs from the same ungated ``clk`` tree 0.7 ns (slow corner) above their old leaf, so that the shift mode's removal checks of the synchronizers need no delay on the pins' nets.
+The register synchronizer stays with the register domain at the north-west corner.
+Each pin drives an input buffer beside it, which feeds the synchronizers' clear, and a second buffer for the test arm of the bypasses.
+
+Each synchronizer's domain gets a balanced tree.
+Its reset pins, the tiles' ``rst_n`` among them, are split in halves across their longer side until each part has at most eight, the kit's fanout limit, and each part gets a buffer at its middle.
+The buffers are split the same way into parts of at most four, up to one root buffer beside the synchronizer, so every reset pin sits below the same number of tree buffers (five for the core and the register domain).
+Logic that reads a reset as data stays on the root net, so that its paths do not pass the tree.
+The router's repair then sizes the tree and puts repeaters on its long wires, with the deasserting paths bounded for that repair alone: 2.4 ns from the core and divider synchronizers' clock pins and 2.0 ns from the register synchronizer's.
+Hold and removal are repaired on the networks' own nets only.
 
 Low-power tile
 --------------
