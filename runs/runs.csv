@@ -56,3 +56,5 @@ route-tile-lp-2,mbf_tile,14458,3_place,0.940,0.000,not read,0,not run,not read,"
 route-tile-lp-2,mbf_tile,14458,5_1_grt,not read,not read,not read,4,not run,not read,"antenna repairs 10% below the limits after global routing"
 route-tile-lp-2,mbf_tile,14458,6_final,1.223,0.000,0.049,4,0,409042,"ECO stage found nothing to mend; sign-off 9.474 mW, setup +1.422 ns at the reset path, hold +0.054 ns"
 lp-top-2,mbf_top,14624,6_final,0.293,0.000,0.067,not read,0,6012159,"eco2-top-1 read again from its DEF over route-tile-lp-2's views; timing and power (55.23 mW) from sign-off"
+eco3-top-1,mbf_top,14624,6_final,not read,not read,not read,not read,0,not read,"ECO 3 on lp-top-2: reset networks rebuilt as balanced trees, synchronizers beside the pins; first sign-off failed routing, grid, electrical and frozen (layers and supplies not set on a database from DEF, no input buffers, diodes lost); after the fixes every layout check passed, assertion 4.466 ns slow through 1.5 ns of hold cells on the pin"
+eco3-top-2,mbf_top,14624,6_final,0.404,0.000,0.068,not read,0,6021015,"synchronizers' leaf 0.7 ns up their old tree, no hold cells on the pins; sign-off 55.30 mW, assertion 3.003 ns core and 2.854 ns register at the slow corner (12.014 and 7.860 before)"
