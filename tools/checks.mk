@@ -1,4 +1,4 @@
-# the project's own checks on the final layouts, run by Poppy and laypnr
+# the project's own checks on the final layouts, run by Poppy, laypnr and OpenSTA
 
 CHECKS_MAKEFILE := $(abspath $(lastword $(MAKEFILE_LIST)))
 CHECKS_ROOT := $(abspath $(dir $(CHECKS_MAKEFILE))/..)
