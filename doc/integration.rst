@@ -6,14 +6,65 @@ It holds four placements of the hardened patch tile ``mbf_tile``, eight compound
 It runs on one core clock of 104 MHz, and its AXI4-Lite register port runs on a clock divided from it.
 The ports, registers and their behaviour are given in the Timisoara-MBF interface, and the rules of operation in the Timisoara-MBF specification.
 
-This guide describes release 1.3, whose tile is the low-power tile and whose top is release 1.2's, which is release 1.1's with ECO 2.
-Releases 1.1 to 1.3 change the block as the sections Release 1.1 to Release 1.3 below set out, and the rest of this guide holds for all four releases.
+This guide describes release 1.4, whose tile is release 1.3's low-power tile and whose top is release 1.3's with ECO 3, which rebuilt its reset networks.
+Releases 1.1 to 1.4 change the block as the sections Release 1.1 to Release 1.4 below set out, and the rest of this guide holds for all five releases.
 Figures below those sections are release 1.0's where the later releases move them only slightly, and the sections give the later releases' where they differ.
 
 Layout figures come from the final layouts of runs ``route-tile-3`` and ``route-top-9``.
 Sign-off figures come from the release runs of ``route-tile-3`` and ``route-top-9``, the whole sign-off runs of those layouts at the release bars, recorded in Sign-off of the routed levels.
 Every check of those runs passed but the top's comparison with the committed record of its main figures, which the new layout had moved and which was renewed after the runs.
 The project's own figures come from the project's checks on ``route-tile-3`` and ``route-top-9``, recorded in Project checks on the final layouts.
+
+Release 1.4
+-----------
+
+Release 1.4 states when each reset acts and keeps it by layout.
+A fall of ``rst_n`` or ``reg_rst_n`` reaches every register of its domain within T_a of 4.0 ns, the four tiles' registers included, and brings the domain's outputs to their reset values within T_o of 4.8 ns, at every corner.
+A fall at least T_a before a ``clk`` edge has acted at that edge, and a later fall acts at the following edge.
+A transfer at an edge less than T_o plus the port's output budget after the fall, at most the acting edge and the one before it, may be incomplete, and the chip must not take it.
+The rules, the shortest pulse of one period and the rise are set out under Resets below and in the specification's Reset timing.
+The release of each reset keeps the cycle of release 1.0, and the block's function is release 1.1's.
+
+The top is release 1.3's with ECO 3: the old repeaters of both reset networks were removed, the core and divider synchronizers moved beside the reset pins with a clock leaf of their own, and each domain got a balanced buffer tree.
+The ports, pins, pin order, outline, SRAMs, tiles and every cell outside the networks keep their places, and the tile and its views are release 1.3's.
+Replace the top's views, with its GDS, netlists, SPEF and SDF.
+The top's scan chains keep their order, and the synchronizers stay on them.
+
+.. list-table:: Figures that change, release 1.3 (``lp-top-2``) and release 1.4 (``eco3-top-2``)
+   :header-rows: 1
+
+   * - figure
+     - release 1.3
+     - release 1.4
+   * - fall of ``rst_n`` to the last core reset pin, slow and fast corner
+     - 12.014 ns, 5.026 ns
+     - 3.003 ns, 1.319 ns
+   * - fall of ``rst_n`` to ``out_valid``, slow corner
+     - 11.762 ns
+     - 3.297 ns
+   * - fall of ``reg_rst_n`` to the last register reset pin, slow and fast corner
+     - 7.860 ns, 3.096 ns
+     - 2.854 ns, 1.221 ns
+   * - fall of ``reg_rst_n`` to the AXI ready outputs and ``reg_phase``, slow corner
+     - 4.339 ns
+     - 3.615 ns
+   * - top setup slack, slow corner, and flat setup
+     - +0.293 ns, +0.291 ns
+     - +0.404 ns, +0.328 ns
+   * - top hold slack, fast corner, func and shift, and flat hold
+     - +0.067 ns, +0.054 ns inside a tile
+     - +0.068 ns, +0.054 ns inside a tile
+   * - top power on the workload, typical corner, four tiles included
+     - 55.23 mW
+     - 55.30 mW
+   * - idle power ratio (estimate)
+     - 7.12%
+     - 7.24%
+   * - top cells placed, cell area
+     - 23,846, 413,444 um2
+     - 23,906, 422,300 um2
+
+The release 1.4 figures come from the whole sign-off run of ``eco3-top-2``, the project's checks and the reset assertion check on it (runs/eco3-top-2.rst).
 
 Release 1.3
 -----------
@@ -695,7 +746,31 @@ The first cycle whose inputs each domain takes after its release is given in the
 A core reset alone stops the running emission and empties the output queue, and register accesses go on.
 A register reset alone returns the configuration to its defaults with ``CTRL.arm`` low, and the running emission completes.
 A falling ``reg_rst_n`` clears ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` without a clock edge, and a falling ``rst_n`` clears the address ready of a ``COEF`` access in the same way.
-In func each reset pin reaches only its synchronizers, and the constraints bound it at one ``clk`` period (9.615 ns) with no hold check.
+In func each reset pin reaches only its synchronizers through buffers, and the constraints bound that path at one ``clk`` period (9.615 ns) with no hold check.
+From release 1.4 the project's reset assertion check times each fall on through the synchronizers' clear to every reset pin and to the outputs, because static timing does not follow a clear.
+
+.. list-table:: Reset timing from release 1.4
+   :header-rows: 1
+   :widths: 40 60
+
+   * - rule
+     - value
+   * - a fall reaches every register of its domain (T_a)
+     - 4.0 ns, at every corner
+   * - a fall brings the domain's outputs to their reset values (T_o)
+     - 4.8 ns, for ``out_valid``, ``reg_phase`` and the AXI ready outputs
+   * - edge at which a fall acts
+     - the first ``clk`` edge at least T_a after it
+   * - transfers that the chip must not take
+     - at an edge less than T_o plus the port's output budget after the fall, at most the acting edge and the one before it
+   * - shortest pulse
+     - one period of the domain's clock, 9.615 ns for ``rst_n``, 19.23 ns for ``reg_rst_n``
+   * - rise seen at an edge
+     - when it comes at least 4.8 ns before that edge, and at that edge or the next otherwise
+   * - pin drive
+     - as for the other inputs, ``sg13g2_buf_4``
+
+An event that an edge between the fall and the acting edge passes to another domain, such as a drop counted in ``WORDS_DROPPED``, may be seen once or not at all.
 
 ``test_mode`` bypasses the reset synchronizers, and the reset pins then act on the flops directly.
 It is low in operation, and it may change only while both resets are asserted, because the switch can pulse a domain's reset.
