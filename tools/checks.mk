@@ -407,12 +407,18 @@ check-supply-%:
 # simulation netlists leave out.
 #
 # The run must pass with no timing check violated from the release of the
-# bench's start-up reset on, at 2 ns plus 36.37 periods. Before it the
+# bench's start-up reset on, at 2 ns plus 36.37 periods, but in the windows of
+# the resets' falls (scripts/sdf_violations.py). Before it the
 # registers leave their unknown state and the reset asserts between edges,
 # and the checks fire on those transitions.
 SDF_SIM_TEST ?= idle
 SDF_SIM_THREADS ?= 4
 SDF_SIM_FROM_PS ?= 352000
+# A violation whose edge lies between a reset's fall and the edge at which it
+# acts, which the bench prints, is counted apart, since the specification
+# leaves those edges free. The edge reaches the registers up to the longest
+# clock insertion later, 3.17 ns at the slow corner, taken as 4 ns.
+SDF_SIM_LATENCY_PS ?= 4000
 
 .PHONY: sim-sdf
 sim-sdf: $(CHECK_DIR)/sdf_sim/slow.log $(CHECK_DIR)/sdf_sim/fast.log
@@ -430,7 +436,8 @@ $(CHECK_DIR)/sdf_sim/%.log: FORCE
 	grep -q '^BENCH PASS' $@
 	$(no_second_module) $@
 	test -f $(@D)/$*.violations
-	test $$(awk -F '\t' 'NR > 1 && $$1 > $(SDF_SIM_FROM_PS)' $(@D)/$*.violations | wc -l) -eq 0
+	$(PYTHON) $(SCRIPTS)/sdf_violations.py $@ $(@D)/$*.violations --from-ps $(SDF_SIM_FROM_PS) \
+		--latency-ps $(SDF_SIM_LATENCY_PS)
 
 # Every test of the bench with the SDF at both corners, each in a log of its own
 # named TEST-CORNER with its run time, under the same bars as sim-sdf. Make -k
@@ -465,7 +472,8 @@ $(CHECK_DIR)/sdf_tests/%.log: FORCE
 	grep -q '^BENCH PASS' $@
 	$(no_second_module) $@
 	test -f $(@D)/$*.violations
-	test $$(awk -F '\t' 'NR > 1 && $$1 > $(SDF_SIM_FROM_PS)' $(@D)/$*.violations | wc -l) -eq 0
+	$(PYTHON) $(SCRIPTS)/sdf_violations.py $@ $(@D)/$*.violations --from-ps $(SDF_SIM_FROM_PS) \
+		--latency-ps $(SDF_SIM_LATENCY_PS)
 	touch $@.passed
 
 # every check must fail on its bad input, the scan bench also on a chain one flop
@@ -513,9 +521,22 @@ reset-assertion-cases:
 	$(call reset_fails,output_unreached,does not reach the output s_axi_awready)
 	@echo "the reset assertion check failed on each bad input"
 
+# the SDF runs' violations against the reset windows, each bad input failing
+SDF_VIOLATION_CASES := $(CHECKS_ROOT)/tests/cases/sdf_violations
+sdf_violations_case = $(PYTHON) $(SCRIPTS)/sdf_violations.py $(SDF_VIOLATION_CASES)/$(1) \
+	$(SDF_VIOLATION_CASES)/$(2) --from-ps 352000 --latency-ps 4000
+sdf_violations_fails = $(call sdf_violations_case,$(1),$(2)) > /dev/null 2> $(CASE_DIR)/sdf_violations_$(2).err; \
+	test $$? -eq 1 && grep -q '$(3)' $(CASE_DIR)/sdf_violations_$(2).err
+
 .PHONY: checks-cases
 checks-cases:
 	@mkdir -p $(CASE_DIR)
+	$(call sdf_violations_case,run.log,inside.violations)
+	$(call sdf_violations_fails,run.log,outside.violations,outside the reset windows)
+	$(call sdf_violations_fails,run.log,no_header.violations,no header of the columns)
+	$(call sdf_violations_fails,run.log,unparsed.violations,unparsed line)
+	$(call sdf_violations_fails,bad_fall.log,inside.violations,unparsed line)
+	$(call sdf_violations_fails,run.log,no_such.violations,No such file)
 	! $(MAKE) -f $(CHECKS_MAKEFILE) check-scan-tile CHECK_DIR=$(CASE_DIR) SCAN_TILE_DEF=$(CASES)/scan_chain_broken.def
 	! $(MAKE) -f $(CHECKS_MAKEFILE) check-scan-tile CHECK_DIR=$(CASE_DIR) SCAN_SIM_ARGS=+offset=1
 	! $(MAKE) -f $(CHECKS_MAKEFILE) check-xprop-rtl CHECK_DIR=$(CASE_DIR) XPROP_RTL="$(CASE_RTL)"
