@@ -66,6 +66,18 @@ module mbf_axi_master (
     end
   end
 
+  // A handshake is not taken at an edge that follows a fall of reg_rst_n after its sample by less than the transfer
+  // bound, and the access then starts again after the reset or is cut off.
+  real transfer_bound_ns = 12.5;
+  realtime fall_time = 0;
+  realtime edge_time = 0;
+  always @(negedge reg_rst_n) fall_time = $realtime;
+  always @(posedge clk) edge_time = $realtime;
+
+  function automatic bit cut_since(realtime sampled);
+    return fall_time > sampled && fall_time <= edge_time && edge_time - fall_time < transfer_bound_ns - 0.0005;
+  endfunction
+
   // clk edge after which the response of the open access was first seen
   always @(posedge strobe) begin
     if (write_open && bvalid === 1'b1 && write_response_cycle < write_accepted_cycle) write_response_cycle = cycle;
@@ -100,9 +112,11 @@ module mbf_axi_master (
     bit address_done;
     bit data_done;
     bit seen;
+    realtime sampled;
     int waited;
     int edges;
     aborted = 0;
+    mbf_bus::write_answered = 0;
     response = 2'b11;
     waited = 0;
     if (!immediate) align();
@@ -131,6 +145,7 @@ module mbf_axi_master (
         data_done = 0;
         continue;
       end
+      sampled = $realtime;
       if (awvalid && awready === 1'b1) address_done = 1;
       if (wvalid && wready === 1'b1) data_done = 1;
       if (address_done && data_done) begin
@@ -139,6 +154,12 @@ module mbf_axi_master (
       end
       edges++;
       @(negedge clk);
+      if (cut_since(sampled)) begin
+        address_done = 0;
+        data_done = 0;
+        write_open = 0;
+        continue;
+      end
       if (address_done) awvalid = 1'b0;
       else if (edges >= lag) awvalid = 1'b1;
       if (data_done) wvalid = 1'b0;
@@ -154,6 +175,7 @@ module mbf_axi_master (
         aborted = 1;
         break;
       end
+      sampled = $realtime;
       if (seen && (bvalid !== 1'b1 || bresp !== response))
         bench_fail($sformatf("write %h: the response changed before it was taken", address));
       if (bvalid === 1'b1) begin
@@ -166,6 +188,10 @@ module mbf_axi_master (
       if (edges >= hold) bready = 1'b1;
     end
     @(negedge clk);
+    if (!aborted && cut_since(sampled)) begin
+      aborted = 1;
+      mbf_bus::write_answered = 1;
+    end
     write_open = 0;
     bready = 1'b0;
   endtask
@@ -174,6 +200,7 @@ module mbf_axi_master (
                              output logic [31:0] data, output logic [1:0] response, output bit aborted);
     bit address_done;
     bit seen;
+    realtime sampled;
     int waited;
     int edges;
     aborted = 0;
@@ -196,12 +223,18 @@ module mbf_axi_master (
         arvalid = 1'b1;
         continue;
       end
+      sampled = $realtime;
       if (arready === 1'b1) begin
         address_done = 1;
         read_accepted_cycle = cycle + 1;
         read_open = 1;
       end
       @(negedge clk);
+      if (address_done && cut_since(sampled)) begin
+        address_done = 0;
+        read_open = 0;
+        continue;
+      end
       if (address_done) arvalid = 1'b0;
     end
 
@@ -214,6 +247,7 @@ module mbf_axi_master (
         aborted = 1;
         break;
       end
+      sampled = $realtime;
       if (seen && (rvalid !== 1'b1 || rdata !== data || rresp !== response))
         bench_fail($sformatf("read %h: the data changed before it was taken", address));
       if (rvalid === 1'b1) begin
@@ -227,6 +261,7 @@ module mbf_axi_master (
       if (edges >= hold) rready = 1'b1;
     end
     @(negedge clk);
+    if (!aborted && cut_since(sampled)) aborted = 1;
     read_open = 0;
     rready = 1'b0;
   endtask

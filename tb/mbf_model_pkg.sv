@@ -280,6 +280,7 @@ package mbf_model_pkg;
     static bit write_immediate = 0;
     static logic [1:0] write_response = '0;
     static bit write_aborted = 0;
+    static bit write_answered = 0;
     static bit read_request = 0;
     static logic [15:0] read_address = '0;
     static bit read_immediate = 0;

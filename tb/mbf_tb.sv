@@ -20,15 +20,16 @@ module mbf_tb;
   longint core_release_cycle = 0;
   bit checking = 0;
 
-  // A reset's fall acts at the first clk edge that comes assertion_bound_ns or more after it. Up to that edge the
-  // domain's outputs may still show steady operation, and an edge in between may count as edge 1 of a core reset.
-  real assertion_bound_ns = 4.8;
+  // A reset's fall acts at the first clk edge that comes assertion_bound_ns or more after it, and an edge in between
+  // may count as edge 1 of a core reset. The domain's outputs may still show steady operation up to output_bound_ns
+  // after the fall, and a transfer at an edge less than output_bound_ns and the port's budget after it is not taken.
+  real assertion_bound_ns = 4.0;
+  real output_bound_ns = 4.8;
   realtime core_fall_time = 0;
   realtime register_fall_time = 0;
   bit core_window = 0;
   bit register_window = 0;
   bit core_edge_in_window = 0;
-  bit register_edge_in_window = 0;
   logic out_ready_before = 1'b1;
 
   // ports
@@ -201,34 +202,68 @@ module mbf_tb;
   end
 
   // falls, and the edges between each fall and the edge at which it acts
-  initial if (!$value$plusargs("assertion_bound_ns=%f", assertion_bound_ns)) assertion_bound_ns = 4.8;
+  initial begin
+    if (!$value$plusargs("assertion_bound_ns=%f", assertion_bound_ns)) assertion_bound_ns = 4.0;
+    if (!$value$plusargs("output_bound_ns=%f", output_bound_ns)) output_bound_ns = 4.8;
+    scoreboard.output_bound_ns = output_bound_ns;
+    scoreboard.transfer_bound_ns = output_bound_ns + 4.8;
+    axi.transfer_bound_ns = output_bound_ns + 7.7;
+  end
   always @(negedge rst_n) begin
     core_assert_at = cycle;
     core_fall_time = $realtime;
     core_window = 1;
     core_edge_in_window = 0;
+    fork
+      core_outputs_settled(core_fall_time);
+    join_none
   end
   always @(negedge reg_rst_n) begin
     register_fall_time = $realtime;
     register_window = 1;
-    register_edge_in_window = 0;
+    fork
+      register_outputs_settled(register_fall_time);
+    join_none
   end
+
+  // every output of the domain at its reset value output_bound_ns after the fall, unless released since
+  function automatic bit register_settled();
+    return reg_rst_n !== 1'b1 && (!register_window || $realtime - register_fall_time >= output_bound_ns - 0.0005);
+  endfunction
+
+  task automatic core_outputs_settled(realtime fall);
+    #(output_bound_ns);
+    if (checking && rst_n !== 1'b1 && core_fall_time == fall && out_valid !== 1'b0)
+      bench_fail($sformatf("out_valid is %b %0.3f ns after the fall of a core reset", out_valid, output_bound_ns));
+  endtask
+
+  task automatic register_outputs_settled(realtime fall);
+    #(output_bound_ns);
+    if (checking && reg_rst_n !== 1'b1 && register_fall_time == fall
+        && (reg_phase !== 1'b0 || s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0))
+      bench_fail($sformatf("reg_phase or an AXI ready output is not low %0.3f ns after the fall of a register reset",
+                           output_bound_ns));
+  endtask
 
   // With out_ready low at a core reset's window edge or at the edge before it, a drop may be in flight there, and it
   // may be passed to the register domain or lost.
+  // Each window is printed when its acting edge comes, for the timing checks of the runs with the SDF, whose
+  // violations inside it the specification allows.
   always @(posedge clk) begin
     if (core_window) begin
       if ($realtime - core_fall_time >= assertion_bound_ns - 0.0005) begin
         core_window = 0;
+        $display("BENCH reset fall rst_n %0d acts %0d", longint'(core_fall_time * 1000.0), longint'($realtime * 1000.0));
       end else begin
         core_assert_at++;
         core_edge_in_window = 1;
         if (out_ready !== 1'b1 || out_ready_before !== 1'b1) shadow.window_drop();
       end
     end
-    if (register_window) begin
-      if ($realtime - register_fall_time >= assertion_bound_ns - 0.0005) register_window = 0;
-      else register_edge_in_window = 1;
+    if (register_window && $realtime - register_fall_time >= assertion_bound_ns - 0.0005) begin
+      register_window = 0;
+      $display("BENCH reset fall reg_rst_n %0d acts %0d", longint'(register_fall_time * 1000.0),
+               longint'($realtime * 1000.0));
     end
     out_ready_before = out_ready;
   end
@@ -256,9 +291,19 @@ module mbf_tb;
     return address >= COEF && address < 16'hA000;
   endfunction
 
-  // Ready outputs low in a register reset from the edge at which it acts and up to edge 6 after it, COEF addresses
-  // refused from edge 3 of a core reset up to edge 5 after its release. reg_phase is a register at the pin, so with no
-  // edge since the fall it is low once the assertion bound and 1.6 ns for the register and its wire have passed.
+  // Ready outputs and reg_phase low in a register reset from the output bound or the edge at which it acts, and the
+  // ready outputs up to edge 6 after it. COEF addresses refused from edge 3 of a core reset up to edge 5 after its
+  // release. A refusal is judged at the edge, because a register reset that falls before it means that the
+  // handshake is not taken.
+  string refusal = "";
+  realtime refusal_time = 0;
+  always @(posedge clk) begin
+    if (refusal != "" && !(register_fall_time > refusal_time
+                           && $realtime - register_fall_time < axi.transfer_bound_ns - 0.0005))
+      bench_fail(refusal);
+    refusal = "";
+  end
+
   always @(posedge strobe) begin
     longint register_coming;
     longint core_coming;
@@ -269,24 +314,22 @@ module mbf_tb;
     core_coming = cycle - core_release_at + 1;
     assert_coming = cycle - core_assert_at + 1;
     if (checking) begin
-      if (((reg_rst_n !== 1'b1 && !register_window) || (!register_release_direct && register_coming <= 6))
+      if ((register_settled() || (!register_release_direct && register_coming <= 6))
           && (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0))
         bench_fail(reg_rst_n !== 1'b1 ? "an AXI ready output is not low during a register reset"
                    : $sformatf("an AXI ready output is high before edge %0d after a register reset", register_coming));
-      if (reg_rst_n !== 1'b1 && !register_window && reg_phase !== 1'b0)
+      if (register_settled() && reg_phase !== 1'b0)
         bench_fail("reg_phase is not low during a register reset");
-      if (register_window && !register_edge_in_window && $realtime - register_fall_time >= assertion_bound_ns + 1.6
-          && reg_phase !== 1'b0)
-        bench_fail("reg_phase is not low after the assertion bound of a register reset");
       refusing = (rst_n !== 1'b1 && assert_coming >= 3)
                  || (rst_n === 1'b1 && !core_release_direct && core_coming <= 5);
       if (refusing && reg_rst_n === 1'b1 && reg_phase === 1'b1) begin
         moment = rst_n === 1'b1 ? $sformatf("at edge %0d after", core_coming)
                  : $sformatf("at edge %0d of", assert_coming);
+        refusal_time = $realtime;
         if (s_axi_arvalid && coef_address(s_axi_araddr) && s_axi_arready === 1'b1)
-          bench_fail($sformatf("coefficient read %h accepted %s a core reset", s_axi_araddr, moment));
+          refusal = $sformatf("coefficient read %h accepted %s a core reset", s_axi_araddr, moment);
         if (s_axi_awvalid && coef_address(s_axi_awaddr) && s_axi_awready === 1'b1)
-          bench_fail($sformatf("coefficient write %h accepted %s a core reset", s_axi_awaddr, moment));
+          refusal = $sformatf("coefficient write %h accepted %s a core reset", s_axi_awaddr, moment);
       end
     end
   end
@@ -1012,7 +1055,8 @@ module mbf_tb;
     finish();
   endtask
 
-  // a write that may be cut off by a register reset leaves its half old or new
+  // A write that may be cut off by a register reset leaves its half old or new. A write whose response was shown
+  // before the fall, which the master then did not take, has been made.
   task automatic write_coefficient_half(int word, int half, bit [31:0] value, bit may_abort, bit immediate = 0);
     logic [1:0] response;
     bit aborted;
@@ -1023,7 +1067,7 @@ module mbf_tb;
     if (aborted && !may_abort) bench_fail($sformatf("coefficient write %0d was cut off", word));
     shadow.coef[word][32 * half +: 32] = value;
     shadow.coef_other[word][32 * half +: 32] = old_value;
-    shadow.coef_either[word][half] = aborted;
+    shadow.coef_either[word][half] = aborted && !mbf_bus::write_answered;
   endtask
 
   function automatic void compare_coefficient(int word, int half, logic [31:0] data);
