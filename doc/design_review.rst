@@ -236,3 +236,41 @@ The design itself was not changed by the review, and no RTL changed in the relea
      - The sentence that a late fall may count an earlier edge as edge 1 reads against the rule that it acts at the following edge, and the register reset's edge 6 was counted ambiguously.
      - Both sentences are reworded: the register domain may see the core in reset one edge earlier, and the restart at edge 4 counts as the first ``reg_clk`` edge.
      - the bench's release checks, unchanged
+
+The testbench follows the new rule with the changes below, each with the specification section that is its reason.
+No other check was removed or loosened, the mutants that the bench caught in release 1.3 are caught again, and coverage is unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 55 40
+
+   * - id
+     - bench change and its reason
+     - covered by
+   * - T1
+     - Each fall of ``rst_n`` and ``reg_rst_n`` acts at the first ``clk`` edge T_a (``+assertion_bound_ns``, 4.0 ns) or more after it. Before fall + T_o (``+output_bound_ns``, 4.8 ns) and before the acting edge, ``out_valid``, ``reg_phase`` and the AXI ready outputs may be low or as in steady operation. From the earlier of the two up to the release they must hold their reset values, checked at every sample and once at exactly fall + T_o. Specification, Reset timing.
+     - every test with a reset
+   * - T2
+     - A ``WORDS_DROPPED`` count one higher, a drop passed on by an edge before the acting edge, is accepted and kept, and ``STATUS.overflow`` likewise. Specification, Reset timing (an event passed to another domain), and the interface's ``WORDS_DROPPED``.
+     - ``+test=backpressure``, ``+test=core_reset``
+   * - T3
+     - Edge 1 of the core reset's assertion is the acting edge, and the register domain may see the core in reset one edge earlier. Specification, Resets.
+     - ``+test=core_reset``, ``+test=coef_reset``
+   * - T4
+     - ``COEF`` accesses across the assertion run with early falls (7.2 ns before edge 1) and late falls (10 ps before the edge before it), 32 cases where there were 16. Specification, Resets.
+     - ``+test=core_reset``
+   * - T5
+     - Four more register resets fall 0.1 ns after an edge, and ``reg_phase`` and the AXI ready outputs must be low at fall + T_o and at every sample from then on. Specification, Reset timing.
+     - ``+test=reg_reset``
+   * - T6
+     - Reset pulses shorter than one period of the domain's clock fail as bench-sequence errors. Specification, Reset timing (shortest pulse).
+     - every test with a reset
+   * - T7
+     - A word at an edge less than T_o + 4.8 ns after a core reset's fall is not checked, and an AW, W or AR handshake at an edge less than T_o + 7.7 ns after a register reset's fall is not taken and is presented again after the release. A B or R handshake there is cut off, and a ``COEF`` write whose response was shown before the fall must still be written. Specification, Reset timing (transfers that the chip must not take).
+     - ``+test=coef_reset``
+   * - T8
+     - The bench prints each reset's fall and acting edge, and the runs with the SDF count a timing check violation whose edge lies in that window apart instead of failing on it. Specification, Reset timing (an edge in the window may or may not take effect).
+     - ``make handoff-sim-all``, and the bad inputs of scripts/sdf_violations.py in ``make checks-cases``
+
+The reset's freedoms are never used on the RTL, where a reset acts at its fall. Only the runs with the SDF exercise them, and a word or access that the bench leaves unchecked in a window is one that the reset discards anyway.
+The ECO 1 bench patch, which is locked, still applies, and its comment on ``core_reset_in_drops`` still describes the rule before release 1.4.
