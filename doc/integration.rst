@@ -415,8 +415,70 @@ The timer of the check, the layout tool's, gives that pin 1.7901 ns of clock lat
 The difference therefore lies in how the check's timer carries the divided clock's latency through its clock gate, and not in the SDF.
 Those figures come from the path timed by hand in both timers in the working tree at commit 3a0bb3e, and tools/sdf_timing_excerpt.txt holds the lines.
 
-``make handoff-sim`` runs one test of the bench, the short ``idle`` unless ``SDF_SIM_TEST`` names another, on the simulation netlists of the top and its tiles with the SDF of the slow and of the fast corner.
+``make handoff-sim`` runs one test of the bench, the short ``idle`` unless ``SDF_SIM_TEST`` names another, on the simulation netlists of the top and its tiles with the SDF of the slow and of the fast corner, and ``make handoff-sim-all`` runs all twelve tests that way, one log each.
 A run passes when the bench passes, each SDF matches all its cells, and no timing check is violated after the release of the bench's start-up reset.
+From release 1.4 the bench prints each reset's fall and the edge at which it acts, and a violation whose edge lies in that window, up to the acting edge plus 4 ns of clock insertion, is counted apart and not failed, because the specification leaves those edges free (scripts/sdf_violations.py).
+
+.. list-table:: Simulation with the SDF (``make handoff-sim-all``, release 1.4's package, ``eco3-top-2`` with ``route-tile-lp-2``)
+   :header-rows: 1
+
+   * - test
+     - slow corner
+     - fast corner
+     - violations in reset windows, slow and fast
+   * - ``workload``
+     - passed, 294 s
+     - passed, 263 s
+     - none
+   * - ``idle``
+     - passed, 5 s
+     - passed, 4 s
+     - none
+   * - ``wrap``
+     - passed, 290 s
+     - passed, 263 s
+     - none
+   * - ``back_to_back``
+     - passed, 423 s
+     - passed, 387 s
+     - none
+   * - ``max_delay``
+     - passed, 481 s
+     - passed, 466 s
+     - none
+   * - ``config_mid_frame``
+     - passed, 539 s
+     - passed, 510 s
+     - 12 in 2 of 5 windows, none
+   * - ``coef_reset``
+     - passed, 50 s
+     - passed, 47 s
+     - 667 in 86 of 178 windows, 441 in 79
+   * - ``core_reset``
+     - passed, 485 s
+     - passed, 451 s
+     - 37 in 3 of 48 windows, 13 in 3
+   * - ``reg_reset``
+     - passed, 141 s
+     - passed, 123 s
+     - 3 in 1 of 27 windows, 2 in 1
+   * - ``backpressure``
+     - passed, 634 s
+     - passed, 563 s
+     - 47 in 2 of 8 windows, 12 in 2
+   * - ``frames``
+     - passed, 761 s
+     - passed, 717 s
+     - none
+   * - ``vectors``
+     - passed, 253 s
+     - passed, 228 s
+     - none
+
+No run violated a timing check outside a reset window after the start-up reset.
+The violations inside the windows are setup checks of registers whose data inputs change as registers before them are cleared in the last nanoseconds before an edge, which the specification leaves free, and a register with a reset is cleared again within T_a.
+The runs took one thread each, six side by side, on the working layouts, whose DEF, netlists and SDF equal those that the release run of ``make signoff`` built.
+Release 1.3's package, recorded below, failed ``backpressure`` at both corners.
 Before that release, at 2 ns plus 36.37 periods, the registers leave their unknown state and the bench asserts the reset between edges, and the checks fire on those transitions.
 
 .. list-table:: Simulation with the SDF (``make handoff-sim``, release 1.3's package, ``lp-top-2`` with ``route-tile-lp-2``)

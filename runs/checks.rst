@@ -748,3 +748,62 @@ corner, an idle power ratio of 7.12% (estimate), every root gate stopped in idle
 +5.976 ns with 42.1% of the tile's cell area, and the views within 7.1 of 21.9 ps in the tile and 40.0 of 45.4 ps
 in the top. Beside them, the stricter antenna check at 0.9 of the limits found no marker in the new top's GDS,
 which holds the new tile (1,213 s of KLayout on ``route-tile-lp-1``'s pair and 1,201 s on ``route-tile-lp-2``'s).
+
+Results on ECO 3's top
+----------------------
+
+``make signoff-eco3`` runs the same checks on release 1.4's pair, the low-power tile (``route-tile-lp-2``) and ECO 3's
+top (``eco3-top-2``), with release 1.1's patched testbench and the netlists and parasitics of both whole sign-off
+runs. In the working tree they all passed in 92 s: scan through all ten chains (the top's at 1,802 and 1,783 flops),
+no unknown control output after reset on the RTL or the netlists, flat timing of +0.328 ns setup and +0.054 ns hold
+(the hold inside a tile), utilization 53.3% in the tile and 52.3% in the top, an idle power ratio of 7.24%
+(estimate), every root gate stopped in idle, the register file's read setup at +5.976 ns, and the views within 7.1
+of 21.9 ps in the tile and 40.0 of 45.8 ps in the top. The clock spread over the top's registers at the slow
+corner is 0.788 ns against 0.266 ns in release 1.3, because the synchronizers' new leaf is clocked 0.69 ns before
+the next register on purpose (runs/eco3-top-2.rst); sign-off's clock checks, with the skew at port registers,
+pass. Beside them, the stricter antenna check at 0.9 of the limits found no marker in the new top's GDS (885 s of
+KLayout), and the equivalence tool proved the final netlist equal to release 1.1's RTL in 73 s.
+
+Reset assertion
+~~~~~~~~~~~~~~~
+
+``check-reset-assertion`` times the fall of each reset pin, in sessions flat across the top and the four tiles
+with each level's parasitics, at the slow and fast corners with the sign-off derates, in func and in shift, where
+``test_mode`` takes the fall through the bypasses. OpenSTA's clear arcs are enabled, the synchronizers' clock arcs
+and the clock gates' enable arcs are cut, and each pin is timed with the other's arcs disabled, so that only that
+pin's fall reaches a reset pin. Of 21,205 reset pins, 19,298 are tied high and 1,907 are timed, 1,235 from
+``rst_n`` and 672 from ``reg_rst_n``. It fails on a pin later than T_a less 0.5 ns (3.5 ns), on an output later
+than T_o less 0.5 ns (4.3 ns), on a pin neither timed nor tied or reached from another source, and on a missing,
+truncated or unparsed log.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - core pins, slow and fast
+     - register pins, slow and fast
+     - ``out_valid``, slow
+     - AXI ready outputs and ``reg_phase``, slow
+   * - ``lp-top-2`` (release 1.3, ``make reset-assertion-1.3``, bound lifted to 20 ns)
+     - 12.014, 5.026 ns
+     - 7.860, 3.096 ns
+     - 11.762 ns
+     - 4.339 ns
+   * - ``eco3-top-2`` (release 1.4)
+     - 3.003, 1.319 ns
+     - 2.854, 1.221 ns
+     - 3.297 ns
+     - 3.615 ns
+
+Each of its bad inputs in tests/cases/reset_assertion/ fails with its own message: a pin over the limit, an
+untimed pin, a pin reached from another source, a missing, truncated, crashed or unparsed log, a log with no
+count of the pins, an output over its bound and an output that the fall does not reach. With a bound of 4.8 ns
+the check failed release 1.3's top with 1,220 late pins at the slow corner.
+
+Violations of the runs with the SDF
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+scripts/sdf_violations.py reads a run's timing check violations and the reset windows that the bench prints, and
+fails on any violation after the start-up reset whose edge lies outside every window. Its bad inputs in
+tests/cases/sdf_violations/ fail: a violation outside the windows, a report without its header, an unparsed row,
+an unparsed window line and a missing report.
