@@ -479,6 +479,7 @@ No run violated a timing check outside a reset window after the start-up reset.
 The violations inside the windows are setup checks of registers whose data inputs change as registers before them are cleared in the last nanoseconds before an edge, which the specification leaves free, and a register with a reset is cleared again within T_a.
 The runs took one thread each, six side by side, on the working layouts, whose DEF, netlists and SDF equal those that the release run of ``make signoff`` built.
 Release 1.3's package, recorded below, failed ``backpressure`` at both corners.
+Release 1.4's bench fails it too: on that package at the slow corner ``out_valid`` is still 1 at 4.8 ns after the fall of the same core reset (886,989,300 ps, a run of 595 s).
 Before that release, at 2 ns plus 36.37 periods, the registers leave their unknown state and the bench asserts the reset between edges, and the checks fire on those transitions.
 
 .. list-table:: Simulation with the SDF (``make handoff-sim``, release 1.3's package, ``lp-top-2`` with ``route-tile-lp-2``)
