@@ -1,6 +1,199 @@
 Timisoara-MBF release notes
 ===========================
 
+Release 1.4
+-----------
+
+Release 1.4 states when each reset acts, and rebuilds the reset networks of release 1.3's top to keep it.
+A fall of ``rst_n`` or ``reg_rst_n`` reaches every register of its domain within T_a of 4.0 ns and brings the domain's outputs to their reset values within T_o of 4.8 ns, at every corner, and a fall at least T_a before a ``clk`` edge has acted at that edge (the specification's Reset timing).
+On release 1.3's top the core reset's fall took 12.014 ns to its last register at the slow corner, untimed, and the bench's ``backpressure`` test failed with the SDF. On release 1.4's top it takes 3.003 ns, and the register reset's 2.854 ns against 7.860 ns.
+The function, ports, register map, tile and the release cycle of each reset are release 1.3's.
+The release is the commit tagged ``v1.4`` (262f7b4).
+The commits after it change documents and run records, and not the design, the layouts, the views or sign-off.
+
+``make signoff`` ran once, in one piece, in a clean checkout of that commit with an empty ``HOME``, on 8 cores, in 1 hour 36 minutes.
+It built every layout, judged all seven levels and ended in SIGNOFF PASS under the release bars for ``mbf_tile`` (30 passed), ``mbf_top`` (32), ``mbf_top_eco1`` (33), ``mbf_top_eco2`` (33), ``mbf_tile_lp`` (31), ``mbf_top_lp`` (33) and ``mbf_top_eco3`` (33), with signoff/pending empty.
+The project's checks passed on the layouts of every release, the reset assertion check passed on the new top (3.003 ns against a limit of 3.5 ns), the equivalence tool proved the new top's netlist, and the stricter antenna check found no marker in the new top's GDS.
+Every committed view (41 files) and every final DEF was rebuilt byte for byte.
+``make handoff`` and ``handoff-1.3`` to ``handoff-1.0`` then packed the five releases there, and ``make handoff-checks`` and ``handoff-sim`` passed on release 1.4's package. Every test of the bench passed with the SDF at both corners on the working tree's files, which equal the package's (runs/signoff.rst).
+
+How it was made
+~~~~~~~~~~~~~~~
+
+The asserting paths were found by a new check, ``check-reset-assertion`` (scripts/reset_assertion.tcl and scripts/check_reset_assertion.py).
+It times the fall of each reset pin through the synchronizers' asynchronous clear, and through the test bypass in the shift mode, to every asynchronous reset pin of the flat design, the top's netlist with the tiles' and each level's parasitics, at the slow and fast corners with the sign-off derates, and to the outputs that must take their reset values.
+It fails on a pin later than T_a less 0.5 ns, an output later than T_o less 0.5 ns, a reset pin that is neither timed nor tied, or a missing or unreadable input, and on its bad inputs in ``make checks-cases``.
+On release 1.3 (``make reset-assertion-1.3``) it showed the core reset passing 24 buffers to its synchronizer at the north-west corner and then a chain of up to 67 repeaters that the layout's repair had strung along one net of 1,119 reset pins.
+
+ECO 3 (flow/mbf_top_eco3/eco.tcl) rebuilds both networks on the routed database of release 1.3's top.
+It removes the old repeaters, moves the core and divider synchronizers beside their pins with a clock leaf of their own, gives each pin an input buffer, and builds a balanced tree for each domain, five levels of buffers with leaves of at most eight reset pins.
+The router's repair sizes the trees and buffers their long wires under a bound on the deasserting paths that holds for the repair alone.
+The first layout that passed every layout check still took 4.466 ns, because the shift mode's removal checks at the synchronizers had put 1.5 ns of hold cells on the pins' nets (runs/eco3-top-1.rst).
+The synchronizers' leaf now hangs 0.7 ns (slow corner) higher up their old tree, which needs no such delay and keeps the shift mode's skew at port registers inside its 1.2 ns (runs/eco3-top-2.rst).
+No RTL or constraint changed, and the equivalence tool proves the final netlist equal to release 1.1's RTL (``make eqcheck-eco3``).
+
+The specification's Resets section now gives both bounds, the edge at which a fall acts, what the ports may show before it, the transfers that the chip must not take, the shortest pulse of one period, the rise and the pins' drive, and the integration guide gives the chip the same rules.
+A reviewer who had no part in the change read that section against the requirements, and doc/design_review.rst holds the findings E1 to E7 with their fixes.
+The bench follows the rule: each reset acts at the first edge at least T_a after its fall, the outputs must hold their reset values from T_o on, and an edge in between may or may not take effect (T1 to T8 in the review).
+It still passes all twelve tests on the RTL of every level, with the mutant and coverage figures of release 1.3.
+
+Sign-off
+~~~~~~~~
+
+signoff/mbf_top_eco3.toml (``mbf_top_eco3``) includes the top's limits, with the function of release 1.1 over the low-power tile.
+Its ``[frozen]`` table against release 1.3's final DEF keeps the ports, pins, pin order, outline and the place of every cell, with the old repeaters and the moved synchronizers in generated exceptions (signoff/mbf_top_eco3.frozen.toml, ``make eco3-frozen``).
+Its goals are 56.0 mW or less on the workload, setup of 0 or more, and hold of +20 ps or more at the fast corner in both modes.
+``make signoff`` builds and judges all seven levels, and for the new top runs the project's checks, the assertion check on it and on release 1.3's top, the equivalence check and the stricter antenna check at 0.9 of the limits.
+``check-sdf`` now times the SDF in OpenSTA, the timer that sign-off uses, where release 1.3's package passes all twelve runs; it had missed by 39.5 ps at the top's typical corner in the layout tool.
+
+Contents
+~~~~~~~~
+
+* flow/mbf_top_eco3/ (the ECO's script, its flow configuration and its picture), scripts/reset_assertion.tcl, scripts/check_reset_assertion.py, scripts/sdf_violations.py and their bad inputs in tests/cases/;
+* the sign-off configuration of ``mbf_top_eco3``, its limits from the specification, its frozen exceptions and its views in views/mbf_top_eco3/;
+* the bench's reset rule in tb/, and ``make handoff-sim-all``, which runs every test with the SDF;
+* ``make handoff``, which now packs release 1.4, and ``make handoff-1.3`` to ``handoff-1.0``, which still pack the earlier releases.
+
+Targets and results
+~~~~~~~~~~~~~~~~~~~
+
+The figures come from the release run of ``make signoff`` in the clean checkout of commit 262f7b4, the project's checks and the stricter antenna check there, and the package built there. The working run of ``eco3-top-2`` gave the same figures, and its DEF, netlists and SDF equal the release run's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit or goal
+     - top (``eco3-top-2``)
+     - release 1.3 (``lp-top-2``)
+     - source
+   * - sign-off verdict
+     - SIGNOFF PASS
+     - PASS
+     - PASS
+     - sign-off
+   * - fall of ``rst_n`` to the last core reset pin, slow and fast corner
+     - T_a 4.0 ns less 0.5 ns
+     - 3.003 ns, 1.319 ns
+     - 12.014 ns, 5.026 ns
+     - ``check-reset-assertion``
+   * - fall of ``reg_rst_n`` to the last register reset pin, slow and fast corner
+     - T_a 4.0 ns less 0.5 ns
+     - 2.854 ns, 1.221 ns
+     - 7.860 ns, 3.096 ns
+     - ``check-reset-assertion``
+   * - fall of either pin to its domain's outputs, slow corner
+     - T_o 4.8 ns less 0.5 ns
+     - 3.615 ns
+     - 11.762 ns (``out_valid``)
+     - ``check-reset-assertion``
+   * - power on the workload, typical corner
+     - 56.0 mW
+     - 55.30 mW
+     - 55.23 mW
+     - sign-off goals
+   * - frozen against release 1.3's top: ports, pins, pin order, outline, placement
+     - unchanged but for the listed network
+     - 572 removed and 8 moved, all listed
+     - 
+     - sign-off ``frozen``
+   * - die area
+     - release 1.0's
+     - 11,836,638 um2
+     - 11,836,638 um2
+     - sign-off goals
+   * - throughput, cycles per sample period
+     - 8.0 at most
+     - 8.0
+     - 8.0
+     - bench
+   * - setup at the slow corner
+     - slack 0 or more
+     - +0.404 ns
+     - +0.293 ns
+     - sign-off ``slack``
+   * - hold at the fast corner, func and shift
+     - +20 ps or more
+     - +0.068 ns, +0.068 ns
+     - +0.067 ns, +0.067 ns
+     - sign-off goals
+   * - flat timing across the hierarchy
+     - slack 0 or more
+     - setup +0.328, hold +0.054 ns
+     - setup +0.291, hold +0.054 ns
+     - ``check-timing``
+   * - gates at 0.9 of an antenna limit or more
+     - none
+     - none
+     - none
+     - ``antenna-eco3``
+   * - equivalence of the final netlist with release 1.1's RTL
+     - proved
+     - EQUIVALENT
+     - 
+     - ``eqcheck-eco3``
+   * - utilization on the final layout
+     - 52%, band 50% to 54%
+     - 52.3%
+     - 52.2%
+     - ``check-utilization``
+   * - idle standard-cell power
+     - 15% of the workload's at most
+     - 7.24% (estimate)
+     - 7.12% (estimate)
+     - ``check-power``
+   * - root clock gating in idle
+     - every root gate stopped
+     - all stopped
+     - all stopped
+     - ``check-gating``
+   * - static IR drop
+     - 2% top
+     - 0.092%
+     - 0.056%
+     - sign-off ``ir``
+   * - supply pins tied in the netlists with supplies
+     - all
+     - 47,812
+     - 47,727
+     - ``check-supply``
+   * - worst slack on the SDF against sign-off
+     - within 5 ps + 2%
+     - 6 of 6 runs (12 of 12 with the tile)
+     - 5 of 6 in the layout tool, 6 of 6 in OpenSTA
+     - ``check-sdf``
+   * - every bench test on the netlists with the SDF, slow and fast
+     - passes
+     - 12 of 12 at both corners
+     - ``backpressure`` failed at both
+     - ``handoff-sim-all``
+   * - testbench coverage, lines and branches
+     - 90%
+     - 100%, 99.7%
+     - 100%, 99.7%
+     - sign-off ``coverage``
+   * - mutants caught, all and control
+     - 26 of 30, 14 of 20
+     - 28, 19
+     - 28, 19
+     - sign-off ``mutants``
+   * - cells after synthesis, placed
+     - 
+     - 14,624, 23,906
+     - 14,624, 23,846
+     - sign-off
+
+Known limits
+~~~~~~~~~~~~
+
+* A register reset whose fall meets the falling ``clk`` edge can leave the latch of ``reg_clk``'s clock gate metastable for its resolution time, while the register domain is being cleared and its ready outputs are low (review E3).
+* A ``COEF`` read held off during a core reset keeps the read channel busy until the core leaves reset, as in every release (review E6).
+* The hand-off SDC fixes the ``reg_clk`` pin that the AXI budgets stand against at one pin for every corner, where sign-off picks the mean pin at each corner, so ``check-sdf`` can differ from sign-off by up to 12 ps from that alone.
+* The assertion check times the falls. The rises rest on sign-off's recovery and removal checks, which pass in both modes.
+* The ECO's repair bounded the deasserting paths at 2.4 ns from the core synchronizer's clock pin and reached 2.635 ns. The bound served the repair alone, and the assertion it stood for met T_a with 0.997 ns to spare under the check's limit.
+* The locked patch of ECO 1's bench still describes the drop rule before release 1.4 in one comment.
+* Release 1.3's known limits that this release does not mend remain: the tile's utilization of 53.3%, the new scan order of its chains and no test patterns, release 1.3's tile RTL proved against its netlist but not against release 1.0's, no extra or density rules in the decks, no metal fill, and the idle-power ratio is an estimate.
+
 Release 1.3
 -----------
 
@@ -180,7 +373,7 @@ Known limits
 
 * The tile's utilization is 53.3%, above the 52% target and inside the project's band, because the hold at zero adds 1,568 gates and the outline of release 1.0 is kept.
 * ``check-sdf`` misses in the top's func mode at the typical corner by 39.5 ps, on the output ``s_axi_awready``. OpenSTA reads the same SDF as sign-off does, and the difference lies in how the check's timer carries ``reg_clk``'s latency through its clock gate on an SDF (the integration guide, Checks). The tile meets the tolerance in every run.
-* The bench's ``backpressure`` test fails on the netlists with the SDF at both corners, in the first of its last two core resets, as in release 1.2. The cause is a fault of the design and not of the bench. The specification sets no minimum time between the fall of ``rst_n`` and a clock edge, and this reset falls 1.25 ns before an edge. In the layout the fall of ``rst_n`` passes 24 buffers to the core reset synchronizer and, through its asynchronous clear, 55 more to the output queue at the east edge, which takes 10.28 ns at the slow corner and 4.28 ns at the fast one. At the slow corner ``out_valid`` is still high when the bench first samples it after the edge, and at the fast corner one drop that the interface says is lost is counted in ``WORDS_DROPPED``. The constraints time ``rst_n`` only up to the synchronizers, and static timing does not follow an asynchronous clear, so no timing run covered this path. A later release needs the asserting path of the core reset timed and bounded, a shorter and balanced reset tree from a synchronizer beside the ``rst_n`` pin, and a stated time before a clock edge by which ``rst_n`` must fall to act at that edge. The delays are those of release 1.2's package, whose top and reset tree release 1.3 keeps.
+* The bench's ``backpressure`` test fails on the netlists with the SDF at both corners, in the first of its last two core resets, as in release 1.2. Release 1.4 mends it. The cause is a fault of the design and not of the bench. The specification sets no minimum time between the fall of ``rst_n`` and a clock edge, and this reset falls 1.25 ns before an edge. In the layout the fall of ``rst_n`` passes 24 buffers to the core reset synchronizer and, through its asynchronous clear, 55 more to the output queue at the east edge, which takes 10.28 ns at the slow corner and 4.28 ns at the fast one. At the slow corner ``out_valid`` is still high when the bench first samples it after the edge, and at the fast corner one drop that the interface says is lost is counted in ``WORDS_DROPPED``. The constraints time ``rst_n`` only up to the synchronizers, and static timing does not follow an asynchronous clear, so no timing run covered this path. A later release needs the asserting path of the core reset timed and bounded, a shorter and balanced reset tree from a synchronizer beside the ``rst_n`` pin, and a stated time before a clock edge by which ``rst_n`` must fall to act at that edge. The delays are those of release 1.2's package, whose top and reset tree release 1.3 keeps.
 * The new RTL is proved equal to its netlist, but not to release 1.0's RTL. The locked bench, its coverage and its mutants judge the change against the reference model.
 * The tile's scan chains are stitched in a new order, so the chip's scan patterns must be made again. The package still holds no test patterns.
 * The top keeps the known limits of release 1.2 that this release does not mend: no extra or density rules in the decks, no metal fill, and the idle-power ratio is an estimate.

@@ -60,6 +60,42 @@ The project's checks passed on both releases' layouts, with the figures of runs/
 ``make handoff-1.0`` then packed release 1.1 and release 1.0, 24 files each with their manifests, in 18 and 15
 seconds. runs/eco1-top-1.rst records how the ECO's layout was made.
 
+Release 1.4: release run from a clean checkout
+----------------------------------------------
+
+``make signoff`` ran once, in one piece, in a fresh clone of commit 262f7b4 (tag ``v1.4``) with an empty ``HOME`` on
+8 cores. It built every layout from the checkout, ECO 3's top included, judged all seven levels at the release bars
+and ran the project's checks on each release's layouts. It took 5,771 s (1 hour 36 minutes) and ended with exit
+code 0::
+
+   SIGNOFF PASS mbf_tile: 30 passed; not applicable: frozen, macros, levels, faults
+   SIGNOFF PASS mbf_top: 32 passed; not applicable: frozen, faults
+   SIGNOFF PASS mbf_top_eco1: 33 passed; not applicable: faults
+   SIGNOFF PASS mbf_top_eco2: 33 passed; not applicable: faults
+   antenna check PASS (build/antenna/mbf_top_eco2/summary.json)
+   base-layer XOR PASS in 124 s (build/xor/top/summary.json)
+   SIGNOFF PASS mbf_tile_lp: 31 passed; not applicable: macros, levels, faults
+   SIGNOFF PASS mbf_top_lp: 33 passed; not applicable: faults
+   antenna check PASS (build/antenna/mbf_top_lp/summary.json)
+   SIGNOFF PASS mbf_top_eco3: 33 passed; not applicable: faults
+   every reset pin asserts within 3.500 ns, and every output within 4.300 ns
+   every reset pin asserts within 20.000 ns, and every output within 20.000 ns
+   Verdict: EQUIVALENT (exit 0)
+   antenna check PASS (build/antenna/mbf_top_eco3/summary.json)
+
+The two assertion lines are ECO 3's top and release 1.3's, whose bound is lifted so that its 12.014 ns is reported.
+Every ``record`` check passed, and ECO 3's figures equal the working run's: 55.30 mW, setup +0.404 ns and hold
++0.068 ns in both modes. The final DEF of every layout equals the working tree's, and each of the 41 files in
+views/ equals the one that the run built. ``make handoff`` and ``make handoff-1.3`` to ``handoff-1.0`` then packed
+32, 32, 32, 24 and 24 files with their manifests in 38 seconds. ``make handoff-checks`` tied every supply pin
+(35,298 in the tile, 47,812 in the top) and passed ``check-sdf`` in all twelve runs, and ``make handoff-sim`` passed
+``idle`` at both corners.
+
+Every test of the bench ran with the SDF at the slow and fast corners (``make handoff-sim-all``) on the working
+tree's package, whose DEF, simulation netlists and SDF equal the release run's byte for byte, and all 24 runs
+passed, in 4 s to 761 s each, six side by side (the integration guide, Checks). CI passed on commit 5b0f235, before
+the bench's last change, in 19 minutes 48 seconds on 4 cores.
+
 Release 1.3: release run from a clean checkout
 ----------------------------------------------
 
