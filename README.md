@@ -18,8 +18,10 @@ doc/images/mbf_tile_lp_routed.png, and the reset trees that ECO 3 built in doc/i
 Release 1.4 states when each reset acts: a fall of `rst_n` or `reg_rst_n` reaches every register of its domain
 within T_a of 4.0 ns and brings its outputs to their reset values within T_o of 4.8 ns (doc/specification.rst,
 Reset timing). ECO 3 rebuilt both reset networks of release 1.3's top to meet that (`mbf_top_eco3`, run
-eco3-top-2), over release 1.3's low-power tile (`mbf_tile_lp`, run route-tile-lp-2). Every figure comes from the one run of `make signoff` in a clean checkout of commit 262f7b4
-(tag `v1.4`), which passed at all seven levels (runs/signoff.rst), or from the package that `make handoff` built there.
+eco3-top-2), over release 1.3's low-power tile (`mbf_tile_lp`, run route-tile-lp-2). Every figure comes from the
+one run of `make signoff` in a clean checkout of commit 262f7b4 (tag `v1.4`), which passed at all seven levels
+(runs/signoff.rst), or from the package that `make handoff` built there. The bench's tests with the SDF ran on the
+working tree's package, whose files equal it byte for byte.
 
 | target | limit | tile | top | run |
 |---|---|---|---|---|
