@@ -203,9 +203,9 @@ The release 1.1 figures come from the ECO's whole sign-off run and from the proj
 Package
 -------
 
-``make handoff`` collects the package of release 1.3 in ``build/handoff/release-1.3``, one folder for each level, with ``MANIFEST.rst`` and ``MANIFEST.csv`` beside them.
+``make handoff`` collects the package of release 1.4 in ``build/handoff/release-1.4``, one folder for each level, with ``MANIFEST.rst`` and ``MANIFEST.csv`` beside them.
 It holds the files below and the views of Netlists with supplies and SDF.
-``make handoff-1.2`` collects release 1.2's package with the same views, and ``make handoff-1.1`` and ``make handoff-1.0`` the packages of the earlier releases without them, each in ``build/handoff/release-N``.
+``make handoff-1.3`` and ``make handoff-1.2`` collect those releases' packages with the same views, and ``make handoff-1.1`` and ``make handoff-1.0`` the packages of the earlier releases without them, each in ``build/handoff/release-N``.
 The manifest gives each file's contents, size and SHA-256, the commit of the checkout and the layout session that wrote the file.
 It also says whether each file is the one that the sign-off runs recorded as their input.
 The target fails when a file is missing, empty, of the wrong kind or not the same as its source.
