@@ -70,8 +70,9 @@ Open, with the detail in doc/release_notes.rst:
 
 ## Tools
 
-The project needs the sign-off command `signoff`, OpenROAD-flow-scripts under `FLOW_HOME`, the IHP SG13G2 kit under
-`PDK_ROOT`, KLayout with its Python module, Verilator, and Python 3 with NumPy and docutils. The synthesis, layout,
+The project needs the sign-off command `signoff`, OpenROAD-flow-scripts under `FLOW_HOME` with OpenROAD and OpenSTA
+(`sta`), the IHP SG13G2 kit under `PDK_ROOT`, KLayout with its Python module, Verilator, and Python 3 with NumPy and
+docutils. The synthesis, layout,
 simulation and equivalence tools are named in tools/README.rst with their versions and the steps that each runs. Only a run of `signoff` that ends in SIGNOFF PASS signs a level off.
 
 ## Building
