@@ -16,6 +16,7 @@ It built every layout, judged all seven levels and ended in SIGNOFF PASS under t
 The project's checks passed on the layouts of every release, the reset assertion check passed on the new top (3.003 ns against a limit of 3.5 ns), the equivalence tool proved the new top's netlist, and the stricter antenna check found no marker in the new top's GDS.
 Every committed view (41 files) and every final DEF was rebuilt byte for byte.
 ``make handoff`` and ``handoff-1.3`` to ``handoff-1.0`` then packed the five releases there, and ``make handoff-checks`` and ``handoff-sim`` passed on release 1.4's package. Every test of the bench passed with the SDF at both corners on the working tree's files, which equal the package's (runs/signoff.rst).
+CI passed on commit d82ae54 in 18 minutes on 4 cores.
 
 How it was made
 ~~~~~~~~~~~~~~~

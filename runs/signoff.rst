@@ -93,8 +93,8 @@ views/ equals the one that the run built. ``make handoff`` and ``make handoff-1.
 
 Every test of the bench ran with the SDF at the slow and fast corners (``make handoff-sim-all``) on the working
 tree's package, whose DEF, simulation netlists and SDF equal the release run's byte for byte, and all 24 runs
-passed, in 4 s to 761 s each, six side by side (the integration guide, Checks). CI passed on commit 5b0f235, before
-the bench's last change, in 19 minutes 48 seconds on 4 cores.
+passed, in 4 s to 761 s each, six side by side (the integration guide, Checks). CI passed with an empty ``HOME`` on 4 cores in a
+clean clone of commit d82ae54, which holds the release and this record, in 18 minutes 24 seconds.
 
 Release 1.3: release run from a clean checkout
 ----------------------------------------------
