@@ -35,6 +35,13 @@ cell_lib = $(PLATFORM)/lib/sg13g2_stdcell_$(CORNER_$(1)).lib
 sram_libs = $(foreach m,$(SRAMS),$(SRAM)/lib/$(m)_$(SRAM_CORNER_$(1)).lib)
 spef = $(1)/parasitics/$(CORNER_$(2)).spef
 
+# the grade: its clock period for the bench's runs and the stem of its
+# constraints, constraints/STEM.MODE.sdc, at each level
+CHECK_PERIOD_NS ?= 9.615
+CHECK_TILE_SDC ?= mbf_tile
+CHECK_TOP_SDC ?= mbf_top
+CHECK_BENCH_ARGS ?=
+
 # Views for the laypnr sessions: the tile alone, the top with the tile's views,
 # and flat, the top with the tile's netlist and parasitics in all four places.
 TILE_NETLIST := $(SIGNOFF_TILE)/layout/final.v
@@ -47,7 +54,7 @@ view_libs_tile = $(call cell_lib,$(1))
 view_netlists_tile := $(TILE_NETLIST)
 view_spef_tile = $(call spef,$(SIGNOFF_TILE),$(1))
 view_blocks_tile =
-view_sdc_tile = $(CHECKS_ROOT)/constraints/mbf_tile.$(1).sdc
+view_sdc_tile = $(CHECKS_ROOT)/constraints/$(CHECK_TILE_SDC).$(1).sdc
 
 view_top_top := mbf_top
 view_lefs_top := $(CELL_LEFS) $(SRAM_LEFS) $(TILE_FINAL)/mbf_tile.lef
@@ -55,7 +62,7 @@ view_libs_top = $(call cell_lib,$(1)) $(call sram_libs,$(1)) $(TILE_FINAL)/mbf_t
 view_netlists_top := $(TOP_NETLIST)
 view_spef_top = $(call spef,$(SIGNOFF_TOP),$(1))
 view_blocks_top =
-view_sdc_top = $(CHECKS_ROOT)/constraints/mbf_top.$(1).sdc
+view_sdc_top = $(CHECKS_ROOT)/constraints/$(CHECK_TOP_SDC).$(1).sdc
 
 view_top_flat := mbf_top
 view_lefs_flat := $(CELL_LEFS) $(SRAM_LEFS)
@@ -63,7 +70,7 @@ view_libs_flat = $(call cell_lib,$(1)) $(call sram_libs,$(1))
 view_netlists_flat := $(TOP_NETLIST) $(TILE_NETLIST)
 view_spef_flat = $(call spef,$(SIGNOFF_TOP),$(1))
 view_blocks_flat = $(foreach tile,$(TILES),$(tile) $(call spef,$(SIGNOFF_TILE),$(1)))
-view_sdc_flat = $(CHECKS_ROOT)/constraints/mbf_top.$(1).sdc
+view_sdc_flat = $(CHECKS_ROOT)/constraints/$(CHECK_TOP_SDC).$(1).sdc
 
 # Each level's final netlist against its own timing views, with the parasitics
 # handed off beside them and the constraints that the views were written from.
@@ -277,7 +284,7 @@ POWER_NETLISTS ?= $(TOP_NETLIST) $(TILE_NETLIST)
 $(CHECK_DIR)/power/rtl-%.log: FORCE
 	@mkdir -p $(@D)
 	cd $(CHECKS_ROOT) && $(POPPY) sim $(CELL_MODELS) $(TOP_RTL) $(BENCH_FILES) --top mbf_tb --seed 1 +test=$* \
-		+period_ns=9.615 > $@ 2>&1 || { tail -5 $@; exit 1; }
+		+period_ns=$(CHECK_PERIOD_NS) $(CHECK_BENCH_ARGS) > $@ 2>&1 || { tail -5 $@; exit 1; }
 	grep -q '^BENCH PASS' $@
 	grep -q '^FIGURE $*_start_ns' $@
 
@@ -285,7 +292,7 @@ $(CHECK_DIR)/power/%.saif: $(CHECK_DIR)/power/rtl-%.log FORCE | same-layout-tile
 	start=$$(sed -n 's/^FIGURE $*_start_ns //p' $<); \
 	ticks=$$(awk "BEGIN { printf \"%d\", $$start * 1000 }"); \
 	cd $(CHECKS_ROOT) && $(POPPY) sim -nospecify $(CELL_MODELS) $(POWER_NETLISTS) $(BENCH_FILES) --top mbf_tb --seed 1 \
-		+test=$* +period_ns=9.615 --activity $@ --activity-scope mbf_tb.dut --activity-from $$ticks \
+		+test=$* +period_ns=$(CHECK_PERIOD_NS) $(CHECK_BENCH_ARGS) --activity $@ --activity-scope mbf_tb.dut --activity-from $$ticks \
 		> $(CHECK_DIR)/power/netlist-$*.log 2>&1 || { tail -5 $(CHECK_DIR)/power/netlist-$*.log; exit 1; }; \
 	grep -q '^BENCH PASS' $(CHECK_DIR)/power/netlist-$*.log && grep -q "^FIGURE $*_start_ns $$start" \
 		$(CHECK_DIR)/power/netlist-$*.log || { echo "the netlist run of $* differs from the RTL's"; exit 1; }
@@ -427,7 +434,7 @@ $(CHECK_DIR)/sdf_sim/%.log: FORCE
 	@mkdir -p $(@D)
 	rm -f $(@D)/$*.violations
 	cd $(CHECKS_ROOT) && $(POPPY) sim $(CELL_MODELS) $(TOP_FINAL)/mbf_top_sim.v $(TILE_FINAL)/mbf_tile_sim.v \
-		$(BENCH_FILES) --top mbf_tb --seed 1 +test=$(SDF_SIM_TEST) +period_ns=9.615 --threads $(SDF_SIM_THREADS) \
+		$(BENCH_FILES) --top mbf_tb --seed 1 +test=$(SDF_SIM_TEST) +period_ns=$(CHECK_PERIOD_NS) $(CHECK_BENCH_ARGS) --threads $(SDF_SIM_THREADS) \
 		-sdf_port_wires -sdf_macro none -sdf max:mbf_tb.dut=$(TOP_FINAL)/mbf_top_$*.sdf \
 		$(foreach tile,$(TILES),-sdf max:mbf_tb.dut.$(tile)=$(TILE_FINAL)/mbf_tile_$*.sdf) \
 		-tchk_report $(@D)/$*.violations > $@ 2>&1 || { tail -20 $@; exit 1; }
@@ -461,7 +468,7 @@ $(CHECK_DIR)/sdf_tests/%.log: FORCE
 	@mkdir -p $(@D)
 	rm -f $@.passed $(@D)/$*.violations
 	start=$$(date +%s); cd $(CHECKS_ROOT) && $(POPPY) sim $(CELL_MODELS) $(TOP_FINAL)/mbf_top_sim.v \
-		$(TILE_FINAL)/mbf_tile_sim.v $(BENCH_FILES) --top mbf_tb --seed 1 +test=$(call stem_word,1) +period_ns=9.615 \
+		$(TILE_FINAL)/mbf_tile_sim.v $(BENCH_FILES) --top mbf_tb --seed 1 +test=$(call stem_word,1) +period_ns=$(CHECK_PERIOD_NS) $(CHECK_BENCH_ARGS) \
 		--threads $(SDF_SIM_THREADS) -sdf_port_wires -sdf_macro none \
 		-sdf max:mbf_tb.dut=$(TOP_FINAL)/mbf_top_$(call stem_word,2).sdf \
 		$(foreach tile,$(TILES),-sdf max:mbf_tb.dut.$(tile)=$(TILE_FINAL)/mbf_tile_$(call stem_word,2).sdf) \

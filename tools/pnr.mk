@@ -396,14 +396,16 @@ eco2-image: eco2-final
 		$(PNR_ROOT)/doc/images/mbf_top_eco2_nets.png
 
 # SDF of a final layout at each corner, LEVEL/VARIANT/LEVEL_CORNER.sdf for any
-# level and flow variant, with the variant's own configuration where it has one, from the SPEF that its views were written from and
+# level and flow variant, with the variant's own configuration where it has one (the 120 MHz grade's for its
+# variant g120), from the SPEF that its views were written from and
 # its hand-off SDC, one corner a session like the views. The header's optional
 # VENDOR and PROGRAM entries name laypnr, so they are dropped, as the views
 # drop their first line.
 PNR_RESULTS_ROOT := $(PNR_WORK)/results/ihp-sg13g2
 sdf_level = $(word 1,$(subst /, ,$*))
 sdf_variant = $(word 2,$(subst /, ,$*))
-sdf_config = $(if $(wildcard $(PNR_ROOT)/flow/$(sdf_level)_$(sdf_variant)/config.mk),$(sdf_level)_$(sdf_variant),$(sdf_level))
+sdf_config = $(if $(filter g120,$(sdf_variant)),$(sdf_level)_120,$(if $(wildcard \
+	$(PNR_ROOT)/flow/$(sdf_level)_$(sdf_variant)/config.mk),$(sdf_level)_$(sdf_variant),$(sdf_level)))
 
 $(PNR_RESULTS_ROOT)/%_slow.sdf $(PNR_RESULTS_ROOT)/%_typ.sdf $(PNR_RESULTS_ROOT)/%_fast.sdf &: \
 		$(PNR_RESULTS_ROOT)/%_slow.spef $(PNR_RESULTS_ROOT)/%_typ.spef $(PNR_RESULTS_ROOT)/%_fast.spef \
@@ -632,3 +634,183 @@ eco3-image: eco3-final
 		ECO_CHANGES=$(ECO3_RESULTS)/eco3_changes.txt IMAGE_FILE=$(PNR_WORK)/images/mbf_top_eco3_resets.ppm
 	$(PYTHON) $(PNR_ROOT)/flow/compact_png.py $(PNR_WORK)/images/mbf_top_eco3_resets.ppm \
 		$(PNR_ROOT)/doc/images/mbf_top_eco3_resets.png
+
+# The 120 MHz grade: its tile and its top, each as the flow variant g120 of
+# its level on the grade's configuration. G120_RTL=r14 lays out release 1.4's
+# RTL synthesized for the grade instead, as the variant r14, with its top over
+# release 1.4's tile.
+G120_RTL ?= g120
+G120_TILE_NETLIST = $(PNR_ROOT)/build/$(G120_RTL)/synth/mbf_tile/synth.v
+G120_TOP_NETLIST = $(PNR_ROOT)/build/$(G120_RTL)/synth/mbf_top/synth.v
+G120_TILE_RESULTS = $(PNR_WORK)/results/ihp-sg13g2/mbf_tile/$(G120_RTL)
+G120_TOP_RESULTS = $(PNR_WORK)/results/ihp-sg13g2/mbf_top/$(G120_RTL)
+G120_TILE_VIEWS = $(if $(filter r14,$(G120_RTL)),$(LP_RESULTS),$(G120_TILE_RESULTS))
+g120tile_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(PNR_ROOT)/flow/mbf_tile_120/config.mk WORK_HOME=$(PNR_WORK) \
+	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_CORES) SYNTH_NETLIST_FILES=$(G120_TILE_NETLIST) FLOW_VARIANT=$(G120_RTL)
+g120tile_stage = $(g120tile_flow) -o $(G120_TILE_RESULTS)/1_2_yosys.v -o $(G120_TILE_RESULTS)/1_2_yosys.sdc
+g120top_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(PNR_ROOT)/flow/mbf_top_120/config.mk WORK_HOME=$(PNR_WORK) \
+	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_CORES) SYNTH_NETLIST_FILES=$(G120_TOP_NETLIST) FLOW_VARIANT=$(G120_RTL) \
+	G120_TILE_VIEWS=$(G120_TILE_VIEWS)
+g120top_stage = $(g120top_flow) -o $(G120_TOP_RESULTS)/1_2_yosys.v -o $(G120_TOP_RESULTS)/1_2_yosys.sdc
+
+.PHONY: g120-tile-place g120-tile-report g120-tile-route g120-tile-final g120-tile-views g120-tile-redo
+.PHONY: g120-top-place g120-top-report g120-top-route g120-top-final g120-top-redo
+
+$(G120_TILE_RESULTS)/1_synth.odb: $(G120_TILE_NETLIST) $(PNR_WORK)/floorplan/mbf_tile.mk
+	$(g120tile_flow) synth
+
+g120-tile-place: $(G120_TILE_RESULTS)/1_synth.odb
+	$(g120tile_stage) place
+
+g120-tile-report: g120-tile-place
+	$(g120tile_stage) run RUN_SCRIPT=$(PNR_ROOT)/flow/report_placed.tcl RUN_LOG_NAME_STEM=3_7_report_placed
+
+g120-tile-route: g120-tile-place
+	$(g120tile_stage) route
+
+g120-tile-redo:
+	$(g120tile_stage) do-$(STEP)
+	$(MAKE) -f $(PNR_MAKEFILE) g120-tile-$(REDO_UNTIL)
+
+$(G120_TOP_RESULTS)/1_synth.odb: $(G120_TOP_NETLIST) $(PNR_WORK)/floorplan/mbf_top.mk $(G120_TILE_VIEWS)/mbf_tile.lef
+	$(g120top_flow) synth
+
+g120-top-place: $(G120_TOP_RESULTS)/1_synth.odb
+	$(g120top_stage) place
+
+g120-top-report: g120-top-place
+	$(g120top_stage) run RUN_SCRIPT=$(PNR_ROOT)/flow/report_placed.tcl RUN_LOG_NAME_STEM=3_7_report_placed
+
+g120-top-route: g120-top-place
+	$(g120top_stage) route
+
+g120-top-redo:
+	$(g120top_stage) do-$(STEP)
+	$(MAKE) -f $(PNR_MAKEFILE) g120-top-$(REDO_UNTIL)
+
+# the grade's tile: the ECO stage on the routed database, the GDS from the
+# DEF's date, and the views from openroad's extraction, one corner a session
+$(G120_TILE_RESULTS)/5_4_eco.odb: $(G120_TILE_RESULTS)/5_3_fillcell.odb $(PNR_ROOT)/flow/eco.tcl
+	$(g120tile_stage) run RUN_SCRIPT=$(PNR_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $@ $(G120_TILE_RESULTS)/5_route.odb
+
+g120-tile-final: g120-tile-route
+	$(MAKE) -f $(PNR_MAKEFILE) $(G120_TILE_RESULTS)/5_4_eco.odb
+	$(g120tile_stage) $(G120_TILE_RESULTS)/6_final.v $(G120_TILE_RESULTS)/6_final.sdc
+	$(MAKE) -f $(PNR_MAKEFILE) $(G120_TILE_RESULTS)/6_final.gds
+
+$(G120_TILE_RESULTS)/6_final.gds: $(G120_TILE_RESULTS)/6_final.def
+	$(g120tile_stage) do-gds
+
+$(G120_TILE_RESULTS)/mbf_tile.lef: $(G120_TILE_RESULTS)/6_final.odb $(PNR_ROOT)/flow/write_views.tcl \
+		$(PNR_ROOT)/flow/extract_spef.tcl
+	grep -v set_driving_cell $(G120_TILE_RESULTS)/6_final.sdc > $(G120_TILE_RESULTS)/6_final_views.sdc
+	$(g120tile_stage) run OPENROAD_EXE=$(PNR_DRAW) RUN_SCRIPT=$(PNR_ROOT)/flow/extract_spef.tcl RUN_LOG_NAME_STEM=6_9_extract
+	for corner in slow fast typ; do \
+		$(g120tile_stage) run RUN_SCRIPT=$(PNR_ROOT)/flow/write_views.tcl \
+			RUN_LOG_NAME_STEM=6_9_views_$$corner VIEW_CORNER=$$corner VIEW_SOURCE=6_final \
+			VIEW_SDC=$(G120_TILE_RESULTS)/6_final_views.sdc VIEW_SPEF_GIVEN=1 || exit 1; \
+	done
+	$(call strip_origin,$(G120_TILE_RESULTS)/mbf_tile.lef $(G120_TILE_RESULTS)/mbf_tile_slow.lib \
+		$(G120_TILE_RESULTS)/mbf_tile_typ.lib $(G120_TILE_RESULTS)/mbf_tile_fast.lib)
+
+g120-tile-views: g120-tile-final
+	$(MAKE) -f $(PNR_MAKEFILE) $(G120_TILE_RESULTS)/mbf_tile.lef
+
+G120_TILE_HANDOFF_NETLISTS = $(G120_TILE_RESULTS)/mbf_tile_final.v $(G120_TILE_RESULTS)/mbf_tile_sim.v \
+	$(G120_TILE_RESULTS)/mbf_tile_supply.v
+
+$(G120_TILE_HANDOFF_NETLISTS) &: $(G120_TILE_RESULTS)/6_final.odb $(PNR_ROOT)/flow/write_netlists.tcl
+	$(g120tile_stage) run RUN_SCRIPT=$(PNR_ROOT)/flow/write_netlists.tcl \
+		RUN_LOG_NAME_STEM=6_10_netlists || { rm -f $(G120_TILE_HANDOFF_NETLISTS); exit 1; }
+
+$(G120_TILE_RESULTS)/mbf_tile.%.sdc: $(G120_TILE_RESULTS)/mbf_tile.lef $(PNR_ROOT)/constraints/mbf_tile_120.%.sdc \
+		$(PNR_ROOT)/flow/write_sdc.tcl
+	$(g120tile_stage) run RUN_SCRIPT=$(PNR_ROOT)/flow/write_sdc.tcl \
+		RUN_LOG_NAME_STEM=6_11_sdc_$* MODE=$* MODE_SDC=$(PNR_ROOT)/constraints/mbf_tile_120.$*.sdc || { rm -f $@; exit 1; }
+	$(call strip_origin,$@)
+
+.PHONY: g120-tile-handoff g120-tile-report-final
+g120-tile-handoff: g120-tile-views
+	$(MAKE) -f $(PNR_MAKEFILE) $(G120_TILE_HANDOFF_NETLISTS) $(G120_TILE_RESULTS)/mbf_tile.func.sdc \
+		$(G120_TILE_RESULTS)/mbf_tile.shift.sdc
+
+g120-tile-report-final: g120-tile-final
+	$(g120tile_stage) run RUN_SCRIPT=$(PNR_ROOT)/flow/report_final.tcl RUN_LOG_NAME_STEM=6_7_report_final
+	mkdir -p $(PNR_WORK)/images && QT_QPA_PLATFORM=offscreen $(g120tile_stage) run OPENROAD_EXE=$(PNR_DRAW) \
+		RUN_SCRIPT=$(PNR_ROOT)/flow/save_image.tcl RUN_LOG_NAME_STEM=6_8_image IMAGE_SOURCE=6_final \
+		IMAGE_FILE=$(PNR_WORK)/images/mbf_tile_120_routed.ppm && \
+	$(PYTHON) $(PNR_ROOT)/flow/compact_png.py $(PNR_WORK)/images/mbf_tile_120_routed.ppm \
+		$(PNR_ROOT)/doc/images/mbf_tile_120_routed.png
+
+# The grade's top after routing: the ECO stage for the last timing misses,
+# then the reset networks built as ECO 3 built them on release 1.3's top
+# (synchronizers beside their pins, balanced buffered trees, repair and the
+# routes again), which writes the database that the final stages take
+$(G120_TOP_RESULTS)/5_4_eco.odb: $(G120_TOP_RESULTS)/5_3_fillcell.odb $(PNR_ROOT)/flow/eco.tcl
+	$(g120top_stage) run RUN_SCRIPT=$(PNR_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+
+$(G120_TOP_RESULTS)/eco3_changes.txt: $(G120_TOP_RESULTS)/5_4_eco.odb $(PNR_ROOT)/flow/mbf_top_eco3/eco.tcl \
+		$(PNR_ROOT)/flow/mbf_top_120/reset_logic.tcl
+	$(g120top_stage) run RUN_SCRIPT=$(PNR_ROOT)/flow/mbf_top_120/reset_logic.tcl RUN_LOG_NAME_STEM=5_5_reset_logic \
+		RESETS_START_ODB=5_4_eco.odb RESETS_START_SDC=5_1_grt.sdc || { rm -f $@; exit 1; }
+	$(g120top_stage) run RUN_SCRIPT=$(PNR_ROOT)/flow/mbf_top_eco3/eco.tcl RUN_LOG_NAME_STEM=5_5_resets \
+		ECO_START_ODB=5_5_resets_start.odb ECO_START_SDC=5_1_grt.sdc || { rm -f $@; exit 1; }
+
+.PHONY: g120-top-resets
+g120-top-resets: g120-top-route
+	$(MAKE) -f $(PNR_MAKEFILE) $(G120_TOP_RESULTS)/eco3_changes.txt
+
+$(G120_TOP_RESULTS)/6_final.odb: $(G120_TOP_RESULTS)/eco3_changes.txt
+	$(g120top_stage) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(G120_TOP_RESULTS)/6_final.gds: $(G120_TOP_RESULTS)/6_final.odb $(G120_TILE_RESULTS)/6_final.gds
+	$(g120top_stage) do-gds
+
+g120-top-final: g120-top-resets
+	$(MAKE) -f $(PNR_MAKEFILE) $(G120_TOP_RESULTS)/6_final.gds
+
+# the grade's top: views from openroad's extraction, one corner a session,
+# and the hand-off netlists and SDC
+$(G120_TOP_RESULTS)/mbf_top.lef: $(G120_TOP_RESULTS)/6_final.odb $(PNR_ROOT)/flow/write_views.tcl \
+		$(PNR_ROOT)/flow/extract_spef.tcl
+	grep -v set_driving_cell $(G120_TOP_RESULTS)/6_final.sdc > $(G120_TOP_RESULTS)/6_final_views.sdc
+	$(g120top_stage) run OPENROAD_EXE=$(PNR_DRAW) RUN_SCRIPT=$(PNR_ROOT)/flow/extract_spef.tcl RUN_LOG_NAME_STEM=6_9_extract
+	for corner in slow fast typ; do \
+		$(g120top_stage) run RUN_SCRIPT=$(PNR_ROOT)/flow/write_views.tcl \
+			RUN_LOG_NAME_STEM=6_9_views_$$corner VIEW_CORNER=$$corner VIEW_SOURCE=6_final \
+			VIEW_SDC=$(G120_TOP_RESULTS)/6_final_views.sdc VIEW_SPEF_GIVEN=1 || exit 1; \
+	done
+	$(call strip_origin,$(G120_TOP_RESULTS)/mbf_top.lef $(G120_TOP_RESULTS)/mbf_top_slow.lib \
+		$(G120_TOP_RESULTS)/mbf_top_typ.lib $(G120_TOP_RESULTS)/mbf_top_fast.lib)
+
+.PHONY: g120-top-views g120-top-handoff g120-top-report-final
+g120-top-views: g120-top-final
+	$(MAKE) -f $(PNR_MAKEFILE) $(G120_TOP_RESULTS)/mbf_top.lef
+
+G120_TOP_HANDOFF_NETLISTS = $(G120_TOP_RESULTS)/mbf_top_final.v $(G120_TOP_RESULTS)/mbf_top_sim.v \
+	$(G120_TOP_RESULTS)/mbf_top_supply.v
+
+$(G120_TOP_HANDOFF_NETLISTS) &: $(G120_TOP_RESULTS)/6_final.odb $(PNR_ROOT)/flow/write_netlists.tcl
+	$(g120top_stage) run RUN_SCRIPT=$(PNR_ROOT)/flow/write_netlists.tcl \
+		RUN_LOG_NAME_STEM=6_10_netlists || { rm -f $(G120_TOP_HANDOFF_NETLISTS); exit 1; }
+
+$(G120_TOP_RESULTS)/mbf_top.%.sdc: $(G120_TOP_RESULTS)/mbf_top.lef $(PNR_ROOT)/constraints/mbf_top_120.%.sdc \
+		$(PNR_ROOT)/flow/write_sdc.tcl
+	$(g120top_stage) run RUN_SCRIPT=$(PNR_ROOT)/flow/write_sdc.tcl \
+		RUN_LOG_NAME_STEM=6_11_sdc_$* MODE=$* MODE_SDC=$(PNR_ROOT)/constraints/mbf_top_120.$*.sdc || { rm -f $@; exit 1; }
+	$(call strip_origin,$@)
+
+g120-top-handoff: g120-top-views
+	$(MAKE) -f $(PNR_MAKEFILE) $(G120_TOP_HANDOFF_NETLISTS) $(G120_TOP_RESULTS)/mbf_top.func.sdc \
+		$(G120_TOP_RESULTS)/mbf_top.shift.sdc
+
+g120-top-report-final: g120-top-final
+	$(g120top_stage) run RUN_SCRIPT=$(PNR_ROOT)/flow/report_final.tcl RUN_LOG_NAME_STEM=6_7_report_final
+	mkdir -p $(PNR_WORK)/images && QT_QPA_PLATFORM=offscreen $(g120top_stage) run OPENROAD_EXE=$(PNR_DRAW) \
+		RUN_SCRIPT=$(PNR_ROOT)/flow/save_image.tcl RUN_LOG_NAME_STEM=6_8_image IMAGE_SOURCE=6_final \
+		IMAGE_FILE=$(PNR_WORK)/images/mbf_top_120_routed.ppm && \
+	$(PYTHON) $(PNR_ROOT)/flow/compact_png.py $(PNR_WORK)/images/mbf_top_120_routed.ppm \
+		$(PNR_ROOT)/doc/images/mbf_top_120_routed.png

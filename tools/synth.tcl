@@ -1,11 +1,14 @@
-# gatesyn tools/synth.tcl TOP OUT [NAME=VALUE ..] FILES..
+# gatesyn tools/synth.tcl TOP OUT [NAME=VALUE ..] [CONSTRAINTS.sdc] FILES..
 set top [lindex $argv 0]
 set out [lindex $argv 1]
 set parameters {}
 set files {}
+set constraints constraints/$top.flow.sdc
 foreach word [lrange $argv 2 end] {
     if {[string match *=* $word]} {
         lappend parameters $word
+    } elseif {[string match *.sdc $word]} {
+        set constraints $word
     } else {
         lappend files $word
     }
@@ -51,7 +54,7 @@ if {$top eq "mbf_top"} {
 read_rtl {*}$options {*}$files
 
 # constraints
-read_sdc -read_dir /opt/signoff constraints/$top.flow.sdc
+read_sdc -read_dir /opt/signoff $constraints
 
 # an always-open gate would be removed otherwise
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]

@@ -98,3 +98,53 @@ $(LP_SYNTH_DIR)/synth.v: tools/synth.tcl $(wildcard constraints/mbf_tile.*.sdc) 
 eqcheck-lp: $(LP_SYNTH_DIR)/synth.v
 	GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) $(PYTHON) tools/eqcheck_job.py mbf_tile $(LP_SYNTH_DIR)/synth.v $(LP_SYNTH_DIR)/eqcheck \
 	    --hints $(LP_SYNTH_DIR)/stages $(MBF_TILE_LP_FILES)
+
+# The 120 MHz grade: the files of designs/mbf_tile_120.json and
+# mbf_top_120.json, synthesized against the grade's constraints. G120_RTL=r14
+# takes release 1.4's files instead (designs/mbf_tile_lp.json and
+# mbf_top_eco3.json), which shows the misses before the grade's RTL changes.
+G120_RTL ?= g120
+G120_SYNTH_DIR = build/$(G120_RTL)/synth
+MBF_TILE_120_FILES = $(if $(filter r14,$(G120_RTL)),$(MBF_TILE_LP_FILES),$(call design_files,mbf_tile_120,))
+MBF_TOP_120_FILES = $(if $(filter r14,$(G120_RTL)),$(ECO1_TOP_FILES),$(call design_files,mbf_top_120,))
+
+.PHONY: g120-synth g120-synth-tile g120-synth-top eqcheck-g120-tile eqcheck-g120-top
+g120-synth: g120-synth-tile g120-synth-top
+g120-synth-tile: $(G120_SYNTH_DIR)/mbf_tile/synth.v
+g120-synth-top: $(G120_SYNTH_DIR)/mbf_top/synth.v
+
+$(G120_SYNTH_DIR)/mbf_tile/synth.v: tools/synth.tcl constraints/mbf_tile_120.flow.sdc $(MBF_TILE_120_FILES)
+	@mkdir -p $(@D)
+	rm -f $@
+	$(GATESYN) tools/synth.tcl mbf_tile $(@D) constraints/mbf_tile_120.flow.sdc $(MBF_TILE_120_FILES) \
+		> $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; false; }
+	grep -E 'FLOW-04[0-2]' $(@D)/synth.log
+
+$(G120_SYNTH_DIR)/mbf_top/synth.v: tools/synth.tcl constraints/mbf_top_120.flow.sdc $(MBF_TOP_120_FILES)
+	@mkdir -p $(@D)
+	rm -f $@
+	$(GATESYN) tools/synth.tcl mbf_top $(@D) constraints/mbf_top_120.flow.sdc $(MBF_TOP_120_FILES) \
+		> $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; false; }
+	grep -E 'FLOW-04[0-2]' $(@D)/synth.log
+
+# the grade's synthesized netlists against their RTL
+eqcheck-g120-tile: $(G120_SYNTH_DIR)/mbf_tile/synth.v
+	GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) $(PYTHON) tools/eqcheck_job.py mbf_tile $< $(G120_SYNTH_DIR)/mbf_tile/eqcheck \
+	    --hints $(G120_SYNTH_DIR)/mbf_tile/stages $(MBF_TILE_120_FILES)
+
+eqcheck-g120-top: $(G120_SYNTH_DIR)/mbf_top/synth.v
+	GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) $(PYTHON) tools/eqcheck_job.py mbf_top $< $(G120_SYNTH_DIR)/mbf_top/eqcheck \
+	    --hints $(G120_SYNTH_DIR)/mbf_top/stages $(MBF_TOP_120_FILES)
+
+# the grade's final netlists against its RTL
+G120_TILE_FINAL_NETLIST ?= build/flow/results/ihp-sg13g2/mbf_tile/g120/6_final.v
+G120_TOP_FINAL_NETLIST ?= build/flow/results/ihp-sg13g2/mbf_top/g120/6_final.v
+
+.PHONY: eqcheck-g120-final
+eqcheck-g120-final: $(G120_TILE_FINAL_NETLIST) $(G120_TOP_FINAL_NETLIST)
+	status=0; \
+	GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) $(PYTHON) tools/eqcheck_job.py mbf_tile $(G120_TILE_FINAL_NETLIST) \
+	    build/g120/eqcheck/mbf_tile $(MBF_TILE_120_FILES) || status=1; \
+	GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) $(PYTHON) tools/eqcheck_job.py mbf_top $(G120_TOP_FINAL_NETLIST) \
+	    build/g120/eqcheck/mbf_top $(MBF_TOP_120_FILES) || status=1; \
+	exit $$status
