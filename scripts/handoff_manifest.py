@@ -26,7 +26,9 @@ ECOS = {"eco1": ("ECO 1", "adds the ``WORDS_DROPPED`` register", "1.0", "base"),
         "eco3": ("ECO 3", "ECO 3 changes in its reset networks alone, with the core and divider synchronizers "
                  "moved beside the reset pins", "1.3", "lp")}
 # the tile's flow variants besides base, with the release that made each
-TILES = {"lp": "1.3"}
+TILES = {"lp": "1.3", "g120": "1.5"}
+# speed grades, laid out afresh at both levels by flow variants of their own: variant, clock and release
+GRADES = {"g120": ("120 MHz", "1.5")}
 COLUMNS = ("level", "file", "contents", "mode", "corner", "bytes", "sha256", "commit", "written_by", "written_at",
            "signoff")
 
@@ -239,7 +241,15 @@ def write_rst(path, rows, layouts, reports, commit, flow, release, variants, run
         "each time.",
         "",
     ]
-    if variants["mbf_tile"] in TILES:
+    if variants["mbf_top"] in GRADES:
+        clock, _ = GRADES[variants["mbf_top"]]
+        lines += [
+            f"Release {release} is the {clock} grade of the block, laid out at both levels by the grade's own flow "
+            f"variants (``{variants['mbf_tile']}`` of the tile, ``{variants['mbf_top']}`` of the top) on release "
+            "1.0's outlines, with release 1.4's pins and the tile's macro name.",
+            "",
+        ]
+    elif variants["mbf_tile"] in TILES:
         eco, change, base, _ = ECOS[variants["mbf_top"]]
         lines += [
             f"The tile of release {release} is the low-power tile of release {TILES[variants['mbf_tile']]}, laid out "
@@ -312,7 +322,8 @@ def main():
     parser.add_argument("--release", required=True, help="the release that the package holds, such as 1.1")
     parser.add_argument("--flow", required=True, help="the layout's work folder, with results and logs")
     parser.add_argument("--top-variant", default="base",
-                        help=f"the top's flow variant: base, an ECO or the top over the low-power tile ({', '.join(ECOS)})")
+                        help=f"the top's flow variant: base, an ECO or the top over the low-power tile ({', '.join(ECOS)}), "
+                        f"or a speed grade ({', '.join(GRADES)})")
     parser.add_argument("--tile-variant", default="base", help=f"the tile's flow variant: base or {', '.join(TILES)}")
     parser.add_argument("--timing", action="store_true",
                         help="the package also holds each level's netlist with supplies and its SDF")
@@ -320,7 +331,7 @@ def main():
     parser.add_argument("--tile-run", default="mbf_tile", help="the tile's sign-off run in that folder")
     parser.add_argument("--top-run", default="mbf_top", help="the top's sign-off run in that folder")
     args = parser.parse_args()
-    if args.top_variant != "base" and args.top_variant not in ECOS:
+    if args.top_variant != "base" and args.top_variant not in ECOS and args.top_variant not in GRADES:
         fail(f"{args.top_variant}: neither base nor a known ECO of the top")
     if args.tile_variant != "base" and args.tile_variant not in TILES:
         fail(f"{args.tile_variant}: neither base nor a known variant of the tile")
