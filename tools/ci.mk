@@ -15,7 +15,7 @@ ci-docs: docs
 .PHONY: ci-lp ci-eco3
 
 ci: ci-tools ci-docs ci-model ci-bench ci-place ci-placed-checks ci-floorplan ci-eqcheck ci-views ci-early ci-coef-resets ci-lp \
-	ci-eco3
+	ci-eco3 ci-120
 	@echo "CI PASS"
 
 # the flow's own tools, besides sign-off and openroad, which .ci/run looks for
@@ -142,3 +142,46 @@ ci-bench-eco3: eco1-source
 
 ci-reset-cases:
 	$(MAKE) -f tools/checks.mk reset-assertion-cases PYTHON=$(PYTHON)
+
+# Release 1.5, the 120 MHz grade: lock, design and bench of both levels with
+# their coverage and mutants, the grade's assertion on its bad input, the tile
+# through placement on release 1.0's floorplan, and the early runs of both
+CI_G120_TILE := $(CI_FLOW)/results/ihp-sg13g2/mbf_tile/g120
+
+.PHONY: ci-120 ci-bench-120-tile ci-bench-120-top ci-grade-case ci-place-120 ci-120-def ci-view-120 ci-early-120
+ci-120: ci-bench-120-tile ci-bench-120-top ci-grade-case ci-early-120
+
+ci-bench-120-tile: eco1-source
+	$(SIGNOFF) run signoff/mbf_tile_120.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) \
+		--out $(CI_WORK)/bench_tile_120
+
+ci-bench-120-top: eco1-source
+	$(SIGNOFF) run signoff/mbf_top_120.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) \
+		--out $(CI_WORK)/bench_top_120
+
+ci-grade-case: eco1-source
+	$(MAKE) --no-print-directory grade-checks-case SIGNOFF=$(SIGNOFF) JOBS=$(CI_JOBS)
+
+ci-place-120: ci-place
+	$(MAKE) --no-print-directory g120-synth
+	$(CI_PNR) g120-tile-place
+	rm -f $(CI_G120_TILE)/3_place.odb.def
+	$(CI_PNR) ci-120-def
+	grep -v set_driving_cell $(CI_G120_TILE)/3_place.sdc > $(CI_G120_TILE)/3_place_views.sdc
+	for corner in slow typ fast; do \
+		$(CI_PNR) ci-view-120 VIEW_CORNER=$$corner || exit 1; \
+	done
+
+ci-120-def:
+	$(g120tile_stage) 3_place.odb.def
+
+ci-view-120:
+	$(g120tile_stage) run RUN_SCRIPT=$(PNR_ROOT)/flow/write_views.tcl \
+		RUN_LOG_NAME_STEM=3_9_views_$(VIEW_CORNER) VIEW_CORNER=$(VIEW_CORNER) VIEW_SOURCE=3_place \
+		VIEW_SDC=$(G120_TILE_RESULTS)/3_place_views.sdc
+
+ci-early-120: ci-place-120
+	$(SIGNOFF) run signoff/mbf_tile_120.toml --early $(CI_G120_TILE)/3_place.odb.def -j $(CI_JOBS) \
+		--out $(CI_WORK)/early_tile_120
+	$(SIGNOFF) run signoff/mbf_top_120.toml --early build/g120/synth/mbf_top/synth.v -D tile=$(CI_G120_TILE) \
+		-j $(CI_JOBS) --out $(CI_WORK)/early_top_120

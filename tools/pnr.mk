@@ -753,11 +753,12 @@ $(G120_TOP_RESULTS)/5_4_eco.odb: $(G120_TOP_RESULTS)/5_3_fillcell.odb $(PNR_ROOT
 	$(g120top_stage) run RUN_SCRIPT=$(PNR_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 $(G120_TOP_RESULTS)/eco3_changes.txt: $(G120_TOP_RESULTS)/5_4_eco.odb $(PNR_ROOT)/flow/mbf_top_eco3/eco.tcl \
-		$(PNR_ROOT)/flow/mbf_top_120/reset_logic.tcl
+		$(PNR_ROOT)/flow/mbf_top_120/reset_logic.tcl $(PNR_ROOT)/constraints/mbf_top_120.resets.sdc
 	$(g120top_stage) run RUN_SCRIPT=$(PNR_ROOT)/flow/mbf_top_120/reset_logic.tcl RUN_LOG_NAME_STEM=5_5_reset_logic \
 		RESETS_START_ODB=5_4_eco.odb RESETS_START_SDC=5_1_grt.sdc || { rm -f $@; exit 1; }
+	cp $(PNR_ROOT)/constraints/mbf_top_120.resets.sdc $(G120_TOP_RESULTS)/5_5_resets.sdc
 	$(g120top_stage) run RUN_SCRIPT=$(PNR_ROOT)/flow/mbf_top_eco3/eco.tcl RUN_LOG_NAME_STEM=5_5_resets \
-		ECO_START_ODB=5_5_resets_start.odb ECO_START_SDC=5_1_grt.sdc || { rm -f $@; exit 1; }
+		ECO_START_ODB=5_5_resets_start.odb ECO_START_SDC=5_5_resets.sdc || { rm -f $@; exit 1; }
 
 .PHONY: g120-top-resets
 g120-top-resets: g120-top-route
@@ -814,3 +815,17 @@ g120-top-report-final: g120-top-final
 		IMAGE_FILE=$(PNR_WORK)/images/mbf_top_120_routed.ppm && \
 	$(PYTHON) $(PNR_ROOT)/flow/compact_png.py $(PNR_WORK)/images/mbf_top_120_routed.ppm \
 		$(PNR_ROOT)/doc/images/mbf_top_120_routed.png
+
+# Misses of a layout of the grade, every end under MISS_SLACK in the grade's
+# functional constraints: the tile placed, the top placed and after its tree
+# (with G120_RTL=r14, release 1.4's RTL), as runs/grade120-placed-1.rst lists them
+MISS_SLACK ?= 1.5
+.PHONY: g120-misses
+g120-misses: g120-tile-place g120-top-place
+	$(g120top_stage) cts
+	$(g120tile_stage) run RUN_SCRIPT=$(PNR_ROOT)/flow/report_misses.tcl RUN_LOG_NAME_STEM=3_9_misses \
+		MISS_STAGE=3_place MISS_SDC=$(PNR_ROOT)/constraints/mbf_tile_120.func.sdc MISS_SLACK=$(MISS_SLACK)
+	for stage in 3_place 4_cts; do \
+		$(g120top_stage) run RUN_SCRIPT=$(PNR_ROOT)/flow/report_misses.tcl RUN_LOG_NAME_STEM=$${stage}_9_misses \
+			MISS_STAGE=$$stage MISS_SDC=$(PNR_ROOT)/constraints/mbf_top_120.func.sdc MISS_SLACK=$(MISS_SLACK) || exit 1; \
+	done
