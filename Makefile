@@ -38,6 +38,9 @@ help:
 	@echo "make signoff-lp their sign-off, the project's checks and the stricter antenna check on the pair"
 	@echo "make layout-eco3  ECO 3 (the reset networks) on the routed top of release 1.3, with its views (views-eco3)"
 	@echo "make signoff-eco3 its sign-off, the project's checks, the reset assertion check and the stricter antenna check"
+	@echo "make layout-120 the 120 MHz grade's tile and top, with their views (views-120 copies them into views/)"
+	@echo "make signoff-120 the grade's sign-off at both levels, the project's checks and the stricter antenna check"
+	@echo "make handoff-120 the grade's package in build/handoff/release-1.5 (handoff-checks-120, handoff-sim-120)"
 	@echo "make ci         what CI runs"
 
 model:
@@ -87,6 +90,7 @@ signoff: layout
 	$(MAKE) signoff-eco2 || status=1; \
 	$(MAKE) signoff-lp || status=1; \
 	$(MAKE) signoff-eco3 || status=1; \
+	$(MAKE) signoff-120 || status=1; \
 	exit $$status
 
 # After a change that moves the main figures, whole runs of both levels that
@@ -103,6 +107,9 @@ record: layout
 	$(SIGNOFF) run signoff/mbf_top_lp.toml -j $(JOBS) --record --out build/signoff/mbf_top_lp
 	$(MAKE) layout-eco3
 	$(SIGNOFF) run signoff/mbf_top_eco3.toml -j $(JOBS) --record --out build/signoff/mbf_top_eco3
+	$(MAKE) layout-120
+	$(SIGNOFF) run signoff/mbf_tile_120.toml -j $(JOBS) --record --out build/signoff/mbf_tile_120
+	$(SIGNOFF) run signoff/mbf_top_120.toml -j $(JOBS) --record --out build/signoff/mbf_top_120
 
 # the project's own checks, each on its bad input
 checks-cases:
@@ -568,3 +575,133 @@ signoff-eco3: layout-eco3
 	wait $$side || status=1; \
 	tail -n 3 $(ECO3_DIR)/antenna.log; \
 	exit $$status
+
+# The 120 MHz grade (release 1.5): the tile and the top laid out afresh from
+# the grade's RTL (designs/mbf_tile_120.json, mbf_top_120.json) and
+# constraints, on release 1.0's outlines with release 1.4's pins. Its floorplans
+# are release 1.0's, and its bench is release 1.4's (ECO 1's patch on tb/).
+G120_TILE_FINAL = $(PNR_WORK)/results/ihp-sg13g2/mbf_tile/g120
+G120_TOP_FINAL = $(PNR_WORK)/results/ihp-sg13g2/mbf_top/g120
+G120_DIR := build/g120
+
+# the grade's reset bounds at the slow corner (the specification, Speed grades)
+G120_ASSERT_NS := 3.6
+G120_OUTPUT_NS := 4.15
+G120_CHECKS = $(MAKE) -f tools/checks.mk CHECK_DESIGN=mbf_top_120 CHECK_DIR=$(abspath build/checks_120) \
+	TILE_FINAL=$(abspath $(G120_TILE_FINAL)) TOP_FINAL=$(abspath $(G120_TOP_FINAL)) \
+	SIGNOFF_TILE=$(abspath build/signoff/mbf_tile_120) SIGNOFF_TOP=$(abspath build/signoff/mbf_top_120) \
+	CHECK_PERIOD_NS=8.333 CHECK_TILE_SDC=mbf_tile_120 CHECK_TOP_SDC=mbf_top_120 \
+	CHECK_BENCH_ARGS="+assertion_bound_ns=$(G120_ASSERT_NS) +output_bound_ns=$(G120_OUTPUT_NS)" \
+	RESET_ASSERT_BOUND_NS=$(G120_ASSERT_NS) RESET_ASSERT_OUTPUT_BOUND_NS=$(G120_OUTPUT_NS) SDF_SIM_FROM_PS=306000
+
+.PHONY: layout-120 views-120 antenna-120 signoff-120 checks-120 handoff-120 handoff-views-120
+
+layout-120: layout eco1-source
+	$(MAKE) g120-synth
+	$(MAKE) g120-tile-handoff g120-top-handoff
+
+views-120: layout-120
+	for level in mbf_tile mbf_top; do \
+		mkdir -p views/$${level}_120 || exit 1; \
+		for file in $(call VIEW_FILES,$$level); do \
+			cp $(PNR_WORK)/results/ihp-sg13g2/$$level/g120/$$file views/$${level}_120/ || exit 1; \
+		done; \
+	done
+
+antenna-120:
+	$(ANTENNA_CHECK) --gds $(G120_TOP_FINAL)/6_final.gds --top mbf_top --headroom 0.9 --fail-near \
+		--allow signoff/antenna_allow.txt --out $(ANTENNA_DIR)/mbf_top_120
+
+handoff-views-120: $(G120_TILE_FINAL)/mbf_tile_slow.sdf $(G120_TOP_FINAL)/mbf_top_slow.sdf
+
+# Both levels' sign-off at the release bars and the project's checks on the
+# pair with the grade's period, constraints and reset bounds, the hand-off
+# views as the chip takes them, the equivalence of both final netlists with
+# the grade's RTL, and beside them the stricter antenna check.
+signoff-120: layout-120
+	mkdir -p $(G120_DIR)
+	$(MAKE) handoff-views-120
+	status=0; \
+	{ $(MAKE) antenna-120 ANTENNA_THREADS=4 > $(G120_DIR)/antenna.log 2>&1; } & side=$$!; \
+	$(SIGNOFF) run signoff/mbf_tile_120.toml -j $(JOBS) --release --out build/signoff/mbf_tile_120 || status=1; \
+	$(SIGNOFF) run signoff/mbf_top_120.toml -j $(JOBS) --release --out build/signoff/mbf_top_120 || status=1; \
+	$(MAKE) checks-120 || status=1; \
+	$(MAKE) eqcheck-g120-final || status=1; \
+	wait $$side || status=1; \
+	tail -n 3 $(G120_DIR)/antenna.log; \
+	exit $$status
+
+# the project's checks on the grade's pair, after its sign-off runs
+checks-120: handoff-views-120
+	$(G120_CHECKS) -k checks check-reset-assertion check-supply check-sdf
+
+handoff-120: layout-120
+	$(MAKE) handoff-views-120
+	rm -rf $(HANDOFF)/release-1.5
+	$(call handoff_level,$(HANDOFF)/release-1.5,mbf_tile,g120)
+	$(call handoff_timing,$(HANDOFF)/release-1.5,mbf_tile,g120)
+	$(call handoff_level,$(HANDOFF)/release-1.5,mbf_top,g120)
+	$(call handoff_timing,$(HANDOFF)/release-1.5,mbf_top,g120)
+	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF)/release-1.5 --release 1.5 --flow $(PNR_WORK) \
+		--tile-variant g120 --top-variant g120 --timing --signoff $(HANDOFF_SIGNOFF) --tile-run mbf_tile_120 \
+		--top-run mbf_top_120
+
+# the grade's package as the chip takes it, and every test of the bench on it with the SDF
+.PHONY: handoff-checks-120 handoff-sim-120
+handoff-checks-120: handoff-views-120
+	status=0; \
+	$(G120_CHECKS) CHECK_DIR=$(abspath build/checks_handoff_120) -k check-supply || status=1; \
+	$(G120_CHECKS) CHECK_DIR=$(abspath build/checks_handoff_120) check-sdf || status=1; \
+	exit $$status
+
+handoff-sim-120: handoff-views-120
+	$(G120_CHECKS) CHECK_DIR=$(abspath build/checks_handoff_120) -k sim-sdf-all
+
+# The grade's assertion (rtl_120/mbf_grade_checks.sv) on its bad input: a copy
+# of setup whose squared distances take 30 steps a round must fail the
+# workload test there, and the case passes only on that failure.
+GRADE_CASE := build/cases/grade_checks
+.PHONY: grade-checks-case
+grade-checks-case: eco1-source
+	rm -rf $(GRADE_CASE)
+	mkdir -p $(GRADE_CASE)/rtl_120
+	cp rtl_120/mbf_setup.sv $(GRADE_CASE)/rtl_120/
+	patch -p1 --no-backup-if-mismatch -d $(GRADE_CASE) < tests/cases/grade_checks/slow_squares.patch
+	$(PYTHON) -c 'import json, sys; d = json.load(open("designs/mbf_top_120.json")); \
+		d["files"] = [sys.argv[1] if f == "rtl_120/mbf_setup.sv" else f for f in d["files"]]; \
+		d["bench"]["plusargs"] = d["bench"]["plusargs"][:1]; json.dump(d, open(sys.argv[2], "w"), indent=2)' \
+		$(GRADE_CASE)/rtl_120/mbf_setup.sv $(GRADE_CASE)/design.json
+	printf 'include = "signoff/mbf_top_120.limits.toml"\ndesign = "%s"\n[[macro]]\nname = "%s"\n[[macro]]\nname = "%s"\n' \
+		$(GRADE_CASE)/design.json RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist > $(GRADE_CASE)/case.toml
+	! $(SIGNOFF) run $(GRADE_CASE)/case.toml --only bench -j $(JOBS) --out $(GRADE_CASE)/run > $(GRADE_CASE)/run.log 2>&1
+	grep -l 'setup waits for the roots after its coefficient reads' $(GRADE_CASE)/run/bench/run.*.log
+	@echo "grade checks case: the assertion failed on the slow squares, as it must"
+
+# The 120 MHz grade's register interface against release 1.4's (ECO 1's), port
+# by port in every cycle, by k-induction with both resets free, and with
+# test_mode high apart from the ready outputs' first reg_clk edge after a
+# release (tests/cases/regs_120). regs-proof-case proves a copy with one ready
+# term inverted and passes only when that proof fails.
+REGS_PROOF := build/proofs/regs_120
+.PHONY: regs-proof regs-proof-case
+regs-proof: eco1-source
+	rm -rf $(REGS_PROOF)
+	mkdir -p $(REGS_PROOF)
+	cd tests/cases/regs_120 && sby -f --prefix $(abspath $(REGS_PROOF))/regs_120 regs_120.sby \
+		> $(abspath $(REGS_PROOF))/sby.log 2>&1 || { tail -20 $(abspath $(REGS_PROOF))/sby.log; exit 1; }
+	test $$(grep -c 'DONE (PASS, rc=0)' $(REGS_PROOF)/sby.log) -eq 3
+	grep -q 'successful proof by k-induction' $(REGS_PROOF)/sby.log
+	@echo "regs proof: PASS (prove, test_mode and cover)"
+
+regs-proof-case: eco1-source
+	rm -rf $(REGS_PROOF)_case
+	mkdir -p $(REGS_PROOF)_case/rtl_120
+	cp rtl_120/mbf_regs.sv $(REGS_PROOF)_case/rtl_120/
+	patch -p1 --no-backup-if-mismatch -d $(REGS_PROOF)_case < tests/cases/regs_120/inverted_term.patch
+	sed -e 's#^mbf_regs.sv .*#mbf_regs.sv $(abspath $(REGS_PROOF))_case/rtl_120/mbf_regs.sv#' \
+		-e 's#^\(prove\|test_mode\): depth 4#\1: depth 20#' tests/cases/regs_120/regs_120.sby \
+		> $(REGS_PROOF)_case/case.sby
+	cd tests/cases/regs_120 && ! sby -f --prefix $(abspath $(REGS_PROOF))_case/regs_120 \
+		$(abspath $(REGS_PROOF))_case/case.sby prove > $(abspath $(REGS_PROOF))_case/sby.log 2>&1
+	grep -q 'DONE (FAIL' $(REGS_PROOF)_case/sby.log
+	@echo "regs proof case: the proof failed on the inverted term, as it must"

@@ -41,3 +41,9 @@ set_input_delay {*}$outside -max 4.167 [get_ports {scan_en scan_in}]
 set_input_delay {*}$outside -min 0.0 [get_ports {scan_en scan_in}]
 set_output_delay {*}$outside -max 4.167 [get_ports scan_out]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out]
+
+# The core reset's assertion must reach every reset pin of the tile within the grade's bound less the top's share
+# (about 2.1 ns to the tile's pin), so the tile's own distribution may take about 0.9 ns. The layout is repaired
+# with rst_n arriving 7.0 ns after the mean clock arrival, which leaves the distribution that time less the
+# recovery time, while sign-off judges the tile against its 2.6 ns budget above.
+set_input_delay {*}$outside -max 7.0 [get_ports rst_n]

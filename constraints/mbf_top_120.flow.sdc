@@ -62,8 +62,3 @@ set_output_delay {*}$outside -min 0.0 [get_ports scan_out]
 # With test_mode free the reset ports also reach every flop through the bypass. Only their early side is timed
 # here, so that the reset trees get their removal repair, and the sign-off modes judge the late side.
 set_input_delay {*}$outside -min 0.0 [get_ports {rst_n reg_rst_n}]
-
-# The test arm of the core-ready bypass passes the core reset to the AXI ready outputs only with test_mode high,
-# which is the shift mode alone, and the shift mode's own constraints time that path at 40 ns. Without this line the
-# path from the core reset synchronizer through that arm is the longest of the flow at 120 MHz.
-set_false_path -through [get_pins u_clock_reset.u_core_ready_bypass.u_mux/A1] -to [get_ports {s_axi_awready s_axi_arready}]

@@ -7,6 +7,7 @@ TILE_VIEWS := $(or $(G120_TILE_VIEWS),$(WORK_HOME)/results/ihp-sg13g2/mbf_tile/g
 
 export SYNTH_NETLIST_FILES ?= $(PROJECT_ROOT)/build/g120/synth/mbf_top/synth.v
 export SDC_FILE             = $(PROJECT_ROOT)/constraints/mbf_top_120.flow.sdc
+export MBF_CONSTRAINTS      = $(PROJECT_ROOT)/constraints
 
 # the memories' read clocks 0.8 ns ahead of the leaves of their tree, and
 # repair after the tree on constraints read again

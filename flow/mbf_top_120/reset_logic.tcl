@@ -81,4 +81,10 @@ foreach net [$block getNets] {
   }
 }
 puts "reset_logic: $released cells and nets released"
+# The stage's repair works by the worst end, and one end that it cannot reach
+# stopped it with most of the networks' paths over their bounds. Closing the
+# ends within reach is stored in the database, where the stage's repair reads
+# it.
+set_opt_config -close_reachable 1 -effort high
+
 write_db $::env(RESULTS_DIR)/5_5_resets_start.odb
