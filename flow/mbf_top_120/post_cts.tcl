@@ -150,6 +150,36 @@ foreach gate $memory_gates {
     [expr {$best_distance / 1000.0}]]
   incr count
 }
+# The synchronized core state reaches the AXI ready outputs through its test
+# bypass, one mux more than the ready registers' own paths, and the top's
+# timing view has one arc for both. Its register takes its clock from the
+# first net of the same polarity above its leaf, which brings its paths to
+# those outputs within the view's tolerance of the ready registers'.
+set ready [$block findInst {u_clock_reset.u_core_ready.q$_DFF_P_}]
+if {$ready == "NULL"} {
+  utl::error FLW 992 "post_cts: no register of the synchronized core state"
+}
+set net [[$ready findITerm CLK] getNet]
+set inverters 0
+while {1} {
+  set driver [driver_iterm $net]
+  if {$driver == "NULL" || [stage_output [$driver getInst]] eq ""} {
+    utl::error FLW 993 "post_cts: no clock net above the leaf of [$ready getName]"
+  }
+  if {[stage_output [$driver getInst]] eq "Y"} {
+    incr inverters
+  }
+  set net [[[$driver getInst] findITerm A] getNet]
+  if {$inverters % 2 == 0} {
+    break
+  }
+}
+set before [arrival $ready CLK]
+set clock [$ready findITerm CLK]
+$clock disconnect
+$clock connect $net
+puts [format "post_cts: %s takes its clock from %s (leaf at %.3f ns)" [$ready getName] [$net getName] $before]
+
 detailed_placement
 check_placement
 
