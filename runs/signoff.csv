@@ -16,6 +16,23 @@ mbf_tile,setup_slack_ns,1.82514
 mbf_tile,synth_cells,12986
 mbf_tile,timed_endpoints,17764
 mbf_tile,wire_length_um,882243
+mbf_tile_120,bench_cycles_per_sample_period,8
+mbf_tile_120,bench_idle_end_ns,77270.7
+mbf_tile_120,bench_idle_start_ns,10507
+mbf_tile_120,bench_workload_end_ns,332085
+mbf_tile_120,bench_workload_start_ns,56602.4
+mbf_tile_120,cell_area_um2,409891
+mbf_tile_120,core_area_um2,767375
+mbf_tile_120,die_area_um2,805358
+mbf_tile_120,excepted_endpoints,0
+mbf_tile_120,exceptions,2
+mbf_tile_120,hold_slack_ns,0.080678
+mbf_tile_120,period_ns,8.333
+mbf_tile_120,power_mw,10.9912
+mbf_tile_120,setup_slack_ns,0.536941
+mbf_tile_120,synth_cells,14547
+mbf_tile_120,timed_endpoints,17828
+mbf_tile_120,wire_length_um,970023
 mbf_tile_lp,bench_cycles_per_sample_period,8
 mbf_tile_lp,bench_idle_end_ns,89147.5
 mbf_tile_lp,bench_idle_start_ns,12121.7
@@ -51,6 +68,24 @@ mbf_top,setup_slack_ns,0.339069
 mbf_top,synth_cells,14514
 mbf_top,timed_endpoints,20047
 mbf_top,wire_length_um,2.52079e+06
+mbf_top_120,bench_cycles_per_sample_period,8
+mbf_top_120,bench_idle_end_ns,77270.7
+mbf_top_120,bench_idle_start_ns,10507
+mbf_top_120,bench_workload_end_ns,332085
+mbf_top_120,bench_workload_start_ns,56602.4
+mbf_top_120,cell_area_um2,436452
+mbf_top_120,core_area_um2,1.15198e+07
+mbf_top_120,die_area_um2,1.18366e+07
+mbf_top_120,excepted_endpoints,20
+mbf_top_120,exceptions,6
+mbf_top_120,hold_slack_ns,0.072431
+mbf_top_120,max_delays_ns,8.333
+mbf_top_120,period_ns,8.333
+mbf_top_120,power_mw,64.8673
+mbf_top_120,setup_slack_ns,0.36691
+mbf_top_120,synth_cells,15042
+mbf_top_120,timed_endpoints,21076
+mbf_top_120,wire_length_um,2.67086e+06
 mbf_top_eco1,bench_cycles_per_sample_period,8
 mbf_top_eco1,bench_idle_end_ns,89147.5
 mbf_top_eco1,bench_idle_start_ns,12121.7
