@@ -114,6 +114,8 @@ record: layout
 # the project's own checks, each on its bad input
 checks-cases:
 	$(MAKE) -f tools/checks.mk checks-cases
+	$(MAKE) regs-proof-case
+	$(MAKE) grade-checks-case
 
 # A missing file stops the copy, and the manifest fails on any file that is
 # missing, empty or not the same as its source. Each release has its own
@@ -626,6 +628,7 @@ signoff-120: layout-120
 	$(SIGNOFF) run signoff/mbf_tile_120.toml -j $(JOBS) --release --out build/signoff/mbf_tile_120 || status=1; \
 	$(SIGNOFF) run signoff/mbf_top_120.toml -j $(JOBS) --release --out build/signoff/mbf_top_120 || status=1; \
 	$(MAKE) checks-120 || status=1; \
+	$(MAKE) regs-proof || status=1; \
 	$(MAKE) eqcheck-g120-final || status=1; \
 	wait $$side || status=1; \
 	tail -n 3 $(G120_DIR)/antenna.log; \

@@ -274,3 +274,51 @@ No other check was removed or loosened, the mutants that the bench caught in rel
 
 The reset's freedoms are never used on the RTL, where a reset acts at its fall. Only the runs with the SDF exercise them, and a word or access that the bench leaves unchecked in a window is one that the reset discards anyway.
 The ECO 1 bench patch, which is locked, still applies, and its comment on ``core_reset_in_drops`` still describes the rule before release 1.4.
+
+Review of the 120 MHz grade
+---------------------------
+
+Release 1.5 adds a 120 MHz grade with changed RTL in setup, the square root, the register interface, the clock and reset unit and the memories' clocking.
+A reviewer who had no part in the grade read the requirements, the specification's Speed grades section with the sections that it builds on, and the changed RTL against release 1.4's.
+The review worked both sub-beams of one patch on one word, the last emission's clear, a setup at the bound, resets in the read pipeline and the register interface around both resets, cycle by cycle at the new depth and with the memories' read ports clocked early.
+It ran the bench on the grade's RTL, simulations of its own with added delays, the reset assertion check and the register interface's proofs.
+It found the four faults below and showed none in the other cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - G1
+     - high
+     - On the grade's first complete layout the core reset reached its last reset pin 4.129 ns after the fall of ``rst_n`` at the slow corner, over T_a less the check's margin. Of that, 2.01 ns lay inside the tiles, in a chain of nine buffers behind each tile's ``rst_n``.
+     - The tile's layout is repaired with ``rst_n`` arriving 7.0 ns after the mean clock arrival, which brought its own distribution to 0.37 ns. The top's reset stage holds ``scan_en`` at 0 and closes every end within reach, which it had left over its bounds. The last reset pin now asserts in 2.976 ns and ``out_valid`` in 3.554 ns, and T_a is 3.6 ns.
+     - ``check-reset-assertion`` in ``make checks-120``, runs/grade120-route-1.rst
+   * - G2
+     - medium, in every release
+     - A core reset that falls shortly before an edge while setup reads the coefficient memory and an AXI write to it is waiting can write that access's data to setup's next word and acknowledge it, so the intended word is never written. The memory's input registers have no asynchronous reset, but their inputs pass through setup's issue and grant terms, which read setup's state (asynchronous reset) and the compounding unit's drain flag (asynchronous set), so the clear reaches them between edges. The case was shown in a simulation with 0.6 ns of added delay on the address and data inputs.
+     - No change in this release. The fix drives the memory path only from registers without an asynchronous reset, copies of setup's state and of the drain flag cleared synchronously like the enable register. The specification's rule that a coefficient write in progress at a reset is written whole or not at all does not hold in this case, as the release notes list. Software that writes coefficients only while the core is out of reset and idle never meets the case.
+     - none in the project: the bench runs without delays, so no test reaches the case; listed as open
+   * - G3
+     - low
+     - The specification gave setup's cycles wrongly. Setup timing said that the roots finish in under 40 cycles and that the offsets are applied when the reads start, and Speed grades gave cycle 131 for the apply. In simulation the roots are done in cycle 72 (120 in the grade), setup leaves FLUSH in cycle 132 and applies in cycle 133, and in cycle 134 after a core reset.
+     - The text now gives those cycles. No cycle at the ports changed.
+     - the grade's assertion in every bench run (setup never waits for the roots), ``+test=back_to_back``, ``+test=workload``
+   * - G4
+     - low
+     - The Memories section said that nothing may sit between a memory's read data and its capture register, but the grade's layout has a repair buffer on 11 of the 256 bank bits and 5 of the 64 coefficient bits, and release 1.4's on 51 and 41.
+     - The section now says that the capture registers are placed at the pins and that the layout buffers a read-data net only where timing still closes. Sign-off times every such path.
+     - sign-off slack of ``mbf_top_120``
+
+The cases that showed no fault, in brief:
+
+- Both sub-beams on one word: the second sub-beam's read comes about 9.1 ns before the first one's write (9.615 ns in release 1.4), and the forward select gives it the word that the first wrote. In the layout port A is clocked 0.72 to 0.9 ns before port B, the macro's views have no check between its two clocks, and the fast corner's read data, at 2.68 ns or more, is far later than the offset.
+- The last emission's clear: the first sub-beam outputs and writes its half as zero, and the second takes that word from the forward register and writes the whole word as zero.
+- A setup at the bound: with nothing to drain, the roots are ready in cycle 121 and setup applies in cycle 133; back to back, the drain ends in cycle 26 and setup applies in cycle 157 and ends in cycle 159, inside the 256 cycles.
+- Resets in the read pipeline: the early gates sample the same enables 0.8 ns earlier, and can differ from their partners only in that window when an enable term falls asynchronously, which gives the read port or the coefficient memory at most an extra edge with its enable low. A held bank write lands whole, and the banks' contents are not used after a core reset.
+- The square root's copied radicand: ``square_sum`` changes only at a trigger or during the squared distances, never during a root, and over 20,000 radicands the new root equals the old one.
+- The AXI ready registers: the proofs of tests/cases/regs_120 pass, the bench shows the ready outputs low up to edge 6 and a request taken at edge 8 after a register reset, and with ``test_mode`` high they rise at the first ``reg_clk`` edge after the release, as the specification states.

@@ -9,11 +9,198 @@ The ports, registers and their behaviour are given in the Timisoara-MBF interfac
 This guide describes release 1.4, whose tile is release 1.3's low-power tile and whose top is release 1.3's with ECO 3, which rebuilt its reset networks.
 Releases 1.1 to 1.4 change the block as the sections Release 1.1 to Release 1.4 below set out, and the rest of this guide holds for all five releases.
 Figures below those sections are release 1.0's where the later releases move them only slightly, and the sections give the later releases' where they differ.
+Release 1.5, a 120 MHz grade of release 1.4, changes the clocks, the port budgets and the reset bounds, as its section sets out.
 
 Layout figures come from the final layouts of runs ``route-tile-3`` and ``route-top-9``.
 Sign-off figures come from the release runs of ``route-tile-3`` and ``route-top-9``, the whole sign-off runs of those layouts at the release bars, recorded in Sign-off of the routed levels.
 Every check of those runs passed but the top's comparison with the committed record of its main figures, which the new layout had moved and which was renewed after the runs.
 The project's own figures come from the project's checks on ``route-tile-3`` and ``route-top-9``, recorded in Project checks on the final layouts.
+
+Release 1.5, the 120 MHz grade
+------------------------------
+
+Release 1.5 is a 120 MHz grade of release 1.4 for a front end that digitizes at 15 MS/s, with 8 cycles per sample period as before.
+In functional mode its ports, register map and behaviour in each cycle are release 1.4's, and the chip sees new clocks, port budgets and reset bounds.
+The changes inside the block are set out in the specification's Speed grades section.
+Release 1.4 stays released as the 104 MHz grade.
+
+The outlines are release 1.0's, and the pins, the pin order and the macro names are release 1.4's, so the grade drops into the place of release 1.4 in the chip.
+Both levels are new layouts.
+Replace every view of both levels, with the GDS, netlists, SPEF and SDF.
+The scan chains are stitched again by location, and the chip's scan patterns must be made again for the grade.
+
+.. list-table:: Clocks of release 1.5
+   :header-rows: 1
+
+   * - clock
+     - mode
+     - period
+     - frequency
+   * - ``clk``
+     - func
+     - 8.333 ns
+     - 120 MHz
+   * - ``reg_clk``
+     - func
+     - 16.667 ns, every second ``clk`` edge
+     - 60 MHz
+   * - ``clk``
+     - shift
+     - 40 ns
+     - 25 MHz
+
+``reg_clk`` is divided from ``clk`` as under Clocks, and ``reg_phase`` marks its edges as before.
+The grade's constraints keep release 1.4's clock uncertainty and derates.
+The banks' read ports and the coefficient memory are clocked 0.8 ns early from a point of the block's clock tree.
+These early read clocks lie inside the block and need nothing from the chip, which drives only ``clk`` at its pin.
+
+The budgets are release 1.4's at the same share of the period, and they count from the mean clock arrival at the block's port registers, as under Port timing.
+
+.. list-table:: Budgets of ``mbf_top`` in func, release 1.5
+   :header-rows: 1
+   :widths: 34 10 12 12 12 20
+
+   * - ports
+     - edge
+     - clock
+     - input (ns)
+     - output (ns)
+     - note
+   * - ``smp_valid``, ``smp_data``
+     - west
+     - ``clk``
+     - 3.727
+     -
+     -
+   * - ``trig_valid``, ``trig_index``
+     - north
+     - ``clk``
+     - 2.947
+     -
+     -
+   * - ``out_ready``
+     - east
+     - ``clk``
+     - 4.160
+     -
+     -
+   * - ``out_valid``, ``out_data``
+     - east
+     - ``clk``
+     -
+     - 4.160
+     -
+   * - AXI inputs
+     - north
+     - ``reg_clk``
+     - 6.673
+     -
+     -
+   * - AXI outputs
+     - north
+     - ``reg_clk``
+     -
+     - 6.673
+     -
+   * - ``reg_phase``
+     - north
+     - ``clk``
+     -
+     - 6.673
+     -
+   * - ``scan_in``, ``scan_out``
+     - south
+     - ``clk``
+     - 4.167
+     - 4.167
+     - idle in func
+   * - ``rst_n``, ``reg_rst_n``
+     - north
+     -
+     -
+     -
+     - 8.333 to the synchronizers
+   * - ``scan_en``, ``test_mode``
+     - south
+     -
+     -
+     -
+     - held at 0
+
+In shift every port has 10.0 ns in and out against ``clk`` at 40 ns, as in release 1.4.
+The tile's budgets matter only when the tile is timed alone, and they are given in the specification's Speed grades section and in the tile's hand-off SDC.
+
+The reset rules of Resets and test mode hold for the grade with its own bounds T_a and T_o, which the specification's Speed grades section gives, and with the periods above.
+
+.. list-table:: Reset timing of release 1.5
+   :header-rows: 1
+   :widths: 40 60
+
+   * - rule
+     - value
+   * - a fall reaches every register of its domain (T_a)
+     - the grade's T_a, at every corner
+   * - a fall brings the domain's outputs to their reset values (T_o)
+     - the grade's T_o, for ``out_valid``, ``reg_phase`` and the AXI ready outputs
+   * - edge at which a fall acts
+     - the first ``clk`` edge at least T_a after it
+   * - transfers that the chip must not take
+     - at an edge less than T_o plus the port's output budget after the fall, at most the acting edge and the one before it
+   * - shortest pulse
+     - one period of the domain's clock, ``clk`` for ``rst_n`` and ``reg_clk`` for ``reg_rst_n``
+   * - rise seen at an edge
+     - when it comes at least half a ``clk`` period before that edge, and at that edge or the next otherwise
+   * - pin drive
+     - as for the other inputs, ``sg13g2_buf_4``
+
+A falling ``reg_rst_n`` still clears ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` without a clock edge, and a falling ``rst_n`` the address ready of a ``COEF`` access.
+
+``make handoff-120`` collects the grade's package in ``build/handoff/release-1.5`` with the same files as release 1.4's, one folder for each level under the names ``mbf_tile`` and ``mbf_top``:
+
+* the GDS and the LEF
+* the Liberty views at the slow, typical and fast corners
+* the final netlist without supplies, the netlist with supplies and the simulation netlist
+* the SPEF and the SDF of each corner
+* the hand-off SDC of both modes
+* ``MANIFEST.rst`` and ``MANIFEST.csv``
+
+``make handoff-checks-120`` and ``make handoff-sim-120`` check the grade's package as ``make handoff-checks`` and ``make handoff-sim`` check release 1.4's.
+``make handoff`` still collects release 1.4, the 104 MHz grade.
+
+The grade's figures come from the record runs of sign-off on its layouts (``grade120-route-2``) and the project's checks on them, as the release notes give them.
+
+.. list-table:: Figures of release 1.5
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - figure
+     - ``mbf_tile``
+     - ``mbf_top``
+   * - setup at the slow corner, 8.333 ns
+     - +0.537 ns
+     - +0.367 ns
+   * - hold at the fast corner, func and shift
+     - +0.081 ns
+     - +0.072 ns
+   * - power on the workload, typical corner
+     - 10.99 mW
+     - 64.87 mW, tiles included
+   * - fall of ``rst_n`` to the last reset pin, slow and fast corner
+     - 
+     - 2.895 ns, 1.276 ns
+   * - fall of ``reg_rst_n`` to the last reset pin, slow and fast corner
+     - 
+     - 2.899 ns, 1.232 ns
+   * - fall of either pin to its outputs, slow corner
+     - 
+     - ``out_valid`` 3.568 ns, AXI ready outputs and ``reg_phase`` 2.444 ns at most
+   * - static IR drop
+     - 0.052%
+     - 0.056%
+
+Two behaviours differ from release 1.4's outside functional operation or at a reset's edge, and the chip should know them.
+With ``test_mode`` high, the AXI ready outputs rise at the first ``reg_clk`` edge after a register reset's release, where release 1.4's rise with the release.
+In every release, a core reset that falls shortly before a ``clk`` edge while setup reads the coefficient memory and a ``COEF`` write waits can write that access's data to setup's next word, so coefficients should be written while the core is out of reset and idle (design review G2).
 
 Release 1.4
 -----------

@@ -1,6 +1,182 @@
 Timisoara-MBF release notes
 ===========================
 
+Release 1.5
+-----------
+
+Release 1.5 is a 120 MHz grade of the block for a front end that digitizes at 15 MS/s, on release 1.0's outlines with release 1.4's pins, signed off as ``mbf_tile_120`` and ``mbf_top_120`` (the specification's Speed grades).
+``clk`` runs at 8.333 ns at the slow corner, ``reg_clk`` at 16.667 ns and scan shift at 40 ns, the port budgets keep the 104 MHz grade's share of the period, and T_a and T_o are 3.6 and 4.15 ns.
+Every port behaviour in cycles is release 1.4's, and release 1.4 stays released as the 104 MHz grade.
+
+How it was made
+~~~~~~~~~~~~~~~
+
+Release 1.4's RTL was first synthesized and placed at 8.333 ns with the grade's constraints (runs/grade120-placed-1.rst).
+Every bank read and 13 coefficient reads missed there, by up to 0.330 ns, because the memories' clock-to-output takes most of the period with nothing after it; the squared distances had 44 levels and +0.244 ns after the tree, the AXI ready outputs +0.179 ns and the tile +1.225 ns.
+The grade's RTL (rtl_120/) answers each class: the banks' read ports and the coefficient memory get clock gates of their own, whose clock the layout takes 0.8 ns up the tree; the squared distances take two cycles a step; the square root shifts its radicand and compares by the borrow; the AXI ready outputs come from registers; and the core-ready bypass takes the reset pin in its test arm.
+Setup ends on the same cycle as before, which an assertion of the grade holds in every run, and a k-induction proof holds the new register interface equal to release 1.4's at every port (``make regs-proof``).
+The tile's RTL is release 1.3's.
+
+Both levels are laid out by the grade's own flow variants from the committed scripts (``make layout-120``), with scan, root clock gates, clock trees, routing, antenna repair in release 1.3's order and an ECO stage on the routed database.
+The top's reset networks are built by ECO 3's script as a stage of the flow, from a database that lets its repair close every end within reach and with ``scan_en`` held in its constraints (runs/grade120-route-2.rst).
+The tile is repaired with its reset arriving late, which keeps its own reset distribution at 0.37 ns (runs/grade120-route-1.rst).
+A reviewer who had no part in the grade read the changed sections and RTL against the requirements and worked its hazards; doc/design_review.rst holds the findings G1 to G4.
+
+Sign-off
+~~~~~~~~
+
+signoff/mbf_tile_120.toml and signoff/mbf_top_120.toml include the grade's limits, with the tile's port budgets at the same share of the period.
+Their ``[frozen]`` tables hold the tile's ports, pins, pin order and outline against release 1.4's tile and the top's against release 1.4's top.
+The goals are 11.3 mW for the tile and 66.0 mW for the top on the workload at the typical corner, setup of 0 or more, hold of 0 or more in the tile and of +20 ps or more at the top's fast corner in both modes, and the throughput.
+``make signoff`` builds and judges all nine levels; for the grade it runs the project's checks with the grade's period, constraints and bounds, the equivalence of both final netlists with the grade's RTL and the stricter antenna check (``make signoff-120``).
+
+Contents
+~~~~~~~~
+
+* rtl_120/ (the changed modules and the grade's assertions), constraints/mbf_tile_120.*.sdc and mbf_top_120.*.sdc, flow/mbf_tile_120/ and flow/mbf_top_120/;
+* the grade's sign-off configurations, designs, views in views/mbf_tile_120/ and views/mbf_top_120/, and the proof of its register interface in tests/cases/regs_120/;
+* ``make handoff-120``, which packs the grade in build/handoff/release-1.5, and ``handoff-checks-120`` and ``handoff-sim-120``; ``make handoff`` still packs release 1.4.
+
+Targets and results
+~~~~~~~~~~~~~~~~~~~
+
+The figures come from the record runs of sign-off on the working tree's layouts (``grade120-route-2``), the project's checks on them and the package built from them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit or goal
+     - tile
+     - top
+     - source
+   * - sign-off verdict
+     - SIGNOFF PASS
+     - PASS (30 passed)
+     - PASS (32 passed)
+     - sign-off
+   * - setup at the slow corner (8.333 ns)
+     - slack 0 or more
+     - +0.537 ns
+     - +0.367 ns
+     - sign-off ``slack``
+   * - hold at the fast corner, func and shift
+     - 0 or more, top +20 ps or more
+     - +0.081 ns
+     - +0.072 ns, +0.072 ns
+     - sign-off goals
+   * - power on the workload, typical corner
+     - 11.3 mW tile, 66.0 mW top
+     - 10.99 mW
+     - 64.87 mW
+     - sign-off goals
+   * - die area
+     - release 1.0's
+     - 805,358 um2
+     - 11,836,638 um2
+     - sign-off goals
+   * - frozen ports, pins, pin order and outline
+     - unchanged
+     - unchanged against release 1.4's tile
+     - unchanged against release 1.4's top
+     - sign-off ``frozen``
+   * - throughput, cycles per sample period
+     - 8.0 at most
+     - 8.0
+     - 8.0
+     - bench
+   * - fall of ``rst_n`` to the last core reset pin, slow and fast corner
+     - T_a 3.6 ns less 0.5 ns
+     - 
+     - 2.895 ns, 1.276 ns
+     - ``check-reset-assertion``
+   * - fall of ``reg_rst_n`` to the last register reset pin, slow and fast corner
+     - T_a 3.6 ns less 0.5 ns
+     - 
+     - 2.899 ns, 1.232 ns
+     - ``check-reset-assertion``
+   * - fall of either pin to its domain's outputs, slow corner
+     - T_o 4.15 ns less 0.5 ns
+     - 
+     - ``out_valid`` 3.568 ns, AXI ready and ``reg_phase`` 2.444 ns
+     - ``check-reset-assertion``
+   * - flat timing across the hierarchy
+     - slack 0 or more
+     - 
+     - setup +0.213, hold +0.073 ns
+     - ``check-timing``
+   * - utilization on the final layout
+     - 52%, band 50% to 54%
+     - 53.4%
+     - 52.4%
+     - ``check-utilization``
+   * - idle standard-cell power
+     - 15% of the workload's at most
+     - 
+     - 7.79% (estimate)
+     - ``check-power``
+   * - root clock gating in idle
+     - every root gate stopped
+     - 
+     - all eight stopped
+     - ``check-gating``
+   * - register file: read setup and share of the tile
+     - closed with the tile
+     - +4.44 ns, 42.1%
+     - 
+     - ``check-regfile``
+   * - static IR drop
+     - 1% tile, 2% top
+     - 0.052%
+     - 0.056%
+     - sign-off ``ir``
+   * - timing views against their netlists
+     - within 5 ps + 2%
+     - within 13.0 of 21.6 ps
+     - within 38.9 of 80.3 ps
+     - ``check-views``
+   * - supply pins tied in the netlists with supplies
+     - all
+     - 35,612
+     - 48,315
+     - ``check-supply``
+   * - worst slack on the SDF against sign-off
+     - within 5 ps + 2%
+     - 6 of 6 runs
+     - 6 of 6 runs
+     - ``check-sdf``
+   * - equivalence of each final netlist with the grade's RTL
+     - proved
+     - EQUIVALENT
+     - EQUIVALENT
+     - ``eqcheck-g120-final``
+   * - testbench coverage, lines and branches
+     - 90%
+     - 100%, 100%
+     - 100%, 99.7%
+     - sign-off ``coverage``
+   * - mutants caught, all and control
+     - 26 of 30, 14 of 20
+     - 29, 16
+     - 28, 19
+     - sign-off ``mutants``
+   * - cells after synthesis, placed
+     - 
+     - 14,547, 17,806
+     - 15,042, 24,140
+     - sign-off
+
+Known limits
+~~~~~~~~~~~~
+
+* A core reset that falls shortly before an edge while setup reads the coefficient memory and an AXI write to it waits can write that access's data to setup's next word, so the rule that such a write lands whole on its word or not at all does not hold there (review G2). This holds for every release. Writing coefficients only while the core is out of reset and idle avoids it.
+* E3 and E6 of the reset review remain as in release 1.4.
+* With ``test_mode`` high the AXI ready outputs rise at the first ``reg_clk`` edge after a register reset's release, not with the release.
+* The top's timing view has one arc an edge for the AXI ready outputs, which two registers drive, and its early fall lies 39 ps after the netlist's, inside the 80 ps that ``check-views`` allows.
+* The coverage point left open is the last ``else`` of the register read decode in rtl_120/mbf_regs.sv, and the three mutants that survive in the top stand in lines that the grade copies unchanged from release 1.4, where they survive too.
+* The top's reset stage ends 0.185 ns over its repair-only bound on one path, which sign-off does not judge, and the assertion meets T_a with 0.205 ns to spare under the check's limit and T_o with 0.082 ns.
+* The scan chains of both levels are stitched afresh, so the chip's scan patterns must be generated again, and release 1.3's known limits remain (the tile's utilization, release 1.3's tile RTL proved against its netlist but not against release 1.0's, no extra or density rules in the decks, no metal fill, the idle-power ratio an estimate).
+
 Release 1.4
 -----------
 

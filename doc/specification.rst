@@ -14,6 +14,7 @@ This specification describes release 1.4.
 Release 1.1 adds the ``WORDS_DROPPED`` register to release 1.0, as an ECO on the signed-off layout of release 1.0, whose RTL stays frozen. The change is held as a patch, as set out under ECO 1.
 Release 1.2 widens the top's antenna margin in metal alone (ECO 2), and release 1.3 places a low-power tile under the top of release 1.2 (Low-power tile).
 Release 1.4 states when each reset acts (Reset timing) and rebuilds both reset networks of release 1.3's top to meet that, as ECO 3 on its routed layout.
+Release 1.5 adds a 120 MHz grade of release 1.4 for a front end at 15 MS/s, and the 104 MHz figures of the other sections are those of release 1.4 (Speed grades).
 
 Levels and names
 ----------------
@@ -291,12 +292,12 @@ Setup timing
 
 Cycle 0 is the cycle in which the trigger is at the port.
 On an accepted trigger, setup latches the index e and copies the configuration into ``clk`` registers.
-It starts four sequential square roots, one per patch, which finish in under 40 cycles.
+It computes the squared distances of the four patches by shift and add in 51 cycles and then four sequential square roots, one per patch, in 18 more, so the roots are ready in cycle 72.
 It then waits until the previous emission has drained, that is until its last sum has been written, which is at most 32 cycles after the trigger.
 This bound follows from the 15-cycle tile latency, the 6-cycle stagger of tile 3 and the 7-edge compounding budget.
 After the drain, setup reads the 128 coefficient words 128e+0 to 128e+127 at one word per cycle.
 Word 128e+32p+2i+s goes to tile p as the coefficients of element i and sub-beam s, with ``coef_index`` = 2i+s, and the weights of the patch go with its first word.
-The four offsets and the first and last flags are applied to the compounding unit when the reads start.
+The four offsets and the first and last flags are applied to the compounding unit after the last read, in cycle 133 when nothing is left to drain and in cycle 134 when the trigger is the first after a core reset.
 
 Setup must end by cycle 256.
 The planned end is near cycle 172 (32 cycles of drain, 128 reads and a few cycles of pipeline), which leaves about 84 cycles of margin.
@@ -335,7 +336,7 @@ The following figures are from the kit's Liberty views of the macros.
 At the slow corner (1.08 V, 125 C) the clock-to-output of a bank is 7.41 to 7.71 ns over the table, and that of the coefficient memory 7.27 to 7.58 ns.
 With a capture register at the pins the load is small, and a bank's clock-to-output is about 7.5 ns, or 7.9 ns with the 5% OCV derate.
 The period of 9.615 ns less 0.3 ns of uncertainty and about 0.2 ns of register setup leaves about 1.2 ns for the clock skew and the wire between macro and register.
-Nothing may sit between the read data and its capture register for that reason.
+The capture registers are placed at the pins for that reason, and the layout puts a buffer on a read-data net only where timing still closes with it.
 For clock and data slews of 30 to 110 ps, the input hold time at the slow corner is about 0.9 ns at the address pins and 1.0 ns at the data pins.
 At the fast corner (1.32 V, -55 C) it is about 0.35 to 0.4 ns, and the enable pins need about half as much as the others.
 A register at the pins gives about 0.3 ns of clock-to-output at the slow corner, so a path from such a register to an address or data pin needs about 0.8 ns of added delay there.
@@ -669,3 +670,199 @@ Two things change inside it.
 The delay-state registers have no reset, as in release 1.0, and setup loads d, v and a of every element-sub-beam before the first step.
 The contents of every delay-state register are the same as in release 1.0's tile in every cycle after its first load, so the read indices, fractions and range flags are too.
 The scan chains of the tile are stitched again by location, so their order differs from release 1.0's, and the chip's scan patterns must be generated again.
+
+Speed grades
+------------
+
+Release 1.5 is a 120 MHz grade of the block for a front end that digitizes at 15 MS/s.
+A sample period is 8 cycles at 120 MHz as at 104 MHz, and the block still takes one sample period of all 64 elements every 8 cycles.
+In functional mode the ports, the registers and their behaviour in each cycle are those of release 1.4, so the Timisoara-MBF interface and the reference model hold for the grade without change.
+The 104 MHz grade, release 1.4, stays released.
+
+The grade is signed off as ``mbf_tile_120`` and ``mbf_top_120``, with the limits in ``signoff/mbf_tile_120.limits.toml`` and ``signoff/mbf_top_120.limits.toml``, and its modules and macros keep the names ``mbf_tile`` and ``mbf_top``.
+Its RTL is release 1.4's, the low-power tile under release 1.1's top, with the files in rtl_120/ in place of those of the same name.
+The grade's assertions are in rtl_120/mbf_grade_checks.sv.
+Both levels are laid out again on the outlines of RTL freeze (tile 895.20 x 899.64 um, top 4862.40 x 2434.32 um), with release 1.4's pins and the same macro places, and both reset networks are built as ECO 3 built them.
+
+Clocks and port budgets at 120 MHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - mode
+   * - ``clk``
+     - port ``clk``
+     - 8.333 ns
+     - func
+   * - ``reg_clk``
+     - clock gate on ``clk`` that passes every second pulse
+     - 16.667 ns
+     - func
+   * - ``clk``
+     - port ``clk``
+     - 40 ns
+     - shift
+
+``reg_clk`` is divided as set out under Clocks and gating, and the clock uncertainty and the 5% OCV derate are those of Targets.
+
+The top's budgets are the 104 MHz grade's at the same share of the period, that is their values times 8.333/9.615.
+The scan ports, which are idle in func, keep half the period.
+In shift every port has 10 ns in and out, as at 104 MHz, and in func each reset pin is bounded at one ``clk`` period to its synchronizers.
+
+.. list-table:: Port budgets of ``mbf_top`` in func
+   :header-rows: 1
+   :widths: 36 12 12 20 20
+
+   * - ports
+     - clock
+     - direction
+     - 104 MHz grade (ns)
+     - 120 MHz grade (ns)
+   * - ``smp_valid``, ``smp_data``
+     - ``clk``
+     - input
+     - 4.3
+     - 3.727
+   * - ``out_ready``
+     - ``clk``
+     - input
+     - 4.8
+     - 4.160
+   * - ``out_valid``, ``out_data``
+     - ``clk``
+     - output
+     - 4.8
+     - 4.160
+   * - AXI4-Lite inputs
+     - ``reg_clk``
+     - input
+     - 7.7
+     - 6.673
+   * - AXI4-Lite outputs
+     - ``reg_clk``
+     - output
+     - 7.7
+     - 6.673
+   * - ``reg_phase``
+     - ``clk``
+     - output
+     - 7.7
+     - 6.673
+   * - ``trig_valid``, ``trig_index``
+     - ``clk``
+     - input
+     - 3.4
+     - 2.947
+   * - ``scan_in``, ``scan_out``
+     - ``clk``
+     - input and output
+     - 4.8
+     - 4.167
+
+The tile's budgets are derived from the top's floorplan as those of the 104 MHz tile are, and they come to the same share of the period.
+
+.. list-table:: Port budgets of ``mbf_tile`` in func
+   :header-rows: 1
+   :widths: 24 40 12 12 12
+
+   * - ports
+     - path outside the tile
+     - direction
+     - 104 MHz grade (ns)
+     - 120 MHz grade (ns)
+   * - ``wr_valid``, ``wr_first``, ``wr_data``
+     - from the feeder's registers beside the tile's pins, a clock-to-output and a short wire
+     - input
+     - 1.5
+     - 1.3
+   * - ``coef_*``, ``clk_en``, ``rst_n``
+     - broadcast to all four tiles from registers up to about 4 mm away
+     - input
+     - 3.0
+     - 2.6
+   * - ``sum_valid``, ``sum_beam``, ``sum_data``, ``sum_range``
+     - about 1.5 mm of wire across the feeder band to a register in the compounding channel, and its setup
+     - output
+     - 4.5
+     - 3.9
+   * - ``scan_in``, ``scan_out``
+     - idle in func, half the period
+     - input and output
+     - 4.8
+     - 4.167
+
+Targets at 120 MHz
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - target
+     - value
+   * - power on the bench's workload, typical corner
+     - at most 11.3 mW for the tile and 66.0 mW for the top with its four tiles
+   * - idle standard-cell power
+     - at most 15% of the sustained workload's, with ``CTRL.arm`` low and the register port in use
+   * - utilization
+     - reported against 52%
+
+The power targets are release 1.4's 9.47 mW and 55.30 mW scaled by 120/104, which gives 10.93 mW and 63.8 mW, with about 3% of margin.
+Utilization is reported against the 52% target, because the outlines are fixed and the cores are not sized to it.
+The timing corners, the cell limits, the register file's report and the throughput of at most 8.0 cycles per sample period are those of Targets.
+
+Reset timing at 120 MHz
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - quantity
+     - value
+   * - T_a, from the fall of the pin to the last register of its domain
+     - 3.6 ns
+   * - T_o, from the fall of the pin to ``out_valid``, ``reg_phase`` and the AXI ready outputs
+     - 4.15 ns
+   * - shortest reset pulse, one period of the domain's clock
+     - 8.333 ns for ``rst_n``, 16.667 ns for ``reg_rst_n``
+   * - rise seen at a ``clk`` edge
+     - at least half a period (4.17 ns) before that edge
+
+The rules of Reset timing hold with these values in place of release 1.4's.
+Both bounds are set at the slow corner, where the paths are longest, and they also hold at the other corners.
+Each is at most half the period, as is the output budget of ``out_valid``.
+T_o plus that budget therefore stays within one ``clk`` period, and T_o plus the budget of the AXI ready outputs within one ``reg_clk`` period.
+A transfer that the chip must not take thus still lies at the acting edge or the one before it.
+The bounds are chosen from the timed figures of the grade's layout, with the margin that the release notes give.
+
+Changes inside the 120 MHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Four changes to the top are aimed at the classes of paths that release 1.4's RTL missed, or met with little slack, at 8.333 ns after placement (run grade120-placed-1).
+None of them moves a cycle at the ports or of the compounding pipeline, and setup's outputs and end keep their cycles. The tile's RTL is that of the low-power tile.
+
+* The read ports (port A) of the banks share a clock gate of their own with the enable of the compounding gate, and the coefficient memory has one with the enable of the setup gate.
+  After the clock tree is built, the layout takes each of these two gates' clock from a point of the same tree 0.8 ns ahead of the leaf that the tree builder gave it, and a buffer beside that point drives the wire to the gate so that the tree's nets keep their load.
+  A bank's read data takes 7.41 to 7.71 ns at the slow corner, and about 7.9 ns with the derate into a capture register (Memories), which is more than the period less the uncertainty and the register setup.
+  With the offset the read data has the period plus 0.8 ns, which leaves about 0.7 ns for the skew and the wire, against about 1.2 ns at 104 MHz.
+  Port B, which writes, stays on the compounding tree with the registers that drive it.
+  The paths into the macros have the period less the offset, and their hold margin at the macro pins grows by as much.
+* Setup computes the squared distances by shift and add, and the grade takes two cycles per step, the low 17 bits first and then the high 17 bits with the carry of the low half.
+  This halves the adder on the deepest path of setup.
+  The roots are then ready in cycle 120 after the trigger, 48 cycles later than in release 1.4, and setup applies its results after its last coefficient read, in cycle 133 at the earliest (134 after a core reset).
+  Setup therefore ends on the same cycle as in release 1.4, and an assertion of the grade holds that setup never waits for the roots once its coefficient reads have ended.
+* Each square root copies its radicand at start and shifts the copy two bits a step, in place of selecting the step's pair by index, and the borrow of the trial subtraction serves as the comparison.
+  The root takes the same number of cycles, and each step loses the pair select and the comparator from its path.
+* The register domain's terms of each AXI ready output are held in registers on ``reg_clk``, set from the state that the domain takes at the edge.
+  ``s_axi_wready`` is then one register, and ``s_axi_awready`` and ``s_axi_arready`` are each one register, bit 15 of the address and the synchronized core state through one gate.
+  The core state comes from a ``clk`` register and reaches these outputs in one ``clk`` period, of which the grade's AXI output budget leaves about 1.4 ns inside the block after the uncertainty.
+  The ready registers are cleared with the divider, and a fall of ``reg_rst_n`` still clears the ready outputs without a clock edge.
+  They rise at the edge that releases the register domain, from a copy of the first stage of its synchronizer.
+  With ``test_mode`` high, where the pin releases the domain directly, they rise at the first ``reg_clk`` edge after the release.
+* The test arm of the bypass of the synchronized core state takes the ``rst_n`` pin, which with ``test_mode`` high is the core's reset anyway.
+  With the core's reset there, a path ran from the core synchronizer through both bypasses into the AXI ready outputs, which no mode has but a timer with ``test_mode`` free times, and the top's timing views gave those outputs a clock-to-output 1.7 ns later than the netlist has.

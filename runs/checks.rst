@@ -807,3 +807,42 @@ scripts/sdf_violations.py reads a run's timing check violations and the reset wi
 fails on any violation after the start-up reset whose edge lies outside every window. Its bad inputs in
 tests/cases/sdf_violations/ fail: a violation outside the windows, a report without its header, an unparsed row,
 an unparsed window line and a missing report.
+
+Results on the 120 MHz grade
+----------------------------
+
+``make checks-120`` runs the same checks on the grade's pair (``grade120-route-2``) with the grade's constraints,
+period and reset bounds (T_a 3.6 ns and T_o 4.15 ns, each less the margin of 0.5 ns), the grade's RTL and bench, and
+the netlists and parasitics of both levels' record runs. In the working tree every one passed in 4 minutes 27 seconds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan shift
+     - all ten chains, the tile's of 2,203 and 2,202 flops and the top's of 1,869 and 1,869
+   * - unknown control outputs after reset
+     - none, on the grade's RTL and on its netlists
+   * - flat timing, func and shift
+     - setup +0.213 ns (slow), hold +0.073 ns (fast), nothing unannotated but the 257 nets into the tiles' abstracts
+   * - utilization
+     - tile 53.41%, top 52.39%, against 52% with a band of two points
+   * - clocks, func, slow corner
+     - tile registers 1.602 ns mean with 0.167 ns of spread, top registers 3.006 ns and 0.611 ns, the macros' clock pins
+       2.044 ns on average, about 1 ns ahead of the registers by design
+   * - idle power
+     - 4.83 mW against 64.35 mW on the workload, 7.79% (estimate on typical activity)
+   * - root clock gates
+     - all eight stop in idle and run under the workload
+   * - register file
+     - read setup +4.44 ns and hold +0.821 ns at the slow corner, 6,445 cells and 42.1% of the tile's cell area
+   * - timing views against their netlists
+     - tile within 13.0 of 21.6 ps, top within 38.9 of 80.3 ps (the early fall of ``s_axi_arready``)
+   * - reset assertion, slow and fast corners
+     - core 2.895 and 1.276 ns, register 2.899 and 1.232 ns, ``out_valid`` 3.568 ns, AXI ready outputs and
+       ``reg_phase`` 2.444 ns at most, at the slow corner
+   * - netlists with supplies
+     - every supply pin tied, 35,612 cell pins in the tile, and 48,280 cell pins, 27 memory pins and 8 tile pins in the top
+   * - SDF in OpenSTA against sign-off
+     - 12 of 12 runs within their tolerance, the largest difference 10.3 ps at the top's typical func setup

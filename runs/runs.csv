@@ -58,3 +58,10 @@ route-tile-lp-2,mbf_tile,14458,6_final,1.223,0.000,0.049,4,0,409042,"ECO stage f
 lp-top-2,mbf_top,14624,6_final,0.293,0.000,0.067,not read,0,6012159,"eco2-top-1 read again from its DEF over route-tile-lp-2's views; timing and power (55.23 mW) from sign-off"
 eco3-top-1,mbf_top,14624,6_final,not read,not read,not read,not read,0,not read,"ECO 3 on lp-top-2: reset networks rebuilt as balanced trees, synchronizers beside the pins; first sign-off failed routing, grid, electrical and frozen (layers and supplies not set on a database from DEF, no input buffers, diodes lost); after the fixes every layout check passed, assertion 4.466 ns slow through 1.5 ns of hold cells on the pin"
 eco3-top-2,mbf_top,14624,6_final,0.404,0.000,0.068,not read,0,6021015,"synchronizers' leaf 0.7 ns up their old tree, no hold cells on the pins; sign-off 55.30 mW, assertion 3.003 ns core and 2.854 ns register at the slow corner (12.014 and 7.860 before)"
+grade120-placed-1,mbf_tile,14547,3_place,1.225,0.000,not read,not read,not run,not read,"release 1.4's RTL (release 1.3's tile) synthesized and placed at 8.333 ns with the grade's constraints; no end under 1.2 ns"
+grade120-placed-1,mbf_top,14683,3_place,-0.330,-27.024,not read,not read,not run,not read,"release 1.4's RTL at 8.333 ns over release 1.4's tile views; all 256 bank read captures and 13 of the coefficient memory's miss"
+grade120-placed-1,mbf_top,14683,4_cts,-0.392,not read,not read,not read,not run,not read,"after the tree: bank reads -0.079, reset release at the output queue -0.392, reg_phase -0.284, squared distances +0.244 with 44 levels"
+grade120-route-1,mbf_tile,14547,6_final,1.253,0.000,0.070,not read,0,410392,"the grade's tile on release 1.0's outline; sign-off 11.106 mW; its own reset distribution 2.01 ns, which left T_a missed at the top"
+grade120-route-1,mbf_top,15012,6_final,0.278,0.000,0.059,not read,0,not read,"memories' read clocks 0.8 ns up the tree, AXI ready registers; sign-off 65.01 mW; the view had a 5.36 ns clk arc at awready that no mode has, dropped for the core-ready bypass's test arm on the pin"
+grade120-route-2,mbf_tile,14547,6_final,0.537,0.000,0.081,not read,0,409891,"rst_n arriving 7.0 ns in the layout's constraints; own reset distribution 0.37 ns; sign-off 10.991 mW"
+grade120-route-2,mbf_top,15042,6_final,0.367,0.000,0.072,not read,0,6035167,"reset stage with scan_en held and ends within reach closed, core-ready register one tree level earlier; sign-off 64.867 mW; core reset 2.895 ns to the last pin, out_valid 3.568 ns"
