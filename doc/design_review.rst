@@ -299,10 +299,10 @@ It found the four faults below and showed none in the other cases.
      - The tile's layout is repaired with ``rst_n`` arriving 7.0 ns after the mean clock arrival, which brought its own distribution to 0.37 ns. The top's reset stage holds ``scan_en`` at 0 and closes every end within reach, which it had left over its bounds. The last reset pin now asserts in 2.976 ns and ``out_valid`` in 3.554 ns, and T_a is 3.6 ns.
      - ``check-reset-assertion`` in ``make checks-120``, runs/grade120-route-1.rst
    * - G2
-     - medium, in every release
+     - high, in every release
      - A core reset that falls shortly before an edge while setup reads the coefficient memory and an AXI write to it is waiting can write that access's data to setup's next word and acknowledge it, so the intended word is never written. The memory's input registers have no asynchronous reset, but their inputs pass through setup's issue and grant terms, which read setup's state (asynchronous reset) and the compounding unit's drain flag (asynchronous set), so the clear reaches them between edges. The case was shown in a simulation with 0.6 ns of added delay on the address and data inputs.
      - No change in this release. The fix drives the memory path only from registers without an asynchronous reset, copies of setup's state and of the drain flag cleared synchronously like the enable register. The specification's rule that a coefficient write in progress at a reset is written whole or not at all does not hold in this case, as the release notes list. Software that writes coefficients only while the core is out of reset and idle never meets the case.
-     - none in the project: the bench runs without delays, so no test reaches the case; listed as open
+     - ``make handoff-sim-120``: ``coef_reset`` on the grade's package with the SDF fails at the fast corner, where a write that the bench saw answered did not land on its word; the RTL bench does not reach the case; open, in signoff/pending
    * - G3
      - low
      - The specification gave setup's cycles wrongly. Setup timing said that the roots finish in under 40 cycles and that the offsets are applied when the reads start, and Speed grades gave cycle 131 for the apply. In simulation the roots are done in cycle 72 (120 in the grade), setup leaves FLUSH in cycle 132 and applies in cycle 133, and in cycle 134 after a core reset.

@@ -5,8 +5,10 @@ Release 1.5
 -----------
 
 Release 1.5 is a 120 MHz grade of the block for a front end that digitizes at 15 MS/s, on release 1.0's outlines with release 1.4's pins, signed off as ``mbf_tile_120`` and ``mbf_top_120`` (the specification's Speed grades).
-``clk`` runs at 8.333 ns at the slow corner, ``reg_clk`` at 16.667 ns and scan shift at 40 ns, the port budgets keep the 104 MHz grade's share of the period, and T_a and T_o are 3.6 and 4.15 ns.
+``clk`` runs at 8.333 ns at the slow corner, ``reg_clk`` at 16.667 ns and scan shift at 40 ns, and the port budgets keep the 104 MHz grade's share of the period.
+T_a and T_o are 3.6 and 4.15 ns, each under half the period, and they lie 0.705 and 0.582 ns above the timed figures of the grade's layout at the slow corner (2.895 ns to the last reset pin and 3.568 ns to ``out_valid``).
 Every port behaviour in cycles is release 1.4's, and release 1.4 stays released as the 104 MHz grade.
+Release 1.5 is not released yet and has no tag: both levels pass sign-off at the release bars and the project's checks, but one test of the bench fails on the grade's package with the SDF at the fast corner, through the fault G2 of the grade's review (Known limits).
 
 How it was made
 ~~~~~~~~~~~~~~~
@@ -145,6 +147,16 @@ The figures come from the record runs of sign-off on the working tree's layouts 
      - 6 of 6 runs
      - 6 of 6 runs
      - ``check-sdf``
+   * - every bench test on the netlists with the SDF, slow and fast
+     - passes
+     - 
+     - 23 of 24: ``coef_reset`` fails at the fast corner (review G2)
+     - ``handoff-sim-120``
+   * - gates at 0.9 of an antenna limit or more
+     - none
+     - none, in the top's GDS
+     - none
+     - ``antenna-120``
    * - equivalence of each final netlist with the grade's RTL
      - proved
      - EQUIVALENT
@@ -169,7 +181,7 @@ The figures come from the record runs of sign-off on the working tree's layouts 
 Known limits
 ~~~~~~~~~~~~
 
-* A core reset that falls shortly before an edge while setup reads the coefficient memory and an AXI write to it waits can write that access's data to setup's next word, so the rule that such a write lands whole on its word or not at all does not hold there (review G2). This holds for every release. Writing coefficients only while the core is out of reset and idle avoids it.
+* A core reset that falls shortly before an edge while setup reads the coefficient memory and an AXI write to it waits can write that access's data to setup's next word, so the rule that such a write lands whole on its word or not at all does not hold there (review G2). This holds for every release, and on the grade's package with the SDF it shows: ``coef_reset`` fails at the fast corner, the one test of 24 that fails (runs/checks.rst). Writing coefficients only while the core is out of reset and idle avoids it. The fix, copies of setup's state and of the drain flag without an asynchronous reset on the memory's input path, is for a later release, and release 1.5 is not released until it is made.
 * E3 and E6 of the reset review remain as in release 1.4.
 * With ``test_mode`` high the AXI ready outputs rise at the first ``reg_clk`` edge after a register reset's release, not with the release.
 * The top's timing view has one arc an edge for the AXI ready outputs, which two registers drive, and its early fall lies 39 ps after the netlist's, inside the 80 ps that ``check-views`` allows.

@@ -846,3 +846,69 @@ the netlists and parasitics of both levels' record runs. In the working tree eve
      - every supply pin tied, 35,612 cell pins in the tile, and 48,280 cell pins, 27 memory pins and 8 tile pins in the top
    * - SDF in OpenSTA against sign-off
      - 12 of 12 runs within their tolerance, the largest difference 10.3 ps at the top's typical func setup
+
+Beside them, the stricter antenna check at 0.9 of the limits (``make antenna-120``) found no marker in the grade's top
+GDS, which holds the four tiles, in 1,019 s of KLayout, and the equivalence tool proved both final netlists equal to
+the grade's RTL (``make eqcheck-g120-final``).
+
+Tests of the bench on the grade's package with the SDF
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-sim-120`` ran every test of the bench on the grade's simulation netlists with the SDF of the slow and
+the fast corner, three side by side with two threads each, in the working tree, whose package equals the one that
+``make handoff-120`` builds. 23 of the 24 runs passed. ``coef_reset`` failed at the fast corner::
+
+   808637518 ns mismatch: coefficient word 10 half 0 reads c7038015, expected 98366bde
+   BENCH FAIL
+
+Every timing check violation of that run lies inside a reset's window (602 in 102 of 178 windows, none outside), so
+no check outside the specification's freedoms fired. The test makes core resets fall during ``COEF`` writes, and a
+write that the bench saw answered did not land on its word. This is the fault that the grade's review found as G2:
+the coefficient memory's input registers take their next values through setup's issue and grant terms, which read
+registers with an asynchronous reset, so a fall shortly before an edge can leave the address and data half switched
+at that edge. Release 1.4's package passed the same test at both corners. Why the grade's package meets the window and release
+1.4's did not was not traced; the grade's memory clock, placement and delays all differ. The fix is in the RTL and is not made in this release; the
+miss stands in signoff/pending.
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - slow corner
+     - fast corner
+   * - workload
+     - passed, 305 s
+     - passed, 272 s
+   * - idle
+     - passed, 6 s
+     - passed, 4 s
+   * - wrap
+     - passed, 272 s
+     - passed, 277 s
+   * - back_to_back
+     - passed, 484 s
+     - passed, 451 s
+   * - max_delay
+     - passed, 552 s
+     - passed, 486 s
+   * - config_mid_frame
+     - passed, 639 s
+     - passed, 572 s
+   * - coef_reset
+     - passed, 53 s
+     - FAILED, 48 s
+   * - core_reset
+     - passed, 553 s
+     - passed, 498 s
+   * - reg_reset
+     - passed, 159 s
+     - passed, 165 s
+   * - backpressure
+     - passed, 848 s
+     - passed, 769 s
+   * - frames
+     - passed, 964 s
+     - passed, 794 s
+   * - vectors
+     - passed, 322 s
+     - passed, 275 s

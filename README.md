@@ -33,7 +33,7 @@ grade's limits are the specification's Speed grades.
 | reset assertion to the outputs, slow | T_o 4.8 ns less 0.5 | | 3.615 ns | T_o 4.15 ns less 0.5 | | 3.568 ns (`out_valid`) |
 | frozen layout | tile of release 1.0, top of release 1.3 | unchanged | unchanged but for the listed network | pins and outlines of release 1.4 | unchanged | unchanged |
 | flat timing (`check-timing`) | slack 0 or more | | setup +0.328, hold +0.054 ns | slack 0 or more | | setup +0.213, hold +0.073 ns |
-| antennas, stricter deck at 0.9 of the limits | no gate at 180 or more | none | none | no gate at 180 or more | see runs/checks.rst | see runs/checks.rst |
+| antennas, stricter deck at 0.9 of the limits | no gate at 180 or more | none | none | no gate at 180 or more | none | none |
 | throughput, cycles per sample period | 8.0 at most | 8.0 | 8.0 | 8.0 at most | 8.0 | 8.0 |
 | utilization (`check-utilization`) | 52% | 53.3% | 52.3% | 52% | 53.4% | 52.4% |
 | static IR drop | 1% tile, 2% top | 0.041% | 0.092% | 1% tile, 2% top | 0.052% | 0.056% |
@@ -42,7 +42,7 @@ grade's limits are the specification's Speed grades.
 | timing views (`check-views`) | within 5 ps + 2% | pass | pass | within 5 ps + 2% | 13.0 of 21.6 ps | 38.9 of 80.3 ps |
 | SDF against sign-off (`check-sdf`, in OpenSTA) | within 5 ps + 2% | 6 of 6 runs | 6 of 6 runs | within 5 ps + 2% | 6 of 6 runs | 6 of 6 runs |
 | netlists with supplies (`check-supply`) | every supply pin tied | 35,298 | 47,812 | every supply pin tied | 35,612 | 48,315 |
-| every bench test with the SDF (`handoff-sim-all`, `handoff-sim-120`) | passes | | 12 of 12 at slow and at fast | passes | | see runs/checks.rst |
+| every bench test with the SDF (`handoff-sim-all`, `handoff-sim-120`) | passes | | 12 of 12 at slow and at fast | passes | | 23 of 24: `coef_reset` fails at fast (review G2) |
 | equivalence of the final netlist with the RTL | proved | | EQUIVALENT | proved | EQUIVALENT | EQUIVALENT |
 | cells after synthesis (estimate 17,000 tile, 13,000 top), placed | | 14,458, 17,649 | 14,624, 23,906 | | 14,547, 17,806 | 15,042, 24,140 |
 | testbench coverage, lines and branches | 90% | 100%, 100% | 100%, 99.7% | 90% | 100%, 100% | 100%, 99.7% |
@@ -56,14 +56,14 @@ data, by clock gates of their own that take their clock from higher up the tree 
 
 Closed: the specification, interface, reference model and RTL of both levels in both grades; the self-checking
 testbench on the RTL and at gate level; releases 1.0 to 1.4, each signed off at the release bars with the project's
-own checks and a hand-off package; at 120 MHz, both levels' sign-off, the project's checks, the equivalence of both
-final netlists and the package in the working tree; signoff/pending is empty.
+own checks and a hand-off package; at 120 MHz, both levels' sign-off at the release bars, the project's checks, the
+equivalence of both final netlists and the package. signoff/pending holds the one miss of the 120 MHz grade below.
 
 Open, with the detail in doc/release_notes.rst:
 
-- release 1.5 has not yet had its run of `make signoff` in one piece from a clean checkout, and is not tagged;
-- a core reset that falls shortly before an edge while setup reads the coefficient memory and a `COEF` write waits
-  can put that write on setup's next word, in every release (review G2);
+- release 1.5 is not released and has no tag: on its package with the SDF, `coef_reset` fails at the fast corner,
+  where a core reset that falls shortly before an edge while setup reads the coefficient memory and a `COEF` write
+  waits puts that write on another word (review G2, in every release; listed in signoff/pending);
 - a register reset whose fall meets the falling `clk` edge can leave `reg_clk`'s latch-based gate metastable for
   its resolution time, while the register domain is being cleared (review E3);
 - a `COEF` read held off during a core reset keeps its channel busy until the core leaves reset (review E6);
