@@ -9,6 +9,7 @@ Release 1.5 is a 120 MHz grade of the block for a front end that digitizes at 15
 T_a and T_o are 3.6 and 4.15 ns, each under half the period, and they lie 0.705 and 0.582 ns above the timed figures of the grade's layout at the slow corner (2.895 ns to the last reset pin and 3.568 ns to ``out_valid``).
 Every port behaviour in cycles is release 1.4's, and release 1.4 stays released as the 104 MHz grade.
 Release 1.5 is not released yet and has no tag: both levels pass sign-off at the release bars and the project's checks, but one test of the bench fails on the grade's package with the SDF at the fast corner, through the fault G2 of the grade's review (Known limits).
+``make signoff`` ran once, in one piece, in a clean checkout of commit ea87a69 with an empty ``HOME`` on 8 cores, in 2 hours 19 minutes, and ended in SIGNOFF PASS under the release bars at all nine levels, with every project check passing and every layout and view rebuilt byte for byte (runs/signoff.rst); CI passed on that commit in 34 minutes on 4 cores.
 
 How it was made
 ~~~~~~~~~~~~~~~

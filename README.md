@@ -20,8 +20,9 @@ doc/images/mbf_tile_lp_routed.png, and the reset trees that ECO 3 built in doc/i
 Both grades are in one table. The 104 MHz figures are release 1.4's, from the one run of `make signoff` in a clean
 checkout of commit 262f7b4 (tag `v1.4`, runs/signoff.rst): its low-power tile (run route-tile-lp-2) under ECO 3's
 top (run eco3-top-2). The 120 MHz figures are release 1.5's, from the record runs of sign-off on the grade's layouts
-(run grade120-route-2) in the working tree, the project's checks on them and the package built from them; the
-grade's limits are the specification's Speed grades.
+(run grade120-route-2), the project's checks on them and the package built from them; one run of `make signoff` in a
+clean checkout of commit ea87a69 rebuilt the same layouts byte for byte and passed at all nine levels
+(runs/signoff.rst). The grade's limits are the specification's Speed grades.
 
 | target | 104 MHz limit | 104 MHz tile | 104 MHz top | 120 MHz limit | 120 MHz tile | 120 MHz top |
 |---|---|---|---|---|---|---|
