@@ -72,7 +72,7 @@ VIEW_FILES = $(1).lef $(1)_slow.lib $(1)_typ.lib $(1)_fast.lib $(1).func.sdc $(1
 views: layout
 	for level in mbf_tile mbf_top; do \
 		mkdir -p views/$$level || exit 1; \
-		for file in $(call VIEW_FILES,$$level); do \
+		for file in $(call VIEW_FILES,$${level}); do \
 			cp $(PNR_WORK)/results/ihp-sg13g2/$$level/base/$$file views/$$level/ || exit 1; \
 		done; \
 	done
@@ -605,7 +605,7 @@ layout-120: layout eco1-source
 views-120: layout-120
 	for level in mbf_tile mbf_top; do \
 		mkdir -p views/$${level}_120 || exit 1; \
-		for file in $(call VIEW_FILES,$$level); do \
+		for file in $(call VIEW_FILES,$${level}); do \
 			cp $(PNR_WORK)/results/ihp-sg13g2/$$level/g120/$$file views/$${level}_120/ || exit 1; \
 		done; \
 	done
@@ -660,25 +660,36 @@ handoff-checks-120: handoff-views-120
 handoff-sim-120: handoff-views-120
 	$(G120_CHECKS) CHECK_DIR=$(abspath build/checks_handoff_120) -k sim-sdf-all
 
-# The grade's assertion (rtl_120/mbf_grade_checks.sv) on its bad input: a copy
-# of setup whose squared distances take 30 steps a round must fail the
-# workload test there, and the case passes only on that failure.
+# The grade's assertions (rtl_120/mbf_grade_checks.sv) on their bad inputs: a
+# copy of setup whose squared distances take 30 steps a round, one whose memory
+# path issues without the drain flag, and one whose copy of WAIT stays set,
+# must each fail the workload test with their own message, and the case passes
+# only on all three failures.
 GRADE_CASE := build/cases/grade_checks
+GRADE_CASES := slow_squares undrained_issue sticky_wait
+grade_message_slow_squares := setup waits for the roots after its coefficient reads
+grade_message_undrained_issue := the coefficient memory path issues apart from setup's state
+grade_message_sticky_wait := a copy of the coefficient memory path differs from setup's state or the drain flag
 .PHONY: grade-checks-case
 grade-checks-case: eco1-source
 	rm -rf $(GRADE_CASE)
-	mkdir -p $(GRADE_CASE)/rtl_120
-	cp rtl_120/mbf_setup.sv $(GRADE_CASE)/rtl_120/
-	patch -p1 --no-backup-if-mismatch -d $(GRADE_CASE) < tests/cases/grade_checks/slow_squares.patch
+	$(foreach case,$(GRADE_CASES),$(call grade_case,$(case),$(grade_message_$(case))))
+	@echo "grade checks case: each assertion failed on its bad input, as it must"
+
+define grade_case
+	mkdir -p $(GRADE_CASE)/$(1)/rtl_120
+	cp rtl_120/mbf_setup.sv $(GRADE_CASE)/$(1)/rtl_120/
+	patch -p1 --no-backup-if-mismatch -d $(GRADE_CASE)/$(1) < tests/cases/grade_checks/$(1).patch
 	$(PYTHON) -c 'import json, sys; d = json.load(open("designs/mbf_top_120.json")); \
 		d["files"] = [sys.argv[1] if f == "rtl_120/mbf_setup.sv" else f for f in d["files"]]; \
 		d["bench"]["plusargs"] = d["bench"]["plusargs"][:1]; json.dump(d, open(sys.argv[2], "w"), indent=2)' \
-		$(GRADE_CASE)/rtl_120/mbf_setup.sv $(GRADE_CASE)/design.json
+		$(GRADE_CASE)/$(1)/rtl_120/mbf_setup.sv $(GRADE_CASE)/$(1)/design.json
 	printf 'include = "signoff/mbf_top_120.limits.toml"\ndesign = "%s"\n[[macro]]\nname = "%s"\n[[macro]]\nname = "%s"\n' \
-		$(GRADE_CASE)/design.json RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist > $(GRADE_CASE)/case.toml
-	! $(SIGNOFF) run $(GRADE_CASE)/case.toml --only bench -j $(JOBS) --out $(GRADE_CASE)/run > $(GRADE_CASE)/run.log 2>&1
-	grep -l 'setup waits for the roots after its coefficient reads' $(GRADE_CASE)/run/bench/run.*.log
-	@echo "grade checks case: the assertion failed on the slow squares, as it must"
+		$(GRADE_CASE)/$(1)/design.json RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist > $(GRADE_CASE)/$(1)/case.toml
+	! $(SIGNOFF) run $(GRADE_CASE)/$(1)/case.toml --only bench -j $(JOBS) --out $(GRADE_CASE)/$(1)/run > $(GRADE_CASE)/$(1)/run.log 2>&1
+	grep -l "$(2)" $(GRADE_CASE)/$(1)/run/bench/run.*.log
+
+endef
 
 # The 120 MHz grade's register interface against release 1.4's (ECO 1's), port
 # by port in every cycle, by k-induction with both resets free, and with

@@ -12,6 +12,7 @@ module mbf_compound (
   input  logic        first_emission,
   input  logic        last_emission,
   output logic        drained,
+  output logic        drained_copy,
   output logic        push_valid,
   output logic [31:0] push_data,
   output logic        busy
@@ -381,6 +382,15 @@ module mbf_compound (
       drained <= 1'b1;
     end else begin
       drained <= !apply & (&done) & !sum_present & !stage2_valid & !stage3_valid;
+    end
+  end
+
+  // the same flag without an asynchronous set, for the coefficient memory path
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drained_copy <= 1'b1;
+    end else begin
+      drained_copy <= !apply & (&done) & !sum_present & !stage2_valid & !stage3_valid;
     end
   end
 

@@ -150,12 +150,19 @@ module mbf_regs (
     end
   end
 
-  // the window request is held until acknowledged. it is cleared by the register
-  // reset as seen through clk registers, and no reset edge can reach it mid-cycle.
+  // The window request is held until acknowledged, and it is cleared by the
+  // register reset as seen through clk registers. Its direction, address and
+  // data are chosen by copies of the waiting flags that have no asynchronous
+  // reset, because a reset falling just before a reg_clk edge that still passes
+  // would clear the flags while those registers load, and mix two accesses.
+  // The request itself also needs the flag, so that a copy left set by a reset
+  // without a reg_clk edge raises nothing.
   logic coef_done;
   logic channel_free;
   logic coef_req_next;
   logic coef_write_next;
+  logic write_wait_copy;
+  logic read_wait_copy;
 
   assign coef_done = coef_req && coef_ack;
   assign channel_free = reg_ready && !coef_req;
@@ -168,7 +175,7 @@ module mbf_regs (
       if (coef_ack) begin
         coef_req_next = 1'b0;
       end
-    end else if (write_wait || read_wait) begin
+    end else if ((write_wait && write_wait_copy) || (read_wait && read_wait_copy)) begin
       coef_req_next = 1'b1;
     end
   end
@@ -181,9 +188,9 @@ module mbf_regs (
   always_comb begin
     coef_write_next = coef_write;
     if (channel_free) begin
-      if (write_wait) begin
+      if (write_wait_copy) begin
         coef_write_next = 1'b1;
-      end else if (read_wait) begin
+      end else if (read_wait_copy) begin
         coef_write_next = 1'b0;
       end
     end
@@ -192,12 +199,12 @@ module mbf_regs (
   always_ff @(posedge reg_clk) begin
     coef_write <= coef_write_next;
     if (channel_free) begin
-      if (write_wait) begin
+      if (write_wait_copy) begin
         coef_addr <= aw_addr_held[12:3];
         coef_half <= aw_addr_held[2];
         coef_wdata <= w_data_held;
         coef_wstrb <= w_strb_held;
-      end else if (read_wait) begin
+      end else if (read_wait_copy) begin
         coef_addr <= ar_addr_held[12:3];
         coef_half <= ar_addr_held[2];
       end
@@ -307,6 +314,16 @@ module mbf_regs (
           s_axi_rdata <= coef_rdata;
         end
       end
+    end
+  end
+
+  always_ff @(posedge reg_clk) begin
+    if (!register_rst_n) begin
+      write_wait_copy <= 1'b0;
+      read_wait_copy <= 1'b0;
+    end else begin
+      write_wait_copy <= write_wait_next;
+      read_wait_copy <= read_wait_next;
     end
   end
 

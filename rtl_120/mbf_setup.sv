@@ -15,6 +15,7 @@ module mbf_setup (
   input  logic [7:0][47:0] source_position,
   input  logic             window_busy,
   input  logic             drained,
+  input  logic             drained_copy,
   output logic             running,
   output logic             trig_ignored,
   output logic             clk_en,
@@ -92,9 +93,16 @@ module mbf_setup (
   logic [3:0][15:0]  patch_y;
   logic [63:0]       weight_copy;
 
+  // the index only addresses the coefficient memory, whose inputs must see no
+  // reset edge between clock edges, so it has no reset
+  always_ff @(posedge gated_clk) begin
+    if (accept) begin
+      index <= trig_index;
+    end
+  end
+
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      index <= '0;
       first_emission <= 1'b0;
       last_emission <= 1'b0;
       source_x <= '0;
@@ -104,7 +112,6 @@ module mbf_setup (
       patch_y <= '0;
       weight_copy <= '0;
     end else if (accept) begin
-      index <= trig_index;
       first_emission <= trig_index == 3'd0;
       last_emission <= accept_last;
       source_x <= source_position[trig_index][15:0];
@@ -240,25 +247,51 @@ module mbf_setup (
   // the roots' done flags still show the previous emission until the new start
   assign geometry_ready = !accept && !mac_active && !sqrt_start && !root_wait;
 
-  mbf_setup_grade_checks u_grade_checks (
-    .gated_clk      (gated_clk),
-    .rst_n          (rst_n),
-    .flush          (state == FLUSH),
-    .read_stage1    (read_stage1),
-    .geometry_ready (geometry_ready)
-  );
-
   // setup sequence
   logic       setup_issue;
+  logic       issue_wait;
+  logic       issue_load;
   logic       read_stage1;
   logic       read_stage2;
   logic [6:0] word_stage1;
   logic [6:0] word_stage2;
   logic [9:0] memory_addr;
 
+  mbf_setup_grade_checks u_grade_checks (
+    .gated_clk      (gated_clk),
+    .rst_n          (rst_n),
+    .flush          (state == FLUSH),
+    .read_stage1    (read_stage1),
+    .geometry_ready (geometry_ready),
+    .state_wait     (state == WAIT),
+    .state_load     (state == LOAD),
+    .drained        (drained),
+    .issue_wait     (issue_wait),
+    .issue_load     (issue_load),
+    .drained_copy   (drained_copy),
+    .state_issue    ((state == WAIT && drained && core_ready) || (state == LOAD && memory_addr[6:0] != 7'd127)),
+    .setup_issue    (setup_issue)
+  );
+
+  // The coefficient memory's input registers take the sequence from copies of
+  // WAIT and LOAD and of the drain flag, which have no asynchronous reset. A
+  // core reset then changes their inputs only at clock edges, so an access is
+  // never loaded half from setup and half from the register window. Up to the
+  // second edge after the fall a stale copy can still issue a read, and
+  // core_ready holds the enable low from the third.
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      issue_wait <= 1'b0;
+      issue_load <= 1'b0;
+    end else begin
+      issue_wait <= (state == IDLE && accept) || (state == WAIT && !(drained && core_ready));
+      issue_load <= (state == WAIT && drained && core_ready) || (state == LOAD && memory_addr[6:0] != 7'd127);
+    end
+  end
+
   // the first read waits for the memory path to leave reset, which follows the
   // core's release by a few cycles, so that an early trigger loses no word
-  assign setup_issue = (state == WAIT && drained && core_ready) || (state == LOAD && memory_addr[6:0] != 7'd127);
+  assign setup_issue = (issue_wait && drained_copy && core_ready) || (issue_load && memory_addr[6:0] != 7'd127);
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -338,7 +371,7 @@ module mbf_setup (
   always_ff @(posedge gated_clk) begin
     if (setup_issue) begin
       memory_write <= 1'b0;
-      if (state == WAIT) begin
+      if (issue_wait) begin
         memory_addr <= {index, 7'd0};
       end else begin
         memory_addr <= memory_addr + 10'd1;
@@ -426,7 +459,7 @@ module mbf_setup (
     end
   end
 
-  // root clock gate enable
-  assign clk_en = accept || running || coef_req || axi_busy || coef_ack || memory_en || !core_ready || !reg_ready;
+  // root clock gate enable, held open until the copies have followed a reset
+  assign clk_en = accept || running || issue_wait || issue_load || coef_req || axi_busy || coef_ack || memory_en || !core_ready || !reg_ready;
 
 endmodule

@@ -113,6 +113,7 @@ module mbf_top (
   logic [47:0]      sum_data;
   logic [3:0]       sum_range;
   logic             drained;
+  logic             drained_copy;
   logic             push_valid;
   logic [31:0]      push_data;
   logic             compound_busy;
@@ -211,6 +212,7 @@ module mbf_top (
     .source_position (source_position),
     .window_busy     (window_busy),
     .drained         (drained),
+    .drained_copy    (drained_copy),
     .running         (setup_running),
     .trig_ignored    (trig_ignored),
     .clk_en          (setup_clk_en),
@@ -391,6 +393,7 @@ module mbf_top (
     .first_emission (first_emission),
     .last_emission  (last_emission),
     .drained        (drained),
+    .drained_copy   (drained_copy),
     .push_valid     (push_valid),
     .push_data      (push_data),
     .busy           (compound_busy)

@@ -324,6 +324,10 @@ module regs_120_miter #(
   ports_t old_seen;
   ports_t new_seen;
 
+  // The window's direction and address are read only with its request, and
+  // its data only with a write request. The new module may load them from a
+  // copy of a waiting flag that a reset left set while no request is raised,
+  // so they are compared only where they are read.
   always_comb begin
     old_seen = old_ports;
     new_seen = new_ports;
@@ -331,6 +335,20 @@ module regs_120_miter #(
       old_seen.awready = 1'b0;
       old_seen.wready = 1'b0;
       old_seen.arready = 1'b0;
+    end
+    if (!old_ports.coef_req && !new_ports.coef_req) begin
+      old_seen.coef_write = 1'b0;
+      old_seen.coef_addr = '0;
+      old_seen.coef_half = 1'b0;
+      new_seen.coef_write = 1'b0;
+      new_seen.coef_addr = '0;
+      new_seen.coef_half = 1'b0;
+    end
+    if (!(old_ports.coef_req && old_ports.coef_write) && !(new_ports.coef_req && new_ports.coef_write)) begin
+      old_seen.coef_wdata = '0;
+      old_seen.coef_wstrb = '0;
+      new_seen.coef_wdata = '0;
+      new_seen.coef_wstrb = '0;
     end
   end
 
@@ -341,6 +359,8 @@ module regs_120_miter #(
     aw_open_equal: assert (u_new.aw_open == (aw_open && !fresh));
     w_open_equal: assert (u_new.w_open == (w_open && !fresh));
     ar_open_equal: assert (u_new.ar_open == (ar_open && !fresh));
+    write_copy: assert (u_new.write_wait_copy == u_new.write_wait || (!u_new.write_wait && !u_new.read_wait));
+    read_copy: assert (u_new.read_wait_copy == u_new.read_wait || (!u_new.write_wait && !u_new.read_wait));
     if (!TEST_MODE) begin
       release_copy: assert (u_new.register_release == u_clock_reset.u_register_reset.stage1);
       release_order: assert (divider_rst_n || !register_rst_n);
