@@ -14,6 +14,10 @@ export MBF_CONSTRAINTS      = $(PROJECT_ROOT)/constraints
 export POST_CTS_TCL        = $(FLOW_SCRIPTS)/mbf_top_120/post_cts.tcl
 export MACRO_CLOCK_ADVANCE = 0.8
 
+# the core-ready register's clock earlier than its leaf, which balances its
+# paths to the AXI ready outputs against the ready registers' (post_cts.tcl)
+export READY_CLOCK_ADVANCE = 0.33
+
 # antennas in release 1.3's order: the tiles' diodes after the timing repair
 # of global routing, and repairs 10% below the limits
 export PRE_GLOBAL_ROUTE_TCL         = $(FLOW_SCRIPTS)/mbf_top_120/global_route.tcl

@@ -99,12 +99,12 @@ if {[llength $memory_gates] != 2} {
   utl::error FLW 990 "post_cts: [llength $memory_gates] memory clock gates found, 2 expected"
 }
 
-set count 0
-foreach gate $memory_gates {
-  set leaf [[$gate findITerm CLK] getNet]
+# the net of the same tree nearest to an instance whose driver's output
+# arrives within a window of a target, the windows widening until one is found
+proc nearest_net {inst leaf target limit} {
+  set block [ord::get_db_block]
   set root [tree_root $leaf]
-  set target [expr {[arrival $gate CLK] - $advance}]
-  lassign [center $gate] x y
+  lassign [center $inst] x y
   set best ""
   foreach window {0.1 0.2 0.3} {
     foreach net [$block getNets] {
@@ -112,15 +112,15 @@ foreach gate $memory_gates {
       if {$driver == "NULL" || $net == $leaf || [$net getSigType] ne "CLOCK"} {
         continue
       }
-      set inst [$driver getInst]
-      set output [stage_output $inst]
-      if {$output eq "" || [llength [$net getITerms]] > $leaf_limit} {
+      set stage [$driver getInst]
+      set output [stage_output $stage]
+      if {$output eq "" || [llength [$net getITerms]] > $limit} {
         continue
       }
-      if {[tree_root $net] ne $root || abs([arrival $inst $output] - $target) > $window} {
+      if {[tree_root $net] ne $root || abs([arrival $stage $output] - $target) > $window} {
         continue
       }
-      lassign [center $inst] net_x net_y
+      lassign [center $stage] net_x net_y
       set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
       if {$best == "" || $distance < $best_distance} {
         set best $net
@@ -128,12 +128,21 @@ foreach gate $memory_gates {
       }
     }
     if {$best != ""} {
-      break
+      return [list $best $best_distance]
     }
   }
-  if {$best == ""} {
+  return ""
+}
+
+set count 0
+foreach gate $memory_gates {
+  set leaf [[$gate findITerm CLK] getNet]
+  set target [expr {[arrival $gate CLK] - $advance}]
+  set found [nearest_net $gate $leaf $target $leaf_limit]
+  if {$found == ""} {
     utl::error FLW 991 "post_cts: no clock net $advance ns above the leaf of [$gate getName]"
   }
+  lassign $found best best_distance
   set parent_driver [[driver_iterm $best] getInst]
   set drive [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] "memory_clock_drive_$count"]
   set route [odb::dbNet_create $block "memory_clock_route_$count"]
@@ -151,34 +160,53 @@ foreach gate $memory_gates {
   incr count
 }
 # The synchronized core state reaches the AXI ready outputs through its test
-# bypass, one mux more than the ready registers' own paths, and the top's
-# timing view has one arc for both. Its register takes its clock from the
-# first net of the same polarity above its leaf, which brings its paths to
-# those outputs within the view's tolerance of the ready registers'.
+# bypass and an inverter, about 0.4 ns more than the ready registers' own
+# paths, and the top's timing view has one arc for both. Its register takes
+# its clock from a net of the same tree READY_CLOCK_ADVANCE earlier than its
+# leaf, which brings both paths to those outputs within the view's tolerance
+# of each other at rise and at fall.
 set ready [$block findInst {u_clock_reset.u_core_ready.q$_DFF_P_}]
 if {$ready == "NULL"} {
   utl::error FLW 992 "post_cts: no register of the synchronized core state"
 }
-set net [[$ready findITerm CLK] getNet]
-set inverters 0
-while {1} {
-  set driver [driver_iterm $net]
-  if {$driver == "NULL" || [stage_output [$driver getInst]] eq ""} {
-    utl::error FLW 993 "post_cts: no clock net above the leaf of [$ready getName]"
-  }
-  if {[stage_output [$driver getInst]] eq "Y"} {
-    incr inverters
-  }
-  set net [[[$driver getInst] findITerm A] getNet]
-  if {$inverters % 2 == 0} {
-    break
-  }
-}
+set ready_advance $::env(READY_CLOCK_ADVANCE)
 set before [arrival $ready CLK]
+set found [nearest_net $ready [[$ready findITerm CLK] getNet] [expr {$before - $ready_advance}] $leaf_limit]
+if {$found == ""} {
+  utl::error FLW 993 "post_cts: no clock net $ready_advance ns above the leaf of [$ready getName]"
+}
+lassign $found net distance
 set clock [$ready findITerm CLK]
 $clock disconnect
 $clock connect $net
-puts [format "post_cts: %s takes its clock from %s (leaf at %.3f ns)" [$ready getName] [$net getName] $before]
+set driver [[driver_iterm $net] getInst]
+puts [format "post_cts: %s takes its clock from %s (%.3f ns, leaf at %.3f ns), %.0f um away" [$ready getName] \
+  [$net getName] [arrival $driver [stage_output $driver]] $before [expr {$distance / 1000.0}]]
+
+# The scan inputs' port buffers were placed by their loads, the tiles' pins
+# about 0.9 mm north of the ports, which left each port on a long wire that
+# the top's timing view models by its pin capacitance alone. Each buffer goes
+# back beside its pin, and the wire to the tile lies behind it.
+set moved 0
+foreach port [$block getBTerms] {
+  if {![string match {scan_in*} [$port getName]]} {
+    continue
+  }
+  set box [[lindex [$port getBPins] 0] getBBox]
+  foreach iterm [[$port getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {![string match sg13g2_buf* [[$inst getMaster] getName]]} {
+      utl::error FLW 994 "post_cts: [$port getName] drives [$inst getName], not a port buffer"
+    }
+    lassign [center $inst] x y
+    if {abs($x - [$box xMin]) + abs($y - [$box yMin]) > 100000} {
+      $inst setLocation [$box xMin] [$box yMin]
+      $inst setPlacementStatus PLACED
+      incr moved
+    }
+  }
+}
+puts "post_cts: $moved scan input buffers moved beside their pins"
 
 detailed_placement
 check_placement
