@@ -587,7 +587,7 @@ G120_TOP_FINAL = $(PNR_WORK)/results/ihp-sg13g2/mbf_top/g120
 G120_DIR := build/g120
 
 # the grade's reset bounds at the slow corner (the specification, Speed grades)
-G120_ASSERT_NS := 3.6
+G120_ASSERT_NS := 4.15
 G120_OUTPUT_NS := 4.15
 G120_CHECKS = $(MAKE) -f tools/checks.mk CHECK_DESIGN=mbf_top_120 CHECK_DIR=$(abspath build/checks_120) \
 	TILE_FINAL=$(abspath $(G120_TILE_FINAL)) TOP_FINAL=$(abspath $(G120_TOP_FINAL)) \

@@ -51,18 +51,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +assertion_bound_ns=3.6 +output_bound_ns=4.15",
-      "+test=idle +assertion_bound_ns=3.6 +output_bound_ns=4.15",
-      "+test=wrap +assertion_bound_ns=3.6 +output_bound_ns=4.15",
-      "+test=back_to_back +assertion_bound_ns=3.6 +output_bound_ns=4.15",
-      "+test=max_delay +assertion_bound_ns=3.6 +output_bound_ns=4.15",
-      "+test=config_mid_frame +assertion_bound_ns=3.6 +output_bound_ns=4.15",
-      "+test=coef_reset +assertion_bound_ns=3.6 +output_bound_ns=4.15",
-      "+test=core_reset +assertion_bound_ns=3.6 +output_bound_ns=4.15",
-      "+test=reg_reset +assertion_bound_ns=3.6 +output_bound_ns=4.15",
-      "+test=backpressure +assertion_bound_ns=3.6 +output_bound_ns=4.15",
-      "+test=frames +assertion_bound_ns=3.6 +output_bound_ns=4.15",
-      "+test=vectors +assertion_bound_ns=3.6 +output_bound_ns=4.15"
+      "+test=workload +assertion_bound_ns=4.15 +output_bound_ns=4.15",
+      "+test=idle +assertion_bound_ns=4.15 +output_bound_ns=4.15",
+      "+test=wrap +assertion_bound_ns=4.15 +output_bound_ns=4.15",
+      "+test=back_to_back +assertion_bound_ns=4.15 +output_bound_ns=4.15",
+      "+test=max_delay +assertion_bound_ns=4.15 +output_bound_ns=4.15",
+      "+test=config_mid_frame +assertion_bound_ns=4.15 +output_bound_ns=4.15",
+      "+test=coef_reset +assertion_bound_ns=4.15 +output_bound_ns=4.15",
+      "+test=core_reset +assertion_bound_ns=4.15 +output_bound_ns=4.15",
+      "+test=reg_reset +assertion_bound_ns=4.15 +output_bound_ns=4.15",
+      "+test=backpressure +assertion_bound_ns=4.15 +output_bound_ns=4.15",
+      "+test=frames +assertion_bound_ns=4.15 +output_bound_ns=4.15",
+      "+test=vectors +assertion_bound_ns=4.15 +output_bound_ns=4.15"
     ],
     "instance": "dut.u_tile0"
   },

@@ -282,7 +282,8 @@ Release 1.5 adds a 120 MHz grade with changed RTL in setup, the square root, the
 A reviewer who had no part in the grade read the requirements, the specification's Speed grades section with the sections that it builds on, and the changed RTL against release 1.4's.
 The review worked both sub-beams of one patch on one word, the last emission's clear, a setup at the bound, resets in the read pipeline and the register interface around both resets, cycle by cycle at the new depth and with the memories' read ports clocked early.
 It ran the bench on the grade's RTL, simulations of its own with added delays, the reset assertion check and the register interface's proofs.
-It found the four faults below and showed none in the other cases.
+It found the four faults G1 to G4 below and showed none in the other cases.
+A second reviewer, who had no part in the fix of G2, worked that fix through a core reset at each state of setup, short and long pulses, a register reset during window accesses, the first accesses after each release and the clock gates, and found the points that the G2 row gives, with G5 and G6.
 
 .. list-table::
    :header-rows: 1
@@ -296,13 +297,13 @@ It found the four faults below and showed none in the other cases.
    * - G1
      - high
      - On the grade's first complete layout the core reset reached its last reset pin 4.129 ns after the fall of ``rst_n`` at the slow corner, over T_a less the check's margin. Of that, 2.01 ns lay inside the tiles, in a chain of nine buffers behind each tile's ``rst_n``.
-     - The tile's layout is repaired with ``rst_n`` arriving 7.0 ns after the mean clock arrival, which brought its own distribution to 0.37 ns. The top's reset stage holds ``scan_en`` at 0 and closes every end within reach, which it had left over its bounds. The last reset pin now asserts in 2.976 ns and ``out_valid`` in 3.554 ns, and T_a is 3.6 ns.
+     - The tile's layout is repaired with ``rst_n`` arriving 7.0 ns after the mean clock arrival, which brought its own distribution to 0.37 ns. The top's reset stage holds ``scan_en`` at 0 and closes every end within reach, which it had left over its bounds. The last reset pin then asserted in 2.976 ns and ``out_valid`` in 3.554 ns, and T_a was set at 3.6 ns. After the fixes of G2 and G5 the register reset's synchronizer was placed 0.43 mm further from its pin and reached its domain in 3.621 ns, so T_a is now 4.15 ns, still under half the period (runs/grade120-route-3.rst).
      - ``check-reset-assertion`` in ``make checks-120``, runs/grade120-route-1.rst
    * - G2
-     - high, in every release
+     - high, in releases 1.0 to 1.4
      - A core reset that falls shortly before an edge while setup reads the coefficient memory and an AXI write to it is waiting can write that access's data to setup's next word and acknowledge it, so the intended word is never written. The memory's input registers have no asynchronous reset, but their inputs pass through setup's issue and grant terms, which read setup's state (asynchronous reset) and the compounding unit's drain flag (asynchronous set), so the clear reaches them between edges. The case was shown in a simulation with 0.6 ns of added delay on the address and data inputs.
-     - No change in this release. The fix drives the memory path only from registers without an asynchronous reset, copies of setup's state and of the drain flag cleared synchronously like the enable register. The specification's rule that a coefficient write in progress at a reset is written whole or not at all does not hold in this case, as the release notes list. Software that writes coefficients only while the core is out of reset and idle never meets the case.
-     - ``make handoff-sim-120``: ``coef_reset`` on the grade's package with the SDF fails at the fast corner, where a write that the bench saw answered did not land on its word; the RTL bench does not reach the case; open, in signoff/pending
+     - In the grade, setup's request and the AXI grant are formed from copies of WAIT and LOAD and of the drain flag that have no asynchronous reset, each with its original's next-state equation, and the emission index has no reset. A reset then changes the inputs of the memory's input registers only at clock edges. The second review found that a stale copy can still issue one read up to the second edge after the fall, which changes no word, and that the first assertion could miss a wrong copy. Setup's gate now stays open while a copy is set, each copy is asserted against its original, and the specification says so. Releases 1.0 to 1.4 keep the fault, as their notes list.
+     - the grade's assertions in every bench run; ``make grade-checks-case`` (a request without the drain flag and a copy of WAIT that stays set, each failing); ``coef_reset`` with the SDF at both corners (``make handoff-sim-120``), whose core resets fall at each edge of a window access
    * - G3
      - low
      - The specification gave setup's cycles wrongly. Setup timing said that the roots finish in under 40 cycles and that the offsets are applied when the reads start, and Speed grades gave cycle 131 for the apply. In simulation the roots are done in cycle 72 (120 in the grade), setup leaves FLUSH in cycle 132 and applies in cycle 133, and in cycle 134 after a core reset.
@@ -313,6 +314,16 @@ It found the four faults below and showed none in the other cases.
      - The Memories section said that nothing may sit between a memory's read data and its capture register, but the grade's layout has a repair buffer on 11 of the 256 bank bits and 5 of the 64 coefficient bits, and release 1.4's on 51 and 41.
      - The section now says that the capture registers are placed at the pins and that the layout buffers a read-data net only where timing still closes. Sign-off times every such path.
      - sign-off slack of ``mbf_top_120``
+   * - G5
+     - high, in releases 1.0 to 1.4
+     - A register reset that falls shortly before a ``reg_clk`` edge that still passes, while a ``COEF`` access waits for the window, can raise the window request while some address bits load from the waiting access and others from a held one, so that a write's data lands on another word. The request, direction, address and data registers have no reset, but their inputs read the waiting flags of the write and read channels, which the register reset clears asynchronously. This fault, not G2 as first thought, made ``coef_reset`` fail at the fast corner on the grade's package with the SDF. Traced in that run after G2's fix, ``reg_rst_n`` fell at 602.10 us with a ``reg_clk`` edge, the write of word 586's low half was raised with the address 10, and word 10 read back wrong.
+     - In the grade, the direction, address and data are chosen by copies of the waiting flags without an asynchronous reset, which take the flags' next values at every ``reg_clk`` edge, and the request is raised only where a flag and its copy are both set. The proof of the register interface against release 1.4 compares the window's direction and address only with its request and its data only with a write request, where they are read, and holds each copy equal to its flag wherever a flag is set.
+     - ``coef_reset`` with the SDF at both corners, which failed at the fast corner before the fix, passes (``make handoff-sim-120``); ``make regs-proof``
+   * - G6
+     - low, in every release
+     - With ``test_mode`` high, ``core_ready`` is the ``rst_n`` pin through the bypass, so a core reset in that mode reaches the memory's enable and grant terms between edges, as in G2.
+     - No change. Test mode serves scan, and the specification states that the rule on coefficient writes at a reset has this exception.
+     - none; listed
 
 The cases that showed no fault, in brief:
 

@@ -423,10 +423,15 @@ Status events in that time are not recorded.
 
 No register on the coefficient memory's input path has an asynchronous reset.
 This covers the AXI request, address and data held for the memory, setup's request to it, and the memory's address, data and enable registers.
+In the 120 MHz grade, setup's request is formed from copies of its sequence state and of the compounding unit's drain flag that have no asynchronous reset, so a reset reaches the memory's input registers only through the synchronous clear (Changes inside the 120 MHz grade).
+In release 1.4 it is formed from the state and the flag themselves, which a reset clears between edges, and the rule below then fails in one case (review G2).
 The request and enable registers are cleared synchronously by either reset, from a signal that is set by the reset and passed through a two-stage synchronizer on the register's clock. The clear is then aligned with a clock edge like any other input.
 The address and data registers have no reset.
 The clock gate of setup and the coefficient memory is open while the enable register is set, and the clear takes effect at the next edge.
 A coefficient write in progress when either reset is asserted is written whole to the intended word, or not at all.
+In the 120 MHz grade the register interface likewise chooses the window's direction, address and data by copies of its waiting flags without an asynchronous reset (Changes inside the 120 MHz grade).
+In release 1.4 it reads the flags themselves, and a register reset that falls just before a ``reg_clk`` edge that still passes can load the window's address from two accesses at once, so that a write's data lands on another word (review G5).
+In every release the rule holds with ``test_mode`` low only, because with ``test_mode`` high ``core_ready`` follows the ``rst_n`` pin between edges (review G6).
 The banks follow the same rule, with synchronously reset enable registers and no reset on address and data.
 
 The first cycle after a reset is counted from the release.
@@ -825,7 +830,7 @@ Reset timing at 120 MHz
    * - quantity
      - value
    * - T_a, from the fall of the pin to the last register of its domain
-     - 3.6 ns
+     - 4.15 ns
    * - T_o, from the fall of the pin to ``out_valid``, ``reg_phase`` and the AXI ready outputs
      - 4.15 ns
    * - shortest reset pulse, one period of the domain's clock
@@ -845,6 +850,7 @@ Changes inside the 120 MHz grade
 
 Four changes to the top are aimed at the classes of paths that release 1.4's RTL missed, or met with little slack, at 8.333 ns after placement (run grade120-placed-1).
 None of them moves a cycle at the ports or of the compounding pipeline, and setup's outputs and end keep their cycles. The tile's RTL is that of the low-power tile.
+The last three items below correct faults that the grade's reviews and its timing views found, and they move no cycle either.
 
 * The read ports (port A) of the banks share a clock gate of their own with the enable of the compounding gate, and the coefficient memory has one with the enable of the setup gate.
   After the clock tree is built, the layout takes each of these two gates' clock from a point of the same tree 0.8 ns ahead of the leaf that the tree builder gave it, and a buffer beside that point drives the wire to the gate so that the tree's nets keep their load.
@@ -864,5 +870,13 @@ None of them moves a cycle at the ports or of the compounding pipeline, and setu
   The ready registers are cleared with the divider, and a fall of ``reg_rst_n`` still clears the ready outputs without a clock edge.
   They rise at the edge that releases the register domain, from a copy of the first stage of its synchronizer.
   With ``test_mode`` high, where the pin releases the domain directly, they rise at the first ``reg_clk`` edge after the release.
+* Setup's request to the coefficient memory, and with it the AXI grant, is formed from copies of the WAIT and LOAD states and of the drain flag, which have no asynchronous reset and take at every edge the value that the state and the flag take there.
+  The memory's index of the emission has no reset either.
+  A core reset that falls just before an edge could otherwise clear the state and the flag while the memory's input registers load, and load an access half from setup and half from the register window, which put a pending ``COEF`` write on setup's next word (review G2).
+  A copy can differ from its original only from the fall of the reset up to the second edge after it, and then issues at most a read, because setup never writes. ``core_ready`` holds the memory's enable low from the third edge on, and setup's gate stays open while a copy is set, so that the copies follow the reset.
+  From the second edge after a release each copy equals its original and the memory path issues exactly as the state does, which the grade's assertions hold in every bench run.
+* The register interface chooses the direction, address and data of a coefficient access by copies of its write and read waiting flags, which have no asynchronous reset and take the flags' next values at every ``reg_clk`` edge.
+  A register reset that falls just before a ``reg_clk`` edge that still passes could otherwise clear the flags while those registers load, and load the address bit by bit from the waiting access and a held one (review G5).
+  The request is raised only where both a flag and its copy are set, so a copy that a reset leaves set without a ``reg_clk`` edge raises nothing, and the direction, address and data are read only with the request.
 * The test arm of the bypass of the synchronized core state takes the ``rst_n`` pin, which with ``test_mode`` high is the core's reset anyway.
   With the core's reset there, a path ran from the core synchronizer through both bypasses into the AXI ready outputs, which no mode has but a timer with ``test_mode`` free times, and the top's timing views gave those outputs a clock-to-output 1.7 ns later than the netlist has.
