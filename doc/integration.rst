@@ -167,7 +167,7 @@ A falling ``reg_rst_n`` still clears ``s_axi_awready``, ``s_axi_wready`` and ``s
 ``make handoff-checks-120`` and ``make handoff-sim-120`` check the grade's package as ``make handoff-checks`` and ``make handoff-sim`` check release 1.4's.
 ``make handoff`` still collects release 1.4, the 104 MHz grade.
 
-The grade's figures come from the record runs of sign-off on its layouts (``grade120-route-2``) and the project's checks on them, as the release notes give them.
+The grade's figures come from the record runs of sign-off on its layouts (the tile of ``grade120-route-2`` and the top of ``grade120-route-3``) and the project's checks on them, as the release notes give them.
 
 .. list-table:: Figures of release 1.5
    :header-rows: 1
@@ -178,29 +178,31 @@ The grade's figures come from the record runs of sign-off on its layouts (``grad
      - ``mbf_top``
    * - setup at the slow corner, 8.333 ns
      - +0.537 ns
-     - +0.367 ns
+     - +0.233 ns
    * - hold at the fast corner, func and shift
      - +0.081 ns
      - +0.072 ns
    * - power on the workload, typical corner
      - 10.99 mW
-     - 64.87 mW, tiles included
+     - 65.01 mW, tiles included
    * - fall of ``rst_n`` to the last reset pin, slow and fast corner
      - 
-     - 2.895 ns, 1.276 ns
+     - 2.640 ns, 1.117 ns
    * - fall of ``reg_rst_n`` to the last reset pin, slow and fast corner
      - 
-     - 2.899 ns, 1.232 ns
+     - 3.621 ns, 1.511 ns
    * - fall of either pin to its outputs, slow corner
      - 
-     - ``out_valid`` 3.568 ns, AXI ready outputs and ``reg_phase`` 2.444 ns at most
+     - ``out_valid`` 3.181 ns, AXI ready outputs and ``reg_phase`` 2.391 ns at most
    * - static IR drop
      - 0.052%
-     - 0.056%
+     - 0.059%
 
 Two behaviours differ from release 1.4's outside functional operation or at a reset's edge, and the chip should know them.
 With ``test_mode`` high, the AXI ready outputs rise at the first ``reg_clk`` edge after a register reset's release, where release 1.4's rise with the release.
-In every release, a core reset that falls shortly before a ``clk`` edge while setup reads the coefficient memory and a ``COEF`` write waits can write that access's data to setup's next word, so coefficients should be written while the core is out of reset and idle (design review G2).
+A reset that falls shortly before an edge while a ``COEF`` access is outstanding no longer puts a write on another word, as it can in releases 1.0 to 1.4, where a core reset can do so while setup reads the coefficient memory and a register reset at a ``reg_clk`` edge (design review G2 and G5).
+With those releases, the chip should assert neither reset while software has a ``COEF`` access outstanding.
+With ``test_mode`` high the rule does not hold in any release (design review G6).
 
 Release 1.4
 -----------

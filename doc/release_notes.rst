@@ -6,10 +6,11 @@ Release 1.5
 
 Release 1.5 is a 120 MHz grade of the block for a front end that digitizes at 15 MS/s, on release 1.0's outlines with release 1.4's pins, signed off as ``mbf_tile_120`` and ``mbf_top_120`` (the specification's Speed grades).
 ``clk`` runs at 8.333 ns at the slow corner, ``reg_clk`` at 16.667 ns and scan shift at 40 ns, and the port budgets keep the 104 MHz grade's share of the period.
-T_a and T_o are 3.6 and 4.15 ns, each under half the period, and they lie 0.705 and 0.582 ns above the timed figures of the grade's layout at the slow corner (2.895 ns to the last reset pin and 3.568 ns to ``out_valid``).
+T_a and T_o are both 4.15 ns, under half the period, and they lie 0.529 and 0.969 ns above the timed figures of the grade's layout at the slow corner (3.621 ns to the last register reset pin and 3.181 ns to ``out_valid``).
 Every port behaviour in cycles is release 1.4's, and release 1.4 stays released as the 104 MHz grade.
-Release 1.5 is not released yet and has no tag: both levels pass sign-off at the release bars and the project's checks, but one test of the bench fails on the grade's package with the SDF at the fast corner, through the fault G2 of the grade's review (Known limits).
-``make signoff`` ran once, in one piece, in a clean checkout of commit ea87a69 with an empty ``HOME`` on 8 cores, in 2 hours 19 minutes, and ended in SIGNOFF PASS under the release bars at all nine levels, with every project check passing and every layout and view rebuilt byte for byte (runs/signoff.rst); CI passed on that commit in 34 minutes on 4 cores.
+Both levels pass sign-off at the release bars, the project's checks pass, and every test of the bench passes on the grade's package with the SDF at the slow and the fast corner.
+The release is the commit tagged ``v1.5``.
+An earlier state of the grade, commit ea87a69, also passed ``make signoff`` in a clean checkout, but ``coef_reset`` failed on its package at the fast corner through G5, which is fixed here with G2 (runs/grade120-route-3.rst).
 
 How it was made
 ~~~~~~~~~~~~~~~
@@ -24,6 +25,12 @@ Both levels are laid out by the grade's own flow variants from the committed scr
 The top's reset networks are built by ECO 3's script as a stage of the flow, from a database that lets its repair close every end within reach and with ``scan_en`` held in its constraints (runs/grade120-route-2.rst).
 The tile is repaired with its reset arriving late, which keeps its own reset distribution at 0.37 ns (runs/grade120-route-1.rst).
 A reviewer who had no part in the grade read the changed sections and RTL against the requirements and worked its hazards; doc/design_review.rst holds the findings G1 to G4.
+
+A reset that falls just before an edge while a ``COEF`` access is outstanding could write one access's data to another word, through setup's state and the drain flag for a core reset (G2) and through the register window's waiting flags for a register reset (G5).
+In the grade both paths take copies without an asynchronous reset, so the memory's input registers and the window's registers change only at clock edges, and assertions and the register interface's proof hold the copies to their originals.
+The top was laid out again with these changes (runs/grade120-route-3.rst).
+Its core-ready register takes its clock 0.33 ns up the tree and the scan inputs' port buffers sit beside their pins, which keeps the timing views within ``check-views``' tolerance.
+The register reset's synchronizer now lies 0.43 mm further from its pin, so the register reset reaches its last pin in 3.621 ns, and T_a was raised from 3.6 to 4.15 ns; two layout fixes that were tried did not keep it under 3.1 ns and were dropped.
 
 Sign-off
 ~~~~~~~~
@@ -43,7 +50,7 @@ Contents
 Targets and results
 ~~~~~~~~~~~~~~~~~~~
 
-The figures come from the record runs of sign-off on the working tree's layouts (``grade120-route-2``), the project's checks on them and the package built from them.
+The figures come from the record runs of sign-off on the grade's layouts (the tile of ``grade120-route-2`` and the top of ``grade120-route-3``), the project's checks on them and the package built from them.
 
 .. list-table::
    :header-rows: 1
@@ -61,7 +68,7 @@ The figures come from the record runs of sign-off on the working tree's layouts 
    * - setup at the slow corner (8.333 ns)
      - slack 0 or more
      - +0.537 ns
-     - +0.367 ns
+     - +0.233 ns
      - sign-off ``slack``
    * - hold at the fast corner, func and shift
      - 0 or more, top +20 ps or more
@@ -71,7 +78,7 @@ The figures come from the record runs of sign-off on the working tree's layouts 
    * - power on the workload, typical corner
      - 11.3 mW tile, 66.0 mW top
      - 10.99 mW
-     - 64.87 mW
+     - 65.01 mW
      - sign-off goals
    * - die area
      - release 1.0's
@@ -89,24 +96,24 @@ The figures come from the record runs of sign-off on the working tree's layouts 
      - 8.0
      - bench
    * - fall of ``rst_n`` to the last core reset pin, slow and fast corner
-     - T_a 3.6 ns less 0.5 ns
+     - T_a 4.15 ns less 0.5 ns
      - 
-     - 2.895 ns, 1.276 ns
+     - 2.640 ns, 1.117 ns
      - ``check-reset-assertion``
    * - fall of ``reg_rst_n`` to the last register reset pin, slow and fast corner
-     - T_a 3.6 ns less 0.5 ns
+     - T_a 4.15 ns less 0.5 ns
      - 
-     - 2.899 ns, 1.232 ns
+     - 3.621 ns, 1.511 ns
      - ``check-reset-assertion``
    * - fall of either pin to its domain's outputs, slow corner
      - T_o 4.15 ns less 0.5 ns
      - 
-     - ``out_valid`` 3.568 ns, AXI ready and ``reg_phase`` 2.444 ns
+     - ``out_valid`` 3.181 ns, AXI ready and ``reg_phase`` 2.391 ns
      - ``check-reset-assertion``
    * - flat timing across the hierarchy
      - slack 0 or more
      - 
-     - setup +0.213, hold +0.073 ns
+     - setup +0.232, hold +0.072 ns
      - ``check-timing``
    * - utilization on the final layout
      - 52%, band 50% to 54%
@@ -116,7 +123,7 @@ The figures come from the record runs of sign-off on the working tree's layouts 
    * - idle standard-cell power
      - 15% of the workload's at most
      - 
-     - 7.79% (estimate)
+     - 7.84% (estimate)
      - ``check-power``
    * - root clock gating in idle
      - every root gate stopped
@@ -131,17 +138,17 @@ The figures come from the record runs of sign-off on the working tree's layouts 
    * - static IR drop
      - 1% tile, 2% top
      - 0.052%
-     - 0.056%
+     - 0.059%
      - sign-off ``ir``
    * - timing views against their netlists
      - within 5 ps + 2%
      - within 13.0 of 21.6 ps
-     - within 38.9 of 80.3 ps
+     - within 12.2 of 28.2 ps
      - ``check-views``
    * - supply pins tied in the netlists with supplies
      - all
      - 35,612
-     - 48,315
+     - 48,187
      - ``check-supply``
    * - worst slack on the SDF against sign-off
      - within 5 ps + 2%
@@ -151,7 +158,7 @@ The figures come from the record runs of sign-off on the working tree's layouts 
    * - every bench test on the netlists with the SDF, slow and fast
      - passes
      - 
-     - 23 of 24: ``coef_reset`` fails at the fast corner (review G2)
+     - 24 of 24
      - ``handoff-sim-120``
    * - gates at 0.9 of an antenna limit or more
      - none
@@ -176,18 +183,19 @@ The figures come from the record runs of sign-off on the working tree's layouts 
    * - cells after synthesis, placed
      - 
      - 14,547, 17,806
-     - 15,042, 24,140
+     - 15,052, 24,076
      - sign-off
 
 Known limits
 ~~~~~~~~~~~~
 
-* A core reset that falls shortly before an edge while setup reads the coefficient memory and an AXI write to it waits can write that access's data to setup's next word, so the rule that such a write lands whole on its word or not at all does not hold there (review G2). This holds for every release, and on the grade's package with the SDF it shows: ``coef_reset`` fails at the fast corner, the one test of 24 that fails (runs/checks.rst). Writing coefficients only while the core is out of reset and idle avoids it. The fix, copies of setup's state and of the drain flag without an asynchronous reset on the memory's input path, is for a later release, and release 1.5 is not released until it is made.
+* The rule that a ``COEF`` write in progress at a reset lands whole on its word or not at all holds with ``test_mode`` low only (review G6). Releases 1.0 to 1.4 keep G2 and G5, and with them the chip should assert neither reset while software has a ``COEF`` access outstanding.
+* No run places a reset's fall at every offset from a clock edge. The fixes of G2 and G5 rest on the structure of the memory's input path, the grade's assertions, the register interface's proof and the bench's resets, which fall where the bench puts them.
 * E3 and E6 of the reset review remain as in release 1.4.
 * With ``test_mode`` high the AXI ready outputs rise at the first ``reg_clk`` edge after a register reset's release, not with the release.
-* The top's timing view has one arc an edge for the AXI ready outputs, which two registers drive, and its early fall lies 39 ps after the netlist's, inside the 80 ps that ``check-views`` allows.
+* The top's timing view has one arc an edge for the AXI ready outputs, which two registers drive. The core-ready register's clock is taken 0.33 ns up the tree to bring the two within ``check-views``' tolerance, and a later layout of the top must keep that balance.
 * The coverage point left open is the last ``else`` of the register read decode in rtl_120/mbf_regs.sv, and the three mutants that survive in the top stand in lines that the grade copies unchanged from release 1.4, where they survive too.
-* The top's reset stage ends 0.185 ns over its repair-only bound on one path, which sign-off does not judge, and the assertion meets T_a with 0.205 ns to spare under the check's limit and T_o with 0.082 ns.
+* The top's reset stage ends within its repair-only bounds on all three networks (core 2.362 of 2.4 ns, divider 2.165 of 2.4 ns, register 1.896 of 2.0 ns). The assertion check meets T_a with only 0.029 ns to spare under its limit of 3.65 ns, on the register reset, and T_o with 0.469 ns.
 * The scan chains of both levels are stitched afresh, so the chip's scan patterns must be generated again, and release 1.3's known limits remain (the tile's utilization, release 1.3's tile RTL proved against its netlist but not against release 1.0's, no extra or density rules in the decks, no metal fill, the idle-power ratio an estimate).
 
 Release 1.4

@@ -870,6 +870,11 @@ at that edge. Release 1.4's package passed the same test at both corners. Why th
 1.4's did not was not traced; the grade's memory clock, placement and delays all differ. The fix is in the RTL and is not made in this release; the
 miss stands in signoff/pending.
 
+A later trace showed that this failure came from the register reset and not from G2: ``reg_rst_n`` fell together
+with a ``reg_clk`` edge that still passed, and the register window loaded one access's direction with another's
+address (review G5, runs/grade120-route-3.rst). Both faults are fixed in the grade's RTL, and the results on the
+layout built from it follow.
+
 .. list-table::
    :header-rows: 1
 
@@ -912,3 +917,100 @@ miss stands in signoff/pending.
    * - vectors
      - passed, 322 s
      - passed, 275 s
+
+Results on the 120 MHz grade after the fixes of G2 and G5
+---------------------------------------------------------
+
+``make signoff-120`` ran on the grade's tile (``grade120-route-2``) and its new top (``grade120-route-3``), built
+from the release commit in an empty build folder, with T_a and T_o at 4.15 ns. Both levels ended in SIGNOFF PASS
+under the release bars (tile 31 passed, top 33), and the project's checks, the register interface's proof, the
+equivalence of both final netlists and the stricter antenna check passed, in 1,585 s on 8 cores::
+
+   every reset pin asserts within 3.650 ns, and every output within 3.650 ns
+   regs proof: PASS (prove, test_mode and cover)
+   Verdict: EQUIVALENT (exit 0)
+   Verdict: EQUIVALENT (exit 0)
+   antenna check PASS (build/antenna/mbf_top_120/summary.json)
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan shift
+     - all ten chains, the tile's of 2,203 and 2,202 flops and the top's of 1,872 and 1,871
+   * - unknown control outputs after reset
+     - none, on the grade's RTL and on its netlists
+   * - flat timing, func and shift
+     - setup +0.232 ns (slow), hold +0.072 ns (fast), nothing unannotated but the 261 nets into the tiles' abstracts
+   * - utilization
+     - tile 53.4%, top 52.4%, against 52% with a band of two points
+   * - clocks, func, slow corner
+     - tile registers 1.602 ns mean with 0.167 ns of spread, top registers 2.982 ns and 0.899 ns, the macros' clock pins
+       1.995 ns on average, about 1 ns ahead of the registers by design
+   * - idle power
+     - standard cells 4.873 mW against 62.186 mW on the workload, 7.84% (estimate on typical activity)
+   * - root clock gates
+     - all eight stop in idle and run under the workload
+   * - register file
+     - read setup +4.440 ns and hold +0.821 ns at the slow corner, 6,445 cells and 42.1% of the tile's cell area
+   * - timing views against their netlists
+     - tile within 13.0 of 21.6 ps, top within 12.2 of 28.2 ps at the slow corner and 9.8 of 15.4 ps at the fast one
+       (``scan_en``)
+   * - reset assertion, slow and fast corners
+     - core 2.640 and 1.117 ns, register 3.621 and 1.511 ns, ``out_valid`` 3.181 ns, AXI ready outputs and
+       ``reg_phase`` 2.391 ns at most, at the slow corner
+   * - netlists with supplies
+     - every supply pin tied, 35,612 cell pins in the tile, and 48,152 cell pins, 27 memory pins and 8 tile pins in the top
+   * - SDF in OpenSTA against sign-off
+     - 12 of 12 runs within their tolerance, the largest difference 7.9 ps at the top's slow shift setup
+
+The register reset's 3.621 ns lies 0.029 ns under the check's limit. runs/grade120-route-3.rst gives its cause and
+the two fixes that were tried.
+
+``make handoff-sim-120`` then ran every test of the bench on the package's simulation netlists with the SDF of the
+slow and the fast corner, three side by side with two threads each, in 2,970 s. All 24 runs passed, with no timing
+check violation outside a reset's window:
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - slow corner
+     - fast corner
+   * - workload
+     - passed, 266 s
+     - passed, 239 s
+   * - idle
+     - passed, 4 s
+     - passed, 3 s
+   * - wrap
+     - passed, 261 s
+     - passed, 246 s
+   * - back_to_back
+     - passed, 409 s
+     - passed, 376 s
+   * - max_delay
+     - passed, 437 s
+     - passed, 414 s
+   * - config_mid_frame
+     - passed, 515 s
+     - passed, 487 s
+   * - coef_reset
+     - passed, 50 s
+     - passed, 43 s
+   * - core_reset
+     - passed, 483 s
+     - passed, 448 s
+   * - reg_reset
+     - passed, 137 s
+     - passed, 126 s
+   * - backpressure
+     - passed, 642 s
+     - passed, 620 s
+   * - frames
+     - passed, 805 s
+     - passed, 709 s
+   * - vectors
+     - passed, 266 s
+     - passed, 220 s

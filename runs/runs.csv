@@ -65,3 +65,4 @@ grade120-route-1,mbf_tile,14547,6_final,1.253,0.000,0.070,not read,0,410392,"the
 grade120-route-1,mbf_top,15012,6_final,0.278,0.000,0.059,not read,0,not read,"memories' read clocks 0.8 ns up the tree, AXI ready registers; sign-off 65.01 mW; the view had a 5.36 ns clk arc at awready that no mode has, dropped for the core-ready bypass's test arm on the pin"
 grade120-route-2,mbf_tile,14547,6_final,0.537,0.000,0.081,not read,0,409891,"rst_n arriving 7.0 ns in the layout's constraints; own reset distribution 0.37 ns; sign-off 10.991 mW"
 grade120-route-2,mbf_top,15042,6_final,0.367,0.000,0.072,not read,0,6035167,"reset stage with scan_en held and ends within reach closed, core-ready register one tree level earlier; sign-off 64.867 mW; core reset 2.895 ns to the last pin, out_valid 3.568 ns"
+grade120-route-3,mbf_top,15052,6_final,0.233,0.000,0.072,not read,0,6033144,"coefficient memory path and window request from copies without an asynchronous reset (review G2, G5); core-ready register 0.33 ns up the tree and scan input buffers beside their pins for the views; sign-off 65.007 mW"

@@ -73,19 +73,19 @@ mbf_top_120,bench_idle_end_ns,77270.7
 mbf_top_120,bench_idle_start_ns,10507
 mbf_top_120,bench_workload_end_ns,332085
 mbf_top_120,bench_workload_start_ns,56602.4
-mbf_top_120,cell_area_um2,436452
+mbf_top_120,cell_area_um2,434429
 mbf_top_120,core_area_um2,1.15198e+07
 mbf_top_120,die_area_um2,1.18366e+07
 mbf_top_120,excepted_endpoints,20
 mbf_top_120,exceptions,6
-mbf_top_120,hold_slack_ns,0.072431
+mbf_top_120,hold_slack_ns,0.071598
 mbf_top_120,max_delays_ns,8.333
 mbf_top_120,period_ns,8.333
-mbf_top_120,power_mw,64.8673
-mbf_top_120,setup_slack_ns,0.36691
-mbf_top_120,synth_cells,15042
-mbf_top_120,timed_endpoints,21076
-mbf_top_120,wire_length_um,2.67086e+06
+mbf_top_120,power_mw,65.0073
+mbf_top_120,setup_slack_ns,0.232553
+mbf_top_120,synth_cells,15052
+mbf_top_120,timed_endpoints,21090
+mbf_top_120,wire_length_um,2.65964e+06
 mbf_top_eco1,bench_cycles_per_sample_period,8
 mbf_top_eco1,bench_idle_end_ns,89147.5
 mbf_top_eco1,bench_idle_start_ns,12121.7

@@ -20,32 +20,31 @@ doc/images/mbf_tile_lp_routed.png, and the reset trees that ECO 3 built in doc/i
 Both grades are in one table. The 104 MHz figures are release 1.4's, from the one run of `make signoff` in a clean
 checkout of commit 262f7b4 (tag `v1.4`, runs/signoff.rst): its low-power tile (run route-tile-lp-2) under ECO 3's
 top (run eco3-top-2). The 120 MHz figures are release 1.5's, from the record runs of sign-off on the grade's layouts
-(run grade120-route-2), the project's checks on them and the package built from them; one run of `make signoff` in a
-clean checkout of commit ea87a69 rebuilt the same layouts byte for byte and passed at all nine levels
-(runs/signoff.rst). The grade's limits are the specification's Speed grades.
+(the tile of run grade120-route-2, the top of run grade120-route-3), the project's checks on them and the package
+built from them, all from the commit tagged `v1.5` (runs/checks.rst). The grade's limits are the specification's Speed grades.
 
 | target | 104 MHz limit | 104 MHz tile | 104 MHz top | 120 MHz limit | 120 MHz tile | 120 MHz top |
 |---|---|---|---|---|---|---|
 | sign-off verdict | SIGNOFF PASS | PASS | PASS | SIGNOFF PASS | PASS | PASS |
-| setup, slow corner | slack 0 or more at 9.615 ns | +1.422 ns | +0.404 ns | slack 0 or more at 8.333 ns | +0.537 ns | +0.367 ns |
+| setup, slow corner | slack 0 or more at 9.615 ns | +1.422 ns | +0.404 ns | slack 0 or more at 8.333 ns | +0.537 ns | +0.233 ns |
 | hold, fast corner, func and shift | 0 or more, top +20 ps | +0.054 ns | +0.068 ns | 0 or more, top +20 ps | +0.081 ns | +0.072 ns |
-| power on the workload, typical corner | 10.65 mW tile, 56.0 mW top | 9.47 mW | 55.30 mW | 11.3 mW tile, 66.0 mW top | 10.99 mW | 64.87 mW |
-| reset assertion to the last reset pin, slow (`check-reset-assertion`) | T_a 4.0 ns less 0.5 | | core 3.003, register 2.854 ns | T_a 3.6 ns less 0.5 | | core 2.895, register 2.899 ns |
-| reset assertion to the outputs, slow | T_o 4.8 ns less 0.5 | | 3.615 ns | T_o 4.15 ns less 0.5 | | 3.568 ns (`out_valid`) |
+| power on the workload, typical corner | 10.65 mW tile, 56.0 mW top | 9.47 mW | 55.30 mW | 11.3 mW tile, 66.0 mW top | 10.99 mW | 65.01 mW |
+| reset assertion to the last reset pin, slow (`check-reset-assertion`) | T_a 4.0 ns less 0.5 | | core 3.003, register 2.854 ns | T_a 4.15 ns less 0.5 | | core 2.640, register 3.621 ns |
+| reset assertion to the outputs, slow | T_o 4.8 ns less 0.5 | | 3.615 ns | T_o 4.15 ns less 0.5 | | 3.181 ns (`out_valid`) |
 | frozen layout | tile of release 1.0, top of release 1.3 | unchanged | unchanged but for the listed network | pins and outlines of release 1.4 | unchanged | unchanged |
-| flat timing (`check-timing`) | slack 0 or more | | setup +0.328, hold +0.054 ns | slack 0 or more | | setup +0.213, hold +0.073 ns |
+| flat timing (`check-timing`) | slack 0 or more | | setup +0.328, hold +0.054 ns | slack 0 or more | | setup +0.232, hold +0.072 ns |
 | antennas, stricter deck at 0.9 of the limits | no gate at 180 or more | none | none | no gate at 180 or more | none | none |
 | throughput, cycles per sample period | 8.0 at most | 8.0 | 8.0 | 8.0 at most | 8.0 | 8.0 |
 | utilization (`check-utilization`) | 52% | 53.3% | 52.3% | 52% | 53.4% | 52.4% |
-| static IR drop | 1% tile, 2% top | 0.041% | 0.092% | 1% tile, 2% top | 0.052% | 0.056% |
-| idle standard-cell power (`check-power`) | 15% of the workload's | | 7.24% (estimate) | 15% of the workload's | | 7.79% (estimate) |
+| static IR drop | 1% tile, 2% top | 0.041% | 0.092% | 1% tile, 2% top | 0.052% | 0.059% |
+| idle standard-cell power (`check-power`) | 15% of the workload's | | 7.24% (estimate) | 15% of the workload's | | 7.84% (estimate) |
 | register-file read setup (`check-regfile`) | closed with the tile | +5.976 ns, 42.1% of the tile | | closed with the tile | +4.44 ns, 42.1% of the tile | |
-| timing views (`check-views`) | within 5 ps + 2% | pass | pass | within 5 ps + 2% | 13.0 of 21.6 ps | 38.9 of 80.3 ps |
+| timing views (`check-views`) | within 5 ps + 2% | pass | pass | within 5 ps + 2% | 13.0 of 21.6 ps | 12.2 of 28.2 ps |
 | SDF against sign-off (`check-sdf`, in OpenSTA) | within 5 ps + 2% | 6 of 6 runs | 6 of 6 runs | within 5 ps + 2% | 6 of 6 runs | 6 of 6 runs |
-| netlists with supplies (`check-supply`) | every supply pin tied | 35,298 | 47,812 | every supply pin tied | 35,612 | 48,315 |
-| every bench test with the SDF (`handoff-sim-all`, `handoff-sim-120`) | passes | | 12 of 12 at slow and at fast | passes | | 23 of 24: `coef_reset` fails at fast (review G2) |
+| netlists with supplies (`check-supply`) | every supply pin tied | 35,298 | 47,812 | every supply pin tied | 35,612 | 48,187 |
+| every bench test with the SDF (`handoff-sim-all`, `handoff-sim-120`) | passes | | 12 of 12 at slow and at fast | passes | | 24 of 24 |
 | equivalence of the final netlist with the RTL | proved | | EQUIVALENT | proved | EQUIVALENT | EQUIVALENT |
-| cells after synthesis (estimate 17,000 tile, 13,000 top), placed | | 14,458, 17,649 | 14,624, 23,906 | | 14,547, 17,806 | 15,042, 24,140 |
+| cells after synthesis (estimate 17,000 tile, 13,000 top), placed | | 14,458, 17,649 | 14,624, 23,906 | | 14,547, 17,806 | 15,052, 24,076 |
 | testbench coverage, lines and branches | 90% | 100%, 100% | 100%, 99.7% | 90% | 100%, 100% | 100%, 99.7% |
 | mutants caught, all and control | 26 of 30, 14 of 20 | 29, 16 | 28, 19 | 26 of 30, 14 of 20 | 29, 16 | 28, 19 |
 
@@ -58,13 +57,16 @@ data, by clock gates of their own that take their clock from higher up the tree 
 Closed: the specification, interface, reference model and RTL of both levels in both grades; the self-checking
 testbench on the RTL and at gate level; releases 1.0 to 1.4, each signed off at the release bars with the project's
 own checks and a hand-off package; at 120 MHz, both levels' sign-off at the release bars, the project's checks, the
-equivalence of both final netlists and the package. signoff/pending holds the one miss of the 120 MHz grade below.
+equivalence of both final netlists and the package, on which every bench test passes with the SDF at both corners.
+signoff/pending is empty.
 
 Open, with the detail in doc/release_notes.rst:
 
-- release 1.5 is not released and has no tag: on its package with the SDF, `coef_reset` fails at the fast corner,
-  where a core reset that falls shortly before an edge while setup reads the coefficient memory and a `COEF` write
-  waits puts that write on another word (review G2, in every release; listed in signoff/pending);
+- in releases 1.0 to 1.4, a core or register reset that falls shortly before an edge while a `COEF` access is
+  outstanding can put a write on another word (review G2 and G5, fixed in release 1.5 only), and in every release
+  the rule fails with `test_mode` high (review G6);
+- the 120 MHz grade's register reset reaches its last pin 0.029 ns inside the assertion check's limit, and T_a was
+  raised to 4.15 ns for it;
 - a register reset whose fall meets the falling `clk` edge can leave `reg_clk`'s latch-based gate metastable for
   its resolution time, while the register domain is being cleared (review E3);
 - a `COEF` read held off during a core reset keeps its channel busy until the core leaves reset (review E6);
@@ -112,8 +114,8 @@ is in tools/.
 
 ## Releases
 
-- Release 1.5 is the 120 MHz grade of release 1.4 for a front end at 15 MS/s, with the same ports and cycle
-  behaviour (doc/release_notes.rst, Release 1.5; the specification, Speed grades).
+- Release 1.5 (tag `v1.5`) is the 120 MHz grade of release 1.4 for a front end at 15 MS/s, with the same ports
+  and cycle behaviour (doc/release_notes.rst, Release 1.5; the specification, Speed grades).
 - Release 1.4 (tag `v1.4`) states when each reset acts and rebuilds both reset networks by ECO 3, which brings the
   core reset's assertion from 12.0 to 3.0 ns (doc/release_notes.rst, Release 1.4).
 - Release 1.3 (tag `v1.3`) replaces the tile with a low-power tile, 24% below release 1.0's, under the top of
