@@ -9,7 +9,7 @@ Release 1.5 is a 120 MHz grade of the block for a front end that digitizes at 15
 T_a and T_o are both 4.15 ns, under half the period, and they lie 0.529 and 0.969 ns above the timed figures of the grade's layout at the slow corner (3.621 ns to the last register reset pin and 3.181 ns to ``out_valid``).
 Every port behaviour in cycles is release 1.4's, and release 1.4 stays released as the 104 MHz grade.
 Both levels pass sign-off at the release bars, the project's checks pass, and every test of the bench passes on the grade's package with the SDF at the slow and the fast corner.
-The release is the commit tagged ``v1.5``.
+Release 1.5 is not tagged yet, because ``make signoff`` has not run in a clean checkout of its commit; these results come from the grade's sign-off, checks and package tests in the working tree, built from an empty build folder (runs/checks.rst), and the tag follows that run.
 An earlier state of the grade, commit ea87a69, also passed ``make signoff`` in a clean checkout, but ``coef_reset`` failed on its package at the fast corner through G5, which is fixed here with G2 (runs/grade120-route-3.rst).
 
 How it was made
