@@ -167,7 +167,7 @@ A falling ``reg_rst_n`` still clears ``s_axi_awready``, ``s_axi_wready`` and ``s
 ``make handoff-checks-120`` and ``make handoff-sim-120`` check the grade's package as ``make handoff-checks`` and ``make handoff-sim`` check release 1.4's.
 ``make handoff`` still collects release 1.4, the 104 MHz grade.
 
-The grade's figures come from the record runs of sign-off on its layouts (the tile of ``grade120-route-2`` and the top of ``grade120-route-3``) and the project's checks on them, as the release notes give them.
+The grade's figures come from the release run of ``make signoff`` in a clean checkout of commit 2baf776 (tag ``v1.5``) on its layouts (the tile of ``grade120-route-2`` and the top of ``grade120-route-3``) and the project's checks there, which gave the record runs' figures, as the release notes give them.
 
 .. list-table:: Figures of release 1.5
    :header-rows: 1

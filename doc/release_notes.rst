@@ -9,8 +9,17 @@ Release 1.5 is a 120 MHz grade of the block for a front end that digitizes at 15
 T_a and T_o are both 4.15 ns, under half the period, and they lie 0.529 and 0.969 ns above the timed figures of the grade's layout at the slow corner (3.621 ns to the last register reset pin and 3.181 ns to ``out_valid``).
 Every port behaviour in cycles is release 1.4's, and release 1.4 stays released as the 104 MHz grade.
 Both levels pass sign-off at the release bars, the project's checks pass, and every test of the bench passes on the grade's package with the SDF at the slow and the fast corner.
-Release 1.5 is not tagged yet, because ``make signoff`` has not run in a clean checkout of its commit; these results come from the grade's sign-off, checks and package tests in the working tree, built from an empty build folder (runs/checks.rst), and the tag follows that run.
-An earlier state of the grade, commit ea87a69, also passed ``make signoff`` in a clean checkout, but ``coef_reset`` failed on its package at the fast corner through G5, which is fixed here with G2 (runs/grade120-route-3.rst).
+The release is the commit tagged ``v1.5`` (2baf776).
+The commits after it change documents and run records, and not the design, the layouts, the views or sign-off.
+
+``make signoff`` ran once, in one piece, in a clean checkout of that commit with an empty ``HOME``, on 8 cores, in 2 hours 18 minutes.
+It built every layout, judged all nine levels and ended in SIGNOFF PASS under the release bars for the seven levels of releases 1.0 to 1.4 and for ``mbf_tile_120`` (31 passed) and ``mbf_top_120`` (33), with signoff/pending empty.
+The project's checks passed on the layouts of every release with each grade's bounds, the register interface's proof passed, the equivalence tool proved both of the grade's final netlists and release 1.4's top, and the stricter antenna check found no marker in the grade's GDS.
+Every committed view equals the one that the run built (sign-off's ``rebuilt`` check).
+``make handoff-120``, ``make handoff`` and ``handoff-1.3`` to ``handoff-1.0`` then packed the six releases there, and ``make handoff-checks-120`` and ``handoff-checks`` passed.
+Every test of the bench passed with the SDF at both corners (``make handoff-sim-120``, 24 of 24) in a second clean checkout of the same commit, whose final DEFs of the grade's and release 1.0's levels, simulation netlists and SDF equal the release run's byte for byte (runs/signoff.rst).
+CI passed on commit 2baf776 in 31 minutes on 4 cores.
+An earlier state of the grade, commit ea87a69, also passed ``make signoff`` in a clean checkout, but ``coef_reset`` failed on its package at the fast corner through G5, which is fixed in the release with G2 (runs/grade120-route-3.rst).
 
 How it was made
 ~~~~~~~~~~~~~~~
@@ -24,7 +33,7 @@ The tile's RTL is release 1.3's.
 Both levels are laid out by the grade's own flow variants from the committed scripts (``make layout-120``), with scan, root clock gates, clock trees, routing, antenna repair in release 1.3's order and an ECO stage on the routed database.
 The top's reset networks are built by ECO 3's script as a stage of the flow, from a database that lets its repair close every end within reach and with ``scan_en`` held in its constraints (runs/grade120-route-2.rst).
 The tile is repaired with its reset arriving late, which keeps its own reset distribution at 0.37 ns (runs/grade120-route-1.rst).
-A reviewer who had no part in the grade read the changed sections and RTL against the requirements and worked its hazards; doc/design_review.rst holds the findings G1 to G4.
+A review that had no part in the grade read the changed sections and RTL against the requirements and worked its hazards cycle by cycle, and a second review worked the fix of G2; doc/design_review.rst holds the findings G1 to G6.
 
 A reset that falls just before an edge while a ``COEF`` access is outstanding could write one access's data to another word, through setup's state and the drain flag for a core reset (G2) and through the register window's waiting flags for a register reset (G5).
 In the grade both paths take copies without an asynchronous reset, so the memory's input registers and the window's registers change only at clock edges, and assertions and the register interface's proof hold the copies to their originals.
@@ -50,7 +59,7 @@ Contents
 Targets and results
 ~~~~~~~~~~~~~~~~~~~
 
-The figures come from the record runs of sign-off on the grade's layouts (the tile of ``grade120-route-2`` and the top of ``grade120-route-3``), the project's checks on them and the package built from them.
+The figures come from the release run of ``make signoff`` in the clean checkout of commit 2baf776 on the grade's layouts (the tile of ``grade120-route-2`` and the top of ``grade120-route-3``), the project's checks there and the package built there. The record runs in the working tree gave the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -62,8 +71,8 @@ The figures come from the record runs of sign-off on the grade's layouts (the ti
      - source
    * - sign-off verdict
      - SIGNOFF PASS
-     - PASS (30 passed)
-     - PASS (32 passed)
+     - PASS (31 passed)
+     - PASS (33 passed)
      - sign-off
    * - setup at the slow corner (8.333 ns)
      - slack 0 or more

@@ -60,20 +60,20 @@ The project's checks passed on both releases' layouts, with the figures of runs/
 ``make handoff-1.0`` then packed release 1.1 and release 1.0, 24 files each with their manifests, in 18 and 15
 seconds. runs/eco1-top-1.rst records how the ECO's layout was made.
 
-Release 1.5: run from a clean checkout
---------------------------------------
+Release 1.5: release run from a clean checkout
+----------------------------------------------
 
-``make signoff`` ran once, in one piece, in a fresh clone of commit ea87a69 with an empty ``HOME`` on 8 cores. It
-built every layout from the checkout, the 120 MHz grade's tile and top included, judged all nine levels at the release
-bars and ran the project's checks on each release's layouts. It took 8,338 s (2 hours 19 minutes) and ended with exit
-code 0::
+``make signoff`` ran once, in one piece, in a fresh clone of commit 2baf776 (tag ``v1.5``) with an empty ``HOME`` on
+8 cores. It built every layout from the checkout, the 120 MHz grade's tile and top included, judged all nine levels at
+the release bars and ran the project's checks on each release's layouts. It took 8,297 s (2 hours 18 minutes) and
+ended with exit code 0. From its log::
 
    SIGNOFF PASS mbf_tile: 30 passed; not applicable: frozen, macros, levels, faults
    SIGNOFF PASS mbf_top: 32 passed; not applicable: frozen, faults
    SIGNOFF PASS mbf_top_eco1: 33 passed; not applicable: faults
    SIGNOFF PASS mbf_top_eco2: 33 passed; not applicable: faults
    antenna check PASS (build/antenna/mbf_top_eco2/summary.json)
-   base-layer XOR PASS in 137 s (build/xor/top/summary.json)
+   base-layer XOR PASS in 148 s (build/xor/top/summary.json)
    SIGNOFF PASS mbf_tile_lp: 31 passed; not applicable: macros, levels, faults
    SIGNOFF PASS mbf_top_lp: 33 passed; not applicable: faults
    antenna check PASS (build/antenna/mbf_top_lp/summary.json)
@@ -84,25 +84,29 @@ code 0::
    antenna check PASS (build/antenna/mbf_top_eco3/summary.json)
    SIGNOFF PASS mbf_tile_120: 31 passed; not applicable: macros, levels, faults
    SIGNOFF PASS mbf_top_120: 33 passed; not applicable: faults
-   every reset pin asserts within 3.100 ns, and every output within 3.650 ns
+   every reset pin asserts within 3.650 ns, and every output within 3.650 ns
    regs proof: PASS (prove, test_mode and cover)
    Verdict: EQUIVALENT (exit 0)
    Verdict: EQUIVALENT (exit 0)
    antenna check PASS (build/antenna/mbf_top_120/summary.json)
 
-The last group is the grade's: both levels, the project's checks with the grade's bounds, the register interface's
-proof, the equivalence of both final netlists and the stricter antenna check. Every ``record`` check passed, and the
-grade's figures equal the working runs' (tile 10.991 mW and +0.537 ns, top 64.867 mW, +0.367 ns and +0.072 ns). The
-final DEF of every layout, the grade's included, equals the working tree's, and each committed view equals the one
-that the run built. ``make handoff-120``, ``make handoff`` and ``make handoff-1.3`` to ``handoff-1.0`` then packed 32,
-32, 32, 32, 24 and 24 files with their manifests in 54 seconds, and ``make handoff-checks-120`` and
-``make handoff-checks`` passed.
+The last group is the grade's. Every ``record`` check passed, and the grade's figures equal the record runs' in
+runs/checks.rst: tile +0.537 ns, hold +0.081 ns and 10.991 mW, top +0.233 ns, hold +0.072 ns in both modes and
+65.007 mW, the register reset's last pin at 3.621 ns. Each committed view equals the one that the run built.
+``make handoff-120``, ``make handoff`` and ``make handoff-1.3`` to ``handoff-1.0`` then packed 32, 32, 32, 32, 24 and
+24 files with their manifests in 150 seconds, and ``make handoff-checks-120`` and ``make handoff-checks`` passed.
 
-Every test of the bench ran with the SDF at the slow and fast corners on the working tree's package of the grade
-(``make handoff-sim-120``), whose simulation netlists and SDF equal the run's byte for byte, and 23 of the 24 runs
-passed; ``coef_reset`` failed at the fast corner, and failed again on the run's own package (runs/checks.rst,
-review G2). Release 1.5 is therefore not tagged. CI passed with an empty ``HOME`` on 4 cores in a clean clone of
-commit ea87a69 in 33 minutes 42 seconds, beside this run.
+Beside it, a second fresh clone of the same commit with an empty ``HOME`` built the grade's layouts
+(``make layout-120``, 349 s) and ran every test of the bench with the SDF at the slow and fast corners on the grade's
+package (``make handoff-sim-120``, three side by side on 2 threads each). All 24 passed, in 3 s to 1,004 s each and
+3,610 s in all (``coef_reset`` 56 s and 50 s). That clone's final DEFs of the grade's two levels and of release 1.0's,
+its simulation netlists and its SDF files equal the release run's byte for byte; its GDS and SPEF differ only in
+their time stamps. CI passed with an empty ``HOME`` on 4 cores in a third fresh clone of commit 2baf776 in 30 minutes
+37 seconds, beside the release run.
+
+An earlier run, in a fresh clone of commit ea87a69, also passed at all nine levels in 8,338 s, but on its package
+``coef_reset`` failed at the fast corner with the SDF, through review G5 (runs/grade120-route-3.rst), so that commit
+was not released.
 
 Release 1.4: release run from a clean checkout
 ----------------------------------------------

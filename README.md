@@ -19,9 +19,9 @@ doc/images/mbf_tile_lp_routed.png, and the reset trees that ECO 3 built in doc/i
 
 Both grades are in one table. The 104 MHz figures are release 1.4's, from the one run of `make signoff` in a clean
 checkout of commit 262f7b4 (tag `v1.4`, runs/signoff.rst): its low-power tile (run route-tile-lp-2) under ECO 3's
-top (run eco3-top-2). The 120 MHz figures are release 1.5's, from the record runs of sign-off on the grade's layouts
-(the tile of run grade120-route-2, the top of run grade120-route-3), the project's checks on them and the package
-built from them, all from commit d125f72 in an empty build folder (runs/checks.rst). The grade's limits are the specification's Speed grades.
+top (run eco3-top-2). The 120 MHz figures are release 1.5's, from the one run of `make signoff` in a clean
+checkout of commit 2baf776 (tag `v1.5`, runs/signoff.rst) on the grade's layouts (the tile of run grade120-route-2,
+the top of run grade120-route-3), the project's checks there and the package built there. The grade's limits are the specification's Speed grades.
 
 | target | 104 MHz limit | 104 MHz tile | 104 MHz top | 120 MHz limit | 120 MHz tile | 120 MHz top |
 |---|---|---|---|---|---|---|
@@ -62,7 +62,6 @@ signoff/pending is empty.
 
 Open, with the detail in doc/release_notes.rst:
 
-- release 1.5 is not tagged: `make signoff` has not yet run once, in one piece, in a clean checkout of its commit;
 - in releases 1.0 to 1.4, a core or register reset that falls shortly before an edge while a `COEF` access is
   outstanding can put a write on another word (review G2 and G5, fixed in release 1.5 only), and in every release
   the rule fails with `test_mode` high (review G6);
@@ -115,7 +114,7 @@ is in tools/.
 
 ## Releases
 
-- Release 1.5 (not yet tagged) is the 120 MHz grade of release 1.4 for a front end at 15 MS/s, with the same ports
+- Release 1.5 (tag `v1.5`) is the 120 MHz grade of release 1.4 for a front end at 15 MS/s, with the same ports
   and cycle behaviour (doc/release_notes.rst, Release 1.5; the specification, Speed grades).
 - Release 1.4 (tag `v1.4`) states when each reset acts and rebuilds both reset networks by ECO 3, which brings the
   core reset's assertion from 12.0 to 3.0 ns (doc/release_notes.rst, Release 1.4).
