@@ -102,7 +102,8 @@ package (``make handoff-sim-120``, three side by side on 2 threads each). All 24
 3,610 s in all (``coef_reset`` 56 s and 50 s). That clone's final DEFs of the grade's two levels and of release 1.0's,
 its simulation netlists and its SDF files equal the release run's byte for byte; its GDS and SPEF differ only in
 their time stamps. CI passed with an empty ``HOME`` on 4 cores in a third fresh clone of commit 2baf776 in 30 minutes
-37 seconds, beside the release run.
+37 seconds, beside the release run, and again in a clean clone of commit ff3aca2, which holds the release and this
+record, in 35 minutes 38 seconds.
 
 An earlier run, in a fresh clone of commit ea87a69, also passed at all nine levels in 8,338 s, but on its package
 ``coef_reset`` failed at the fast corner with the SDF, through review G5 (runs/grade120-route-3.rst), so that commit
