@@ -12,10 +12,10 @@ CI_PNR    = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) PNR_WO
 ci-docs: docs
 
 .PHONY: ci ci-tools ci-docs ci-model ci-bench ci-place ci-placed-checks ci-floorplan ci-eqcheck ci-views ci-early ci-coef-resets
-.PHONY: ci-lp ci-eco3
+.PHONY: ci-lp ci-eco3 ci-eco4
 
 ci: ci-tools ci-docs ci-model ci-bench ci-place ci-placed-checks ci-floorplan ci-eqcheck ci-views ci-early ci-coef-resets ci-lp \
-	ci-eco3 ci-120
+	ci-eco3 ci-eco4 ci-120
 	@echo "CI PASS"
 
 # the flow's own tools, besides sign-off and openroad, which .ci/run looks for
@@ -143,6 +143,23 @@ ci-bench-eco3: eco1-source
 ci-reset-cases:
 	$(MAKE) -f tools/checks.mk reset-assertion-cases PYTHON=$(PYTHON)
 
+# Release 1.6 at 104 MHz: lock, design, bench, coverage and mutants of ECO 4's
+# top, each mend taken back failing its test, and the early run of the top on
+# its synthesized netlist over the low-power tile through placement
+.PHONY: ci-bench-eco4 ci-mends-case ci-early-eco4
+ci-eco4: ci-bench-eco4 ci-mends-case ci-early-eco4
+
+ci-bench-eco4: eco4-source
+	$(SIGNOFF) run signoff/mbf_top_eco4.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) \
+		--out $(CI_WORK)/bench_top_eco4
+
+ci-mends-case: eco4-source
+	$(MAKE) --no-print-directory mends-case SIGNOFF=$(SIGNOFF) JOBS=$(CI_JOBS)
+
+ci-early-eco4: ci-place-lp eco4-synth
+	$(SIGNOFF) run signoff/mbf_top_eco4.toml --early build/eco4/synth/mbf_top/synth.v -D tile=$(CI_LP_TILE) \
+		-j $(CI_JOBS) --out $(CI_WORK)/early_top_eco4
+
 # Release 1.5, the 120 MHz grade: lock, design and bench of both levels with
 # their coverage and mutants, the grade's assertion on its bad input, the tile
 # through placement on release 1.0's floorplan, and the early runs of both
@@ -151,15 +168,15 @@ CI_G120_TILE := $(CI_FLOW)/results/ihp-sg13g2/mbf_tile/g120
 .PHONY: ci-120 ci-bench-120-tile ci-bench-120-top ci-grade-case ci-place-120 ci-120-def ci-view-120 ci-early-120
 ci-120: ci-bench-120-tile ci-bench-120-top ci-grade-case ci-early-120
 
-ci-bench-120-tile: eco1-source
+ci-bench-120-tile: eco1-source eco4-source
 	$(SIGNOFF) run signoff/mbf_tile_120.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) \
 		--out $(CI_WORK)/bench_tile_120
 
-ci-bench-120-top: eco1-source
+ci-bench-120-top: eco4-source
 	$(SIGNOFF) run signoff/mbf_top_120.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) \
 		--out $(CI_WORK)/bench_top_120
 
-ci-grade-case: eco1-source
+ci-grade-case: eco4-source
 	$(MAKE) --no-print-directory grade-checks-case SIGNOFF=$(SIGNOFF) JOBS=$(CI_JOBS)
 
 ci-place-120: ci-place

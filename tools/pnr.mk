@@ -829,3 +829,93 @@ g120-misses: g120-tile-place g120-top-place
 		$(g120top_stage) run RUN_SCRIPT=$(PNR_ROOT)/flow/report_misses.tcl RUN_LOG_NAME_STEM=$${stage}_9_misses \
 			MISS_STAGE=$$stage MISS_SDC=$(PNR_ROOT)/constraints/mbf_top_120.func.sdc MISS_SLACK=$(MISS_SLACK) || exit 1; \
 	done
+
+# ECO 4 laid out afresh: release 1.4's top with the mends of eco/eco4, as the
+# flow variant eco4 of the top over the low-power tile, through routing, the
+# ECO stage, the reset stage of the 120 MHz grade and the final stages, with
+# its views, netlists and SDC
+ECO4_RESULTS := $(PNR_WORK)/results/ihp-sg13g2/mbf_top/eco4
+ECO4_TOP_NETLIST = $(PNR_ROOT)/build/eco4/synth/mbf_top/synth.v
+eco4_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(PNR_ROOT)/flow/mbf_top_eco4/config.mk WORK_HOME=$(PNR_WORK) \
+	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_CORES) SYNTH_NETLIST_FILES=$(ECO4_TOP_NETLIST) FLOW_VARIANT=eco4
+eco4_stage = $(eco4_flow) -o $(ECO4_RESULTS)/1_2_yosys.v -o $(ECO4_RESULTS)/1_2_yosys.sdc
+
+.PHONY: eco4-place eco4-report eco4-route eco4-resets eco4-final eco4-views eco4-handoff eco4-report-final eco4-redo
+
+$(ECO4_RESULTS)/1_synth.odb: $(ECO4_TOP_NETLIST) $(PNR_WORK)/floorplan/mbf_top.mk $(LP_RESULTS)/mbf_tile.lef
+	$(eco4_flow) synth
+
+eco4-place: $(ECO4_RESULTS)/1_synth.odb
+	$(eco4_stage) place
+
+eco4-report: eco4-place
+	$(eco4_stage) run RUN_SCRIPT=$(PNR_ROOT)/flow/report_placed.tcl RUN_LOG_NAME_STEM=3_7_report_placed
+
+eco4-route: eco4-place
+	$(eco4_stage) route
+
+eco4-redo:
+	$(eco4_stage) do-$(STEP)
+	$(MAKE) -f $(PNR_MAKEFILE) eco4-$(REDO_UNTIL)
+
+$(ECO4_RESULTS)/5_4_eco.odb: $(ECO4_RESULTS)/5_3_fillcell.odb $(PNR_ROOT)/flow/eco.tcl
+	$(eco4_stage) run RUN_SCRIPT=$(PNR_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+
+$(ECO4_RESULTS)/eco3_changes.txt: $(ECO4_RESULTS)/5_4_eco.odb $(PNR_ROOT)/flow/mbf_top_eco3/eco.tcl \
+		$(PNR_ROOT)/flow/mbf_top_120/reset_logic.tcl $(PNR_ROOT)/constraints/mbf_top.resets.sdc
+	$(eco4_stage) run RUN_SCRIPT=$(PNR_ROOT)/flow/mbf_top_120/reset_logic.tcl RUN_LOG_NAME_STEM=5_5_reset_logic \
+		RESETS_START_ODB=5_4_eco.odb RESETS_START_SDC=5_1_grt.sdc || { rm -f $@; exit 1; }
+	cp $(PNR_ROOT)/constraints/mbf_top.resets.sdc $(ECO4_RESULTS)/5_5_resets.sdc
+	$(eco4_stage) run RUN_SCRIPT=$(PNR_ROOT)/flow/mbf_top_eco3/eco.tcl RUN_LOG_NAME_STEM=5_5_resets \
+		ECO_START_ODB=5_5_resets_start.odb ECO_START_SDC=5_5_resets.sdc || { rm -f $@; exit 1; }
+
+eco4-resets: eco4-route
+	$(MAKE) -f $(PNR_MAKEFILE) $(ECO4_RESULTS)/eco3_changes.txt
+
+$(ECO4_RESULTS)/6_final.odb: $(ECO4_RESULTS)/eco3_changes.txt
+	$(eco4_stage) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(ECO4_RESULTS)/6_final.gds: $(ECO4_RESULTS)/6_final.odb $(LP_RESULTS)/6_final.gds
+	$(eco4_stage) do-gds
+
+eco4-final: eco4-resets
+	$(MAKE) -f $(PNR_MAKEFILE) $(ECO4_RESULTS)/6_final.gds
+
+$(ECO4_RESULTS)/mbf_top.lef: $(ECO4_RESULTS)/6_final.odb $(PNR_ROOT)/flow/write_views.tcl $(PNR_ROOT)/flow/extract_spef.tcl
+	grep -v set_driving_cell $(ECO4_RESULTS)/6_final.sdc > $(ECO4_RESULTS)/6_final_views.sdc
+	$(eco4_stage) run OPENROAD_EXE=$(PNR_DRAW) RUN_SCRIPT=$(PNR_ROOT)/flow/extract_spef.tcl RUN_LOG_NAME_STEM=6_9_extract
+	for corner in slow fast typ; do \
+		$(eco4_stage) run RUN_SCRIPT=$(PNR_ROOT)/flow/write_views.tcl \
+			RUN_LOG_NAME_STEM=6_9_views_$$corner VIEW_CORNER=$$corner VIEW_SOURCE=6_final \
+			VIEW_SDC=$(ECO4_RESULTS)/6_final_views.sdc VIEW_SPEF_GIVEN=1 || exit 1; \
+	done
+	$(call strip_origin,$(ECO4_RESULTS)/mbf_top.lef $(ECO4_RESULTS)/mbf_top_slow.lib \
+		$(ECO4_RESULTS)/mbf_top_typ.lib $(ECO4_RESULTS)/mbf_top_fast.lib)
+
+eco4-views: eco4-final
+	$(MAKE) -f $(PNR_MAKEFILE) $(ECO4_RESULTS)/mbf_top.lef
+
+ECO4_HANDOFF_NETLISTS := $(ECO4_RESULTS)/mbf_top_final.v $(ECO4_RESULTS)/mbf_top_sim.v $(ECO4_RESULTS)/mbf_top_supply.v
+
+$(ECO4_HANDOFF_NETLISTS) &: $(ECO4_RESULTS)/6_final.odb $(PNR_ROOT)/flow/write_netlists.tcl
+	$(eco4_stage) run RUN_SCRIPT=$(PNR_ROOT)/flow/write_netlists.tcl \
+		RUN_LOG_NAME_STEM=6_10_netlists || { rm -f $(ECO4_HANDOFF_NETLISTS); exit 1; }
+
+$(ECO4_RESULTS)/mbf_top.%.sdc: $(ECO4_RESULTS)/mbf_top.lef $(PNR_ROOT)/constraints/mbf_top.%.sdc \
+		$(PNR_ROOT)/flow/write_sdc.tcl
+	$(eco4_stage) run RUN_SCRIPT=$(PNR_ROOT)/flow/write_sdc.tcl \
+		RUN_LOG_NAME_STEM=6_11_sdc_$* MODE=$* MODE_SDC=$(PNR_ROOT)/constraints/mbf_top.$*.sdc || { rm -f $@; exit 1; }
+	$(call strip_origin,$@)
+
+eco4-handoff: eco4-views
+	$(MAKE) -f $(PNR_MAKEFILE) $(ECO4_HANDOFF_NETLISTS) $(ECO4_RESULTS)/mbf_top.func.sdc \
+		$(ECO4_RESULTS)/mbf_top.shift.sdc
+
+eco4-report-final: eco4-final
+	$(eco4_stage) run RUN_SCRIPT=$(PNR_ROOT)/flow/report_final.tcl RUN_LOG_NAME_STEM=6_7_report_final
+	mkdir -p $(PNR_WORK)/images && QT_QPA_PLATFORM=offscreen $(eco4_stage) run OPENROAD_EXE=$(PNR_DRAW) \
+		RUN_SCRIPT=$(PNR_ROOT)/flow/save_image.tcl RUN_LOG_NAME_STEM=6_8_image IMAGE_SOURCE=6_final \
+		IMAGE_FILE=$(PNR_WORK)/images/mbf_top_eco4_routed.ppm && \
+	$(PYTHON) $(PNR_ROOT)/flow/compact_png.py $(PNR_WORK)/images/mbf_top_eco4_routed.ppm \
+		$(PNR_ROOT)/doc/images/mbf_top_eco4_routed.png

@@ -80,6 +80,30 @@ eqcheck-eco3: $(ECO3_FINAL_NETLIST)
 	GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) $(PYTHON) tools/eqcheck_job.py mbf_top $(ECO3_FINAL_NETLIST) \
 	    build/eco3/eqcheck $(ECO1_TOP_FILES)
 
+# ECO 4: the files of designs/mbf_top_eco4.json (release 1.4's top with the
+# mends of eco/eco4, from make eco4-source), synthesized as the top is, and the
+# final netlist of its layout against them
+ECO4_SYNTH_DIR := build/eco4/synth/mbf_top
+MBF_TOP_ECO4_FILES = $(call design_files,mbf_top_eco4,)
+ECO4_FINAL_NETLIST ?= build/flow/results/ihp-sg13g2/mbf_top/eco4/6_final.v
+
+.PHONY: eco4-synth eqcheck-eco4-synth eqcheck-eco4
+eco4-synth: $(ECO4_SYNTH_DIR)/synth.v
+
+$(ECO4_SYNTH_DIR)/synth.v: tools/synth.tcl $(wildcard constraints/mbf_top.*.sdc) build/eco4/source/patched.txt
+	@mkdir -p $(@D)
+	rm -f $@
+	$(GATESYN) tools/synth.tcl mbf_top $(@D) $(MBF_TOP_ECO4_FILES) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; false; }
+	grep -E 'FLOW-04[0-2]' $(@D)/synth.log
+
+eqcheck-eco4-synth: $(ECO4_SYNTH_DIR)/synth.v
+	GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) $(PYTHON) tools/eqcheck_job.py mbf_top $< $(ECO4_SYNTH_DIR)/eqcheck \
+	    --hints $(ECO4_SYNTH_DIR)/stages $(MBF_TOP_ECO4_FILES)
+
+eqcheck-eco4: $(ECO4_FINAL_NETLIST)
+	GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) $(PYTHON) tools/eqcheck_job.py mbf_top $(ECO4_FINAL_NETLIST) \
+	    build/eco4/eqcheck $(MBF_TOP_ECO4_FILES)
+
 # release 1.3's low-power tile: the files of designs/mbf_tile_lp.json,
 # synthesized as the tile is
 LP_SYNTH_DIR := build/lp/synth/mbf_tile
