@@ -11,6 +11,7 @@ module mbf_clock_reset (
   output logic core_ready,
   output logic divider_rst_n,
   output logic register_rst_n,
+  output logic config_rst_n,
   output logic reg_ready
 );
 
@@ -37,14 +38,34 @@ module mbf_clock_reset (
   );
 
   // register divider and phase
+  // The divider is the enable of reg_clk's gate, whose latch closes at the
+  // rising clk edge, so the register reset clears it at a clk edge and never
+  // between edges. Every reg_clk pulse is then whole. reg_phase is an output
+  // and follows the reset at once.
   logic divider;
+
+  always_ff @(posedge clk) begin
+    if (!divider_rst_n) begin
+      divider <= 1'b0;
+    end else begin
+      divider <= !divider;
+    end
+  end
+
+  mbf_edge_check #(
+    .WIDTH (1),
+    .NAME  ("the enable of reg_clk's gate")
+  ) u_divider_check (
+    .clk       (clk),
+    .start     (reg_ready),
+    .test_mode (test_mode),
+    .value     (divider)
+  );
 
   always_ff @(posedge clk or negedge divider_rst_n) begin
     if (!divider_rst_n) begin
-      divider <= 1'b0;
       reg_phase <= 1'b0;
     end else begin
-      divider <= !divider;
       reg_phase <= !divider;
     end
   end
@@ -113,6 +134,16 @@ module mbf_clock_reset (
     .test       (register_rst_n),
     .test_mode  (test_mode),
     .selected   (reg_ready)
+  );
+
+  // The configuration that setup copies at a trigger is cleared only once
+  // reg_ready falls, just after a clk edge, so that setup never sees it change
+  // between edges. Its release is the domain's, in time for a write at the
+  // first reg_clk edge that accepts one.
+  mbf_reset_or u_config_clear (
+    .reset_n (register_rst_n),
+    .ready   (reg_ready),
+    .clear_n (config_rst_n)
   );
 
 endmodule

@@ -3,6 +3,7 @@ module mbf_regs (
   input  logic             reg_clk,
   input  logic             register_rst_n,
   input  logic             divider_rst_n,
+  input  logic             config_rst_n,
   input  logic             reg_edge,
   input  logic             core_ready,
   input  logic             reg_ready,
@@ -374,8 +375,9 @@ module mbf_regs (
   assign beats_clear = write_fire && write_word == 6'd2;
   assign words_clear = write_fire && write_word == 6'd3;
 
-  always_ff @(posedge reg_clk or negedge register_rst_n) begin
-    if (!register_rst_n) begin
+  // setup copies these at a trigger, so a register reset clears them only at clk edges
+  always_ff @(posedge reg_clk or negedge config_rst_n) begin
+    if (!config_rst_n) begin
       armed <= 1'b0;
       last_index <= 3'd7;
       weights <= '0;

@@ -43,6 +43,7 @@ module mbf_top (
   logic core_ready;
   logic divider_rst_n;
   logic register_rst_n;
+  logic config_rst_n;
   logic reg_ready;
 
   mbf_clock_reset u_clock_reset (
@@ -58,6 +59,7 @@ module mbf_top (
     .core_ready     (core_ready),
     .divider_rst_n  (divider_rst_n),
     .register_rst_n (register_rst_n),
+    .config_rst_n   (config_rst_n),
     .reg_ready      (reg_ready)
   );
 
@@ -122,6 +124,16 @@ module mbf_top (
   logic             window_busy;
   logic             range_event;
 
+  mbf_edge_check #(
+    .WIDTH (1 + 3 + 64 + 128 + 384),
+    .NAME  ("the configuration that setup copies")
+  ) u_config_check (
+    .clk       (clk),
+    .start     (reg_ready),
+    .test_mode (test_mode),
+    .value     ({armed, last_index, weights, patch_position, source_position})
+  );
+
   assign window_busy = emis_pending || emis_open;
   assign range_event = |(sum_valid & sum_range);
 
@@ -131,6 +143,7 @@ module mbf_top (
     .reg_clk            (reg_clk),
     .register_rst_n     (register_rst_n),
     .divider_rst_n      (divider_rst_n),
+    .config_rst_n       (config_rst_n),
     .reg_edge           (reg_edge),
     .core_ready         (core_ready),
     .reg_ready          (reg_ready),
@@ -238,8 +251,9 @@ module mbf_top (
   // feeder
   logic feeder_clk;
   logic feeder_clk_en;
+  logic feeder_holding;
 
-  assign feeder_clk_en = armed || emis_start || window_busy || feeder_busy || beat_ignored || !core_ready;
+  assign feeder_clk_en = armed || emis_start || window_busy || feeder_busy || feeder_holding || beat_ignored || !core_ready;
 
   mbf_clock_gate u_feeder_gate (
     .clk         (clk),
@@ -261,7 +275,8 @@ module mbf_top (
     .wr_valid     (wr_valid),
     .wr_first     (wr_first),
     .wr_data      (wr_data),
-    .busy         (feeder_busy)
+    .busy         (feeder_busy),
+    .holding      (feeder_holding)
   );
 
   // patch tiles, clocked from setup until the last sum is written

@@ -1,37 +1,6 @@
-// stand-ins for the two kit cells of the clock and reset block
-module sg13g2_mux2_1 (
-  input  logic A0,
-  input  logic A1,
-  input  logic S,
-  output logic X
-);
-
-  assign X = S ? A1 : A0;
-
-endmodule
-
-module sg13g2_slgcp_1 (
-  input  logic CLK,
-  input  logic GATE,
-  input  logic SCE,
-  output logic GCLK
-);
-
-  logic enable;
-
-  always_latch begin
-    if (!CLK) begin
-      enable = GATE || SCE;
-    end
-  end
-
-  assign GCLK = CLK && enable;
-
-endmodule
-
-// the register interface after ECO 1 against the 120 MHz grade's, both fed by
-// the design's clock and reset block. the older module is read under the name
-// mbf_regs_eco1 with its registers exposed as extra outputs.
+// the 104 MHz grade's register interface against the 120 MHz grade's, both
+// fed by the design's clock and reset block. the former is read under the name
+// mbf_regs_104 with its registers exposed as extra outputs.
 module regs_120_miter #(
   parameter bit TEST_MODE = 1'b0
 ) (
@@ -66,6 +35,7 @@ module regs_120_miter #(
   logic reg_edge;
   logic divider_rst_n;
   logic register_rst_n;
+  logic config_rst_n;
 
   mbf_clock_reset u_clock_reset (
     .clk            (clk),
@@ -80,6 +50,7 @@ module regs_120_miter #(
     .core_ready     (),
     .divider_rst_n  (divider_rst_n),
     .register_rst_n (register_rst_n),
+    .config_rst_n   (config_rst_n),
     .reg_ready      ()
   );
 
@@ -134,12 +105,15 @@ module regs_120_miter #(
 
   state_t old_state;
   state_t new_state;
+  logic   old_write_wait_copy;
+  logic   old_read_wait_copy;
 
-  mbf_regs_eco1 u_old (
+  mbf_regs_104 u_old (
     .clk                 (clk),
     .reg_clk             (reg_clk),
     .register_rst_n      (register_rst_n),
     .divider_rst_n       (divider_rst_n),
+    .config_rst_n        (config_rst_n),
     .reg_edge            (reg_edge),
     .core_ready          (core_ready),
     .reg_ready           (reg_ready),
@@ -198,7 +172,9 @@ module regs_120_miter #(
     .status_trig_ignored (old_state.status_trig_ignored),
     .status_range        (old_state.status_range),
     .beats_ignored       (old_state.beats_ignored),
-    .words_dropped       (old_state.words_dropped)
+    .words_dropped       (old_state.words_dropped),
+    .write_wait_copy     (old_write_wait_copy),
+    .read_wait_copy      (old_read_wait_copy)
   );
 
   mbf_regs u_new (
@@ -206,6 +182,7 @@ module regs_120_miter #(
     .reg_clk            (reg_clk),
     .register_rst_n     (register_rst_n),
     .divider_rst_n      (divider_rst_n),
+    .config_rst_n       (config_rst_n),
     .reg_edge           (reg_edge),
     .core_ready         (core_ready),
     .reg_ready          (reg_ready),
@@ -283,6 +260,17 @@ module regs_120_miter #(
       assume (!reg_rst_n);
       assume (old_state == new_state);
       assume (old_ports == new_ports);
+      assume (old_write_wait_copy == u_new.write_wait_copy && old_read_wait_copy == u_new.read_wait_copy);
+    end
+  end
+
+  // The reset pin is held low until reg_clk's gate has closed, as the
+  // specification's shortest pulse of one reg_clk period ensures: the divider
+  // is cleared at the first clk edge in the pulse, and its gate's latch takes
+  // the 0 in the low phase after it.
+  always_comb begin
+    if (reg_rst_n && !divider_rst_n && !u_clock_reset.u_divider_reset.stage1) begin
+      assume (!u_clock_reset.u_reg_clock_gate.u_gate.enable);
     end
   end
 
@@ -352,8 +340,11 @@ module regs_120_miter #(
     end
   end
 
-  // ports equal at every step, with the invariants that carry the induction
+  // ports equal at every step, with the invariants that carry the induction.
+  // the divider is clear once a clk edge has seen its reset, which the first
+  // stage of its synchronizer shows while the reset holds.
   always_comb begin
+    divider_cleared: assert (!(u_clock_reset.u_divider_reset.stage1 && !divider_rst_n && u_clock_reset.divider));
     ports_equal: assert (old_seen == new_seen);
     state_equal: assert (old_state == new_state);
     aw_open_equal: assert (u_new.aw_open == (aw_open && !fresh));
@@ -361,6 +352,7 @@ module regs_120_miter #(
     ar_open_equal: assert (u_new.ar_open == (ar_open && !fresh));
     write_copy: assert (u_new.write_wait_copy == u_new.write_wait || (!u_new.write_wait && !u_new.read_wait));
     read_copy: assert (u_new.read_wait_copy == u_new.read_wait || (!u_new.write_wait && !u_new.read_wait));
+    copies_equal: assert (old_write_wait_copy == u_new.write_wait_copy && old_read_wait_copy == u_new.read_wait_copy);
     if (!TEST_MODE) begin
       release_copy: assert (u_new.register_release == u_clock_reset.u_register_reset.stage1);
       release_order: assert (divider_rst_n || !register_rst_n);
