@@ -8,7 +8,7 @@ include tools/tools.mk
 include tools/pnr.mk
 include tools/ci.mk
 
-.PHONY: help model vectors docs bench place layout views signoff record checks-cases handoff handoff-1.3 handoff-1.2 handoff-1.1
+.PHONY: help model vectors docs bench place layout views signoff record checks-cases handoff handoff-1.4 handoff-1.3 handoff-1.2 handoff-1.1
 .PHONY: handoff-1.0 clean
 
 help:
@@ -23,8 +23,8 @@ help:
 	@echo "make signoff    layouts from a clean checkout, the whole sign-off at the release bars and the project's own checks"
 	@echo "make record     whole sign-off runs of both levels that write runs/signoff.csv"
 	@echo "make checks-cases  the project's own checks, each on its bad input"
-	@echo "make handoff    views, netlists, parasitics, SDF and SDC of release 1.4, with a manifest, in build/handoff/release-1.4"
-	@echo "                (handoff-1.3, handoff-1.2, handoff-1.1 and handoff-1.0: those releases)"
+	@echo "make handoff    views, netlists, parasitics, SDF and SDC of release 1.6 at 104 MHz, with a manifest, in build/handoff/release-1.6"
+	@echo "                (handoff-1.4 to handoff-1.0: those releases)"
 	@echo "make handoff-checks  the netlists with supplies and the SDF of the package's levels as the chip takes them"
 	@echo "make handoff-sim     a test of the bench on the package's netlists with the SDF, slow and fast corners"
 	@echo "make antenna    the stricter antenna check on the top's GDS (antenna-eco1: the ECO's; antenna-case: on its bad inputs)"
@@ -38,9 +38,12 @@ help:
 	@echo "make signoff-lp their sign-off, the project's checks and the stricter antenna check on the pair"
 	@echo "make layout-eco3  ECO 3 (the reset networks) on the routed top of release 1.3, with its views (views-eco3)"
 	@echo "make signoff-eco3 its sign-off, the project's checks, the reset assertion check and the stricter antenna check"
+	@echo "make layout-eco4  ECO 4 (release 1.6 at 104 MHz), release 1.4's top with the mends laid out afresh (views-eco4)"
+	@echo "make signoff-eco4 its sign-off, the project's checks, the reset assertion check, equivalence and the antenna check"
+	@echo "make mends-case each mend of release 1.6 taken back: its test or assertion must fail"
 	@echo "make layout-120 the 120 MHz grade's tile and top, with their views (views-120 copies them into views/)"
 	@echo "make signoff-120 the grade's sign-off at both levels, the project's checks and the stricter antenna check"
-	@echo "make handoff-120 the grade's package in build/handoff/release-1.5 (handoff-checks-120, handoff-sim-120)"
+	@echo "make handoff-120 the grade's package in build/handoff/release-1.6-120 (handoff-checks-120, handoff-sim-120)"
 	@echo "make ci         what CI runs"
 
 model:
@@ -90,6 +93,7 @@ signoff: layout
 	$(MAKE) signoff-eco2 || status=1; \
 	$(MAKE) signoff-lp || status=1; \
 	$(MAKE) signoff-eco3 || status=1; \
+	$(MAKE) signoff-eco4 || status=1; \
 	$(MAKE) signoff-120 || status=1; \
 	exit $$status
 
@@ -107,6 +111,8 @@ record: layout
 	$(SIGNOFF) run signoff/mbf_top_lp.toml -j $(JOBS) --record --out build/signoff/mbf_top_lp
 	$(MAKE) layout-eco3
 	$(SIGNOFF) run signoff/mbf_top_eco3.toml -j $(JOBS) --record --out build/signoff/mbf_top_eco3
+	$(MAKE) layout-eco4
+	$(SIGNOFF) run signoff/mbf_top_eco4.toml -j $(JOBS) --record --out build/signoff/mbf_top_eco4
 	$(MAKE) layout-120
 	$(SIGNOFF) run signoff/mbf_tile_120.toml -j $(JOBS) --record --out build/signoff/mbf_tile_120
 	$(SIGNOFF) run signoff/mbf_top_120.toml -j $(JOBS) --record --out build/signoff/mbf_top_120
@@ -116,6 +122,7 @@ checks-cases:
 	$(MAKE) -f tools/checks.mk checks-cases
 	$(MAKE) regs-proof-case
 	$(MAKE) grade-checks-case
+	$(MAKE) mends-case
 
 # A missing file stops the copy, and the manifest fails on any file that is
 # missing, empty or not the same as its source. Each release has its own
@@ -136,8 +143,8 @@ handoff_level = results=$(PNR_WORK)/results/ihp-sg13g2/$(2)/$(3); \
 
 # Release 1.2 adds each level's netlist with supplies and its SDF at each
 # corner. Its top is ECO 2's over release 1.0's tile. Release 1.3 packs the
-# low-power tile and the top of release 1.2 over it, and release 1.4 the same
-# tile and ECO 3's top.
+# low-power tile and the top of release 1.2 over it, release 1.4 the same
+# tile and ECO 3's top, and release 1.6 the same tile and ECO 4's top.
 HANDOFF_TILE_RESULTS = $(PNR_WORK)/results/ihp-sg13g2/mbf_tile/base
 HANDOFF_TOP_RESULTS = $(PNR_WORK)/results/ihp-sg13g2/mbf_top/eco2
 LP_TILE_FINAL = $(PNR_WORK)/results/ihp-sg13g2/mbf_tile/lp
@@ -151,7 +158,18 @@ handoff_timing = results=$(PNR_WORK)/results/ihp-sg13g2/$(2)/$(3); \
 		cp $$results/$(2)_$$corner.sdf $(1)/$(2)/ || exit 1; \
 	done
 
-handoff: layout-eco3
+handoff: layout-eco4
+	$(MAKE) handoff-views-eco4
+	rm -rf $(HANDOFF)/release-1.6
+	$(call handoff_level,$(HANDOFF)/release-1.6,mbf_tile,lp)
+	$(call handoff_timing,$(HANDOFF)/release-1.6,mbf_tile,lp)
+	$(call handoff_level,$(HANDOFF)/release-1.6,mbf_top,eco4)
+	$(call handoff_timing,$(HANDOFF)/release-1.6,mbf_top,eco4)
+	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF)/release-1.6 --release 1.6 --flow $(PNR_WORK) \
+		--tile-variant lp --top-variant eco4 --timing --signoff $(HANDOFF_SIGNOFF) --tile-run mbf_tile_lp \
+		--top-run mbf_top_eco4
+
+handoff-1.4: layout-eco3
 	$(MAKE) handoff-views-eco3
 	rm -rf $(HANDOFF)/release-1.4
 	$(call handoff_level,$(HANDOFF)/release-1.4,mbf_tile,lp)
@@ -201,17 +219,18 @@ handoff-1.0: layout
 
 # The SDF of each release's tile and top at each corner. The netlists with
 # supplies come with the other hand-off netlists of the layout.
-.PHONY: handoff-views handoff-views-lp handoff-views-eco3 handoff-checks handoff-sim handoff-sim-all
+.PHONY: handoff-views handoff-views-lp handoff-views-eco3 handoff-views-eco4 handoff-checks handoff-sim handoff-sim-all
 
 handoff-views: $(HANDOFF_TILE_RESULTS)/mbf_tile_slow.sdf $(HANDOFF_TOP_RESULTS)/mbf_top_slow.sdf
 handoff-views-lp: $(LP_TILE_FINAL)/mbf_tile_slow.sdf $(LP_TOP_FINAL)/mbf_top_slow.sdf
 handoff-views-eco3: $(LP_TILE_FINAL)/mbf_tile_slow.sdf $(ECO3_TOP_FINAL)/mbf_top_slow.sdf
+handoff-views-eco4: $(LP_TILE_FINAL)/mbf_tile_slow.sdf $(ECO4_TOP_FINAL)/mbf_top_slow.sdf
 
 # The new views as the chip takes them: the netlists with supplies against the
 # final ones and the LEF, and the SDF in the timer against the sign-off runs
 # of the release's tile and top. HANDOFF_RELEASE=1.2 checks release 1.2's,
 # whose bench is release 1.1's, which ECO 2 keeps (designs/mbf_top_eco1.json).
-HANDOFF_RELEASE ?= 1.4
+HANDOFF_RELEASE ?= 1.6
 HANDOFF_CHECK_DIR ?= build/checks_handoff
 ifeq ($(HANDOFF_RELEASE),1.2)
 HANDOFF_CHECK_VIEWS = handoff-views
@@ -225,12 +244,18 @@ HANDOFF_CHECKS = $(MAKE) -f tools/checks.mk CHECK_DIR=$(abspath $(HANDOFF_CHECK_
 	TILE_FINAL=$(abspath $(LP_TILE_FINAL)) TOP_FINAL=$(abspath $(LP_TOP_FINAL)) \
 	SIGNOFF_TILE=$(abspath $(HANDOFF_SIGNOFF)/mbf_tile_lp) SIGNOFF_TOP=$(abspath $(HANDOFF_SIGNOFF)/mbf_top_lp) \
 	CHECK_DESIGN=mbf_top_lp
-else
+else ifeq ($(HANDOFF_RELEASE),1.4)
 HANDOFF_CHECK_VIEWS = handoff-views-eco3
 HANDOFF_CHECKS = $(MAKE) -f tools/checks.mk CHECK_DIR=$(abspath $(HANDOFF_CHECK_DIR)) \
 	TILE_FINAL=$(abspath $(LP_TILE_FINAL)) TOP_FINAL=$(abspath $(ECO3_TOP_FINAL)) \
 	SIGNOFF_TILE=$(abspath $(HANDOFF_SIGNOFF)/mbf_tile_lp) SIGNOFF_TOP=$(abspath $(HANDOFF_SIGNOFF)/mbf_top_eco3) \
 	CHECK_DESIGN=mbf_top_eco3
+else
+HANDOFF_CHECK_VIEWS = handoff-views-eco4
+HANDOFF_CHECKS = $(MAKE) -f tools/checks.mk CHECK_DIR=$(abspath $(HANDOFF_CHECK_DIR)) \
+	TILE_FINAL=$(abspath $(LP_TILE_FINAL)) TOP_FINAL=$(abspath $(ECO4_TOP_FINAL)) \
+	SIGNOFF_TILE=$(abspath $(HANDOFF_SIGNOFF)/mbf_tile_lp) SIGNOFF_TOP=$(abspath $(HANDOFF_SIGNOFF)/mbf_top_eco4) \
+	CHECK_DESIGN=mbf_top_eco4
 endif
 
 handoff-checks: $(HANDOFF_CHECK_VIEWS)
@@ -240,11 +265,11 @@ handoff-checks: $(HANDOFF_CHECK_VIEWS)
 	exit $$status
 
 # a short test of the bench on the netlists with the SDF, slow and fast corners
-handoff-sim: $(HANDOFF_CHECK_VIEWS)
+handoff-sim: $(HANDOFF_CHECK_VIEWS) eco4-source
 	$(HANDOFF_CHECKS) sim-sdf
 
 # every test of the bench on the netlists with the SDF, slow and fast corners
-handoff-sim-all: $(HANDOFF_CHECK_VIEWS)
+handoff-sim-all: $(HANDOFF_CHECK_VIEWS) eco4-source
 	$(HANDOFF_CHECKS) -k sim-sdf-all
 
 clean:
@@ -363,6 +388,26 @@ $(ECO1_SOURCE)/patched.txt: $(ECO1_PATCHES) $(wildcard rtl/*.sv) $(wildcard tb/*
 		patch -p1 --no-backup-if-mismatch -d $(ECO1_SOURCE) < $$patch || exit 1; \
 	done
 	printf '%s\n' $(ECO1_PATCHES) > $@
+
+# The mends of the feeder's held beat, the configuration's and the register
+# clock gate's clear on a register reset, and the coefficient memory's inputs
+# (eco/eco4) go onto ECO 1's copy, which the 104 MHz top and both grades'
+# bench then read.
+ECO4_DIR     := build/eco4
+ECO4_SOURCE  := $(ECO4_DIR)/source
+ECO4_PATCHES := $(sort $(wildcard eco/eco4/*.patch))
+
+.PHONY: eco4-source
+eco4-source: $(ECO4_SOURCE)/patched.txt
+
+$(ECO4_SOURCE)/patched.txt: $(ECO1_PATCHES) $(ECO4_PATCHES) $(wildcard rtl/*.sv) $(wildcard tb/*.sv)
+	rm -rf $(ECO4_SOURCE)
+	mkdir -p $(ECO4_SOURCE)
+	cp -r rtl tb $(ECO4_SOURCE)/
+	for patch in $(ECO1_PATCHES) $(ECO4_PATCHES); do \
+		patch -p1 --no-backup-if-mismatch -d $(ECO4_SOURCE) < $$patch || exit 1; \
+	done
+	printf '%s\n' $(ECO1_PATCHES) $(ECO4_PATCHES) > $@
 
 # The ECO's layout on the routed top of release 1.0, with its views, netlists
 # and SDC. The frozen table's exceptions that the run gives must be the
@@ -578,6 +623,50 @@ signoff-eco3: layout-eco3
 	tail -n 3 $(ECO3_DIR)/antenna.log; \
 	exit $$status
 
+# ECO 4 (release 1.6): release 1.4's top with the mends of eco/eco4, laid out
+# afresh over the low-power tile on release 1.4's outline and pins
+# (designs/mbf_top_eco4.json, signoff/mbf_top_eco4.toml)
+ECO4_TOP_FINAL = $(PNR_WORK)/results/ihp-sg13g2/mbf_top/eco4
+
+ECO4_DIR_CHECKS := build/checks_eco4
+
+.PHONY: layout-eco4 views-eco4 antenna-eco4 signoff-eco4 checks-eco4
+layout-eco4: layout-lp eco4-source
+	$(MAKE) eco4-synth
+	$(MAKE) eco4-final eco4-handoff
+
+views-eco4: layout-eco4
+	mkdir -p views/mbf_top_eco4
+	for file in $(call VIEW_FILES,mbf_top); do \
+		cp $(ECO4_TOP_FINAL)/$$file views/mbf_top_eco4/ || exit 1; \
+	done
+
+antenna-eco4:
+	$(ANTENNA_CHECK) --gds $(ECO4_TOP_FINAL)/6_final.gds --top mbf_top --headroom 0.9 --fail-near \
+		--allow signoff/antenna_allow.txt --out $(ANTENNA_DIR)/mbf_top_eco4
+
+# the project's checks on the pair, with the package's views as the chip takes them
+checks-eco4: handoff-views-eco4 eco4-source
+	$(MAKE) -k -f tools/checks.mk checks check-reset-assertion check-supply check-sdf CHECK_DESIGN=mbf_top_eco4 \
+		CHECK_DIR=$(abspath $(ECO4_DIR_CHECKS)) TILE_FINAL=$(abspath $(LP_TILE_FINAL)) \
+		TOP_FINAL=$(abspath $(ECO4_TOP_FINAL)) SIGNOFF_TILE=$(abspath build/signoff/mbf_tile_lp) \
+		SIGNOFF_TOP=$(abspath build/signoff/mbf_top_eco4)
+
+# The top's sign-off at the release bars, the project's checks on the pair,
+# the equivalence of the final netlist with the patched RTL, and beside them
+# the stricter antenna check. The tile's own run is signoff-lp's.
+signoff-eco4: layout-eco4
+	mkdir -p $(ECO4_DIR)
+	$(MAKE) handoff-views-eco4
+	status=0; \
+	{ $(MAKE) antenna-eco4 ANTENNA_THREADS=4 > $(ECO4_DIR)/antenna.log 2>&1; } & side=$$!; \
+	$(SIGNOFF) run signoff/mbf_top_eco4.toml -j $(JOBS) --release --out build/signoff/mbf_top_eco4 || status=1; \
+	$(MAKE) checks-eco4 || status=1; \
+	$(MAKE) eqcheck-eco4 || status=1; \
+	wait $$side || status=1; \
+	tail -n 3 $(ECO4_DIR)/antenna.log; \
+	exit $$status
+
 # The 120 MHz grade (release 1.5): the tile and the top laid out afresh from
 # the grade's RTL (designs/mbf_tile_120.json, mbf_top_120.json) and
 # constraints, on release 1.0's outlines with release 1.4's pins. Its floorplans
@@ -635,17 +724,17 @@ signoff-120: layout-120
 	exit $$status
 
 # the project's checks on the grade's pair, after its sign-off runs
-checks-120: handoff-views-120
+checks-120: handoff-views-120 eco4-source
 	$(G120_CHECKS) -k checks check-reset-assertion check-supply check-sdf
 
 handoff-120: layout-120
 	$(MAKE) handoff-views-120
-	rm -rf $(HANDOFF)/release-1.5
-	$(call handoff_level,$(HANDOFF)/release-1.5,mbf_tile,g120)
-	$(call handoff_timing,$(HANDOFF)/release-1.5,mbf_tile,g120)
-	$(call handoff_level,$(HANDOFF)/release-1.5,mbf_top,g120)
-	$(call handoff_timing,$(HANDOFF)/release-1.5,mbf_top,g120)
-	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF)/release-1.5 --release 1.5 --flow $(PNR_WORK) \
+	rm -rf $(HANDOFF)/release-1.6-120
+	$(call handoff_level,$(HANDOFF)/release-1.6-120,mbf_tile,g120)
+	$(call handoff_timing,$(HANDOFF)/release-1.6-120,mbf_tile,g120)
+	$(call handoff_level,$(HANDOFF)/release-1.6-120,mbf_top,g120)
+	$(call handoff_timing,$(HANDOFF)/release-1.6-120,mbf_top,g120)
+	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF)/release-1.6-120 --release 1.6 --flow $(PNR_WORK) \
 		--tile-variant g120 --top-variant g120 --timing --signoff $(HANDOFF_SIGNOFF) --tile-run mbf_tile_120 \
 		--top-run mbf_top_120
 
@@ -657,7 +746,7 @@ handoff-checks-120: handoff-views-120
 	$(G120_CHECKS) CHECK_DIR=$(abspath build/checks_handoff_120) check-sdf || status=1; \
 	exit $$status
 
-handoff-sim-120: handoff-views-120
+handoff-sim-120: handoff-views-120 eco4-source
 	$(G120_CHECKS) CHECK_DIR=$(abspath build/checks_handoff_120) -k sim-sdf-all
 
 # The grade's assertions (rtl_120/mbf_grade_checks.sv) on their bad inputs: a
@@ -691,14 +780,61 @@ define grade_case
 
 endef
 
-# The 120 MHz grade's register interface against release 1.4's (ECO 1's), port
+# Each mend of release 1.6 taken back on its own, in a copy of a grade's RTL
+# (tests/cases/mends): the bench's test of that fault must fail with its
+# message, or with each of its messages, and the case passes only when every
+# one fails.
+MENDS_CASE := build/cases/mends
+MENDS_CASES := g120_fault1 g120_fault2 g120_fault3 eco4_fault1 eco4_fault2 eco4_fault3 eco4_fault4
+mends_source_g120 := rtl_120
+mends_source_eco4 := $(ECO4_SOURCE)/rtl
+mends_design_g120 := mbf_top_120
+mends_design_eco4 := mbf_top_eco4
+mends_test_fault1 := beat_hold
+mends_test_fault2 := trigger_reg_reset
+mends_test_fault3 := reg_clock_reset
+mends_test_fault4 := coef_reset_edges
+mends_messages_fault1 := register 0008 reads 00000001
+mends_messages_fault2 := the configuration that setup copies changed between clk edges
+mends_messages_fault3 := the enable of reg_clk's gate changed between clk edges
+mends_messages_fault4 := the sequence that the coefficient memory's inputs take changed between clk edges;the waiting flags that choose the window's access changed between clk edges
+
+.PHONY: mends-case
+mends-case: eco4-source
+	rm -rf $(MENDS_CASE)
+	$(foreach case,$(MENDS_CASES),$(call mends_case,$(case),$(word 1,$(subst _, ,$(case))),$(word 2,$(subst _, ,$(case)))))
+	@echo "mends case: each test or assertion failed with its mend taken back, as it must"
+
+define mends_case
+	mkdir -p $(MENDS_CASE)/$(1)
+	cp -r $(mends_source_$(2)) $(MENDS_CASE)/$(1)/source
+	patch -p2 --no-backup-if-mismatch -d $(MENDS_CASE)/$(1)/source < tests/cases/mends/$(1).patch
+	$(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); source, copy, test = sys.argv[2:5]; \
+		d["files"] = [copy + f[len(source):] if f.startswith(source + "/") else f for f in d["files"]]; \
+		runs = [run for run in d["bench"]["plusargs"] if test in run.split()[0][len("+test="):].split(",")]; \
+		d["bench"]["plusargs"] = ["+test=" + test + " " + " ".join(runs[0].split()[1:])]; \
+		json.dump(d, open(sys.argv[5], "w"), indent=2)' \
+		designs/$(mends_design_$(2)).json $(mends_source_$(2)) $(MENDS_CASE)/$(1)/source $(mends_test_$(3)) \
+		$(MENDS_CASE)/$(1)/design.json
+	printf 'include = "signoff/%s.limits.toml"\ndesign = "%s"\n[[macro]]\nname = "%s"\n[[macro]]\nname = "%s"\n' \
+		$(mends_design_$(2)) $(MENDS_CASE)/$(1)/design.json RM_IHPSG13_2P_1024x32_c2_bm_bist \
+		RM_IHPSG13_1P_1024x64_c2_bm_bist > $(MENDS_CASE)/$(1)/case.toml
+	! $(SIGNOFF) run $(MENDS_CASE)/$(1)/case.toml --only bench -j $(JOBS) --out $(MENDS_CASE)/$(1)/run \
+		> $(MENDS_CASE)/$(1)/run.log 2>&1
+	messages="$(mends_messages_$(3))"; IFS=";"; for message in $$messages; do \
+		grep -l "$$message" $(MENDS_CASE)/$(1)/run/bench/run.*.log || exit 1; \
+	done
+
+endef
+
+# The 120 MHz grade's register interface against the 104 MHz grade's (ECO 4's), port
 # by port in every cycle, by k-induction with both resets free, and with
 # test_mode high apart from the ready outputs' first reg_clk edge after a
 # release (tests/cases/regs_120). regs-proof-case proves a copy with one ready
 # term inverted and passes only when that proof fails.
 REGS_PROOF := build/proofs/regs_120
 .PHONY: regs-proof regs-proof-case
-regs-proof: eco1-source
+regs-proof: eco4-source
 	rm -rf $(REGS_PROOF)
 	mkdir -p $(REGS_PROOF)
 	cd tests/cases/regs_120 && sby -f --prefix $(abspath $(REGS_PROOF))/regs_120 regs_120.sby \
@@ -707,7 +843,7 @@ regs-proof: eco1-source
 	grep -q 'successful proof by k-induction' $(REGS_PROOF)/sby.log
 	@echo "regs proof: PASS (prove, test_mode and cover)"
 
-regs-proof-case: eco1-source
+regs-proof-case: eco4-source
 	rm -rf $(REGS_PROOF)_case
 	mkdir -p $(REGS_PROOF)_case/rtl_120
 	cp rtl_120/mbf_regs.sv $(REGS_PROOF)_case/rtl_120/

@@ -23,11 +23,19 @@ foreach inst [$block getInsts] {
     [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# the placement's timing repair may buffer the net between the two stages
 proc driven_flop {flops inst} {
-  set net [[$inst findITerm Q] getNet]
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] == "D" && [dict exists $flops [[$iterm getInst] getName]]} {
-      return [[$iterm getInst] getName]
+  set nets [list [[$inst findITerm Q] getNet]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {[[$iterm getMTerm] getName] == "D" && [dict exists $flops [$load getName]]} {
+        return [$load getName]
+      }
+      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$load getMaster] getName]]} {
+        lappend nets [[$load findITerm X] getNet]
+      }
     }
   }
   utl::error FLW 902 "scan: [$inst getName] drives no second synchronizer stage"

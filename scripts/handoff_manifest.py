@@ -29,6 +29,9 @@ ECOS = {"eco1": ("ECO 1", "adds the ``WORDS_DROPPED`` register", "1.0", "base"),
 TILES = {"lp": "1.3", "g120": "1.5"}
 # speed grades, laid out afresh at both levels by flow variants of their own: variant, clock and release
 GRADES = {"g120": ("120 MHz", "1.5")}
+# tops laid out afresh over an earlier tile: name, what it changes and the release whose top it changes
+FRESH = {"eco4": ("ECO 4", "mends four faults of the feeder, setup, compounding, register interface and clock and "
+                  "reset unit", "1.4")}
 COLUMNS = ("level", "file", "contents", "mode", "corner", "bytes", "sha256", "commit", "written_by", "written_at",
            "signoff")
 
@@ -249,6 +252,15 @@ def write_rst(path, rows, layouts, reports, commit, flow, release, variants, run
             "1.0's outlines, with release 1.4's pins and the tile's macro name.",
             "",
         ]
+    elif variants["mbf_top"] in FRESH:
+        eco, change, base = FRESH[variants["mbf_top"]]
+        lines += [
+            f"The tile of release {release} is the low-power tile of release {TILES[variants['mbf_tile']]}, laid out "
+            f"as the tile's flow variant ``{variants['mbf_tile']}`` with release 1.0's outline, pins and macro name.",
+            f"The top of release {release} is release {base}'s top with {eco}, which {change}, laid out afresh as the "
+            f"flow variant ``{variants['mbf_top']}`` on release {base}'s outline, pins and pin order.",
+            "",
+        ]
     elif variants["mbf_tile"] in TILES:
         eco, change, base, _ = ECOS[variants["mbf_top"]]
         lines += [
@@ -323,7 +335,7 @@ def main():
     parser.add_argument("--flow", required=True, help="the layout's work folder, with results and logs")
     parser.add_argument("--top-variant", default="base",
                         help=f"the top's flow variant: base, an ECO or the top over the low-power tile ({', '.join(ECOS)}), "
-                        f"or a speed grade ({', '.join(GRADES)})")
+                        f"a speed grade ({', '.join(GRADES)}) or a top laid out afresh ({', '.join(FRESH)})")
     parser.add_argument("--tile-variant", default="base", help=f"the tile's flow variant: base or {', '.join(TILES)}")
     parser.add_argument("--timing", action="store_true",
                         help="the package also holds each level's netlist with supplies and its SDF")
@@ -331,7 +343,7 @@ def main():
     parser.add_argument("--tile-run", default="mbf_tile", help="the tile's sign-off run in that folder")
     parser.add_argument("--top-run", default="mbf_top", help="the top's sign-off run in that folder")
     args = parser.parse_args()
-    if args.top_variant != "base" and args.top_variant not in ECOS and args.top_variant not in GRADES:
+    if args.top_variant != "base" and not any(args.top_variant in known for known in (ECOS, GRADES, FRESH)):
         fail(f"{args.top_variant}: neither base nor a known ECO of the top")
     if args.tile_variant != "base" and args.tile_variant not in TILES:
         fail(f"{args.tile_variant}: neither base nor a known variant of the tile")
