@@ -212,10 +212,10 @@ The design itself was not changed by the review, and no RTL changed in the relea
      - A second bound, T_o of 4.8 ns, covers the outputs, and a transfer at an edge less than T_o plus the port's output budget after the fall is declared not to be taken. That covers at most the acting edge and the one before it, and such a word is one that the reset discards anyway.
      - the reset assertion check, which times ``out_valid``, ``reg_phase`` and the AXI ready outputs against T_o less 0.5 ns
    * - E3
-     - medium
+     - medium, as reported, in releases 1.0 to 1.5
      - The register reset clears the divider's enable asynchronously, which could cut a ``reg_clk`` pulse short.
-     - No change. ``reg_clk`` comes from a latch-based clock gate, whose latch holds the enable while ``clk`` is high, so an enable that falls then takes effect after the pulse. Only a fall within the latch's resolution time of the falling ``clk`` edge is left, while the register domain is being cleared and its ready outputs are low.
-     - none beyond the gate cell's own structure; listed as a residual case
+     - Fixed in release 1.6 (F3 below). ``reg_clk`` comes from the kit's gate ``sg13g2_slgcp_1``, whose latch is open while ``clk`` is low and closes at the rising ``clk`` edge, and whose output is ``clk`` AND the latched enable. A clear near the falling ``clk`` edge is harmless, because the gated clock falls with ``clk`` whatever the latch does. The case that fails is a clear that arrives at the rising edge at which ``reg_clk`` would pulse, where the latch closes as its input changes and can give a short or late pulse. From release 1.6 the divider is cleared at a ``clk`` edge and changes only just after a rising ``clk`` edge, and with ``test_mode`` low no reset can shorten or move a ``reg_clk`` pulse.
+     - ``reg_clock_reset`` and the divider's edge assertion, from release 1.6
    * - E4
      - medium
      - The rise of a pin had no stated timing, so neither a bench nor the chip could tell which edge is edge 1, and the drive assumed for T_a was not stated.
@@ -302,11 +302,11 @@ A second reviewer, who had no part in the fix of G2, worked that fix through a c
    * - G2
      - high, in releases 1.0 to 1.4
      - A core reset that falls shortly before an edge while setup reads the coefficient memory and an AXI write to it is waiting can write that access's data to setup's next word and acknowledge it, so the intended word is never written. The memory's input registers have no asynchronous reset, but their inputs pass through setup's issue and grant terms, which read setup's state (asynchronous reset) and the compounding unit's drain flag (asynchronous set), so the clear reaches them between edges. The case was shown in a simulation with 0.6 ns of added delay on the address and data inputs.
-     - In the grade, setup's request and the AXI grant are formed from copies of WAIT and LOAD and of the drain flag that have no asynchronous reset, each with its original's next-state equation, and the emission index has no reset. A reset then changes the inputs of the memory's input registers only at clock edges. The second review found that a stale copy can still issue one read up to the second edge after the fall, which changes no word, and that the first assertion could miss a wrong copy. Setup's gate now stays open while a copy is set, each copy is asserted against its original, and the specification says so. Releases 1.0 to 1.4 keep the fault, as their notes list.
+     - In the grade, setup's request and the AXI grant are formed from copies of WAIT and LOAD and of the drain flag that have no asynchronous reset, each with its original's next-state equation, and the emission index has no reset. A reset then changes the inputs of the memory's input registers only at clock edges. The second review found that a stale copy can still issue one read up to the second edge after the fall, which changes no word, and that the first assertion could miss a wrong copy. Setup's gate now stays open while a copy is set, each copy is asserted against its original, and the specification says so. Releases 1.0 to 1.4 have the fault, and release 1.6 does not in either grade (F4 below).
      - the grade's assertions in every bench run; ``make grade-checks-case`` (a request without the drain flag and a copy of WAIT that stays set, each failing); ``coef_reset`` with the SDF at both corners (``make handoff-sim-120``), whose core resets fall at each edge of a window access
    * - G3
      - low
-     - The specification gave setup's cycles wrongly. Setup timing said that the roots finish in under 40 cycles and that the offsets are applied when the reads start, and Speed grades gave cycle 131 for the apply. In simulation the roots are done in cycle 72 (120 in the grade), setup leaves FLUSH in cycle 132 and applies in cycle 133, and in cycle 134 after a core reset.
+     - The specification gave setup's cycles wrongly. Setup timing said that the roots finish in under 40 cycles and that the offsets are applied when the reads start, and Speed grades gave cycle 131 for the apply. In simulation the roots are done in cycle 72 (120 in the grade), setup leaves FLUSH in cycle 132 and applies in cycle 133, and in cycle 134 when the trigger is accepted at edge 3 of a core reset's release.
      - The text now gives those cycles. No cycle at the ports changed.
      - the grade's assertion in every bench run (setup never waits for the roots), ``+test=back_to_back``, ``+test=workload``
    * - G4
@@ -317,7 +317,7 @@ A second reviewer, who had no part in the fix of G2, worked that fix through a c
    * - G5
      - high, in releases 1.0 to 1.4
      - A register reset that falls shortly before a ``reg_clk`` edge that still passes, while a ``COEF`` access waits for the window, can raise the window request while some address bits load from the waiting access and others from a held one, so that a write's data lands on another word. The request, direction, address and data registers have no reset, but their inputs read the waiting flags of the write and read channels, which the register reset clears asynchronously. This fault, not G2 as first thought, made ``coef_reset`` fail at the fast corner on the grade's package with the SDF. Traced in that run after G2's fix, ``reg_rst_n`` fell at 602.10 us with a ``reg_clk`` edge, the write of word 586's low half was raised with the address 10, and word 10 read back wrong.
-     - In the grade, the direction, address and data are chosen by copies of the waiting flags without an asynchronous reset, which take the flags' next values at every ``reg_clk`` edge, and the request is raised only where a flag and its copy are both set. The proof of the register interface against release 1.4 compares the window's direction and address only with its request and its data only with a write request, where they are read, and holds each copy equal to its flag wherever a flag is set.
+     - In the grade, the direction, address and data are chosen by copies of the waiting flags without an asynchronous reset, which take the flags' next values at every ``reg_clk`` edge, and the request is raised only where a flag and its copy are both set. The proof of the register interface against release 1.4 compares the window's direction and address only with its request and its data only with a write request, where they are read, and holds each copy equal to its flag wherever a flag is set. Releases 1.0 to 1.4 have the fault, and release 1.6 does not in either grade (F4 below).
      - ``coef_reset`` with the SDF at both corners, which failed at the fast corner before the fix, passes (``make handoff-sim-120``); ``make regs-proof``
    * - G6
      - low, in every release
@@ -333,3 +333,42 @@ The cases that showed no fault, in brief:
 - Resets in the read pipeline: the early gates sample the same enables 0.8 ns earlier, and can differ from their partners only in that window when an enable term falls asynchronously, which gives the read port or the coefficient memory at most an extra edge with its enable low. A held bank write lands whole, and the banks' contents are not used after a core reset.
 - The square root's copied radicand: ``square_sum`` changes only at a trigger or during the squared distances, never during a root, and over 20,000 radicands the new root equals the old one.
 - The AXI ready registers: the proofs of tests/cases/regs_120 pass, the bench shows the ready outputs low up to edge 6 and a request taken at edge 8 after a register reset, and with ``test_mode`` high they rise at the first ``reg_clk`` edge after the release, as the specification states.
+
+Faults of releases 1.4 and 1.5
+------------------------------
+
+The four faults below were found in the top after release 1.5, and release 1.6 mends them in both grades.
+F1 to F3 are faults of releases 1.4 and 1.5, and F4 is a fault of release 1.4 that the 120 MHz grade of release 1.5 does not have.
+The specification's Clocks and gating, Resets and ECO 4 sections describe the mends.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - F1
+     - medium
+     - The feeder's root gate closed as soon as ``CTRL.arm`` fell, so a beat taken into the input register at the last open edge stayed there while the clock was stopped. At the first edge after the gate opened again it was counted in ``BEATS_IGNORED``, when ``arm`` was set again, or taken as beat 0, when setup's start opened the gate.
+     - The input register takes a valid beat only while ``arm`` is 1, setup's start pulse is present or a window is pending or open, and the feeder's gate also stays open while the register holds a beat. Such a beat is dropped at the next edge without being counted, because ``arm`` is then 0.
+     - the bench's test ``beat_hold``
+   * - F2
+     - medium
+     - A register reset cleared ``CTRL``, ``APOD``, ``PATCH_POS`` and ``SRC`` one register after another between ``clk`` edges, while setup could accept a trigger at such an edge. The emission could then run with a mix of old and default values.
+     - These registers are cleared through ``reg_ready``, by one OR cell of the register reset and ``reg_ready``, so they change only just after a ``clk`` edge. A trigger accepted up to edge 2 of the reset's assertion is set up with the whole configuration from before the reset, and from edge 3 setup sees the defaults.
+     - ``trigger_reg_reset`` and the configuration's edge assertion
+   * - F3
+     - high
+     - The divider's clear could arrive at the rising ``clk`` edge at which ``reg_clk`` would pulse, so the gate's latch closed as its input changed and ``reg_clk`` could give a short or late pulse. Such a pulse reaches the register interface's registers without reset (window request, direction, address, data, strobes and the held AXI address and data), and some bits could load and others not, which can put a ``COEF`` write on another word.
+     - The divider's reset clears it synchronously, at a ``clk`` edge, so it changes only just after a rising ``clk`` edge, while the latch is closed, and every ``reg_clk`` pulse is whole. ``reg_phase`` stays on the asynchronous clear, because T_o bounds it. ``reg_clk`` can give a whole pulse at the edge at which the reset acts and none after it, and the release keeps its edges.
+     - ``reg_clock_reset`` and the divider's edge assertion
+   * - F4
+     - high, in the 104 MHz grade
+     - The 104 MHz top formed setup's request to the coefficient memory and the AXI grant from its state and drain flag, and chose the window's access by the register interface's waiting flags, so it had the faults G2 and G5 that release 1.5 mended in the 120 MHz grade.
+     - The 104 MHz top takes the 120 MHz grade's copies without asynchronous reset, the emission index without reset and setup's gate held open while a copy is set. The rule on coefficient writes at a reset then holds in both grades with ``test_mode`` low, and G6 stays open.
+     - ``coef_reset_edges`` and the edge assertions of setup's and the register interface's copies (104 MHz grade)
+
+Each of these tests and assertions fails on the RTL with its mend taken back (``make mends-case``).

@@ -6,15 +6,36 @@ It holds four placements of the hardened patch tile ``mbf_tile``, eight compound
 It runs on one core clock of 104 MHz, and its AXI4-Lite register port runs on a clock divided from it.
 The ports, registers and their behaviour are given in the Timisoara-MBF interface, and the rules of operation in the Timisoara-MBF specification.
 
-This guide describes release 1.4, whose tile is release 1.3's low-power tile and whose top is release 1.3's with ECO 3, which rebuilt its reset networks.
-Releases 1.1 to 1.4 change the block as the sections Release 1.1 to Release 1.4 below set out, and the rest of this guide holds for all five releases.
+This guide describes release 1.6, which holds both speed grades.
+Its 104 MHz grade is release 1.3's low-power tile under the top of ECO 4, which is release 1.4's top with four faults mended and laid out afresh.
+Its 120 MHz grade is release 1.5's with the same mends in its top.
+Releases 1.1 to 1.4 change the block as the sections Release 1.1 to Release 1.4 below set out, and the rest of this guide holds for all of them and for release 1.6 where it names no release.
 Figures below those sections are release 1.0's where the later releases move them only slightly, and the sections give the later releases' where they differ.
-Release 1.5, a 120 MHz grade of release 1.4, changes the clocks, the port budgets and the reset bounds, as its section sets out.
+Release 1.5, a 120 MHz grade of release 1.4, changes the clocks, the port budgets and the reset bounds, and release 1.6 changes the block's behaviour at a reset's edge, as their sections set out.
 
 Layout figures come from the final layouts of runs ``route-tile-3`` and ``route-top-9``.
 Sign-off figures come from the release runs of ``route-tile-3`` and ``route-top-9``, the whole sign-off runs of those layouts at the release bars, recorded in Sign-off of the routed levels.
 Every check of those runs passed but the top's comparison with the committed record of its main figures, which the new layout had moved and which was renewed after the runs.
 The project's own figures come from the project's checks on ``route-tile-3`` and ``route-top-9``, recorded in Project checks on the final layouts.
+
+Release 1.6
+-----------
+
+Release 1.6 mends four faults of the top in both grades (design review F1 to F4).
+Releases 1.4 and 1.5 have the first three, and release 1.4 has the fourth, which the 120 MHz grade of release 1.5 does not have.
+Nothing changes at the pins or in the timing budgets of either grade.
+The 104 MHz top is laid out afresh over release 1.3's low-power tile, on release 1.4's outline, pins and pin order, and the 120 MHz top is laid out again over release 1.5's tile of the grade.
+Replace the top's views, with its GDS, netlists, SPEF and SDF, and keep the tile's.
+The top's cells are placed afresh and its scan chains are stitched again by location, so the chip's scan patterns must be made again for the top.
+
+The chip sees these differences at a reset, with edge 1 the ``clk`` edge at which the reset acts:
+
+* A trigger at the port up to the cycle that ends with edge 1 may still be accepted with the configuration from before the reset, and its emission runs and completes as usual. From edge 2 on the configuration is at its defaults with ``CTRL.arm`` low, and triggers are ignored. The interface gives the outcome under Requests that meet.
+* After the fall of ``reg_rst_n``, ``reg_clk`` may give a whole pulse at edge 1 while ``reg_phase`` is already low. The register domain is held in reset during that pulse, and its AXI ready outputs stay low.
+* A reset that falls while a ``COEF`` access is outstanding puts no write on another word in either grade, so the chip need not hold off either reset while software has a ``COEF`` access outstanding. With ``test_mode`` high the rule does not hold (design review G6).
+
+``make handoff`` collects the 104 MHz grade's package in ``build/handoff/release-1.6`` and ``make handoff-120`` the 120 MHz grade's in ``build/handoff/release-1.6-120``, each with the files listed under Release 1.5.
+``make handoff-1.4`` collects the package of release 1.4.
 
 Release 1.5, the 120 MHz grade
 ------------------------------
@@ -153,9 +174,10 @@ The reset rules of Resets and test mode hold for the grade with its own bounds T
    * - pin drive
      - as for the other inputs, ``sg13g2_buf_4``
 
-A falling ``reg_rst_n`` still clears ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` without a clock edge, and a falling ``rst_n`` the address ready of a ``COEF`` access.
+A falling ``reg_rst_n`` still clears ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` without a clock edge.
+With ``test_mode`` low the address ready of a ``COEF`` access follows the synchronized core state, and only with ``test_mode`` high does a falling ``rst_n`` clear it at once.
 
-``make handoff-120`` collects the grade's package in ``build/handoff/release-1.5`` with the same files as release 1.4's, one folder for each level under the names ``mbf_tile`` and ``mbf_top``:
+The grade's package holds the same files as release 1.4's, one folder for each level under the names ``mbf_tile`` and ``mbf_top``:
 
 * the GDS and the LEF
 * the Liberty views at the slow, typical and fast corners
@@ -164,8 +186,7 @@ A falling ``reg_rst_n`` still clears ``s_axi_awready``, ``s_axi_wready`` and ``s
 * the hand-off SDC of both modes
 * ``MANIFEST.rst`` and ``MANIFEST.csv``
 
-``make handoff-checks-120`` and ``make handoff-sim-120`` check the grade's package as ``make handoff-checks`` and ``make handoff-sim`` check release 1.4's.
-``make handoff`` still collects release 1.4, the 104 MHz grade.
+``make handoff-checks-120`` and ``make handoff-sim-120`` check the grade's package as ``make handoff-checks`` and ``make handoff-sim`` check the 104 MHz grade's.
 
 The grade's figures come from the release run of ``make signoff`` in a clean checkout of commit 2baf776 (tag ``v1.5``) on its layouts (the tile of ``grade120-route-2`` and the top of ``grade120-route-3``) and the project's checks there, which gave the record runs' figures, as the release notes give them.
 
@@ -200,8 +221,8 @@ The grade's figures come from the release run of ``make signoff`` in a clean che
 
 Two behaviours differ from release 1.4's outside functional operation or at a reset's edge, and the chip should know them.
 With ``test_mode`` high, the AXI ready outputs rise at the first ``reg_clk`` edge after a register reset's release, where release 1.4's rise with the release.
-A reset that falls shortly before an edge while a ``COEF`` access is outstanding no longer puts a write on another word, as it can in releases 1.0 to 1.4, where a core reset can do so while setup reads the coefficient memory and a register reset at a ``reg_clk`` edge (design review G2 and G5).
-With those releases, the chip should assert neither reset while software has a ``COEF`` access outstanding.
+A reset that falls shortly before an edge while a ``COEF`` access is outstanding no longer puts a write on another word, as it can in release 1.4 (design review G2 and G5).
+A register reset can still do so in releases 1.0 to 1.5 through a short ``reg_clk`` pulse (design review F3), and release 1.6 does not have that fault.
 With ``test_mode`` high the rule does not hold in any release (design review G6).
 
 Release 1.4
@@ -218,6 +239,9 @@ The top is release 1.3's with ECO 3: the old repeaters of both reset networks we
 The ports, pins, pin order, outline, SRAMs, tiles and every cell outside the networks keep their places, and the tile and its views are release 1.3's.
 Replace the top's views, with its GDS, netlists, SPEF and SDF.
 The top's scan chains keep their order, and the synchronizers stay on them.
+
+In releases 1.0 to 1.4 a core reset that falls shortly before an edge while setup reads the coefficient memory, or a register reset that falls shortly before a ``reg_clk`` edge, can put an outstanding ``COEF`` write on another word (design review G2 and G5).
+With those releases the chip should assert neither reset while software has a ``COEF`` access outstanding.
 
 .. list-table:: Figures that change, release 1.3 (``lp-top-2``) and release 1.4 (``eco3-top-2``)
    :header-rows: 1
@@ -392,7 +416,7 @@ The release 1.1 figures come from the ECO's whole sign-off run and from the proj
 Package
 -------
 
-``make handoff`` collects the package of release 1.4 in ``build/handoff/release-1.4``, one folder for each level, with ``MANIFEST.rst`` and ``MANIFEST.csv`` beside them.
+``make handoff-1.4`` collects the package of release 1.4 in ``build/handoff/release-1.4``, one folder for each level, with ``MANIFEST.rst`` and ``MANIFEST.csv`` beside them.
 It holds the files below and the views of Netlists with supplies and SDF.
 ``make handoff-1.3`` and ``make handoff-1.2`` collect those releases' packages with the same views, and ``make handoff-1.1`` and ``make handoff-1.0`` the packages of the earlier releases without them, each in ``build/handoff/release-N``.
 The manifest gives each file's contents, size and SHA-256, the commit of the checkout and the layout session that wrote the file.
@@ -967,7 +991,8 @@ The ``check-clocks`` rows are from the project's checks on ``route-tile-3`` and 
 The AXI4-Lite port is timed on it.
 ``reg_phase`` is a ``clk`` register at the north edge that is high in the ``clk`` cycle that ends with a ``reg_clk`` edge.
 A master on ``clk`` sets up its AXI inputs for those edges and samples the block's AXI outputs there.
-While the register reset is asserted, ``reg_clk`` has no edges and ``reg_phase`` is low.
+While the register reset is asserted, ``reg_phase`` is low and ``reg_clk`` has no edges.
+In release 1.6 ``reg_clk`` can still give a whole pulse at the ``clk`` edge at which the reset acts, while the register domain is held in reset.
 In shift ``scan_en`` holds the divider's gate open as well, and ``reg_clk`` equals ``clk``.
 
 Resets and test mode
@@ -997,7 +1022,9 @@ The first cycle whose inputs each domain takes after its release is given in the
 
 A core reset alone stops the running emission and empties the output queue, and register accesses go on.
 A register reset alone returns the configuration to its defaults with ``CTRL.arm`` low, and the running emission completes.
-A falling ``reg_rst_n`` clears ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` without a clock edge, and a falling ``rst_n`` clears the address ready of a ``COEF`` access in the same way.
+A falling ``reg_rst_n`` clears ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` without a clock edge.
+With ``test_mode`` low the address ready of a ``COEF`` access follows the synchronized core state, and a ``COEF`` address is accepted up to edge 2 of a core reset's assertion, as the specification sets out under Resets.
+Only with ``test_mode`` high does a falling ``rst_n`` clear it at once.
 In func each reset pin reaches only its synchronizers through buffers, and the constraints bound that path at one ``clk`` period (9.615 ns) with no hold check.
 From release 1.4 the project's reset assertion check times each fall on through the synchronizers' clear to every reset pin and to the outputs, because static timing does not follow a clear.
 

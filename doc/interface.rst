@@ -6,8 +6,9 @@ Inputs are sampled at rising clock edges, and outputs change after them.
 Budgets count from the mean clock arrival at the port registers, and inputs have a minimum delay of 0.
 The formats, rules and timing of the design are given in the Timisoara-MBF specification.
 
-This document describes release 1.1.
+This document describes release 1.6, whose ports and register map are those of release 1.1.
 Release 1.1 adds the register ``WORDS_DROPPED`` at 0x000C, which is unmapped in release 1.0, and changes nothing else at the ports or in the register map.
+The periods and budgets given here are those of the 104 MHz grade, and the specification gives the 120 MHz grade's under Speed grades.
 
 Top ports
 ---------
@@ -189,7 +190,6 @@ A write needs its address and its data, which may come in either order or togeth
 The slave handles one write and one read at a time.
 It accepts a new write address or data only after the previous write response has been taken, and a new read address only after the previous read data has been taken.
 A read and a write may be in progress together.
-Address bits [1:0] are ignored.
 
 Clocks, resets and test
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -233,6 +233,10 @@ The test ports are on the south edge, on ``clk``, with 10 ns in and out in shift
      - out
      - 10
      - chain outputs, numbered like ``scan_in``
+
+A register reset holds ``reg_phase`` low from the ``clk`` edge at which it acts, and ``reg_clk`` can still give a whole pulse at that edge.
+The register domain is held in reset during such a pulse, and ``reg_clk`` gives no later pulse until the register reset's release.
+The specification gives these edges under Reset timing.
 
 Registers
 ---------
@@ -321,7 +325,7 @@ Bits [2:0] are sticky.
 Hardware sets them, and writing 1 clears them.
 If hardware sets a bit in the same ``reg_clk`` cycle in which software clears it, the bit is set.
 They belong to the register domain, which a core reset leaves alone, and a register reset clears them.
-Bits [11:8] show live state, sampled once per ``reg_clk`` cycle.
+Bits [11:8] show live state, which a read samples at the ``reg_clk`` edge after the one that accepts the read.
 
 .. list-table::
    :header-rows: 1
@@ -350,7 +354,7 @@ Bits [11:8] show live state, sampled once per ``reg_clk`` cycle.
    * - [9]
      - ``window``
      - live
-     - An emission window is open or pending.
+     - An emission window is pending (setup has ended and no beat has come yet) or open.
    * - [10]
      - ``setup``
      - live
@@ -358,7 +362,7 @@ Bits [11:8] show live state, sampled once per ``reg_clk`` cycle.
    * - [11]
      - ``core_reset``
      - live
-     - The core is in reset.
+     - The core is in reset, as the register domain sees it. The same view decides whether a ``COEF`` address is accepted.
 
 BEATS_IGNORED
 ~~~~~~~~~~~~~
@@ -460,6 +464,8 @@ An access waits while setup reads the memory, at most until setup ends by cycle 
 
 While setup is idle, a ``COEF`` write accepted at a ``reg_clk`` edge raises ``bvalid`` at the third ``reg_clk`` edge after it, and a read raises ``rvalid`` at the fourth.
 The response is therefore taken by the master at the fourth or the fifth edge.
+A ``COEF`` read and write in flight together are performed one after the other, in the order in which they were accepted and the write first when both were accepted at one edge.
+The later one starts its memory access only after the earlier one's, so it answers later than these figures.
 After a register reset the first access takes one ``reg_clk`` cycle longer, as the specification sets out under Resets.
 
 Tile ports
@@ -544,9 +550,11 @@ The tile's port budgets are derived from the top's floorplan and are set in the 
 
 The beat number b counts the beats since the last ``wr_first`` modulo 8.
 ``wr_first`` restarts the beat and period counts and the history fill, and entries older than that sample read as zero.
+Any number of beats may come between two ``wr_first`` pulses, and a period that the next ``wr_first`` cuts short gives no sum.
 Each coefficient word replaces the delay state of its element-sub-beam, and all 32 words of an emission arrive before its ``wr_first``.
 The sub-beam-0 and sub-beam-1 sums of a period leave in consecutive cycles, the sub-beam-1 sum at most 15 cycles after the beat 7 that completed the period.
-``clk_en`` is high whenever ``wr_valid`` or ``coef_valid`` is high and until the last sum of the emission has left, and the tile keeps its state while it is low.
+``clk_en`` must be high without a break from the cycle of an emission's first ``coef_valid`` until the cycle after its last ``sum_valid``, and it may be low at any other time.
+The tile keeps its state while ``clk_en`` is low.
 The tile registers ``coef_valid``, ``coef_index`` and ``coef_data`` before it loads the delay state, so ``clk_en`` must stay high for one cycle after the last ``coef_valid``.
 ``sum_range`` is reported with each sum and is not held in the tile, and the sticky ``STATUS.range`` bit is kept at the top.
 
@@ -577,8 +585,12 @@ Requests that meet
      - The frame keeps the value copied by its index-0 trigger. The next frame uses the new value.
    * - ``CTRL.arm`` cleared during a frame
      - The frame ends early. An emission that is running completes, and if it is the frame's last its words are output. Only index 0 is accepted after ``arm`` is set again.
+   * - Trigger or beat sampled at the ``reg_clk`` edge that accepts a ``CTRL`` write changing ``arm``
+     - The write takes effect at that edge. A trigger or beat sampled at that edge sees the old value of ``arm``, and one sampled at the next ``clk`` edge sees the new one.
    * - Trigger while ``CTRL.arm`` is 0
      - Ignored, no flag. The frame is broken.
+   * - Trigger at a register reset
+     - Edge 1 is the ``clk`` edge at which the register reset acts, as the specification sets out under Reset timing. Setup takes a trigger at the edge after the one at which the port samples it. A trigger at the port in the cycle that ends with edge 0 or earlier sees the configuration from before the reset, one in the cycle that ends with edge 1 sees either that configuration or the defaults with ``arm`` low, and one from edge 2 on sees the defaults. A trigger accepted with the old configuration is set up with all of it, and its emission runs and completes as usual, with its words output if it is its frame's last. The frame then ends early, because ``arm`` is low, and a trigger refused for that is ignored without a flag.
    * - Trigger while setup runs or a window is pending or open, that is up to the cycle of the previous emission's 16,384th beat
      - Refused, ``STATUS.trig_ignored`` is set, and the frame is broken. The emission in progress goes on. A trigger in the cycle after the 16,384th beat is accepted if the other conditions hold.
    * - Trigger with an unexpected index (above 0 and not one more than the previous accepted index, or any index above 0 after a complete or broken frame)
@@ -598,9 +610,9 @@ Requests that meet
    * - AXI access to ``COEF`` accepted before a core reset
      - It stays pending and completes after the reset. A write leaves its word with the written value, and a read returns the memory contents.
    * - Register reset alone in mid-traffic
-     - All AXI ready outputs are low, and a transaction in progress gets no response. ``reg_clk`` stops and ``reg_phase`` is low. The configuration returns to its defaults with ``arm`` low, which ends the frame early, and the running emission completes with its copied values.
+     - All AXI ready outputs are low, and a transaction in progress gets no response. ``reg_phase`` is low, and ``reg_clk`` stops as set out under Clocks, resets and test. The configuration returns to its defaults with ``arm`` low, which ends the frame early, and the running emission completes with its copied values.
    * - Either reset during a ``COEF`` write
-     - The write lands whole on its word or not at all. No other word changes.
+     - With ``test_mode`` low, the write lands whole on its word or not at all, and no other word changes.
    * - First cycle after a core reset
      - The first cycle whose inputs the core takes is defined in the specification under Resets. A trigger with index 0 in that cycle is accepted if ``arm`` is 1, and one with another index is refused and flagged. A beat in that cycle is handled like any other. A ``COEF`` access is accepted again once the register domain sees the core out of reset, and ordinary registers are unaffected.
    * - First cycle after a register reset

@@ -10,11 +10,13 @@ One hardened tile is placed four times at the top.
 
 The ports, the register map and the outcome of requests that meet on one resource are given in the Timisoara-MBF interface.
 
-This specification describes release 1.4.
+This specification describes release 1.6, which holds both speed grades.
 Release 1.1 adds the ``WORDS_DROPPED`` register to release 1.0, as an ECO on the signed-off layout of release 1.0, whose RTL stays frozen. The change is held as a patch, as set out under ECO 1.
 Release 1.2 widens the top's antenna margin in metal alone (ECO 2), and release 1.3 places a low-power tile under the top of release 1.2 (Low-power tile).
 Release 1.4 states when each reset acts (Reset timing) and rebuilds both reset networks of release 1.3's top to meet that, as ECO 3 on its routed layout.
-Release 1.5 adds a 120 MHz grade of release 1.4 for a front end at 15 MS/s, and the 104 MHz figures of the other sections are those of release 1.4 (Speed grades).
+Release 1.5 adds a 120 MHz grade of release 1.4 for a front end at 15 MS/s (Speed grades).
+Release 1.6 mends four faults of the top in both grades, and its 104 MHz top is laid out afresh as ECO 4.
+The other sections describe the 104 MHz grade, and Speed grades sets out what differs at 120 MHz.
 
 Levels and names
 ----------------
@@ -173,7 +175,7 @@ Each group's four element-sub-beams are loaded in lane order, so no load follows
 
 The interpolated values of one sub-beam are added into the beam sum, multiplied by the weight of the patch and sub-beam, and rounded to the patch sum.
 The sub-beam-1 sum of period n leaves the tile at most 15 cycles after the tile accepted beat 7 of period n, and the sub-beam-0 sum leaves one cycle before it.
-The tile's latency is fixed, and the RTL states it.
+The sub-beam-1 sum's ``sum_valid`` is high in the cycle that ends with the 14th ``clk`` edge after the edge that takes beat 7, whatever ``HISTORY_DEPTH`` is.
 A sum is flagged out of range when any of its 16 reads was out of range.
 
 ``HISTORY_DEPTH`` is the sizing parameter of the tile.
@@ -213,6 +215,7 @@ Top
 
 The feeder registers the sample stream at the west edge and hands each tile its two samples per beat, marking beat 0 of depth 0 of each emission.
 It counts beats and periods, opens and closes the emission window, and counts the valid beats that arrive while armed with no window open.
+Its input register takes a valid beat only while ``CTRL.arm`` is 1, setup's start pulse is present, or a window is pending or open.
 
 Compounding pipeline
 ~~~~~~~~~~~~~~~~~~~~
@@ -297,7 +300,7 @@ It then waits until the previous emission has drained, that is until its last su
 This bound follows from the 15-cycle tile latency, the 6-cycle stagger of tile 3 and the 7-edge compounding budget.
 After the drain, setup reads the 128 coefficient words 128e+0 to 128e+127 at one word per cycle.
 Word 128e+32p+2i+s goes to tile p as the coefficients of element i and sub-beam s, with ``coef_index`` = 2i+s, and the weights of the patch go with its first word.
-The four offsets and the first and last flags are applied to the compounding unit after the last read, in cycle 133 when nothing is left to drain and in cycle 134 when the trigger is the first after a core reset.
+The four offsets and the first and last flags are applied to the compounding unit after the last read, in cycle 133 when nothing is left to drain and in cycle 134 when the trigger is accepted at edge 3 of a core reset's release.
 
 Setup must end by cycle 256.
 The planned end is near cycle 172 (32 cycles of drain, 128 reads and a few cycles of pipeline), which leaves about 84 cycles of margin.
@@ -370,9 +373,12 @@ Clocks and gating
      - all flops, with all clock gates forced on
 
 ``reg_clk`` is the output of a clock gate on ``clk`` whose enable is a toggle register, and its rising edges coincide with every second ``clk`` edge.
+The gate is the kit's ``sg13g2_slgcp_1``, whose latch is open while ``clk`` is low and closes at the rising ``clk`` edge, and the gated clock is ``clk`` AND the latched enable.
 The toggle register is the divider, and only the register reset, synchronized to ``clk``, resets it.
+That reset clears it synchronously, at a ``clk`` edge, so the divider changes only just after a rising ``clk`` edge, while the latch is closed, and every ``reg_clk`` pulse is whole.
 While the divider is in reset, ``reg_clk`` has no edges.
 ``reg_phase`` is a ``clk`` register at the north pin that is high in the ``clk`` cycle that ends with a ``reg_clk`` rising edge.
+It is cleared by the same reset asynchronously, because it is an output that T_o bounds (Reset timing).
 Its output budget of 7.7 ns leaves 1.6 ns of the period for the clock insertion, the register and the wire, which is why the register sits at the pin.
 Paths between ``clk`` and ``reg_clk`` are synchronous and are timed with one ``clk`` period.
 A one-cycle ``clk`` event that the register domain records is held until a ``reg_clk`` edge, to avoid losing it.
@@ -381,6 +387,8 @@ In shift mode ``scan_en`` forces the divider's gate on as well, and ``reg_clk`` 
 Each clock tree is gated at its root by a clock gate whose test enable is ``scan_en``.
 There is one gate inside each tile on ``clk_en``, and one each for the compounding unit with its banks, for setup with the coefficient memory, for the feeder and for the output queue.
 Each root gate is enabled while its unit holds work, that is while an emission is being set up, open or draining.
+The feeder's gate is also enabled while ``CTRL.arm`` is 1 and while its input register holds a beat.
+A beat that the register took at the last edge with ``arm`` high is then dropped at the next edge without being counted, because ``arm`` is 0 there.
 In idle, with ``CTRL.arm`` low and no emission, only the trigger and arm logic, the divider, the gate enables and the register domain are clocked.
 Inside the tile there is one gate for each of the 16 register-file elements and one for each of the eight delay-state groups, each enabled once per period.
 A gate per register-file row would not do, because a row is written in 4 of the 8 beats of a period.
@@ -402,7 +410,7 @@ Resets
      - tiles, feeder and window, setup and its arbiter, compounding pipeline and frame state, output queue, offsets
      - the register domain (``CTRL``, configuration, sticky status bits, ``BEATS_IGNORED``, ``WORDS_DROPPED``), the divider with ``reg_clk`` and ``reg_phase``, an accepted coefficient access, the memory contents
    * - ``reg_rst_n`` (register)
-     - Asynchronous assertion and two-stage release on ``reg_clk``, and the same on ``clk`` for the divider.
+     - Asynchronous assertion and two-stage release on ``reg_clk``, and the same on ``clk`` for the divider. The configuration registers are cleared through ``reg_ready``, and the divider at a ``clk`` edge, as set out below.
      - divider, AXI slave and any transaction in it, configuration registers, ``CTRL`` (``arm`` 0, ``last_index`` 7), sticky status bits, ``BEATS_IGNORED``, ``WORDS_DROPPED``
      - the core with its running emission, the offsets and the copied values, the memory contents
 
@@ -417,21 +425,34 @@ The next accepted trigger must have index 0, and the frame it starts selects zer
 
 A register reset alone returns the configuration to its defaults with ``arm`` low, which ends the frame early.
 An emission already running completes with the values copied at its trigger, and if it is a frame's last emission its words are output as usual.
-While the register domain is in reset, ``reg_clk`` is stopped, ``reg_phase`` is low and all AXI ready outputs are low.
+While the register domain is in reset, ``reg_phase`` and all AXI ready outputs are low, and ``reg_clk`` gives no pulse after the ``clk`` edge at which the reset acts.
 A transaction in progress is lost without a response.
 Status events in that time are not recorded.
 
+The registers that setup copies at a trigger (``CTRL``, ``APOD``, ``PATCH_POS`` and ``SRC``, 580 bits) are not cleared by the register reset alone.
+Their clear is the OR of the register domain's synchronized reset and ``reg_ready``, in one kit cell (``sg13g2_or2_1``) behind a wrapper.
+``reg_ready`` is the register domain's state as ``clk`` sees it, a ``reg_clk`` register that the register reset clears, followed by a two-stage synchronizer on ``clk``.
+While ``reg_ready`` is high the fall of the reset cannot pass, and the clear comes just after the ``clk`` edge at which ``reg_ready`` falls.
+With ``test_mode`` low, setup therefore sees the configuration change only at ``clk`` edges.
+With ``test_mode`` high, ``reg_ready`` is the register reset through the bypass, and these registers follow the pin.
+Their release is the register domain's, at edge 6 below, in time for a write at edge 8.
+
 No register on the coefficient memory's input path has an asynchronous reset.
-This covers the AXI request, address and data held for the memory, setup's request to it, and the memory's address, data and enable registers.
-In the 120 MHz grade, setup's request is formed from copies of its sequence state and of the compounding unit's drain flag that have no asynchronous reset, so a reset reaches the memory's input registers only through the synchronous clear (Changes inside the 120 MHz grade).
-In release 1.4 it is formed from the state and the flag themselves, which a reset clears between edges, and the rule below then fails in one case (review G2).
-The request and enable registers are cleared synchronously by either reset, from a signal that is set by the reset and passed through a two-stage synchronizer on the register's clock. The clear is then aligned with a clock edge like any other input.
+This covers the AXI request, address and data held for the memory, setup's request to it, the memory's index of the emission, and the memory's address, data and enable registers.
+The request and enable registers are cleared synchronously by either reset, from a signal that is set by the reset and passed through a two-stage synchronizer on the register's clock (``core_ready`` and ``reg_ready``). The clear is then aligned with a clock edge like any other input.
 The address and data registers have no reset.
 The clock gate of setup and the coefficient memory is open while the enable register is set, and the clear takes effect at the next edge.
+
+Setup's request to the memory, and with it the AXI grant, is formed from copies of the WAIT and LOAD states and of the compounding unit's drain flag.
+The copies have no asynchronous reset and take at every edge the value that the state and the flag take there, so a core reset changes the inputs of the memory's input registers only at clock edges.
+A copy can differ from its original only from the fall of the reset up to the second edge after it, and it then issues at most a read, because setup never writes.
+``core_ready`` holds the memory's enable low from the third edge on, and setup's gate stays open while a copy is set, so that the copies follow the reset.
+From the second edge after a release each copy equals its original, and the memory path issues exactly as the state does.
+The register interface likewise chooses the direction, address and data of a coefficient access by copies of its write and read waiting flags, which have no asynchronous reset and take the flags' next values at every ``reg_clk`` edge.
+The request is raised only where both a flag and its copy are set, so a copy that a reset leaves set without a ``reg_clk`` edge raises nothing, and the direction, address and data are read only with the request.
+
 A coefficient write in progress when either reset is asserted is written whole to the intended word, or not at all.
-In the 120 MHz grade the register interface likewise chooses the window's direction, address and data by copies of its waiting flags without an asynchronous reset (Changes inside the 120 MHz grade).
-In release 1.4 it reads the flags themselves, and a register reset that falls just before a ``reg_clk`` edge that still passes can load the window's address from two accesses at once, so that a write's data lands on another word (review G5).
-In every release the rule holds with ``test_mode`` low only, because with ``test_mode`` high ``core_ready`` follows the ``rst_n`` pin between edges (review G6).
+The rule holds with ``test_mode`` low only, because with ``test_mode`` high ``core_ready`` follows the ``rst_n`` pin between edges (review G6).
 The banks follow the same rule, with synchronously reset enable registers and no reset on address and data.
 
 The first cycle after a reset is counted from the release.
@@ -455,6 +476,15 @@ The register domain tells the core that it is out of reset through a ``reg_clk``
 A ``COEF`` write accepted at edge 8 therefore raises ``bvalid`` at edge 16, and a ``COEF`` read accepted there raises ``rvalid`` at edge 18, one ``reg_clk`` cycle later than in steady operation.
 A trigger can be accepted again only after software has set ``CTRL.arm``.
 
+For the assertion of the register reset, let edge 1 be the edge at which it acts, as set out under Reset timing.
+``reg_ready`` falls at edge 1 or edge 2, and the configuration is cleared just after it.
+Setup sees the configuration from before the reset at edge 1 and earlier, either that configuration or the defaults at edge 2, and the defaults with ``arm`` low from edge 3 on.
+Setup takes a trigger at the edge after the one at which the port samples it, so for a trigger at the port these edges are 0, 1 and 2.
+A trigger accepted up to edge 2 is set up with the whole configuration from before the reset, and its emission runs and completes as usual, with its words output if it is its frame's last.
+``arm`` is low after that, which ends the frame early, and a trigger refused because ``arm`` is low is ignored without a flag.
+The divider is cleared at the first ``clk`` edge that sees the reset, edge 1 at the latest, and ``reg_clk`` can still give a whole pulse at that edge but none after it.
+The register domain's registers with an asynchronous reset are held in reset during such a pulse.
+
 Reset timing
 ~~~~~~~~~~~~
 
@@ -465,13 +495,16 @@ Both bounds hold at every corner with the sign-off derates of 5%. T_a is counted
 The bounds lie 0.5 ns or more above the timed figures, which the release notes give with the margin that each release leaves.
 
 The assertion acts at a ``clk`` edge.
-A fall at least T_a before a ``clk`` edge has acted at that edge: every register of the domain that has an asynchronous reset is cleared, and ``reg_clk`` is stopped by a register reset.
+A fall at least T_a before a ``clk`` edge has acted at that edge, and every register of the domain that has an asynchronous reset is cleared there, but for the configuration registers.
+The divider, whose clear is synchronous, is cleared at that edge at the latest, and ``reg_clk`` gives no pulse after it.
 A fall later than that acts at the following ``clk`` edge.
-The registers on the coefficient memory's input path, which are cleared synchronously as set out above, follow at edge 3 at the latest.
+With edge 1 the edge at which the fall acts, the registers on the coefficient memory's input path, which are cleared synchronously as set out above, follow at edge 3 at the latest.
+The configuration registers, which a register reset clears through ``reg_ready``, are cleared just after edge 1 or edge 2.
+With ``test_mode`` low no reset can shorten or move a ``reg_clk`` pulse.
 Between the fall and the edge at which it acts, the domain's registers are cleared one after another.
 The domain's outputs may then show their reset values or the values of steady operation, and an edge in that time may or may not take effect in the domain.
 An event that such an edge passes to another domain, such as a drop counted in ``WORDS_DROPPED`` or a coefficient access answered, may therefore be seen once or not at all.
-Nothing of the domain's operation before the fall remains after the edge at which it acts, but for those registers.
+Nothing of the domain's operation before the fall remains after the edge at which it acts, but for the registers that follow later.
 
 An output follows its register after a clear-to-output delay, so a port shows its reset value later than its register holds it.
 A transfer at an edge less than T_o plus the port's output budget after the fall may therefore be incomplete, and the chip must not take it.
@@ -654,6 +687,31 @@ Logic that reads a reset as data stays on the root net, so that its paths do not
 The router's repair then sizes the tree and puts repeaters on its long wires, with the deasserting paths bounded for that repair alone: 2.4 ns from the core and divider synchronizers' clock pins and 2.0 ns from the register synchronizer's.
 Hold and removal are repaired on the networks' own nets only.
 
+ECO 4
+-----
+
+Release 1.6 mends four faults of the 104 MHz top as ECO 4, over release 1.3's low-power tile, which is not changed.
+The RTL is release 1.4's, that is release 1.1's top (rtl/ with the RTL patch of eco/eco1/), with the RTL patch of eco/eco4/ applied to the same copy.
+That patch makes these changes, each set out in the section named:
+
+* The feeder's input register takes a beat only while the feeder can use it, and the feeder's root gate stays open while that register holds a beat (Top, Clocks and gating).
+* ``CTRL``, ``APOD``, ``PATCH_POS`` and ``SRC`` are cleared by a register reset through ``reg_ready``, so they change only at ``clk`` edges (Resets).
+* The divider, which enables ``reg_clk``'s gate, is cleared at a ``clk`` edge, so every ``reg_clk`` pulse is whole (Clocks and gating).
+* The test arm of the bypass of the synchronized core state takes the ``rst_n`` pin, as in the 120 MHz grade (Changes inside the 120 MHz grade).
+* Setup's request to the coefficient memory and the AXI grant are formed from copies of its states and of the drain flag, the memory's index of the emission has no reset, and the register interface chooses a coefficient access by copies of its waiting flags (Resets). The 120 MHz grade has the same copies.
+
+The top is a new layout, made by the top's flow from the patched RTL, and not an ECO on release 1.4's routed layout.
+The mends reach the feeder, setup, the compounding unit, the register interface and the clock and reset unit, and they move the clear of about 580 configuration flops to a new network.
+The ports, pins, pin order and outline are release 1.4's, which sign-off's frozen table holds, and every cell is placed afresh.
+The reset networks are built after routing as in the 120 MHz grade, with the synchronizers beside the reset pins and a balanced tree for each domain, and the antennas are repaired in the 120 MHz grade's order.
+The top is signed off as ``mbf_top_eco4`` with the limits in ``signoff/mbf_top_eco4.limits.toml``, which are those of release 1.0's top.
+
+The testbench of both grades is release 1.4's (tb/ with the testbench patch of eco/eco1/), with the testbench patch of eco/eco4/ applied after it, which adds the tests of the four faults.
+The RTL of both grades also carries the assertion module ``mbf_edge_check``, which synthesis leaves out.
+It fails when a watched value changes in a time step without a rising ``clk`` edge, from the first edge after the domain has left its first reset, and it is off while ``test_mode`` is high.
+In both grades it watches the configuration that setup copies and the divider.
+In the 104 MHz grade it also watches setup's copies of its states and of the drain flag and the register interface's copies of its waiting flags.
+
 Low-power tile
 --------------
 
@@ -679,15 +737,17 @@ The scan chains of the tile are stitched again by location, so their order diffe
 Speed grades
 ------------
 
-Release 1.5 is a 120 MHz grade of the block for a front end that digitizes at 15 MS/s.
+The 120 MHz grade of the block serves a front end that digitizes at 15 MS/s.
 A sample period is 8 cycles at 120 MHz as at 104 MHz, and the block still takes one sample period of all 64 elements every 8 cycles.
-In functional mode the ports, the registers and their behaviour in each cycle are those of release 1.4, so the Timisoara-MBF interface and the reference model hold for the grade without change.
-The 104 MHz grade, release 1.4, stays released.
+In functional mode the ports, the registers and their behaviour in each cycle are those of the 104 MHz grade, so the Timisoara-MBF interface and the reference model hold for the grade without change.
+Release 1.6 holds both grades, and its 120 MHz grade has the mends of ECO 4 in its top.
+Releases 1.4 (104 MHz) and 1.5 (120 MHz) stay as tagged.
 
 The grade is signed off as ``mbf_tile_120`` and ``mbf_top_120``, with the limits in ``signoff/mbf_tile_120.limits.toml`` and ``signoff/mbf_top_120.limits.toml``, and its modules and macros keep the names ``mbf_tile`` and ``mbf_top``.
-Its RTL is release 1.4's, the low-power tile under release 1.1's top, with the files in rtl_120/ in place of those of the same name.
-The grade's assertions are in rtl_120/mbf_grade_checks.sv.
-Both levels are laid out again on the outlines of RTL freeze (tile 895.20 x 899.64 um, top 4862.40 x 2434.32 um), with release 1.4's pins and the same macro places, and both reset networks are built as ECO 3 built them.
+Its RTL is release 1.4's, the low-power tile under release 1.1's top, with the files in rtl_120/ in place of those of the same name and beside them where rtl/ has none.
+The grade's assertions are in rtl_120/mbf_grade_checks.sv, and the edge assertions of ECO 4 are in rtl_120/mbf_edge_check.sv.
+Both levels were laid out again for release 1.5 on the outlines of RTL freeze (tile 895.20 x 899.64 um, top 4862.40 x 2434.32 um), with release 1.4's pins and the same macro places, and both reset networks are built as ECO 3 built them.
+Release 1.6 keeps that tile and lays out the top again from rtl_120/ in the same way.
 
 Clocks and port budgets at 120 MHz
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -838,7 +898,7 @@ Reset timing at 120 MHz
    * - rise seen at a ``clk`` edge
      - at least half a period (4.17 ns) before that edge
 
-The rules of Reset timing hold with these values in place of release 1.4's.
+The rules of Reset timing hold with these values in place of the 104 MHz grade's.
 Both bounds are set at the slow corner, where the paths are longest, and they also hold at the other corners.
 Each is at most half the period, as is the output budget of ``out_valid``.
 T_o plus that budget therefore stays within one ``clk`` period, and T_o plus the budget of the AXI ready outputs within one ``reg_clk`` period.
@@ -850,7 +910,8 @@ Changes inside the 120 MHz grade
 
 Four changes to the top are aimed at the classes of paths that release 1.4's RTL missed, or met with little slack, at 8.333 ns after placement (run grade120-placed-1).
 None of them moves a cycle at the ports or of the compounding pipeline, and setup's outputs and end keep their cycles. The tile's RTL is that of the low-power tile.
-The last three items below correct faults that the grade's reviews and its timing views found, and they move no cycle either.
+The fifth item below corrects a fault that the grade's timing views found, and it moves no cycle either.
+The mends of ECO 4 and the copies on the coefficient memory path under Resets are the same in both grades and are not repeated here.
 
 * The read ports (port A) of the banks share a clock gate of their own with the enable of the compounding gate, and the coefficient memory has one with the enable of the setup gate.
   After the clock tree is built, the layout takes each of these two gates' clock from a point of the same tree 0.8 ns ahead of the leaf that the tree builder gave it, and a buffer beside that point drives the wire to the gate so that the tree's nets keep their load.
@@ -860,23 +921,17 @@ The last three items below correct faults that the grade's reviews and its timin
   The paths into the macros have the period less the offset, and their hold margin at the macro pins grows by as much.
 * Setup computes the squared distances by shift and add, and the grade takes two cycles per step, the low 17 bits first and then the high 17 bits with the carry of the low half.
   This halves the adder on the deepest path of setup.
-  The roots are then ready in cycle 120 after the trigger, 48 cycles later than in release 1.4, and setup applies its results after its last coefficient read, in cycle 133 at the earliest (134 after a core reset).
-  Setup therefore ends on the same cycle as in release 1.4, and an assertion of the grade holds that setup never waits for the roots once its coefficient reads have ended.
+  The roots are then ready in cycle 120 after the trigger, 48 cycles later than in the 104 MHz grade, and setup applies its results after its last coefficient read, in cycle 133 at the earliest (134 for a trigger accepted at edge 3 of a core reset's release).
+  Setup therefore ends on the same cycle as in the 104 MHz grade, and an assertion of the grade holds that setup never waits for the roots once its coefficient reads have ended.
 * Each square root copies its radicand at start and shifts the copy two bits a step, in place of selecting the step's pair by index, and the borrow of the trial subtraction serves as the comparison.
   The root takes the same number of cycles, and each step loses the pair select and the comparator from its path.
 * The register domain's terms of each AXI ready output are held in registers on ``reg_clk``, set from the state that the domain takes at the edge.
   ``s_axi_wready`` is then one register, and ``s_axi_awready`` and ``s_axi_arready`` are each one register, bit 15 of the address and the synchronized core state through one gate.
   The core state comes from a ``clk`` register and reaches these outputs in one ``clk`` period, of which the grade's AXI output budget leaves about 1.4 ns inside the block after the uncertainty.
-  The ready registers are cleared with the divider, and a fall of ``reg_rst_n`` still clears the ready outputs without a clock edge.
+  The ready registers are cleared by the divider's synchronized reset directly, as ``reg_phase`` is, and a fall of ``reg_rst_n`` still clears the ready outputs without a clock edge.
   They rise at the edge that releases the register domain, from a copy of the first stage of its synchronizer.
   With ``test_mode`` high, where the pin releases the domain directly, they rise at the first ``reg_clk`` edge after the release.
-* Setup's request to the coefficient memory, and with it the AXI grant, is formed from copies of the WAIT and LOAD states and of the drain flag, which have no asynchronous reset and take at every edge the value that the state and the flag take there.
-  The memory's index of the emission has no reset either.
-  A core reset that falls just before an edge could otherwise clear the state and the flag while the memory's input registers load, and load an access half from setup and half from the register window, which put a pending ``COEF`` write on setup's next word (review G2).
-  A copy can differ from its original only from the fall of the reset up to the second edge after it, and then issues at most a read, because setup never writes. ``core_ready`` holds the memory's enable low from the third edge on, and setup's gate stays open while a copy is set, so that the copies follow the reset.
-  From the second edge after a release each copy equals its original and the memory path issues exactly as the state does, which the grade's assertions hold in every bench run.
-* The register interface chooses the direction, address and data of a coefficient access by copies of its write and read waiting flags, which have no asynchronous reset and take the flags' next values at every ``reg_clk`` edge.
-  A register reset that falls just before a ``reg_clk`` edge that still passes could otherwise clear the flags while those registers load, and load the address bit by bit from the waiting access and a held one (review G5).
-  The request is raised only where both a flag and its copy are set, so a copy that a reset leaves set without a ``reg_clk`` edge raises nothing, and the direction, address and data are read only with the request.
 * The test arm of the bypass of the synchronized core state takes the ``rst_n`` pin, which with ``test_mode`` high is the core's reset anyway.
   With the core's reset there, a path ran from the core synchronizer through both bypasses into the AXI ready outputs, which no mode has but a timer with ``test_mode`` free times, and the top's timing views gave those outputs a clock-to-output 1.7 ns later than the netlist has.
+* The copies of setup's states and of the drain flag that the coefficient memory path uses (Resets) are held equal to their originals by the grade's assertions in every bench run, from the second edge after a release.
+  The 104 MHz grade's edge assertions hold instead that the copies change only at ``clk`` edges (ECO 4).
