@@ -150,6 +150,7 @@ HANDOFF_TOP_RESULTS = $(PNR_WORK)/results/ihp-sg13g2/mbf_top/eco2
 LP_TILE_FINAL = $(PNR_WORK)/results/ihp-sg13g2/mbf_tile/lp
 LP_TOP_FINAL = $(PNR_WORK)/results/ihp-sg13g2/mbf_top/lp
 ECO3_TOP_FINAL = $(PNR_WORK)/results/ihp-sg13g2/mbf_top/eco3
+ECO4_TOP_FINAL = $(PNR_WORK)/results/ihp-sg13g2/mbf_top/eco4
 
 # a level's netlist with supplies and SDF: package folder, level, flow variant
 handoff_timing = results=$(PNR_WORK)/results/ihp-sg13g2/$(2)/$(3); \
@@ -626,8 +627,6 @@ signoff-eco3: layout-eco3
 # ECO 4 (release 1.6): release 1.4's top with the mends of eco/eco4, laid out
 # afresh over the low-power tile on release 1.4's outline and pins
 # (designs/mbf_top_eco4.json, signoff/mbf_top_eco4.toml)
-ECO4_TOP_FINAL = $(PNR_WORK)/results/ihp-sg13g2/mbf_top/eco4
-
 ECO4_DIR_CHECKS := build/checks_eco4
 
 .PHONY: layout-eco4 views-eco4 antenna-eco4 signoff-eco4 checks-eco4
@@ -781,11 +780,11 @@ define grade_case
 endef
 
 # Each mend of release 1.6 taken back on its own, in a copy of a grade's RTL
-# (tests/cases/mends): the bench's test of that fault must fail with its
-# message, or with each of its messages, and the case passes only when every
-# one fails.
+# (tests/cases/mends, the fourth in two parts, setup's and the register
+# window's): the bench's test of that fault must fail with its message, and
+# the case passes only when every one fails.
 MENDS_CASE := build/cases/mends
-MENDS_CASES := g120_fault1 g120_fault2 g120_fault3 eco4_fault1 eco4_fault2 eco4_fault3 eco4_fault4
+MENDS_CASES := g120_fault1 g120_fault2 g120_fault3 eco4_fault1 eco4_fault2 eco4_fault3 eco4_fault4a eco4_fault4b
 mends_source_g120 := rtl_120
 mends_source_eco4 := $(ECO4_SOURCE)/rtl
 mends_design_g120 := mbf_top_120
@@ -793,11 +792,13 @@ mends_design_eco4 := mbf_top_eco4
 mends_test_fault1 := beat_hold
 mends_test_fault2 := trigger_reg_reset
 mends_test_fault3 := reg_clock_reset
-mends_test_fault4 := coef_reset_edges
+mends_test_fault4a := coef_reset_edges
+mends_test_fault4b := coef_reset_edges
 mends_messages_fault1 := register 0008 reads 00000001
 mends_messages_fault2 := the configuration that setup copies changed between clk edges
 mends_messages_fault3 := the enable of reg_clk's gate changed between clk edges
-mends_messages_fault4 := the sequence that the coefficient memory's inputs take changed between clk edges;the waiting flags that choose the window's access changed between clk edges
+mends_messages_fault4a := the sequence that the coefficient memory's inputs take changed between clk edges
+mends_messages_fault4b := the waiting flags that choose the window's access changed between clk edges
 
 .PHONY: mends-case
 mends-case: eco4-source
@@ -821,9 +822,7 @@ define mends_case
 		RM_IHPSG13_1P_1024x64_c2_bm_bist > $(MENDS_CASE)/$(1)/case.toml
 	! $(SIGNOFF) run $(MENDS_CASE)/$(1)/case.toml --only bench -j $(JOBS) --out $(MENDS_CASE)/$(1)/run \
 		> $(MENDS_CASE)/$(1)/run.log 2>&1
-	messages="$(mends_messages_$(3))"; IFS=";"; for message in $$messages; do \
-		grep -l "$$message" $(MENDS_CASE)/$(1)/run/bench/run.*.log || exit 1; \
-	done
+	grep -l "$(mends_messages_$(3))" $(MENDS_CASE)/$(1)/run/bench/run.*.log
 
 endef
 
