@@ -63,9 +63,6 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]
 # synchronized reset, where it reaches the flops in functional mode.
 set_dont_touch [get_cells -quiet -hierarchical -filter "ref_name == sg13g2_mux2_1" *bypass.u_mux]
 
-# The reset clears held off by the synchronized state stay one OR cell each, so that they cannot glitch.
-set_dont_touch [get_cells -quiet -hierarchical -filter "ref_name == sg13g2_or2_1" *_clear.u_or]
-
 synthesize -stages $out/stages
 
 # reports

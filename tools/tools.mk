@@ -90,7 +90,7 @@ ECO4_FINAL_NETLIST ?= build/flow/results/ihp-sg13g2/mbf_top/eco4/6_final.v
 .PHONY: eco4-synth eqcheck-eco4-synth eqcheck-eco4
 eco4-synth: $(ECO4_SYNTH_DIR)/synth.v
 
-$(ECO4_SYNTH_DIR)/synth.v: tools/synth.tcl $(wildcard constraints/mbf_top.*.sdc) build/eco4/source/patched.txt
+$(ECO4_SYNTH_DIR)/synth.v: tools/synth.tcl $(wildcard constraints/mbf_top.*.sdc) $(MBF_TOP_ECO4_FILES) | build/eco4/source/patched.txt
 	@mkdir -p $(@D)
 	rm -f $@
 	$(GATESYN) tools/synth.tcl mbf_top $(@D) $(MBF_TOP_ECO4_FILES) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; false; }
