@@ -53,8 +53,7 @@ module mbf_clock_reset (
   end
 
   mbf_edge_check #(
-    .WIDTH (1),
-    .NAME  ("the enable of reg_clk's gate")
+    .WIDTH (1)
   ) u_divider_check (
     .clk       (clk),
     .start     (reg_ready),
@@ -136,14 +135,21 @@ module mbf_clock_reset (
     .selected   (reg_ready)
   );
 
-  // The configuration that setup copies at a trigger is cleared only once
-  // reg_ready falls, just after a clk edge, so that setup never sees it change
-  // between edges. Its release is the domain's, in time for a write at the
-  // first reg_clk edge that accepts one.
-  mbf_reset_or u_config_clear (
-    .reset_n (register_rst_n),
-    .ready   (reg_ready),
-    .clear_n (config_rst_n)
+  // The configuration that setup copies at a trigger is cleared from a clk
+  // register that follows the divider's reset, so a register reset clears it
+  // just after the first clk edge that sees the reset and never between edges.
+  // It is released with the divider, long before the first write.
+  logic config_hold;
+
+  always_ff @(posedge clk) begin
+    config_hold <= divider_rst_n;
+  end
+
+  mbf_test_mux u_config_bypass (
+    .functional (config_hold),
+    .test       (divider_rst_n),
+    .test_mode  (test_mode),
+    .selected   (config_rst_n)
   );
 
 endmodule

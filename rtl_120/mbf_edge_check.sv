@@ -1,11 +1,10 @@
-// An assertion, which synthesis leaves out: the value changes only in a time
-// step that has a rising clk edge, so registers on clk that load from it never
-// see it change between edges. It checks from the first edge with start high,
-// when the domain has left its first reset. test_mode hands the reset pins to
-// the flops and switches it off.
+// An assertion, which synthesis leaves out: the value must not change while
+// clk is low, so registers on clk that load from it at the rising edge never
+// see it change just before that edge. It checks from the first edge with
+// start high, when the domain has left its first reset. test_mode hands the
+// reset pins to the flops and switches it off.
 module mbf_edge_check #(
-  parameter int    WIDTH = 1,
-  parameter string NAME = "value"
+  parameter int WIDTH = 1
 ) (
   input logic             clk,
   input logic             start,
@@ -13,24 +12,20 @@ module mbf_edge_check #(
   input logic [WIDTH-1:0] value
 );
 
-  event edge_step;
-  logic started;
+  logic [WIDTH-1:0] at_fall;
+  logic             started = 1'b0;
 
-  initial begin
-    started = 1'b0;
+  always @(negedge clk) begin
+    at_fall <= value;
   end
 
   always @(posedge clk) begin
-    -> edge_step;
     if (start) begin
-      started = 1'b1;
+      started <= 1'b1;
     end
-  end
-
-  always @(value) begin
     if (started && !test_mode) begin
-      assert (edge_step.triggered)
-      else $error("%s changed between clk edges", NAME);
+      assert (value == at_fall)
+      else $error("the value changed while clk was low");
     end
   end
 

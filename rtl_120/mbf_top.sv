@@ -125,8 +125,7 @@ module mbf_top (
   logic             range_event;
 
   mbf_edge_check #(
-    .WIDTH (1 + 3 + 64 + 128 + 384),
-    .NAME  ("the configuration that setup copies")
+    .WIDTH (1 + 3 + 64 + 128 + 384)
   ) u_config_check (
     .clk       (clk),
     .start     (reg_ready),

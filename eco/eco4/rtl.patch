@@ -9,7 +9,7 @@ diff -ruN a/rtl/mbf_clock_reset.sv b/rtl/mbf_clock_reset.sv
    output logic reg_ready
  );
  
-@@ -37,14 +38,34 @@
+@@ -37,14 +38,33 @@
    );
  
    // register divider and phase
@@ -30,8 +30,7 @@ diff -ruN a/rtl/mbf_clock_reset.sv b/rtl/mbf_clock_reset.sv
 +  end
 +
 +  mbf_edge_check #(
-+    .WIDTH (1),
-+    .NAME  ("the enable of reg_clk's gate")
++    .WIDTH (1)
 +  ) u_divider_check (
 +    .clk       (clk),
 +    .start     (reg_ready),
@@ -46,7 +45,7 @@ diff -ruN a/rtl/mbf_clock_reset.sv b/rtl/mbf_clock_reset.sv
        reg_phase <= !divider;
      end
    end
-@@ -97,9 +118,13 @@
+@@ -97,9 +117,13 @@
      .q     (reg_ready_sync)
    );
  
@@ -61,18 +60,25 @@ diff -ruN a/rtl/mbf_clock_reset.sv b/rtl/mbf_clock_reset.sv
      .test_mode  (test_mode),
      .selected   (core_ready)
    );
-@@ -111,4 +136,14 @@
+@@ -111,4 +135,21 @@
      .selected   (reg_ready)
    );
  
-+  // The configuration that setup copies at a trigger is cleared only once
-+  // reg_ready falls, just after a clk edge, so that setup never sees it change
-+  // between edges. Its release is the domain's, in time for a write at the
-+  // first reg_clk edge that accepts one.
-+  mbf_reset_or u_config_clear (
-+    .reset_n (register_rst_n),
-+    .ready   (reg_ready),
-+    .clear_n (config_rst_n)
++  // The configuration that setup copies at a trigger is cleared from a clk
++  // register that follows the divider's reset, so a register reset clears it
++  // just after the first clk edge that sees the reset and never between edges.
++  // It is released with the divider, long before the first write.
++  logic config_hold;
++
++  always_ff @(posedge clk) begin
++    config_hold <= divider_rst_n;
++  end
++
++  mbf_test_mux u_config_bypass (
++    .functional (config_hold),
++    .test       (divider_rst_n),
++    .test_mode  (test_mode),
++    .selected   (config_rst_n)
 +  );
 +
  endmodule
@@ -106,15 +112,14 @@ diff -ruN a/rtl/mbf_compound.sv b/rtl/mbf_compound.sv
 diff -ruN a/rtl/mbf_edge_check.sv b/rtl/mbf_edge_check.sv
 --- a/rtl/mbf_edge_check.sv
 +++ b/rtl/mbf_edge_check.sv
-@@ -0,0 +1,37 @@
-+// An assertion, which synthesis leaves out: the value changes only in a time
-+// step that has a rising clk edge, so registers on clk that load from it never
-+// see it change between edges. It checks from the first edge with start high,
-+// when the domain has left its first reset. test_mode hands the reset pins to
-+// the flops and switches it off.
+@@ -0,0 +1,32 @@
++// An assertion, which synthesis leaves out: the value must not change while
++// clk is low, so registers on clk that load from it at the rising edge never
++// see it change just before that edge. It checks from the first edge with
++// start high, when the domain has left its first reset. test_mode hands the
++// reset pins to the flops and switches it off.
 +module mbf_edge_check #(
-+  parameter int    WIDTH = 1,
-+  parameter string NAME = "value"
++  parameter int WIDTH = 1
 +) (
 +  input logic             clk,
 +  input logic             start,
@@ -122,24 +127,20 @@ diff -ruN a/rtl/mbf_edge_check.sv b/rtl/mbf_edge_check.sv
 +  input logic [WIDTH-1:0] value
 +);
 +
-+  event edge_step;
-+  logic started;
++  logic [WIDTH-1:0] at_fall;
++  logic             started = 1'b0;
 +
-+  initial begin
-+    started = 1'b0;
++  always @(negedge clk) begin
++    at_fall <= value;
 +  end
 +
 +  always @(posedge clk) begin
-+    -> edge_step;
 +    if (start) begin
-+      started = 1'b1;
++      started <= 1'b1;
 +    end
-+  end
-+
-+  always @(value) begin
 +    if (started && !test_mode) begin
-+      assert (edge_step.triggered)
-+      else $error("%s changed between clk edges", NAME);
++      assert (value == at_fall)
++      else $error("the value changed while clk was low");
 +    end
 +  end
 +
@@ -192,7 +193,7 @@ diff -ruN a/rtl/mbf_regs.sv b/rtl/mbf_regs.sv
    input  logic             reg_edge,
    input  logic             core_ready,
    input  logic             reg_ready,
-@@ -151,14 +152,60 @@
+@@ -151,14 +152,59 @@
      end
    end
  
@@ -243,8 +244,7 @@ diff -ruN a/rtl/mbf_regs.sv b/rtl/mbf_regs.sv
 +  end
 +
 +  mbf_edge_check #(
-+    .WIDTH (2),
-+    .NAME  ("the waiting flags that choose the window's access")
++    .WIDTH (2)
 +  ) u_window_check (
 +    .clk       (clk),
 +    .start     (reg_ready),
@@ -255,7 +255,7 @@ diff -ruN a/rtl/mbf_regs.sv b/rtl/mbf_regs.sv
    always_ff @(posedge reg_clk) begin
      if (!reg_ready) begin
        coef_req <= 1'b0;
-@@ -166,7 +213,7 @@
+@@ -166,7 +212,7 @@
        if (coef_ack) begin
          coef_req <= 1'b0;
        end
@@ -264,7 +264,7 @@ diff -ruN a/rtl/mbf_regs.sv b/rtl/mbf_regs.sv
        coef_req <= 1'b1;
      end
    end
-@@ -174,13 +221,13 @@
+@@ -174,13 +220,13 @@
    // a write and a read that arrive together go in that order
    always_ff @(posedge reg_clk) begin
      if (channel_free) begin
@@ -280,7 +280,7 @@ diff -ruN a/rtl/mbf_regs.sv b/rtl/mbf_regs.sv
          coef_write <= 1'b0;
          coef_addr <= ar_addr_held[12:3];
          coef_half <= ar_addr_held[2];
-@@ -268,8 +315,9 @@
+@@ -268,8 +314,9 @@
    assign beats_clear = write_fire && write_word == 6'd2;
    assign words_clear = write_fire && write_word == 6'd3;
  
@@ -292,26 +292,6 @@ diff -ruN a/rtl/mbf_regs.sv b/rtl/mbf_regs.sv
        armed <= 1'b0;
        last_index <= 3'd7;
        weights <= '0;
-diff -ruN a/rtl/mbf_reset_or.sv b/rtl/mbf_reset_or.sv
---- a/rtl/mbf_reset_or.sv
-+++ b/rtl/mbf_reset_or.sv
-@@ -0,0 +1,16 @@
-+module mbf_reset_or (
-+  input  logic reset_n,
-+  input  logic ready,
-+  output logic clear_n
-+);
-+
-+  // A kit cell that synthesis and layout leave alone, so that the clear stays
-+  // one gate. While ready is high a fall of reset_n cannot pass, and ready
-+  // itself changes only at clk edges.
-+  sg13g2_or2_1 u_or (
-+    .A (reset_n),
-+    .B (ready),
-+    .X (clear_n)
-+  );
-+
-+endmodule
 diff -ruN a/rtl/mbf_setup.sv b/rtl/mbf_setup.sv
 --- a/rtl/mbf_setup.sv
 +++ b/rtl/mbf_setup.sv
@@ -358,7 +338,7 @@ diff -ruN a/rtl/mbf_setup.sv b/rtl/mbf_setup.sv
    logic       read_stage1;
    logic       read_stage2;
    logic [6:0] word_stage1;
-@@ -233,7 +242,33 @@
+@@ -233,7 +242,32 @@
  
    // the first read waits for the memory path to leave reset, which follows the
    // core's release by a few cycles, so that an early trigger loses no word
@@ -380,8 +360,7 @@ diff -ruN a/rtl/mbf_setup.sv b/rtl/mbf_setup.sv
 +  end
 +
 +  mbf_edge_check #(
-+    .WIDTH (3),
-+    .NAME  ("the sequence that the coefficient memory's inputs take")
++    .WIDTH (3)
 +  ) u_issue_check (
 +    .clk       (clk),
 +    .start     (core_ready),
@@ -393,7 +372,7 @@ diff -ruN a/rtl/mbf_setup.sv b/rtl/mbf_setup.sv
  
    always_ff @(posedge gated_clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -313,7 +348,7 @@
+@@ -313,7 +347,7 @@
    always_ff @(posedge gated_clk) begin
      if (setup_issue) begin
        memory_write <= 1'b0;
@@ -402,7 +381,7 @@ diff -ruN a/rtl/mbf_setup.sv b/rtl/mbf_setup.sv
          memory_addr <= {index, 7'd0};
        end else begin
          memory_addr <= memory_addr + 10'd1;
-@@ -401,7 +436,7 @@
+@@ -401,7 +435,7 @@
      end
    end
  
@@ -439,13 +418,12 @@ diff -ruN a/rtl/mbf_top.sv b/rtl/mbf_top.sv
    logic             push_valid;
    logic [31:0]      push_data;
    logic             compound_busy;
-@@ -121,6 +124,16 @@
+@@ -121,6 +124,15 @@
    logic             window_busy;
    logic             range_event;
  
 +  mbf_edge_check #(
-+    .WIDTH (1 + 3 + 64 + 128 + 384),
-+    .NAME  ("the configuration that setup copies")
++    .WIDTH (1 + 3 + 64 + 128 + 384)
 +  ) u_config_check (
 +    .clk       (clk),
 +    .start     (reg_ready),
@@ -456,7 +434,7 @@ diff -ruN a/rtl/mbf_top.sv b/rtl/mbf_top.sv
    assign window_busy = emis_pending || emis_open;
    assign range_event = |(sum_valid & sum_range);
  
-@@ -130,6 +143,7 @@
+@@ -130,6 +142,7 @@
      .reg_clk            (reg_clk),
      .register_rst_n     (register_rst_n),
      .divider_rst_n      (divider_rst_n),
@@ -464,7 +442,7 @@ diff -ruN a/rtl/mbf_top.sv b/rtl/mbf_top.sv
      .reg_edge           (reg_edge),
      .core_ready         (core_ready),
      .reg_ready          (reg_ready),
-@@ -198,6 +212,7 @@
+@@ -198,6 +211,7 @@
      .source_position (source_position),
      .window_busy     (window_busy),
      .drained         (drained),
@@ -472,7 +450,7 @@ diff -ruN a/rtl/mbf_top.sv b/rtl/mbf_top.sv
      .running         (setup_running),
      .trig_ignored    (trig_ignored),
      .clk_en          (setup_clk_en),
-@@ -223,8 +238,9 @@
+@@ -223,8 +237,9 @@
    // feeder
    logic feeder_clk;
    logic feeder_clk_en;
@@ -483,7 +461,7 @@ diff -ruN a/rtl/mbf_top.sv b/rtl/mbf_top.sv
  
    mbf_clock_gate u_feeder_gate (
      .clk         (clk),
-@@ -246,7 +262,8 @@
+@@ -246,7 +261,8 @@
      .wr_valid     (wr_valid),
      .wr_first     (wr_first),
      .wr_data      (wr_data),
@@ -493,7 +471,7 @@ diff -ruN a/rtl/mbf_top.sv b/rtl/mbf_top.sv
    );
  
    // patch tiles, clocked from setup until the last sum is written
-@@ -367,6 +384,7 @@
+@@ -367,6 +383,7 @@
      .first_emission (first_emission),
      .last_emission  (last_emission),
      .drained        (drained),

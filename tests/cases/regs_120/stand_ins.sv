@@ -1,18 +1,7 @@
 // stand-ins for the kit cells of the clock and reset block, and for the
-// assertion module, which times events and has no logic
-module sg13g2_or2_1 (
-  input  logic A,
-  input  logic B,
-  output logic X
-);
-
-  assign X = A || B;
-
-endmodule
-
+// assertion module, which has no outputs
 module mbf_edge_check #(
-  parameter int    WIDTH = 1,
-  parameter string NAME = "value"
+  parameter int WIDTH = 1
 ) (
   input logic             clk,
   input logic             start,
