@@ -21,7 +21,7 @@ diff -ruN a/tb/mbf_tb.sv b/tb/mbf_tb.sv
      $display("BENCH PASS");
      $finish;
    endtask
-@@ -2120,17 +2127,303 @@
+@@ -2120,17 +2127,308 @@
      finish();
    endtask
  
@@ -100,9 +100,9 @@ diff -ruN a/tb/mbf_tb.sv b/tb/mbf_tb.sv
 +  endtask
 +
 +  // The trigger is presented for the clk edge three edges after this negedge and reg_rst_n falls before_ns ahead of
-+  // that edge, or after it when negative. The trigger is taken with the configuration before the reset up to edge 1
-+  // of the reset, may be refused at edge 2 and is refused from edge 3, without a flag. The window is cut short by a
-+  // core reset after 64 periods.
++  // that edge, or after it when negative. A trigger sampled before the fall is taken with the configuration before
++  // the reset, one sampled between the fall and edge 1 may be refused, and one from edge 1 on is refused, without a
++  // flag. The window is cut short by a core reset after 64 periods.
 +  task automatic trigger_near_register_reset(real before_ns, int phase);
 +    bit flagged;
 +    bit accepted;
@@ -146,8 +146,8 @@ diff -ruN a/tb/mbf_tb.sv b/tb/mbf_tb.sv
 +    join
 +    reg_rst_n = 1'b1;
 +
-+    // Edge of the reset at which the trigger was sampled, 0 for one before edge 1. An edge between the fall and
-+    // edge 1 may already take effect, so that edge 1 can behave as edge 2.
++    // Edge of the reset at which the trigger was sampled, 0 for one before edge 1, which is early when it lies
++    // between the fall and edge 1 and may already see the reset.
 +    number = 0;
 +    early = 0;
 +    for (real moment = edge_at; moment > fall; moment -= period_ns) begin
@@ -162,9 +162,8 @@ diff -ruN a/tb/mbf_tb.sv b/tb/mbf_tb.sv
 +    if (early && number > 0) outcome = {outcome, ", with an edge before edge 1"};
 +    $display("trigger_reg_reset: fall %0.2f ns ahead of the trigger's edge, edge %0d of the reset, trigger %s",
 +             before_ns, number, outcome);
-+    if (accepted && number >= 3) bench_fail($sformatf("trigger at edge %0d of a register reset accepted", number));
-+    if (!accepted && (number == 0 || (number == 1 && !early)))
-+      bench_fail($sformatf("trigger at edge %0d of a register reset refused", number));
++    if (accepted && number >= 1) bench_fail($sformatf("trigger at edge %0d of a register reset accepted", number));
++    if (!accepted && number == 0 && !early) bench_fail("trigger sampled before a register reset's fall refused");
 +    if (accepted) begin
 +      wait_negedge(start + 256);
 +      fork
@@ -315,8 +314,14 @@ diff -ruN a/tb/mbf_tb.sv b/tb/mbf_tb.sv
 +        first = i + 1;
 +      end
 +    end
++    first = 1;
 +    while (tests_left.size() != 0) begin
 +      test_name = tests_left.pop_front();
++      if (!first) begin
++        model = new();
++        shadow = new(model);
++      end
++      first = 0;
 +      run_test();
 +    end
 +  end
@@ -325,7 +330,7 @@ diff -ruN a/tb/mbf_tb.sv b/tb/mbf_tb.sv
      $display("test %s, clk period %0.3f ns", test_name, period_ns);
      case (test_name)
        "workload": test_workload();
-@@ -2145,8 +2438,12 @@
+@@ -2145,8 +2443,12 @@
        "backpressure": test_backpressure();
        "frames": test_frames();
        "vectors": test_vectors();
