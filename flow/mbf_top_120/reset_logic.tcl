@@ -52,6 +52,7 @@ foreach port {rst_n reg_rst_n} {
 foreach domain {core divider register} {
   lappend roots [[[$block findInst u_clock_reset.u_${domain}_reset.u_bypass.u_mux] findITerm X] getNet]
 }
+
 set renamed 0
 foreach root $roots {
   dict for {name inverter} [inverted_logic $root] {
@@ -81,6 +82,73 @@ foreach net [$block getNets] {
   }
 }
 puts "reset_logic: $released cells and nets released"
+
+# Synthesis may buffer a synchronizer's output with inverters in series, which
+# the reset stage would take as logic and leave the reset pins behind them out
+# of the new tree. Every pin reached from a root through buffers and inverters
+# with even polarity joins the root, whose tree the stage then builds, and the
+# repeaters left without loads are removed.
+proc even_loads {net parity} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master]} {
+      lappend found {*}[even_loads [[$inst findITerm X] getNet] $parity]
+    } elseif {[string match sg13g2_inv_* $master]} {
+      lappend found {*}[even_loads [[$inst findITerm Y] getNet] [expr {!$parity}]]
+    } elseif {!$parity} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+set moved 0
+foreach root $roots {
+  foreach iterm [even_loads $root 0] {
+    if {[$iterm getNet] != $root} {
+      $iterm disconnect
+      $iterm connect $root
+      incr moved
+    }
+  }
+}
+set removed 0
+set dead 1
+while {$dead} {
+  set dead 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master]} {
+      set output [$inst findITerm X]
+    } elseif {[string match sg13g2_inv_* $master]} {
+      set output [$inst findITerm Y]
+    } else {
+      continue
+    }
+    set net [$output getNet]
+    if {$net == "NULL" || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set used 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set used 1
+      }
+    }
+    if {!$used} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+      set dead 1
+    }
+  }
+}
+puts "reset_logic: $moved pins moved to their reset roots, $removed repeaters without loads removed"
 # The stage's repair works by the worst end, and one end that it cannot reach
 # stopped it with most of the networks' paths over their bounds. Closing the
 # ends within reach is stored in the database, where the stage's repair reads
