@@ -401,12 +401,22 @@ ECO4_PATCHES := $(sort $(wildcard eco/eco4/*.patch))
 .PHONY: eco4-source
 eco4-source: $(ECO4_SOURCE)/patched.txt
 
+# The copy is patched beside the source and only the files whose contents
+# changed are copied over, so that a bench change does not make the top's
+# synthesis and layout run again.
 $(ECO4_SOURCE)/patched.txt: $(ECO1_PATCHES) $(ECO4_PATCHES) $(wildcard rtl/*.sv) $(wildcard tb/*.sv)
-	rm -rf $(ECO4_SOURCE)
-	mkdir -p $(ECO4_SOURCE)
-	cp -r rtl tb $(ECO4_SOURCE)/
+	rm -rf $(ECO4_DIR)/patching
+	mkdir -p $(ECO4_DIR)/patching $(ECO4_SOURCE)/rtl $(ECO4_SOURCE)/tb
+	cp -r rtl tb $(ECO4_DIR)/patching/
 	for patch in $(ECO1_PATCHES) $(ECO4_PATCHES); do \
-		patch -p1 --no-backup-if-mismatch -d $(ECO4_SOURCE) < $$patch || exit 1; \
+		patch -p1 --no-backup-if-mismatch -d $(ECO4_DIR)/patching < $$patch || exit 1; \
+	done
+	for file in $$(cd $(ECO4_DIR)/patching && find rtl tb -type f); do \
+		cmp -s $(ECO4_DIR)/patching/$$file $(ECO4_SOURCE)/$$file || \
+			{ mkdir -p $$(dirname $(ECO4_SOURCE)/$$file) && cp $(ECO4_DIR)/patching/$$file $(ECO4_SOURCE)/$$file; } || exit 1; \
+	done
+	for file in $$(cd $(ECO4_SOURCE) && find rtl tb -type f); do \
+		test -e $(ECO4_DIR)/patching/$$file || rm $(ECO4_SOURCE)/$$file || exit 1; \
 	done
 	printf '%s\n' $(ECO1_PATCHES) $(ECO4_PATCHES) > $@
 
@@ -793,12 +803,12 @@ mends_test_fault1 := beat_hold
 mends_test_fault2 := trigger_reg_reset
 mends_test_fault3 := reg_clock_reset
 mends_test_fault4a := coef_reset_edges
-mends_test_fault4b := coef_reset_edges
+mends_test_fault4b := reg_clock_reset
 mends_messages_fault1 := register 0008 reads 00000001
-mends_messages_fault2 := the configuration that setup copies changed between clk edges
-mends_messages_fault3 := the enable of reg_clk's gate changed between clk edges
-mends_messages_fault4a := the sequence that the coefficient memory's inputs take changed between clk edges
-mends_messages_fault4b := the waiting flags that choose the window's access changed between clk edges
+mends_messages_fault2 := u_config_check: the value changed while clk was low
+mends_messages_fault3 := u_divider_check: the value changed while clk was low
+mends_messages_fault4a := u_issue_check: the value changed while clk was low
+mends_messages_fault4b := u_window_check: the value changed while clk was low
 
 .PHONY: mends-case
 mends-case: eco4-source

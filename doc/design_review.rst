@@ -358,7 +358,7 @@ The specification's Clocks and gating, Resets and ECO 4 sections describe the me
    * - F2
      - medium
      - A register reset cleared ``CTRL``, ``APOD``, ``PATCH_POS`` and ``SRC`` one register after another between ``clk`` edges, while setup could accept a trigger at such an edge. The emission could then run with a mix of old and default values.
-     - These registers are cleared through ``reg_ready``, by one OR cell of the register reset and ``reg_ready``, so they change only just after a ``clk`` edge. A trigger accepted up to edge 2 of the reset's assertion is set up with the whole configuration from before the reset, and from edge 3 setup sees the defaults.
+     - These registers are cleared from a ``clk`` register that follows the register reset, so they change only just after a ``clk`` edge, at edge 1 of the reset's assertion at the latest. A trigger that the port samples before the fall is set up with the whole configuration from before the reset, and one sampled from edge 1 on is refused.
      - ``trigger_reg_reset`` and the configuration's edge assertion
    * - F3
      - high
@@ -369,6 +369,6 @@ The specification's Clocks and gating, Resets and ECO 4 sections describe the me
      - high, in the 104 MHz grade
      - The 104 MHz top formed setup's request to the coefficient memory and the AXI grant from its state and drain flag, and chose the window's access by the register interface's waiting flags, so it had the faults G2 and G5 that release 1.5 mended in the 120 MHz grade.
      - The 104 MHz top takes the 120 MHz grade's copies without asynchronous reset, the emission index without reset and setup's gate held open while a copy is set. The rule on coefficient writes at a reset then holds in both grades with ``test_mode`` low, and G6 stays open.
-     - ``coef_reset_edges`` and the edge assertions of setup's and the register interface's copies (104 MHz grade)
+     - ``coef_reset_edges`` with the edge assertion of setup's copies, and ``reg_clock_reset`` with the edge assertion of the register interface's copies (104 MHz grade)
 
 Each of these tests and assertions fails on the RTL with its mend taken back (``make mends-case``).

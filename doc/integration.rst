@@ -30,7 +30,7 @@ The top's cells are placed afresh and its scan chains are stitched again by loca
 
 The chip sees these differences at a reset, with edge 1 the ``clk`` edge at which the reset acts:
 
-* A trigger at the port up to the cycle that ends with edge 1 may still be accepted with the configuration from before the reset, and its emission runs and completes as usual. From edge 2 on the configuration is at its defaults with ``CTRL.arm`` low, and triggers are ignored. The interface gives the outcome under Requests that meet.
+* A trigger that the port samples before the fall of ``reg_rst_n`` is set up with the configuration from before the reset, and its emission runs and completes as usual. One sampled between the fall and edge 1 may be set up or refused, and from edge 1 on the configuration is at its defaults with ``CTRL.arm`` low and triggers are ignored. The interface gives the outcome under Requests that meet.
 * After the fall of ``reg_rst_n``, ``reg_clk`` may give a whole pulse at edge 1 while ``reg_phase`` is already low. The register domain is held in reset during that pulse, and its AXI ready outputs stay low.
 * A reset that falls while a ``COEF`` access is outstanding puts no write on another word in either grade, so the chip need not hold off either reset while software has a ``COEF`` access outstanding. With ``test_mode`` high the rule does not hold (design review G6).
 

@@ -590,7 +590,7 @@ Requests that meet
    * - Trigger while ``CTRL.arm`` is 0
      - Ignored, no flag. The frame is broken.
    * - Trigger at a register reset
-     - Edge 1 is the ``clk`` edge at which the register reset acts, as the specification sets out under Reset timing. Setup takes a trigger at the edge after the one at which the port samples it. A trigger at the port in the cycle that ends with edge 0 or earlier sees the configuration from before the reset, one in the cycle that ends with edge 1 sees either that configuration or the defaults with ``arm`` low, and one from edge 2 on sees the defaults. A trigger accepted with the old configuration is set up with all of it, and its emission runs and completes as usual, with its words output if it is its frame's last. The frame then ends early, because ``arm`` is low, and a trigger refused for that is ignored without a flag.
+     - Edge 1 is the ``clk`` edge at which the register reset acts, as the specification sets out under Reset timing. The configuration returns to its defaults with ``arm`` low just after the first ``clk`` edge that sees the reset, edge 1 at the latest. A trigger that the port samples before the fall is set up with the whole configuration from before the reset, one sampled at an edge between the fall and edge 1 is set up with it or refused, and one sampled from edge 1 on is refused. A trigger set up with the old configuration runs and completes as usual, with its words output if it is its frame's last. The frame then ends early, because ``arm`` is low, and a trigger refused for that is ignored without a flag.
    * - Trigger while setup runs or a window is pending or open, that is up to the cycle of the previous emission's 16,384th beat
      - Refused, ``STATUS.trig_ignored`` is set, and the frame is broken. The emission in progress goes on. A trigger in the cycle after the 16,384th beat is accepted if the other conditions hold.
    * - Trigger with an unexpected index (above 0 and not one more than the previous accepted index, or any index above 0 after a complete or broken frame)

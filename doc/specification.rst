@@ -410,7 +410,7 @@ Resets
      - tiles, feeder and window, setup and its arbiter, compounding pipeline and frame state, output queue, offsets
      - the register domain (``CTRL``, configuration, sticky status bits, ``BEATS_IGNORED``, ``WORDS_DROPPED``), the divider with ``reg_clk`` and ``reg_phase``, an accepted coefficient access, the memory contents
    * - ``reg_rst_n`` (register)
-     - Asynchronous assertion and two-stage release on ``reg_clk``, and the same on ``clk`` for the divider. The configuration registers are cleared through ``reg_ready``, and the divider at a ``clk`` edge, as set out below.
+     - Asynchronous assertion and two-stage release on ``reg_clk``, and the same on ``clk`` for the divider. The configuration registers and the divider are cleared at a ``clk`` edge, as set out below.
      - divider, AXI slave and any transaction in it, configuration registers, ``CTRL`` (``arm`` 0, ``last_index`` 7), sticky status bits, ``BEATS_IGNORED``, ``WORDS_DROPPED``
      - the core with its running emission, the offsets and the copied values, the memory contents
 
@@ -429,13 +429,10 @@ While the register domain is in reset, ``reg_phase`` and all AXI ready outputs a
 A transaction in progress is lost without a response.
 Status events in that time are not recorded.
 
-The registers that setup copies at a trigger (``CTRL``, ``APOD``, ``PATCH_POS`` and ``SRC``, 580 bits) are not cleared by the register reset alone.
-Their clear is the OR of the register domain's synchronized reset and ``reg_ready``, in one kit cell (``sg13g2_or2_1``) behind a wrapper.
-``reg_ready`` is the register domain's state as ``clk`` sees it, a ``reg_clk`` register that the register reset clears, followed by a two-stage synchronizer on ``clk``.
-While ``reg_ready`` is high the fall of the reset cannot pass, and the clear comes just after the ``clk`` edge at which ``reg_ready`` falls.
-With ``test_mode`` low, setup therefore sees the configuration change only at ``clk`` edges.
-With ``test_mode`` high, ``reg_ready`` is the register reset through the bypass, and these registers follow the pin.
-Their release is the register domain's, at edge 6 below, in time for a write at edge 8.
+The registers that setup copies at a trigger (``CTRL``, ``APOD``, ``PATCH_POS`` and ``SRC``, 580 bits) are cleared from a ``clk`` register that takes the divider's synchronized reset at every edge.
+A register reset therefore clears them just after the first ``clk`` edge that sees it, and with ``test_mode`` low setup sees them change only at ``clk`` edges.
+With ``test_mode`` high a bypass gives them the synchronized reset directly, and they follow the pin.
+They are released at edge 3 below, one edge after the divider, and keep their defaults until the first write, which edge 8 can accept.
 
 No register on the coefficient memory's input path has an asynchronous reset.
 This covers the AXI request, address and data held for the memory, setup's request to it, the memory's index of the emission, and the memory's address, data and enable registers.
@@ -477,10 +474,10 @@ A ``COEF`` write accepted at edge 8 therefore raises ``bvalid`` at edge 16, and 
 A trigger can be accepted again only after software has set ``CTRL.arm``.
 
 For the assertion of the register reset, let edge 1 be the edge at which it acts, as set out under Reset timing.
-``reg_ready`` falls at edge 1 or edge 2, and the configuration is cleared just after it.
-Setup sees the configuration from before the reset at edge 1 and earlier, either that configuration or the defaults at edge 2, and the defaults with ``arm`` low from edge 3 on.
-Setup takes a trigger at the edge after the one at which the port samples it, so for a trigger at the port these edges are 0, 1 and 2.
-A trigger accepted up to edge 2 is set up with the whole configuration from before the reset, and its emission runs and completes as usual, with its words output if it is its frame's last.
+The configuration is cleared just after the first ``clk`` edge that sees the reset, which is edge 1 or an edge between the fall and edge 1.
+Setup takes a trigger at the edge after the one at which the port samples it.
+A trigger that the port samples before the fall is therefore set up with the whole configuration from before the reset, one sampled at an edge between the fall and edge 1 is set up with it or refused, and one sampled from edge 1 on is refused.
+A trigger set up with the old configuration runs and completes as usual, with its words output if it is its frame's last.
 ``arm`` is low after that, which ends the frame early, and a trigger refused because ``arm`` is low is ignored without a flag.
 The divider is cleared at the first ``clk`` edge that sees the reset, edge 1 at the latest, and ``reg_clk`` can still give a whole pulse at that edge but none after it.
 The register domain's registers with an asynchronous reset are held in reset during such a pulse.
@@ -495,11 +492,10 @@ Both bounds hold at every corner with the sign-off derates of 5%. T_a is counted
 The bounds lie 0.5 ns or more above the timed figures, which the release notes give with the margin that each release leaves.
 
 The assertion acts at a ``clk`` edge.
-A fall at least T_a before a ``clk`` edge has acted at that edge, and every register of the domain that has an asynchronous reset is cleared there, but for the configuration registers.
-The divider, whose clear is synchronous, is cleared at that edge at the latest, and ``reg_clk`` gives no pulse after it.
+A fall at least T_a before a ``clk`` edge has acted at that edge, and every register of the domain that has an asynchronous reset is cleared there.
+The configuration registers and the divider, whose clear is synchronous, are cleared at that edge at the latest, and ``reg_clk`` gives no pulse after it.
 A fall later than that acts at the following ``clk`` edge.
 With edge 1 the edge at which the fall acts, the registers on the coefficient memory's input path, which are cleared synchronously as set out above, follow at edge 3 at the latest.
-The configuration registers, which a register reset clears through ``reg_ready``, are cleared just after edge 1 or edge 2.
 With ``test_mode`` low no reset can shorten or move a ``reg_clk`` pulse.
 Between the fall and the edge at which it acts, the domain's registers are cleared one after another.
 The domain's outputs may then show their reset values or the values of steady operation, and an edge in that time may or may not take effect in the domain.
@@ -695,7 +691,7 @@ The RTL is release 1.4's, that is release 1.1's top (rtl/ with the RTL patch of 
 That patch makes these changes, each set out in the section named:
 
 * The feeder's input register takes a beat only while the feeder can use it, and the feeder's root gate stays open while that register holds a beat (Top, Clocks and gating).
-* ``CTRL``, ``APOD``, ``PATCH_POS`` and ``SRC`` are cleared by a register reset through ``reg_ready``, so they change only at ``clk`` edges (Resets).
+* ``CTRL``, ``APOD``, ``PATCH_POS`` and ``SRC`` are cleared from a ``clk`` register that follows the register reset, so they change only at ``clk`` edges (Resets).
 * The divider, which enables ``reg_clk``'s gate, is cleared at a ``clk`` edge, so every ``reg_clk`` pulse is whole (Clocks and gating).
 * The test arm of the bypass of the synchronized core state takes the ``rst_n`` pin, as in the 120 MHz grade (Changes inside the 120 MHz grade).
 * Setup's request to the coefficient memory and the AXI grant are formed from copies of its states and of the drain flag, the memory's index of the emission has no reset, and the register interface chooses a coefficient access by copies of its waiting flags (Resets). The 120 MHz grade has the same copies.
@@ -708,7 +704,7 @@ The top is signed off as ``mbf_top_eco4`` with the limits in ``signoff/mbf_top_e
 
 The testbench of both grades is release 1.4's (tb/ with the testbench patch of eco/eco1/), with the testbench patch of eco/eco4/ applied after it, which adds the tests of the four faults.
 The RTL of both grades also carries the assertion module ``mbf_edge_check``, which synthesis leaves out.
-It fails when a watched value changes in a time step without a rising ``clk`` edge, from the first edge after the domain has left its first reset, and it is off while ``test_mode`` is high.
+It fails when a watched value changes while ``clk`` is low, from the first edge after the domain has left its first reset, and it is off while ``test_mode`` is high.
 In both grades it watches the configuration that setup copies and the divider.
 In the 104 MHz grade it also watches setup's copies of its states and of the drain flag and the register interface's copies of its waiting flags.
 
