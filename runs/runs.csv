@@ -66,3 +66,12 @@ grade120-route-1,mbf_top,15012,6_final,0.278,0.000,0.059,not read,0,not read,"me
 grade120-route-2,mbf_tile,14547,6_final,0.537,0.000,0.081,not read,0,409891,"rst_n arriving 7.0 ns in the layout's constraints; own reset distribution 0.37 ns; sign-off 10.991 mW"
 grade120-route-2,mbf_top,15042,6_final,0.367,0.000,0.072,not read,0,6035167,"reset stage with scan_en held and ends within reach closed, core-ready register one tree level earlier; sign-off 64.867 mW; core reset 2.895 ns to the last pin, out_valid 3.568 ns"
 grade120-route-3,mbf_top,15052,6_final,0.233,0.000,0.072,not read,0,6033144,"coefficient memory path and window request from copies without an asynchronous reset (review G2, G5); core-ready register 0.33 ns up the tree and scan input buffers beside their pins for the views; sign-off 65.007 mW"
+eco4-top-1,mbf_top,14726,5_5_resets,not read,not read,not read,not read,not read,not read,"layout 1: reset stage stopped, core network of one sink behind two synthesis inverters; core-ready bypass's test arm moved to the rst_n pin"
+eco4-top-1,mbf_top,14680,6_final,0.358,0.000,0.070,not read,not read,not read,"layout 2: divider and configuration cleared through an OR with reg_ready; register interface's proof failed on the divider, replaced"
+eco4-top-1,mbf_top,not read,6_final,not read,not read,not read,not read,not read,not read,"layout 3: divider cleared at clk edges; sign-off's rtl and mutants checks could not read the edge assertion, and the OR clear was open after a release, replaced"
+eco4-top-1,mbf_top,not read,5_5_resets,not read,not read,not read,not read,not read,not read,"layouts 4 and 5: configuration cleared from a clk register; reset stage stopped on the register network behind paired inverters"
+eco4-top-1,mbf_top,14722,6_final,0.588,0.000,0.042,not read,not read,6017876,"kept: reset stage moves even-polarity pins onto their roots first; sign-off slack from --only slack,electrical"
+grade120-route-4,mbf_top,not read,3_3_place_gp,not read,not read,not read,not read,not read,not read,"layout 1: scan stitch stopped on a buffer between the core-ready synchronizer's stages"
+grade120-route-4,mbf_top,not read,6_final,0.233,0.000,0.067,not read,not read,not read,"layout 2: OR clear of divider and configuration, replaced"
+grade120-route-4,mbf_top,not read,6_final,0.151,0.000,0.074,not read,not read,not read,"layout 3: divider cleared at clk edges, OR clear of the configuration, replaced"
+grade120-route-4,mbf_top,15051,6_final,0.253,0.000,0.068,not read,not read,6033164,"kept: configuration cleared from a clk register, reset stage's even-polarity pass"

@@ -1,0 +1,93 @@
+ECO 4, the 104 MHz top of release 1.6, run eco4-top-1
+=====================================================
+
+Release 1.4's top mended for four faults (doc/design_review.rst, F1 to F4) and laid out afresh over the low-power
+tile, on release 1.4's outline, pins and pin order. The layout comes from the committed scripts::
+
+   make layout-eco4
+
+A new layout was chosen over an ECO on release 1.4's routed top, because the mends reach the feeder, setup, the
+compounding unit, the register interface and the clock and reset unit, and move the clear of 580 configuration flops
+to a network of their own. The flow is the top's, with the 120 MHz grade's antenna order and its reset stage
+(constraints/mbf_top.resets.sdc holds ``scan_en`` at 0 for that stage, as the grade's does).
+
+Attempts
+--------
+
+Five layouts were made before the one kept. Each stopped, or was replaced, for the reason below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - what happened
+     - what followed
+   * - 1
+     - The reset stage stopped with a division by zero: its core network had one sink and no repeater. Synthesis had
+       buffered the core synchronizer's output with two inverters, because the core-ready bypass's test arm took
+       the synchronized core reset and put it on a path to the AXI ready outputs.
+     - The test arm takes the ``rst_n`` pin, as in the 120 MHz grade, which removes that path.
+   * - 2
+     - Routed and closed (sign-off slack +0.358 ns, hold +0.070 ns), with the divider and the configuration cleared
+       through an OR of their reset and ``reg_ready``. The register interface's proof then failed: the divider ran on
+       for up to three ``clk`` edges after a fall, so a reset pin that rose soon after could release the register
+       synchronizer before the divider's.
+     - The divider takes its reset synchronously, at a ``clk`` edge.
+   * - 3
+     - Routed and closed. Its whole sign-off run stopped with ERROR in the ``rtl`` and ``mutants`` checks, whose
+       RTL reader could not read the edge assertion (a string parameter, events and time functions). The OR clear of
+       the configuration was also found open to a second register reset between the release (edge 6) and
+       ``reg_ready``'s rise (edge 10).
+     - The assertion samples the value at the falling ``clk`` edge and checks it at the rising one. The
+       configuration takes its clear from a ``clk`` register.
+   * - 4
+     - The reset stage stopped with a division by zero again, now on the register network: the clear register took
+       the register domain's reset as data, and synthesis buffered that network with two inverters.
+     - The clear register takes the divider's reset, and the reset stage removes two inverters in series on a root.
+   * - 5
+     - The same stop. Synthesis still paired inverters on the register network, and the router's repair had put
+       buffers between them, so the new step found no pair.
+     - The reset stage moves every pin that a root reaches through buffers and inverters with even polarity onto the
+       root before it rebuilds the networks, and removes the repeaters left without loads (1,227 pins and 317
+       repeaters on this layout).
+
+Kept layout
+-----------
+
+The reset stage built balanced trees of five levels for the core and register networks and two for the divider's::
+
+   eco: final setup -0.248 (tns -60.278) hold 0.042 (tns 0.000)
+   eco: final core network, worst deasserting path 2.451 ns to u_out_queue.read_select[10]$_DFFE_PN0P_/RESET_B
+   eco: final divider network, worst deasserting path 1.696 ns to u_regs.trig_ignored_hold$_DFF_PN0_/RESET_B
+   eco: final register network, worst deasserting path 1.494 ns to u_regs.s_axi_rdata[6]$_DFFE_PN0P_/RESET_B
+
+The stage's setup figure is timed with its own constraints, in which the deasserting paths are bounded at 2.4 and
+2.0 ns. Sign-off times the functional constraints (``signoff run signoff/mbf_top_eco4.toml --only slack,electrical``)::
+
+   PASS  slack        48 of 48 items passed, 45 s
+   figures: period_ns=9.615 setup_slack_ns=0.58847 hold_slack_ns=0.042067
+
+.. list-table:: Release 1.4's top (eco3-top-2) against ECO 4's
+   :header-rows: 1
+
+   * - figure
+     - release 1.4
+     - ECO 4
+   * - cells after synthesis
+     - 14,624
+     - 14,722
+   * - setup slack, slow corner
+     - +0.404 ns
+     - +0.588 ns
+   * - hold slack, fast corner
+     - +0.068 ns
+     - +0.042 ns
+   * - standard-cell area
+     - 422,300 um2
+     - 419,161 um2
+   * - wire length
+     - 2.693 m
+     - 2.636 m
+
+Not judged here: the layout's whole sign-off, the project's checks and the equivalence of its final netlist, which
+``make signoff-eco4`` runs and runs/signoff.rst records.
