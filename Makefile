@@ -718,7 +718,7 @@ handoff-views-120: $(G120_TILE_FINAL)/mbf_tile_slow.sdf $(G120_TOP_FINAL)/mbf_to
 # pair with the grade's period, constraints and reset bounds, the hand-off
 # views as the chip takes them, the equivalence of both final netlists with
 # the grade's RTL, and beside them the stricter antenna check.
-signoff-120: layout-120
+signoff-120: layout-120 eco4-source
 	mkdir -p $(G120_DIR)
 	$(MAKE) handoff-views-120
 	status=0; \

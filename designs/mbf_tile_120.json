@@ -25,12 +25,13 @@
   "bench": {
     "top": "mbf_tb",
     "files": [
+      "rtl_120/mbf_edge_check.sv",
       "rtl/mbf_sync.sv",
       "rtl/mbf_test_mux.sv",
       "rtl/mbf_reset_sync.sv",
       "rtl_120/mbf_bank_ram.sv",
       "rtl/mbf_coef_ram.sv",
-      "rtl/mbf_feeder.sv",
+      "rtl_120/mbf_feeder.sv",
       "rtl_120/mbf_compound.sv",
       "rtl/mbf_out_queue.sv",
       "rtl_120/mbf_sqrt.sv",
@@ -39,10 +40,10 @@
       "rtl_120/mbf_regs.sv",
       "rtl_120/mbf_clock_reset.sv",
       "rtl_120/mbf_top.sv",
-      "build/eco1/source/tb/mbf_model_pkg.sv",
-      "build/eco1/source/tb/mbf_axi_master.sv",
-      "build/eco1/source/tb/mbf_scoreboard.sv",
-      "build/eco1/source/tb/mbf_tb.sv"
+      "build/eco4/source/tb/mbf_model_pkg.sv",
+      "build/eco4/source/tb/mbf_axi_master.sv",
+      "build/eco4/source/tb/mbf_scoreboard.sv",
+      "build/eco4/source/tb/mbf_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -52,14 +53,14 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +assertion_bound_ns=4.15 +output_bound_ns=4.15",
-      "+test=idle +assertion_bound_ns=4.15 +output_bound_ns=4.15",
+      "+test=idle,beat_hold +assertion_bound_ns=4.15 +output_bound_ns=4.15",
       "+test=wrap +assertion_bound_ns=4.15 +output_bound_ns=4.15",
       "+test=back_to_back +assertion_bound_ns=4.15 +output_bound_ns=4.15",
       "+test=max_delay +assertion_bound_ns=4.15 +output_bound_ns=4.15",
       "+test=config_mid_frame +assertion_bound_ns=4.15 +output_bound_ns=4.15",
-      "+test=coef_reset +assertion_bound_ns=4.15 +output_bound_ns=4.15",
+      "+test=coef_reset,coef_reset_edges +assertion_bound_ns=4.15 +output_bound_ns=4.15",
       "+test=core_reset +assertion_bound_ns=4.15 +output_bound_ns=4.15",
-      "+test=reg_reset +assertion_bound_ns=4.15 +output_bound_ns=4.15",
+      "+test=reg_reset,trigger_reg_reset,reg_clock_reset +assertion_bound_ns=4.15 +output_bound_ns=4.15",
       "+test=backpressure +assertion_bound_ns=4.15 +output_bound_ns=4.15",
       "+test=frames +assertion_bound_ns=4.15 +output_bound_ns=4.15",
       "+test=vectors +assertion_bound_ns=4.15 +output_bound_ns=4.15"
