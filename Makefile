@@ -80,21 +80,21 @@ views: layout
 		done; \
 	done
 
-# Both levels are judged even when the tile fails, and the project's own checks
-# follow, then each ECO's layout with its sign-off and checks, so that one run
-# shows every miss. The make fails if any step failed.
+# Every level is judged even when another fails, each with the project's own
+# checks, so that one run shows every miss: release 1.6's levels first, then
+# the earlier releases'. The make fails if any step failed.
 signoff: layout
 	status=0; \
+	$(MAKE) signoff-120 || status=1; \
+	$(MAKE) signoff-lp || status=1; \
+	$(MAKE) signoff-eco4 || status=1; \
 	$(SIGNOFF) run signoff/mbf_tile.toml -j $(JOBS) --release --out build/signoff/mbf_tile || status=1; \
 	$(SIGNOFF) run signoff/mbf_top.toml -j $(JOBS) --release --out build/signoff/mbf_top || status=1; \
 	$(MAKE) -k -f tools/checks.mk checks SIGNOFF_TILE=$(abspath build/signoff/mbf_tile) \
 		SIGNOFF_TOP=$(abspath build/signoff/mbf_top) || status=1; \
 	$(MAKE) signoff-eco1 || status=1; \
 	$(MAKE) signoff-eco2 || status=1; \
-	$(MAKE) signoff-lp || status=1; \
 	$(MAKE) signoff-eco3 || status=1; \
-	$(MAKE) signoff-eco4 || status=1; \
-	$(MAKE) signoff-120 || status=1; \
 	exit $$status
 
 # After a change that moves the main figures, whole runs of both levels that
