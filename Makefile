@@ -664,7 +664,7 @@ checks-eco4: handoff-views-eco4 eco4-source
 # The top's sign-off at the release bars, the project's checks on the pair,
 # the equivalence of the final netlist with the patched RTL, and beside them
 # the stricter antenna check. The tile's own run is signoff-lp's.
-signoff-eco4: layout-eco4
+signoff-eco4: layout-eco4 layout-eco3
 	mkdir -p $(ECO4_DIR)
 	$(MAKE) handoff-views-eco4
 	status=0; \
@@ -718,7 +718,7 @@ handoff-views-120: $(G120_TILE_FINAL)/mbf_tile_slow.sdf $(G120_TOP_FINAL)/mbf_to
 # pair with the grade's period, constraints and reset bounds, the hand-off
 # views as the chip takes them, the equivalence of both final netlists with
 # the grade's RTL, and beside them the stricter antenna check.
-signoff-120: layout-120 eco4-source
+signoff-120: layout-120 layout-eco3 eco4-source
 	mkdir -p $(G120_DIR)
 	$(MAKE) handoff-views-120
 	status=0; \

@@ -112,12 +112,13 @@ diff -ruN a/rtl/mbf_compound.sv b/rtl/mbf_compound.sv
 diff -ruN a/rtl/mbf_edge_check.sv b/rtl/mbf_edge_check.sv
 --- a/rtl/mbf_edge_check.sv
 +++ b/rtl/mbf_edge_check.sv
-@@ -0,0 +1,32 @@
+@@ -0,0 +1,33 @@
 +// An assertion, which synthesis leaves out: the value must not change while
 +// clk is low, so registers on clk that load from it at the rising edge never
 +// see it change just before that edge. It checks from the first edge with
-+// start high, when the domain has left its first reset. test_mode hands the
-+// reset pins to the flops and switches it off.
++// start high, when the domain has left its first reset, and compares unknown
++// bits as values, since a four-state simulation starts with them. test_mode
++// hands the reset pins to the flops and switches it off.
 +module mbf_edge_check #(
 +  parameter int WIDTH = 1
 +) (
@@ -135,11 +136,11 @@ diff -ruN a/rtl/mbf_edge_check.sv b/rtl/mbf_edge_check.sv
 +  end
 +
 +  always @(posedge clk) begin
-+    if (start) begin
++    if (start === 1'b1) begin
 +      started <= 1'b1;
 +    end
 +    if (started && !test_mode) begin
-+      assert (value == at_fall)
++      assert (value === at_fall)
 +      else $error("the value changed while clk was low");
 +    end
 +  end
