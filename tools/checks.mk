@@ -192,7 +192,7 @@ $(CHECK_DIR)/clocks/%.log: FORCE | same-layout-tile same-layout-top
 
 $(CHECK_DIR)/reset_assertion/%.log: FORCE | same-layout-tile same-layout-top
 	@mkdir -p $(@D)
-	CHECK_RESET_OUTPUTS="$(RESET_ASSERT_OUTPUTS)" \
+	CHECK_RESET_OUTPUTS="$(RESET_ASSERT_OUTPUTS)" CHECK_RESET_SYNC_CLEARS="$(RESET_ASSERT_SYNC_CLEARS)" \
 	$(call laypnr_session,reset_assertion,$(call stem_word,1),$(call stem_word,2),$(call stem_word,3)) > $@ 2>&1 \
 		|| { grep -E 'CHECK|ERROR|Error' $@ | tail; exit 1; }
 
@@ -221,6 +221,8 @@ RESET_ASSERT_MARGIN_NS ?= 0.5
 RESET_ASSERT_LIMIT_NS ?=
 RESET_ASSERT_RUNS := $(foreach mode,func shift,$(foreach corner,slow fast,\
 	$(CHECK_DIR)/reset_assertion/$(RESET_ASSERT_VIEW)-$(mode)-$(corner).log))
+# registers that clear their loads' reset pins at a clock edge, counted apart
+RESET_ASSERT_SYNC_CLEARS ?= u_clock_reset.config_hold*
 # the outputs that each reset must bring to their reset values within the bound
 RESET_ASSERT_OUTPUTS := out_valid s_axi_awready s_axi_wready s_axi_arready reg_phase
 RESET_ASSERT_RESULTS := rst_n:out_valid reg_rst_n:s_axi_awready reg_rst_n:s_axi_wready reg_rst_n:s_axi_arready \
@@ -526,6 +528,8 @@ reset-assertion-cases:
 	$(call reset_fails,no_results,0 lines counting the reset pins)
 	$(call reset_fails,output_late,takes its reset value 5.312 ns)
 	$(call reset_fails,output_unreached,does not reach the output s_axi_awready)
+	$(call reset_case,synchronous)
+	$(call reset_fails,synchronous_reached,counted as cleared at a clock edge and also)
 	@echo "the reset assertion check failed on each bad input"
 
 # the SDF runs' violations against the reset windows, each bad input failing
