@@ -15,6 +15,7 @@ KNOWN = [
     ("output", re.compile(r"^CHECK reset output (\S+) (\S+) (-?\d+\.\d+|none)$")),
     ("other", re.compile(r"^CHECK reset other (-?\d+\.\d+) (\S+)$")),
     ("untimed", re.compile(r"^CHECK reset untimed (\S+)$")),
+    ("synchronous", re.compile(r"^CHECK reset synchronous (\S+) (\S+)$")),
 ]
 SESSION = re.compile(r"^CHECK (sdc|sdc read|loaded .*|unannotated \d+ loaded \d+.*|end)$")
 
@@ -31,7 +32,7 @@ def group_of(pin):
 def read_run(path, ports, allowed):
     text, run = read_report(path, allowed)
     run.update(log=path, ports={port: {"synchronizers": [], "arrivals": {}, "boundaries": {}, "outputs": {}} for port in ports},
-               other=[], untimed=[])
+               other=[], untimed=[], synchronous={})
     counts = []
     for line in text.splitlines():
         if not line.startswith("CHECK "):
@@ -51,6 +52,8 @@ def read_run(path, ports, allowed):
             run["other"].append((float(values[0]), values[1]))
         elif kind == "untimed":
             run["untimed"].append(values[0])
+        elif kind == "synchronous":
+            run["synchronous"][values[1]] = values[0]
         else:
             if values[0] not in run["ports"]:
                 fail(f"{path}: unknown port in '{line}'")
@@ -80,9 +83,13 @@ def read_run(path, ports, allowed):
     timed = set().union(*(port["arrivals"] for port in run["ports"].values()))
     run["timed"] = len(timed)
     other = {pin for _, pin in run["other"]}
-    if len(timed | other | set(run["untimed"])) + run["tied"] != run["pins"]:
+    synchronous = set(run["synchronous"])
+    if synchronous & (timed | other | set(run["untimed"])):
+        fail(f"{path}: pins counted as cleared at a clock edge and also as reached or untimed")
+    if len(timed | other | set(run["untimed"]) | synchronous) + run["tied"] != run["pins"]:
         fail(f"{path}: {run['pins']} reset pins, but {run['tied']} tied, {run['timed']} timed, "
-             f"{len(other - timed)} reached otherwise and {len(run['untimed'])} untimed")
+             f"{len(other - timed)} reached otherwise, {len(synchronous)} cleared at a clock edge and "
+             f"{len(run['untimed'])} untimed")
     return run
 
 
@@ -130,7 +137,7 @@ def main():
         for group in summarize(run, args.groups):
             problems.append(f"{where}: no reset pin of {group} is timed")
         print(f"{where}: {run['pins']} reset pins, {run['tied']} tied, {run['timed']} timed, "
-              f"{len(run['untimed'])} untimed")
+              f"{len(run['synchronous'])} cleared at a clock edge, {len(run['untimed'])} untimed")
         for name, port in run["ports"].items():
             print(f"  {name} through {', '.join(port['synchronizers'])}: {port['count']} pins timed, "
                   f"the latest {port['worst']['pin']} at {port['worst']['arrival']:.3f} ns")
@@ -163,6 +170,7 @@ def main():
         "output_limit_ns": output_limit,
         "runs": [{key: run[key] for key in ("design", "mode", "corner", "log", "pins", "tied", "timed")}
                  | {"untimed": run["untimed"], "other": [pin for _, pin in run["other"]],
+                    "synchronous": len(run["synchronous"]),
                     "ports": {name: {key: port[key] for key in
                                      ("synchronizers", "count", "worst", "groups", "boundaries", "outputs")}
                               for name, port in run["ports"].items()}}

@@ -31,6 +31,30 @@ if {$stages == ""} {
 }
 set_disable_timing -from CLK -to Q $stages
 
+# Registers that clear their loads at a clock edge (the configuration's clear
+# register) launch no fall either. The reset pins that they drive are counted
+# apart, because they follow at an edge and not within the bound, unless a
+# port's fall still reaches them, as through a test bypass.
+set clears {}
+if {[info exists ::env(CHECK_RESET_SYNC_CLEARS)]} {
+  foreach pattern $::env(CHECK_RESET_SYNC_CLEARS) {
+    foreach cell [get_cells -quiet $pattern] {
+      if {[get_property [get_lib_cells -of_objects $cell] is_sequential]} {
+        lappend clears $cell
+      }
+    }
+  }
+}
+set synchronous {}
+foreach cell $clears {
+  set_disable_timing -from CLK -to Q $cell
+  foreach pin [get_fanout -from [get_pins [get_full_name $cell]/Q] -flat -trace_arcs all] {
+    if {[regexp {/(RESET_B|SET_B)$} [get_full_name $pin]]} {
+      dict set synchronous [get_full_name $pin] [get_full_name $cell]
+    }
+  }
+}
+
 # A clock gate's enable starts or stops its clock and launches no data, so
 # the fall of the divider's enable is not followed into the register domain.
 set gates [get_cells -quiet -hierarchical -filter "ref_name =~ sg13g2_*lgcp*" *]
@@ -117,8 +141,14 @@ foreach port [concat $ports none] {
 }
 
 foreach pin $pins {
-  if {![dict exists $reached [get_full_name $pin]]} {
-    puts "CHECK reset untimed [get_full_name $pin]"
+  set name [get_full_name $pin]
+  if {[dict exists $reached $name]} {
+    continue
+  }
+  if {[dict exists $synchronous $name]} {
+    puts "CHECK reset synchronous [dict get $synchronous $name] $name"
+  } else {
+    puts "CHECK reset untimed $name"
   }
 }
 puts "CHECK end"
