@@ -451,8 +451,10 @@ $(CHECK_DIR)/sdf_sim/%.log: FORCE
 # Every test of the bench with the SDF at both corners, each in a log of its own
 # named TEST-CORNER with its run time, under the same bars as sim-sdf. Make -k
 # runs them all, and the summary lists each with its verdict.
-SDF_SIM_TESTS ?= workload idle wrap back_to_back max_delay config_mid_frame coef_reset core_reset reg_reset \
-	backpressure frames vectors
+# The tests are those of the design's bench runs, one each, where a run names several.
+SDF_SIM_TESTS ?= $(shell $(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	print(" ".join(t for run in d["bench"]["plusargs"] for t in run.split()[0][len("+test="):].split(",")))' \
+	$(CHECKS_ROOT)/designs/$(CHECK_DESIGN).json)
 SDF_SIM_ALL := $(foreach test,$(SDF_SIM_TESTS),$(foreach corner,slow fast,$(CHECK_DIR)/sdf_tests/$(test)-$(corner).log))
 
 .PHONY: sim-sdf-all sim-sdf-summary
