@@ -222,7 +222,7 @@ RESET_ASSERT_LIMIT_NS ?=
 RESET_ASSERT_RUNS := $(foreach mode,func shift,$(foreach corner,slow fast,\
 	$(CHECK_DIR)/reset_assertion/$(RESET_ASSERT_VIEW)-$(mode)-$(corner).log))
 # registers that clear their loads' reset pins at a clock edge, counted apart
-RESET_ASSERT_SYNC_CLEARS ?= u_clock_reset.config_hold*
+RESET_ASSERT_SYNC_CLEARS ?= u_clock_reset.u_config_reset.hold*
 # the outputs that each reset must bring to their reset values within the bound
 RESET_ASSERT_OUTPUTS := out_valid s_axi_awready s_axi_wready s_axi_arready reg_phase
 RESET_ASSERT_RESULTS := rst_n:out_valid reg_rst_n:s_axi_awready reg_rst_n:s_axi_wready reg_rst_n:s_axi_arready \
