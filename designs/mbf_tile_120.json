@@ -29,6 +29,7 @@
       "rtl/mbf_sync.sv",
       "rtl/mbf_test_mux.sv",
       "rtl/mbf_reset_sync.sv",
+      "rtl_120/mbf_sync_clear.sv",
       "rtl_120/mbf_bank_ram.sv",
       "rtl/mbf_coef_ram.sv",
       "rtl_120/mbf_feeder.sv",

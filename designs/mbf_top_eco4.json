@@ -6,6 +6,7 @@
     "build/eco4/source/rtl/mbf_sync.sv",
     "build/eco4/source/rtl/mbf_test_mux.sv",
     "build/eco4/source/rtl/mbf_reset_sync.sv",
+    "build/eco4/source/rtl/mbf_sync_clear.sv",
     "build/eco4/source/rtl/mbf_bank_ram.sv",
     "build/eco4/source/rtl/mbf_coef_ram.sv",
     "build/eco4/source/rtl/mbf_regfile.sv",

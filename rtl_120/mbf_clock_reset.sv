@@ -139,17 +139,11 @@ module mbf_clock_reset (
   // register that follows the divider's reset, so a register reset clears it
   // just after the first clk edge that sees the reset and never between edges.
   // It is released with the divider, long before the first write.
-  logic config_hold;
-
-  always_ff @(posedge clk) begin
-    config_hold <= divider_rst_n;
-  end
-
-  mbf_test_mux u_config_bypass (
-    .functional (config_hold),
-    .test       (divider_rst_n),
-    .test_mode  (test_mode),
-    .selected   (config_rst_n)
+  mbf_sync_clear u_config_reset (
+    .clk       (clk),
+    .rst_n_in  (divider_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (config_rst_n)
   );
 
 endmodule

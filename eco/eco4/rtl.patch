@@ -60,7 +60,7 @@ diff -ruN a/rtl/mbf_clock_reset.sv b/rtl/mbf_clock_reset.sv
      .test_mode  (test_mode),
      .selected   (core_ready)
    );
-@@ -111,4 +135,21 @@
+@@ -111,4 +135,15 @@
      .selected   (reg_ready)
    );
  
@@ -68,17 +68,11 @@ diff -ruN a/rtl/mbf_clock_reset.sv b/rtl/mbf_clock_reset.sv
 +  // register that follows the divider's reset, so a register reset clears it
 +  // just after the first clk edge that sees the reset and never between edges.
 +  // It is released with the divider, long before the first write.
-+  logic config_hold;
-+
-+  always_ff @(posedge clk) begin
-+    config_hold <= divider_rst_n;
-+  end
-+
-+  mbf_test_mux u_config_bypass (
-+    .functional (config_hold),
-+    .test       (divider_rst_n),
-+    .test_mode  (test_mode),
-+    .selected   (config_rst_n)
++  mbf_sync_clear u_config_reset (
++    .clk       (clk),
++    .rst_n_in  (divider_rst_n),
++    .test_mode (test_mode),
++    .rst_n_out (config_rst_n)
 +  );
 +
  endmodule
@@ -392,6 +386,34 @@ diff -ruN a/rtl/mbf_setup.sv b/rtl/mbf_setup.sv
 +  assign clk_en = accept || running || issue_wait || issue_load || coef_req || axi_busy || coef_ack || memory_en || !core_ready || !reg_ready;
  
  endmodule
+diff -ruN a/rtl/mbf_sync_clear.sv b/rtl/mbf_sync_clear.sv
+--- a/rtl/mbf_sync_clear.sv
++++ b/rtl/mbf_sync_clear.sv
+@@ -0,0 +1,24 @@
++module mbf_sync_clear (
++  input  logic clk,
++  input  logic rst_n_in,
++  input  logic test_mode,
++  output logic rst_n_out
++);
++
++  // The clear follows a synchronized reset at the next clk edge, so that its
++  // loads change only just after an edge. It has no reset of its own.
++  logic hold;
++
++  always_ff @(posedge clk) begin
++    hold <= rst_n_in;
++  end
++
++  // test mode hands the synchronized reset to the loads directly
++  mbf_test_mux u_bypass (
++    .functional (hold),
++    .test       (rst_n_in),
++    .test_mode  (test_mode),
++    .selected   (rst_n_out)
++  );
++
++endmodule
 diff -ruN a/rtl/mbf_top.sv b/rtl/mbf_top.sv
 --- a/rtl/mbf_top.sv
 +++ b/rtl/mbf_top.sv
