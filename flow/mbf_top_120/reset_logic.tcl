@@ -49,8 +49,11 @@ set roots {}
 foreach port {rst_n reg_rst_n} {
   lappend roots [[$block findBTerm $port] getNet]
 }
-foreach domain {core divider register} {
-  lappend roots [[[$block findInst u_clock_reset.u_${domain}_reset.u_bypass.u_mux] findITerm X] getNet]
+foreach domain {core divider register config} {
+  set mux [$block findInst u_clock_reset.u_${domain}_reset.u_bypass.u_mux]
+  if {$mux != "NULL"} {
+    lappend roots [[$mux findITerm X] getNet]
+  }
 }
 
 set renamed 0

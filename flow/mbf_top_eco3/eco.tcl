@@ -205,6 +205,10 @@ proc clear_network {root network} {
 # the networks, by the net at their root
 set ports {rst_n reg_rst_n}
 set domains {core divider register}
+# the clear register of the configuration, where the design has one, gets a tree too
+if {[$block findInst u_clock_reset.u_config_reset.u_bypass.u_mux] != "NULL"} {
+  lappend domains config
+}
 set roots {}
 foreach port $ports {
   dict set roots $port [[$block findBTerm $port] getNet]
