@@ -14,7 +14,7 @@ to a network of their own. The flow is the top's, with the 120 MHz grade's anten
 Attempts
 --------
 
-Five layouts were made before the one kept. Each stopped, or was replaced, for the reason below.
+Six layouts were made before the one kept. Each stopped, or was replaced, for the reason below.
 
 .. list-table::
    :header-rows: 1
@@ -50,22 +50,44 @@ Five layouts were made before the one kept. Each stopped, or was replaced, for t
      - The reset stage moves every pin that a root reaches through buffers and inverters with even polarity onto the
        root before it rebuilds the networks, and removes the repeaters left without loads (1,227 pins and 317
        repeaters on this layout).
+   * - 6
+     - Routed and closed (sign-off slack +0.588 ns, hold +0.042 ns, 55.49 mW). Every bench test passed on its
+       package with the SDF at both corners (32 of 32 runs). The reset assertion check on the 120 MHz grade's
+       matching layout then found the configuration's 580 pins, which the test bypass reaches with ``test_mode``
+       high, 5.288 ns after the fall of ``reg_rst_n``, over the limit: the repair had buffered their net without
+       a tree.
+     - The clear register and its bypass sit in a wrapper of their own (``u_clock_reset.u_config_reset``), whose
+       output the reset stage builds a balanced tree for, as for the synchronizers.
 
 Kept layout
 -----------
 
-The reset stage built balanced trees of five levels for the core and register networks and two for the divider's::
+The reset stage built balanced trees of five levels for the core, register and configuration networks and two for
+the divider's::
 
-   eco: final setup -0.248 (tns -60.278) hold 0.042 (tns 0.000)
-   eco: final core network, worst deasserting path 2.451 ns to u_out_queue.read_select[10]$_DFFE_PN0P_/RESET_B
-   eco: final divider network, worst deasserting path 1.696 ns to u_regs.trig_ignored_hold$_DFF_PN0_/RESET_B
-   eco: final register network, worst deasserting path 1.494 ns to u_regs.s_axi_rdata[6]$_DFFE_PN0P_/RESET_B
+   eco: config level 0, 128 buffers
+   eco: config level 4, 1 buffers
+   eco: final setup -0.110 (tns -13.285) hold 0.030 (tns 0.000)
+   eco: final core network, worst deasserting path 2.307 ns to u_setup.frame_last[1]$_DFFE_PN0P_/RESET_B
+   eco: final divider network, worst deasserting path 1.936 ns to u_regs.drop_hold[1]$_DFF_PN0_/RESET_B
+   eco: final register network, worst deasserting path 1.701 ns to u_regs.words_dropped[7]$_DFF_PN0_/RESET_B
 
 The stage's setup figure is timed with its own constraints, in which the deasserting paths are bounded at 2.4 and
 2.0 ns. Sign-off times the functional constraints (``signoff run signoff/mbf_top_eco4.toml --only slack,electrical``)::
 
-   PASS  slack        48 of 48 items passed, 45 s
-   figures: period_ns=9.615 setup_slack_ns=0.58847 hold_slack_ns=0.042067
+   PASS  slack        48 of 48 items passed, 52 s
+   figures: period_ns=9.615 setup_slack_ns=0.42305 hold_slack_ns=0.026938
+
+The reset assertion check (``check-reset-assertion``) on this layout, with the sign-off run's parasitics::
+
+   mbf_top func slow: 21211 reset pins, 19308 tied, 1323 timed, 580 cleared at a clock edge, 0 untimed
+   FAIL: mbf_top shift slow: 580 pins assert later than 3.500 ns after the fall of reg_rst_n, the latest
+         u_regs.weights[2]$_DFFE_PN0P_/RESET_B at 4.933 ns
+
+In the functional mode the register reset reaches its last pin in 2.510 ns, and the configuration is cleared at a
+clock edge. With ``test_mode`` high the tree brought the configuration's pins from about 5.3 ns to 4.933 ns, still
+over the limit of 3.5 ns, because the test arm passes the divider's bypass and its root net before the new tree.
+This stands open in signoff/pending.
 
 .. list-table:: Release 1.4's top (eco3-top-2) against ECO 4's
    :header-rows: 1
@@ -78,16 +100,21 @@ The stage's setup figure is timed with its own constraints, in which the deasser
      - 14,722
    * - setup slack, slow corner
      - +0.404 ns
-     - +0.588 ns
+     - +0.423 ns
    * - hold slack, fast corner
      - +0.068 ns
-     - +0.042 ns
+     - +0.027 ns
    * - standard-cell area
      - 422,300 um2
-     - 419,161 um2
+     - 412,428 um2
    * - wire length
      - 2.693 m
-     - 2.636 m
+     - 2.575 m
+   * - power on the workload, typical corner
+     - 55.30 mW
+     - 55.33 mW
 
-Not judged here: the layout's whole sign-off, the project's checks and the equivalence of its final netlist, which
-``make signoff-eco4`` runs and runs/signoff.rst records.
+The figures in the table come from the kept layout's record run (``signoff run signoff/mbf_top_eco4.toml --record``
+on bench, size, placement, routing, exceptions, constraints, slack and power), which wrote runs/signoff.csv. Not run on the kept layout: its whole sign-off, the project's checks other than
+the reset assertion, the equivalence of its final netlist and the runs with the SDF, which ``make signoff-eco4`` and
+``make handoff-sim-all`` run.

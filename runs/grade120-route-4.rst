@@ -28,29 +28,39 @@ Attempts
    * - 3
      - Routed and closed (+0.151 ns, +0.074 ns) with the divider's synchronous clear.
      - Replaced when the configuration's clear moved to a ``clk`` register.
+   * - 4
+     - Routed and closed (+0.253 ns, +0.068 ns, 65.30 mW). The reset assertion check passed in the functional mode
+       (the register reset at its last pin in 2.548 ns, the configuration's 580 pins cleared at a clock edge) and
+       failed in the shift mode: with ``test_mode`` high the test bypass reaches those pins in up to 5.288 ns,
+       over the limit of 3.65 ns.
+     - The clear register gets a balanced tree from the reset stage (runs/eco4-top-1.rst, layout 6).
 
-Kept layout
+Last layout
 -----------
 
-The reset stage's new pass moved 1,376 pins to their roots and removed 361 repeaters that were left without loads,
-and the stage then built the networks as before::
+The reset stage built the configuration a tree of five levels, and the shift mode's worst configuration pin came
+down to 4.019 ns, still over the limit (95 pins)::
 
-   eco: final setup -0.359 (tns -47.137) hold 0.071 (tns 0.000)
-   eco: final core network, worst deasserting path 2.557 ns to tile_clk_en[3]$_DFF_PN1_/RESET_B
-   eco: final divider network, worst deasserting path 2.257 ns to u_regs.trig_ignored_hold$_DFF_PN0_/RESET_B
-   eco: final register network, worst deasserting path 1.559 ns to u_regs.beats_ignored[15]$_DFF_PN0_/RESET_B
+   mbf_top func slow: 21364 reset pins, 19308 tied, 1476 timed, 580 cleared at a clock edge, 0 untimed
+   FAIL: mbf_top shift slow: 95 pins assert later than 3.650 ns after the fall of reg_rst_n, the latest
+         u_regs.source_position[156]$_DFFE_PN0P_/RESET_B at 4.019 ns
 
-Sign-off times the functional constraints (``signoff run signoff/mbf_top_120.toml --only slack,electrical``)::
+This layout misses setup at sign-off, which layout 4 had met (``signoff run signoff/mbf_top_120.toml --only
+parasitics,slack,electrical``)::
 
-   PASS  slack        48 of 48 items passed
-   figures: period_ns=8.333 setup_slack_ns=0.25253 hold_slack_ns=0.068424
+   setup/func/slow_1p08V_125C -0.001002 ns (at least 0), u_setup.u_coef.u_macro/A_DOUT[39] to u_setup.capture[39]$_DFF_P_/D
+   output_setup/func/slow_1p08V_125C -0.14239 ns (at least 0), u_clock_reset.reg_phase$_DFF_PN0_/Q to reg_phase
 
-.. list-table:: Release 1.5's top (grade120-route-3) against release 1.6's
+The ``reg_phase`` register drives 168 fF, its output buffer and the next flop of its scan chain, which now lies
+far from the pin. The committed views are this layout's, runs/signoff.csv still holds layout 4's record, and the
+grade's top of release 1.6 is not signed off: both misses stand in signoff/pending.
+
+.. list-table:: Release 1.5's top (grade120-route-3) against layout 4
    :header-rows: 1
 
    * - figure
      - release 1.5
-     - release 1.6
+     - layout 4
    * - cells after synthesis
      - 15,052
      - 15,051
@@ -60,12 +70,9 @@ Sign-off times the functional constraints (``signoff run signoff/mbf_top_120.tom
    * - hold slack, fast corner
      - +0.072 ns
      - +0.068 ns
-   * - standard-cell area
-     - 434,429 um2
-     - 434,449 um2
+   * - power on the workload, typical corner
+     - 65.01 mW
+     - 65.30 mW
    * - wire length
      - 2.660 m
      - 2.657 m
-
-Not judged here: the whole sign-off, the project's checks (the register reset's assertion against T_a among them)
-and the equivalence of the final netlists, which ``make signoff-120`` runs and runs/signoff.rst records.

@@ -145,19 +145,19 @@ mbf_top_eco4,bench_idle_end_ns,89147.5
 mbf_top_eco4,bench_idle_start_ns,12121.7
 mbf_top_eco4,bench_workload_end_ns,383128
 mbf_top_eco4,bench_workload_start_ns,65302.3
-mbf_top_eco4,cell_area_um2,419161
+mbf_top_eco4,cell_area_um2,412428
 mbf_top_eco4,core_area_um2,1.15198e+07
 mbf_top_eco4,die_area_um2,1.18366e+07
 mbf_top_eco4,excepted_endpoints,20
 mbf_top_eco4,exceptions,6
-mbf_top_eco4,hold_slack_ns,0.042067
+mbf_top_eco4,hold_slack_ns,0.026938
 mbf_top_eco4,max_delays_ns,9.615
 mbf_top_eco4,period_ns,9.615
-mbf_top_eco4,power_mw,55.4865
-mbf_top_eco4,setup_slack_ns,0.588465
+mbf_top_eco4,power_mw,55.3297
+mbf_top_eco4,setup_slack_ns,0.423045
 mbf_top_eco4,synth_cells,14722
 mbf_top_eco4,timed_endpoints,20172
-mbf_top_eco4,wire_length_um,2.63649e+06
+mbf_top_eco4,wire_length_um,2.57511e+06
 mbf_top_lp,bench_cycles_per_sample_period,8
 mbf_top_lp,bench_idle_end_ns,89147.5
 mbf_top_lp,bench_idle_start_ns,12121.7
