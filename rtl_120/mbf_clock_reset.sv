@@ -138,10 +138,12 @@ module mbf_clock_reset (
   // The configuration that setup copies at a trigger is cleared from a clk
   // register that follows the divider's reset, so a register reset clears it
   // just after the first clk edge that sees the reset and never between edges.
-  // It is released with the divider, long before the first write.
+  // It is released with the divider, long before the first write. In test
+  // mode it takes the pin, which the divider's bypass would pass anyway.
   mbf_sync_clear u_config_reset (
     .clk       (clk),
     .rst_n_in  (divider_rst_n),
+    .rst_n_pin (reg_rst_n),
     .test_mode (test_mode),
     .rst_n_out (config_rst_n)
   );

@@ -1,6 +1,7 @@
 module mbf_sync_clear (
   input  logic clk,
   input  logic rst_n_in,
+  input  logic rst_n_pin,
   input  logic test_mode,
   output logic rst_n_out
 );
@@ -13,10 +14,10 @@ module mbf_sync_clear (
     hold <= rst_n_in;
   end
 
-  // test mode hands the synchronized reset to the loads directly
+  // test mode hands the reset pin to the loads directly
   mbf_test_mux u_bypass (
     .functional (hold),
-    .test       (rst_n_in),
+    .test       (rst_n_pin),
     .test_mode  (test_mode),
     .selected   (rst_n_out)
   );

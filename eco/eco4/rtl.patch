@@ -60,17 +60,19 @@ diff -ruN a/rtl/mbf_clock_reset.sv b/rtl/mbf_clock_reset.sv
      .test_mode  (test_mode),
      .selected   (core_ready)
    );
-@@ -111,4 +135,15 @@
+@@ -111,4 +135,17 @@
      .selected   (reg_ready)
    );
  
 +  // The configuration that setup copies at a trigger is cleared from a clk
 +  // register that follows the divider's reset, so a register reset clears it
 +  // just after the first clk edge that sees the reset and never between edges.
-+  // It is released with the divider, long before the first write.
++  // It is released with the divider, long before the first write. In test
++  // mode it takes the pin, which the divider's bypass would pass anyway.
 +  mbf_sync_clear u_config_reset (
 +    .clk       (clk),
 +    .rst_n_in  (divider_rst_n),
++    .rst_n_pin (reg_rst_n),
 +    .test_mode (test_mode),
 +    .rst_n_out (config_rst_n)
 +  );
@@ -389,10 +391,11 @@ diff -ruN a/rtl/mbf_setup.sv b/rtl/mbf_setup.sv
 diff -ruN a/rtl/mbf_sync_clear.sv b/rtl/mbf_sync_clear.sv
 --- a/rtl/mbf_sync_clear.sv
 +++ b/rtl/mbf_sync_clear.sv
-@@ -0,0 +1,24 @@
+@@ -0,0 +1,25 @@
 +module mbf_sync_clear (
 +  input  logic clk,
 +  input  logic rst_n_in,
++  input  logic rst_n_pin,
 +  input  logic test_mode,
 +  output logic rst_n_out
 +);
@@ -405,10 +408,10 @@ diff -ruN a/rtl/mbf_sync_clear.sv b/rtl/mbf_sync_clear.sv
 +    hold <= rst_n_in;
 +  end
 +
-+  // test mode hands the synchronized reset to the loads directly
++  // test mode hands the reset pin to the loads directly
 +  mbf_test_mux u_bypass (
 +    .functional (hold),
-+    .test       (rst_n_in),
++    .test       (rst_n_pin),
 +    .test_mode  (test_mode),
 +    .selected   (rst_n_out)
 +  );
