@@ -1,6 +1,65 @@
 Timisoara-MBF release notes
 ===========================
 
+Release 1.6
+-----------
+
+Release 1.6 mends four faults of the top in both speed grades (doc/design_review.rst, F1 to F4), with the same ports, pins, budgets and register map as releases 1.4 and 1.5.
+Its 104 MHz grade is release 1.3's low-power tile under ECO 4's top, signed off as ``mbf_tile_lp`` and ``mbf_top_eco4``, and its 120 MHz grade is release 1.5's tile under the grade's top laid out again, signed off as ``mbf_tile_120`` and ``mbf_top_120``.
+Releases 1.4 and 1.5 stay as tagged, and both have the faults below.
+
+* A valid beat that the feeder's input register took at the last edge before its gate closed stayed there, and was counted in ``BEATS_IGNORED`` or taken as beat 0 once the gate opened again (F1). The register now takes a beat only while the feeder can use it, and the gate stays open while it holds one.
+* A register reset cleared ``CTRL`` and the configuration between ``clk`` edges, while setup could copy them at a trigger, so an emission could run with a mix of old and default values (F2). They now take their clear from a ``clk`` register that follows the divider's reset, so they change just after the first edge that sees the reset, edge 1 at the latest. A trigger that the port samples before the fall is set up with the configuration from before the reset, and one from edge 1 on is refused.
+* The divider, which enables ``reg_clk``'s gate, was cleared asynchronously, and a clear at the rising edge at which ``reg_clk`` would pulse could shorten or move that pulse (F3). It is now cleared at a ``clk`` edge, so every ``reg_clk`` pulse is whole, and ``reg_clk`` gives no pulse after the edge at which the reset acts. Review E3 had named the falling edge, which is harmless.
+* Release 1.4 kept reviews G2 and G5, which release 1.5 mended in the 120 MHz grade (F4). The 104 MHz top now has the same copies on the coefficient memory's input path, and the chip need not hold off either reset while a ``COEF`` access is outstanding.
+
+How it was made
+~~~~~~~~~~~~~~~
+
+The mends of the 104 MHz grade are a patch (eco/eco4/rtl.patch) on ECO 1's copy of release 1.0's RTL, which stays frozen, and the 120 MHz grade's are in rtl_120/.
+The 104 MHz top is laid out afresh by the top's flow over the low-power tile, on release 1.4's outline, pins and pin order, rather than changed as an ECO on release 1.4's routed top, because the mends reach five units and move the clear of 580 configuration flops (runs/eco4-top-1.rst).
+The 120 MHz top is laid out again by its grade's flow (runs/grade120-route-4.rst).
+Both use the 120 MHz grade's reset stage, which now first moves every pin that a reset root reaches through buffers and inverters with even polarity onto that root, because synthesis had buffered two of the synchronizers' outputs with pairs of inverters that the stage took as logic.
+
+The bench of both grades is release 1.4's with eco/eco4/bench.patch, which adds a test of each fault: ``beat_hold``, ``trigger_reg_reset``, ``reg_clock_reset`` and ``coef_reset_edges``.
+The sign-off bench takes twelve runs at most, so three runs each hold several tests.
+``beat_hold`` and ``trigger_reg_reset`` fail on the RTL of releases 1.4 and 1.5.
+A simulation without delays clears every register at one instant, so the RTL also carries an assertion (``mbf_edge_check``) that a watched value does not change while ``clk`` is low: the configuration and the divider in both grades, and the memory path's and register window's copies in the 104 MHz grade.
+``make mends-case`` takes each mend back in a copy of each grade's RTL and requires its test to fail, with the assertion's message where it has one.
+The register interface's proof (``make regs-proof``) now compares the 120 MHz grade's module with the 104 MHz grade's of release 1.6.
+
+State
+~~~~~
+
+Release 1.6 is not signed off, and no tag marks it.
+The figures come from the last layouts of both tops in the working tree (runs/eco4-top-1.rst, runs/grade120-route-4.rst), timed by sign-off's slack and electrical checks, with the project's reset assertion check on them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - ECO 4's top, 104 MHz
+     - 120 MHz top
+   * - setup and hold slack
+     - +0.571 ns, +0.065 ns
+     - +0.287 ns, +0.063 ns
+   * - fall of ``rst_n`` to the last core reset pin, func, slow
+     - 2.869 ns against 3.5 ns
+     - 3.043 ns against 3.65 ns
+   * - fall of ``reg_rst_n`` to the last register reset pin, func, slow
+     - 2.497 ns, with the configuration's 580 pins cleared at a clock edge
+     - 2.551 ns, likewise
+   * - the same with ``test_mode`` high (shift, slow)
+     - 3.924 ns against 3.5 ns, a miss on 362 configuration pins
+     - 3.711 ns against 3.65 ns, a miss on 27 configuration pins
+   * - fall to the outputs, slow
+     - 3.741 ns against 4.3 ns
+     - 3.319 ns against 3.65 ns
+
+Not yet done on these layouts: the whole sign-off at the release bars, the project's other checks, the equivalence of the final netlists, the packages and every bench test with the SDF.
+A first run of ``make signoff`` in a clean checkout was stopped part way, and the 104 MHz package's 32 runs with the SDF passed on an earlier layout of ECO 4's top (runs/signoff.rst).
+The miss with ``test_mode`` high comes from the configuration's clear, which the test bypass passes and which reaches 580 pins through a tree of five levels; signoff/pending lists it with the other open items.
+
 Release 1.5
 -----------
 

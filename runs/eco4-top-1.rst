@@ -14,7 +14,7 @@ to a network of their own. The flow is the top's, with the 120 MHz grade's anten
 Attempts
 --------
 
-Six layouts were made before the one kept. Each stopped, or was replaced, for the reason below.
+Eight layouts were made before the one kept. Each stopped, or was replaced, for the reason below.
 
 .. list-table::
    :header-rows: 1
@@ -58,36 +58,44 @@ Six layouts were made before the one kept. Each stopped, or was replaced, for th
        a tree.
      - The clear register and its bypass sit in a wrapper of their own (``u_clock_reset.u_config_reset``), whose
        output the reset stage builds a balanced tree for, as for the synchronizers.
+   * - 7
+     - Routed and closed (+0.423 ns, +0.027 ns, 55.33 mW). The configuration's pins came to 4.933 ns with
+       ``test_mode`` high, because the test arm passed the divider's bypass and its root net first.
+     - The clear's test arm takes the ``reg_rst_n`` pin, which the divider's bypass passes in test mode anyway.
+   * - 8
+     - The reset stage also moved the clear register and its bypass beside the ``reg_rst_n`` pin: 3.739 ns with
+       ``test_mode`` high, but the wire from there gave one buffer 344 fF against the 300 fF limit.
+     - That move was taken back, and the layout before it kept.
 
 Kept layout
 -----------
 
-The reset stage built balanced trees of five levels for the core, register and configuration networks and two for
-the divider's::
+The kept layout is layout 7's netlist with the pin in the test arm; it was built twice, byte for byte alike. The
+reset stage built balanced trees of five levels for the core, register and configuration networks and two for the
+divider's::
 
-   eco: config level 0, 128 buffers
-   eco: config level 4, 1 buffers
-   eco: final setup -0.110 (tns -13.285) hold 0.030 (tns 0.000)
-   eco: final core network, worst deasserting path 2.307 ns to u_setup.frame_last[1]$_DFFE_PN0P_/RESET_B
-   eco: final divider network, worst deasserting path 1.936 ns to u_regs.drop_hold[1]$_DFF_PN0_/RESET_B
-   eco: final register network, worst deasserting path 1.701 ns to u_regs.words_dropped[7]$_DFF_PN0_/RESET_B
+   eco: final setup -0.290 (tns -86.730) hold 0.067 (tns 0.000)
+   eco: final core network, worst deasserting path 2.690 ns to tile_antenna_87/A
+   eco: final divider network, worst deasserting path 2.075 ns to u_regs.range_hold$_DFF_PN0_/RESET_B
+   eco: final register network, worst deasserting path 1.629 ns to u_regs.beats_ignored[10]$_DFF_PN0_/RESET_B
 
 The stage's setup figure is timed with its own constraints, in which the deasserting paths are bounded at 2.4 and
-2.0 ns. Sign-off times the functional constraints (``signoff run signoff/mbf_top_eco4.toml --only slack,electrical``)::
+2.0 ns. Sign-off times the functional constraints (``signoff run signoff/mbf_top_eco4.toml --only
+parasitics,slack,electrical``)::
 
-   PASS  slack        48 of 48 items passed, 52 s
-   figures: period_ns=9.615 setup_slack_ns=0.42305 hold_slack_ns=0.026938
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        48 of 48 items passed
+   figures: period_ns=9.615 setup_slack_ns=0.57071 hold_slack_ns=0.064608
 
 The reset assertion check (``check-reset-assertion``) on this layout, with the sign-off run's parasitics::
 
    mbf_top func slow: 21211 reset pins, 19308 tied, 1323 timed, 580 cleared at a clock edge, 0 untimed
-   FAIL: mbf_top shift slow: 580 pins assert later than 3.500 ns after the fall of reg_rst_n, the latest
-         u_regs.weights[2]$_DFFE_PN0P_/RESET_B at 4.933 ns
+   FAIL: mbf_top shift slow: 362 pins assert later than 3.500 ns after the fall of reg_rst_n, the latest
+         u_regs.source_position[186]$_DFFE_PN0P_/RESET_B at 3.924 ns
 
-In the functional mode the register reset reaches its last pin in 2.510 ns, and the configuration is cleared at a
-clock edge. With ``test_mode`` high the tree brought the configuration's pins from about 5.3 ns to 4.933 ns, still
-over the limit of 3.5 ns, because the test arm passes the divider's bypass and its root net before the new tree.
-This stands open in signoff/pending.
+In the functional mode the core reset reaches its last pin in 2.869 ns and the register reset in 2.497 ns, the
+outputs take their reset values within 3.741 ns, and the configuration is cleared at a clock edge. With
+``test_mode`` high the configuration's pins stay over the limit of 3.5 ns, which stands open in signoff/pending.
 
 .. list-table:: Release 1.4's top (eco3-top-2) against ECO 4's
    :header-rows: 1
@@ -97,22 +105,22 @@ This stands open in signoff/pending.
      - ECO 4
    * - cells after synthesis
      - 14,624
-     - 14,722
+     - 14,742
    * - setup slack, slow corner
      - +0.404 ns
-     - +0.423 ns
+     - +0.571 ns
    * - hold slack, fast corner
      - +0.068 ns
-     - +0.027 ns
+     - +0.065 ns
    * - standard-cell area
      - 422,300 um2
-     - 412,428 um2
+     - 417,258 um2
    * - wire length
      - 2.693 m
-     - 2.575 m
+     - 2.611 m
    * - power on the workload, typical corner
      - 55.30 mW
-     - 55.33 mW
+     - 55.67 mW
 
 The figures in the table come from the kept layout's record run (``signoff run signoff/mbf_top_eco4.toml --record``
 on bench, size, placement, routing, exceptions, constraints, slack and power), which wrote runs/signoff.csv. Not run on the kept layout: its whole sign-off, the project's checks other than

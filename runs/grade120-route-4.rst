@@ -35,44 +35,53 @@ Attempts
        over the limit of 3.65 ns.
      - The clear register gets a balanced tree from the reset stage (runs/eco4-top-1.rst, layout 6).
 
-Last layout
+   * - 5
+     - The configuration got a balanced tree from the reset stage: 4.019 ns with ``test_mode`` high, still over,
+       and setup missed at sign-off, at ``reg_phase``'s output by 0.142 ns (its register drove 168 fF towards its
+       scan successor) and at a coefficient memory read by 0.001 ns.
+     - The clear's test arm takes the ``reg_rst_n`` pin (runs/eco4-top-1.rst, layout 7).
+
+Kept layout
 -----------
 
-The reset stage built the configuration a tree of five levels, and the shift mode's worst configuration pin came
-down to 4.019 ns, still over the limit (95 pins)::
+The kept layout was built twice, byte for byte alike. Sign-off times it (``signoff run signoff/mbf_top_120.toml
+--only parasitics,slack,electrical``)::
+
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        48 of 48 items passed
+   figures: period_ns=8.333 setup_slack_ns=0.28724 hold_slack_ns=0.062827
+
+The reset assertion check, with the sign-off run's parasitics::
 
    mbf_top func slow: 21364 reset pins, 19308 tied, 1476 timed, 580 cleared at a clock edge, 0 untimed
-   FAIL: mbf_top shift slow: 95 pins assert later than 3.650 ns after the fall of reg_rst_n, the latest
-         u_regs.source_position[156]$_DFFE_PN0P_/RESET_B at 4.019 ns
+   FAIL: mbf_top shift slow: 27 pins assert later than 3.650 ns after the fall of reg_rst_n, the latest
+         u_regs.source_position[102]$_DFFE_PN0P_/RESET_B at 3.711 ns
 
-This layout misses setup at sign-off, which layout 4 had met (``signoff run signoff/mbf_top_120.toml --only
-parasitics,slack,electrical``)::
+In the functional mode the core reset reaches its last pin in 3.043 ns and the register reset in 2.551 ns, and
+``out_valid`` takes its reset value in 3.319 ns. With ``test_mode`` high the configuration's pins stay 0.061 ns over
+the limit, which stands open in signoff/pending.
 
-   setup/func/slow_1p08V_125C -0.001002 ns (at least 0), u_setup.u_coef.u_macro/A_DOUT[39] to u_setup.capture[39]$_DFF_P_/D
-   output_setup/func/slow_1p08V_125C -0.14239 ns (at least 0), u_clock_reset.reg_phase$_DFF_PN0_/Q to reg_phase
-
-The ``reg_phase`` register drives 168 fF, its output buffer and the next flop of its scan chain, which now lies
-far from the pin. The committed views are this layout's, runs/signoff.csv still holds layout 4's record, and the
-grade's top of release 1.6 is not signed off: both misses stand in signoff/pending.
-
-.. list-table:: Release 1.5's top (grade120-route-3) against layout 4
+.. list-table:: Release 1.5's top (grade120-route-3) against release 1.6's
    :header-rows: 1
 
    * - figure
      - release 1.5
-     - layout 4
+     - release 1.6
    * - cells after synthesis
      - 15,052
-     - 15,051
+     - 15,024
    * - setup slack, slow corner
      - +0.233 ns
-     - +0.253 ns
+     - +0.287 ns
    * - hold slack, fast corner
      - +0.072 ns
-     - +0.068 ns
+     - +0.063 ns
    * - power on the workload, typical corner
      - 65.01 mW
-     - 65.30 mW
+     - 64.56 mW
    * - wire length
      - 2.660 m
-     - 2.657 m
+     - 2.670 m
+
+The figures come from the kept layout's record run, which wrote runs/signoff.csv. Not run on it: the whole
+sign-off, the project's other checks, the equivalence of its final netlists and the runs with the SDF.

@@ -70,8 +70,13 @@ eco4-top-1,mbf_top,14726,5_5_resets,not read,not read,not read,not read,not read
 eco4-top-1,mbf_top,14680,6_final,0.358,0.000,0.070,not read,not read,not read,"layout 2: divider and configuration cleared through an OR with reg_ready; register interface's proof failed on the divider, replaced"
 eco4-top-1,mbf_top,not read,6_final,not read,not read,not read,not read,not read,not read,"layout 3: divider cleared at clk edges; sign-off's rtl and mutants checks could not read the edge assertion, and the OR clear was open after a release, replaced"
 eco4-top-1,mbf_top,not read,5_5_resets,not read,not read,not read,not read,not read,not read,"layouts 4 and 5: configuration cleared from a clk register; reset stage stopped on the register network behind paired inverters"
-eco4-top-1,mbf_top,14722,6_final,0.588,0.000,0.042,not read,not read,6017876,"kept: reset stage moves even-polarity pins onto their roots first; sign-off slack from --only slack,electrical"
 grade120-route-4,mbf_top,not read,3_3_place_gp,not read,not read,not read,not read,not read,not read,"layout 1: scan stitch stopped on a buffer between the core-ready synchronizer's stages"
 grade120-route-4,mbf_top,not read,6_final,0.233,0.000,0.067,not read,not read,not read,"layout 2: OR clear of divider and configuration, replaced"
 grade120-route-4,mbf_top,not read,6_final,0.151,0.000,0.074,not read,not read,not read,"layout 3: divider cleared at clk edges, OR clear of the configuration, replaced"
-grade120-route-4,mbf_top,15051,6_final,0.253,0.000,0.068,not read,not read,6033164,"kept: configuration cleared from a clk register, reset stage's even-polarity pass"
+eco4-top-1,mbf_top,14722,6_final,0.588,0.000,0.042,not read,not read,6017876,"layout 6: configuration cleared from a clk register, reset stage's even-polarity pass; test_mode path to the configuration 5.3 ns, replaced"
+eco4-top-1,mbf_top,not read,6_final,0.423,0.000,0.027,not read,not read,not read,"layout 7: the configuration's clear in a wrapper with a balanced tree; test_mode path 4.933 ns, replaced"
+eco4-top-1,mbf_top,not read,6_final,0.570,0.000,0.065,not read,not read,not read,"layout 8: clear register moved beside reg_rst_n, 3.739 ns but a 344 fF load, taken back"
+eco4-top-1,mbf_top,14742,6_final,0.571,0.000,0.065,not read,not read,not read,"kept: test arm on the reg_rst_n pin; test_mode path 3.924 ns against 3.5, open; 55.67 mW"
+grade120-route-4,mbf_top,15051,6_final,0.253,0.000,0.068,not read,not read,6033164,"layout 4: configuration cleared from a clk register; test_mode path 5.288 ns, replaced"
+grade120-route-4,mbf_top,not read,6_final,-0.142,-0.143,0.070,not read,not read,not read,"layout 5: configuration tree; reg_phase output and a memory read miss setup, replaced"
+grade120-route-4,mbf_top,15024,6_final,0.287,0.000,0.063,not read,not read,not read,"kept: test arm on the reg_rst_n pin; test_mode path 3.711 ns against 3.65, open; 64.56 mW"

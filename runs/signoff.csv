@@ -73,19 +73,19 @@ mbf_top_120,bench_idle_end_ns,77270.7
 mbf_top_120,bench_idle_start_ns,10507
 mbf_top_120,bench_workload_end_ns,332085
 mbf_top_120,bench_workload_start_ns,56602.4
-mbf_top_120,cell_area_um2,434449
+mbf_top_120,cell_area_um2,432515
 mbf_top_120,core_area_um2,1.15198e+07
 mbf_top_120,die_area_um2,1.18366e+07
-mbf_top_120,excepted_endpoints,20
+mbf_top_120,excepted_endpoints,22
 mbf_top_120,exceptions,6
-mbf_top_120,hold_slack_ns,0.068424
+mbf_top_120,hold_slack_ns,0.062827
 mbf_top_120,max_delays_ns,8.333
 mbf_top_120,period_ns,8.333
-mbf_top_120,power_mw,65.3043
-mbf_top_120,setup_slack_ns,0.252532
-mbf_top_120,synth_cells,15051
-mbf_top_120,timed_endpoints,21092
-mbf_top_120,wire_length_um,2.65746e+06
+mbf_top_120,power_mw,64.5635
+mbf_top_120,setup_slack_ns,0.287242
+mbf_top_120,synth_cells,15024
+mbf_top_120,timed_endpoints,21093
+mbf_top_120,wire_length_um,2.67003e+06
 mbf_top_eco1,bench_cycles_per_sample_period,8
 mbf_top_eco1,bench_idle_end_ns,89147.5
 mbf_top_eco1,bench_idle_start_ns,12121.7
@@ -145,19 +145,19 @@ mbf_top_eco4,bench_idle_end_ns,89147.5
 mbf_top_eco4,bench_idle_start_ns,12121.7
 mbf_top_eco4,bench_workload_end_ns,383128
 mbf_top_eco4,bench_workload_start_ns,65302.3
-mbf_top_eco4,cell_area_um2,412428
+mbf_top_eco4,cell_area_um2,417258
 mbf_top_eco4,core_area_um2,1.15198e+07
 mbf_top_eco4,die_area_um2,1.18366e+07
-mbf_top_eco4,excepted_endpoints,20
+mbf_top_eco4,excepted_endpoints,22
 mbf_top_eco4,exceptions,6
-mbf_top_eco4,hold_slack_ns,0.026938
+mbf_top_eco4,hold_slack_ns,0.064608
 mbf_top_eco4,max_delays_ns,9.615
 mbf_top_eco4,period_ns,9.615
-mbf_top_eco4,power_mw,55.3297
-mbf_top_eco4,setup_slack_ns,0.423045
-mbf_top_eco4,synth_cells,14722
-mbf_top_eco4,timed_endpoints,20172
-mbf_top_eco4,wire_length_um,2.57511e+06
+mbf_top_eco4,power_mw,55.6693
+mbf_top_eco4,setup_slack_ns,0.570706
+mbf_top_eco4,synth_cells,14742
+mbf_top_eco4,timed_endpoints,20173
+mbf_top_eco4,wire_length_um,2.61096e+06
 mbf_top_lp,bench_cycles_per_sample_period,8
 mbf_top_lp,bench_idle_end_ns,89147.5
 mbf_top_lp,bench_idle_start_ns,12121.7

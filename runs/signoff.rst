@@ -60,6 +60,32 @@ The project's checks passed on both releases' layouts, with the figures of runs/
 ``make handoff-1.0`` then packed release 1.1 and release 1.0, 24 files each with their manifests, in 18 and 15
 seconds. runs/eco1-top-1.rst records how the ECO's layout was made.
 
+Release 1.6: a first run from a clean checkout, stopped
+-------------------------------------------------------
+
+``make signoff`` ran in a clean checkout of commit 58e6a85 with an empty ``HOME`` on 8 cores, release 1.6's levels
+first. It was stopped after about 55 minutes, because the RTL and the layouts had to change for what it found:
+
+* ``mbf_tile_120`` and ``mbf_top_120`` ended in SIGNOFF FAIL (29 and 30 passed) on ``frozen`` alone, whose start is
+  ECO 3's final DEF, which make had not yet built at that point of the new order; ``levels`` failed at the top with
+  the tile. The ``rtl`` and ``mutants`` checks passed at both levels.
+* The project's checks on the 120 MHz pair failed three ways. The power check's bench runs in four states stopped on
+  the edge assertion from the first edges (fixed in commit b73d537). The reset assertion check timed the
+  configuration's 580 pins through their clear register's clock arc, 7.402 ns "after the fall" (fixed by counting
+  such pins apart, commit c2fa01e), which also showed them 5.288 ns after the fall with ``test_mode`` high
+  (brought to 3.711 ns since, still open). ``check-sdf`` found the SDF's worst setup slack at the fast corner
+  25.1 ps from sign-off's against 23.1 ps allowed::
+
+     FAIL: mbf_top func fast_1p32V_m40C: worst setup slack 0.9311 ns, sign-off 0.9060 ns, +25.1 ps against 23.1 ps allowed
+
+* ``mbf_tile_lp`` and ``mbf_top_lp`` passed (30 and 32 passed). ECO 4's level and the earlier releases' were not
+  reached.
+
+Every bench test ran with the SDF at both corners on the 104 MHz package of ECO 4's layout 6 (runs/eco4-top-1.rst),
+in the working tree, with ``make handoff-sim-all``: 32 of 32 runs passed, the four new tests among them
+(``beat_hold`` 268 and 240 s, ``trigger_reg_reset`` 20 and 14 s, ``reg_clock_reset`` 6 and 4 s,
+``coef_reset_edges`` 7 and 6 s at the slow and fast corners). They have not run on the last layout.
+
 Release 1.5: release run from a clean checkout
 ----------------------------------------------
 

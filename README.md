@@ -4,8 +4,9 @@ Timisoara-MBF is the diverging-wave micro-beamformer block of a probe-handle ASI
 samples of 64 transducer elements (four 4x4 patches), and four copies of one hardened patch tile (`mbf_tile`) delay,
 interpolate, sum and apodize them. The top (`mbf_top`) compounds the patch sums over up to eight emissions in eight
 two-port SRAMs and sends the result to the cable serializer. It comes in two speed grades with the same ports and
-cycle behaviour: 104 MHz for a front end at 13 MS/s (release 1.4) and 120 MHz for one at 15 MS/s (release 1.5). The
-AXI4-Lite register port runs on a clock of half the core's.
+cycle behaviour: 104 MHz for a front end at 13 MS/s and 120 MHz for one at 15 MS/s. The AXI4-Lite register port
+runs on a clock of half the core's. Release 1.6 mends four faults of the top in both grades and is not yet signed
+off; releases 1.4 (104 MHz) and 1.5 (120 MHz) are the signed-off ones.
 
 ![mbf_top routed](doc/images/mbf_top_routed.png)
 
@@ -13,9 +14,31 @@ The routed top (run route-top-9) has the four tiles along the south edge, two ro
 compounding channel, the feeder at the west edge and the coefficient memory at the north-west. The 120 MHz grade
 keeps that floorplan (doc/images/mbf_top_120_routed.png, doc/images/mbf_tile_120_routed.png). The nets that ECO 2
 routed again are marked in doc/images/mbf_top_eco2_nets.png, the low-power tile is drawn in
-doc/images/mbf_tile_lp_routed.png, and the reset trees that ECO 3 built in doc/images/mbf_top_eco3_resets.png.
+doc/images/mbf_tile_lp_routed.png, the reset trees that ECO 3 built in doc/images/mbf_top_eco3_resets.png, and
+release 1.6's 104 MHz top, laid out afresh as ECO 4, in doc/images/mbf_top_eco4_routed.png.
 
-## Targets and results
+## Release 1.6 so far
+
+Release 1.6 mends a beat held by the feeder's gated input register, the configuration and `reg_clk`'s gate enable
+cleared between `clk` edges by a register reset, and release 1.4's faults G2 and G5 (doc/design_review.rst, F1 to
+F4; doc/release_notes.rst, Release 1.6). The 104 MHz top is laid out afresh as ECO 4 (`mbf_top_eco4`) over release
+1.3's tile, and the 120 MHz top again (`mbf_top_120`) over release 1.5's tile. The figures below come from commit
+7499e72's layouts in the working tree (runs eco4-top-1 and grade120-route-4): the sign-off timer's slack and
+electrical checks, its record runs and the project's reset assertion check. No whole sign-off, release run, package
+or run with the SDF has been made on these layouts yet, and signoff/pending lists every miss.
+
+| target | 104 MHz limit | ECO 4's top | 120 MHz limit | 120 MHz top |
+|---|---|---|---|---|
+| setup, slow corner | slack 0 or more at 9.615 ns | +0.571 ns | slack 0 or more at 8.333 ns | +0.287 ns |
+| hold, fast corner | +20 ps | +0.065 ns | +20 ps | +0.063 ns |
+| reset assertion to the last reset pin, slow, func | T_a 4.0 ns less 0.5 | core 2.869, register 2.497 ns | T_a 4.15 ns less 0.5 | core 3.043, register 2.551 ns |
+| the same with `test_mode` high | T_a 4.0 ns less 0.5 | configuration 3.924 ns, a miss | T_a 4.15 ns less 0.5 | configuration 3.711 ns, a miss |
+| reset assertion to the outputs, slow | T_o 4.8 ns less 0.5 | 3.741 ns | T_o 4.15 ns less 0.5 | 3.319 ns |
+| every bench test, including the four new ones, on the RTL | passes | 15 of 15 runs | passes | 15 of 15 runs |
+| each mend taken back fails its test (`make mends-case`) | fails | 5 of 5 | fails | 3 of 3 |
+| the register interface's proof (`make regs-proof`) | proved | | proved | PASS |
+
+## Targets and results of the signed-off releases
 
 Both grades are in one table. The 104 MHz figures are release 1.4's, from the one run of `make signoff` in a clean
 checkout of commit 262f7b4 (tag `v1.4`, runs/signoff.rst): its low-power tile (run route-tile-lp-2) under ECO 3's
@@ -55,20 +78,19 @@ data, by clock gates of their own that take their clock from higher up the tree 
 ## Closed and open
 
 Closed: the specification, interface, reference model and RTL of both levels in both grades; the self-checking
-testbench on the RTL and at gate level; releases 1.0 to 1.4, each signed off at the release bars with the project's
-own checks and a hand-off package; at 120 MHz, both levels' sign-off at the release bars, the project's checks, the
-equivalence of both final netlists and the package, on which every bench test passes with the SDF at both corners.
-signoff/pending is empty.
+testbench on the RTL and at gate level; releases 1.0 to 1.5, each signed off at the release bars with the project's
+own checks and a hand-off package. In release 1.6: the mends of F1 to F4 in the RTL of both grades, a test of each
+fault that fails with its mend taken back, the register interface's proof, and both tops laid out with setup and
+hold met at the sign-off timer.
 
-Open, with the detail in doc/release_notes.rst:
+Open, with the detail in signoff/pending and doc/release_notes.rst:
 
-- in releases 1.0 to 1.4, a core or register reset that falls shortly before an edge while a `COEF` access is
-  outstanding can put a write on another word (review G2 and G5, fixed in release 1.5 only), and in every release
-  the rule fails with `test_mode` high (review G6);
-- the 120 MHz grade's register reset reaches its last pin 0.029 ns inside the assertion check's limit, and T_a was
-  raised to 4.15 ns for it;
-- a register reset whose fall meets the falling `clk` edge can leave `reg_clk`'s latch-based gate metastable for
-  its resolution time, while the register domain is being cleared (review E3);
+- release 1.6 is not signed off: no whole sign-off, release run, package or run with the SDF has been made on its
+  last layouts, and a first clean run of `make signoff` was stopped part way;
+- with `test_mode` high, a register reset reaches the configuration's 580 reset pins through the test bypass in
+  3.924 ns on ECO 4's top and 3.711 ns on the 120 MHz top, over the assertion check's limits of 3.5 and 3.65 ns;
+- in releases 1.0 to 1.5 the four faults F1 to F4 remain (F4 only in 1.0 to 1.4), and in every release the rule
+  that a `COEF` write at a reset lands whole fails with `test_mode` high (review G6);
 - a `COEF` read held off during a core reset keeps its channel busy until the core leaves reset (review E6);
 - with `test_mode` high the 120 MHz grade's AXI ready outputs rise at the first `reg_clk` edge after a register
   reset's release;
@@ -97,23 +119,27 @@ scratch folder on a large disk before the first run, because it holds every resu
 | `make docs` | the documents as HTML, failing on any warning |
 | `make bench` | sign-off's lock, design and bench checks at both levels |
 | `make layout` | both levels to GDS, with their views, hand-off netlists and SDC |
-| `make signoff` | the layouts, the release runs of all nine levels, and the project's own checks |
+| `make signoff` | the layouts, the release runs of all ten levels, and the project's own checks |
 | `make checks-cases` | each of the project's own checks on its bad input |
 | `make antenna` | the stricter antenna check on the top's GDS (`antenna-eco2` at 0.9 of the limits on ECO 2's, `antenna-case` on its bad inputs) |
 | `make layout-eco2` | ECO 2 on the routed top of release 1.1, with its views (`signoff-eco2`: its sign-off and checks) |
 | `make layout-lp` | the low-power tile and the top of release 1.2 over it, with their views (`signoff-lp`: their sign-off and checks) |
 | `make layout-eco3` | ECO 3 on the routed top of release 1.3, with its views (`signoff-eco3`: its sign-off, checks, reset assertion check, equivalence and stricter antenna check) |
+| `make layout-eco4` | release 1.6's 104 MHz top (ECO 4) laid out afresh over the low-power tile, with its views (`signoff-eco4`: its sign-off, checks, equivalence and stricter antenna check) |
 | `make layout-120` | the 120 MHz grade's tile and top with their views (`signoff-120`: their sign-off, checks, equivalence and stricter antenna check; `checks-120`: the checks alone) |
-| `make regs-proof` | the proof that the 120 MHz grade's register interface equals release 1.4's at every port (`regs-proof-case`: on its bad input) |
+| `make mends-case` | each mend of release 1.6 taken back in a copy of each grade's RTL, whose test must then fail |
+| `make regs-proof` | the proof that the 120 MHz grade's register interface equals the 104 MHz grade's at every port (`regs-proof-case`: on its bad input) |
 | `make power-breakdown` | a tile's sign-off power by cell group and unit |
-| `make handoff` | release 1.4's package with a manifest (`handoff-1.3` to `handoff-1.0`: the earlier ones; `handoff-checks`, `handoff-sim`, `handoff-sim-all`: its netlists with supplies and SDF checked) |
-| `make handoff-120` | the 120 MHz grade's package, release 1.5 (`handoff-checks-120`, `handoff-sim-120`: checked as release 1.4's) |
+| `make handoff` | release 1.6's 104 MHz package with a manifest (`handoff-1.4` to `handoff-1.0`: the earlier ones; `handoff-checks`, `handoff-sim`, `handoff-sim-all`: its netlists with supplies and SDF checked) |
+| `make handoff-120` | release 1.6's 120 MHz package (`handoff-checks-120`, `handoff-sim-120`: checked as the 104 MHz one) |
 
 `make help` lists the others. Everything that names the synthesis, layout, simulation and equivalence tools
 is in tools/.
 
 ## Releases
 
+- Release 1.6, not yet signed off or tagged, mends four faults of the top in both grades: ECO 4's top laid out
+  afresh at 104 MHz and the 120 MHz top laid out again (doc/release_notes.rst, Release 1.6).
 - Release 1.5 (tag `v1.5`) is the 120 MHz grade of release 1.4 for a front end at 15 MS/s, with the same ports
   and cycle behaviour (doc/release_notes.rst, Release 1.5; the specification, Speed grades).
 - Release 1.4 (tag `v1.4`) states when each reset acts and rebuilds both reset networks by ECO 3, which brings the
