@@ -60,6 +60,36 @@ The project's checks passed on both releases' layouts, with the figures of runs/
 ``make handoff-1.0`` then packed release 1.1 and release 1.0, 24 files each with their manifests, in 18 and 15
 seconds. runs/eco1-top-1.rst records how the ECO's layout was made.
 
+Release 1.6: runs in the working tree
+-------------------------------------
+
+These runs were made on the kept layouts of commit 7499e72's RTL and scripts in the working tree, one whole sign-off
+at a time, and are not a release run.
+
+``signoff run signoff/mbf_top_eco4.toml -j 8 --release`` ended in 15 minutes::
+
+   PASS  frozen       4 of 4 items passed, 197 s
+   PASS  mutants      2 of 2 items passed, 748 s
+   PASS  lvs          12 of 12 items passed, 873 s
+   PASS  drc          3 of 3 items passed, 901 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS mbf_top_eco4: 33 passed; not applicable: faults
+
+The project's checks on the pair with the low-power tile (``make checks-eco4``) passed but two: flat timing
++0.492/+0.221 ns (slow) and +1.189/+0.054 ns (fast), utilization 52.2%, idle power 7.11% of the workload's (an
+estimate), every root gate stopped in idle, no unknown control output after reset, the register file +5.976 ns, every
+supply pin tied, the SDF within tolerance of sign-off in 12 of 12 runs, and the scan chains shifted. The two misses::
+
+   FAIL: mbf_top slow: out_ready setup fall at 0.1/0.5/0.060: view 0.3801 ns, netlist 0.3941 ns, -14.0 ps against 12.9 ps allowed
+   FAIL: mbf_top fast: out_ready setup rise at 0.1/0.5/0.060: view -0.0129 ns, netlist -0.0028 ns, -10.1 ps against 5.1 ps allowed
+   FAIL: mbf_top shift slow: 362 pins assert later than 3.500 ns after the fall of reg_rst_n, the latest u_regs.source_position[186]$_DFFE_PN0P_/RESET_B at 3.924 ns
+
+``make eqcheck-eco4`` proved the final netlist equal to the patched RTL (EQUIVALENT, exit 0).
+
+A first whole run of ``mbf_top_120`` failed ``levels`` alone (32 passed), because the tile's run predated changes to
+the grade's top RTL, which the tile's bench reads; the tile's run and the top's were then made again.
+
 Release 1.6: a first run from a clean checkout, stopped
 -------------------------------------------------------
 
