@@ -56,7 +56,8 @@ The figures come from the last layouts of both tops in the working tree (runs/ec
      - 3.741 ns against 4.3 ns
      - 3.319 ns against 3.65 ns
 
-Not yet done on these layouts: the whole sign-off at the release bars, the project's other checks, the equivalence of the final netlists, the packages and every bench test with the SDF.
+In the working tree ``mbf_top_eco4``, ``mbf_tile_120`` and ``mbf_top_120`` passed their whole sign-off at the release bars (33, 31 and 33 passed), the equivalence tool proved the three final netlists, and the project's checks passed but the reset assertion with ``test_mode`` high at both tops and the timing view's ``out_ready`` arcs of ECO 4's top (14.0 ps from the netlist's against 12.9 ps allowed; runs/signoff.rst).
+Not yet done on these layouts: a release run of ``make signoff`` in a clean checkout, the packages and every bench test with the SDF.
 A first run of ``make signoff`` in a clean checkout was stopped part way, and the 104 MHz package's 32 runs with the SDF passed on an earlier layout of ECO 4's top (runs/signoff.rst).
 The miss with ``test_mode`` high comes from the configuration's clear, which the test bypass passes and which reaches 580 pins through a tree of five levels; signoff/pending lists it with the other open items.
 

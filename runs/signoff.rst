@@ -88,7 +88,20 @@ supply pin tied, the SDF within tolerance of sign-off in 12 of 12 runs, and the 
 ``make eqcheck-eco4`` proved the final netlist equal to the patched RTL (EQUIVALENT, exit 0).
 
 A first whole run of ``mbf_top_120`` failed ``levels`` alone (32 passed), because the tile's run predated changes to
-the grade's top RTL, which the tile's bench reads; the tile's run and the top's were then made again.
+the grade's top RTL, which the tile's bench reads. The tile's run and the top's were made again::
+
+   SIGNOFF PASS mbf_tile_120: 31 passed; not applicable: macros, levels, faults
+   SIGNOFF PASS mbf_top_120: 33 passed; not applicable: faults
+
+The project's checks on the 120 MHz pair (``make checks-120``) passed but the reset assertion with ``test_mode``
+high: flat timing +0.284/+0.233 ns (slow) and +0.951/+0.063 ns (fast), utilization 53.4% and 52.4%, idle power
+7.90% (an estimate), the timing views within tolerance, every supply pin tied, and the SDF within tolerance of
+sign-off in 12 of 12 runs. ``check-sdf`` first could not read two of the tile's SDF files, which an earlier stopped
+run had removed, and passed once they were written again::
+
+   FAIL: mbf_top shift slow: 27 pins assert later than 3.650 ns after the fall of reg_rst_n, the latest u_regs.source_position[102]$_DFFE_PN0P_/RESET_B at 3.711 ns
+
+``make eqcheck-g120-final`` proved both final netlists equal to the grade's RTL (EQUIVALENT twice, exit 0).
 
 Release 1.6: a first run from a clean checkout, stopped
 -------------------------------------------------------
