@@ -637,23 +637,34 @@ proc extract_routed {} {
 # for both. The constraints that sign-off reads are not changed.
 set bounded {}
 set reset_bounds {core 2.4 divider 2.4 register 2.0}
+set reset_starts {core stage2$_DFF_PN0_ divider stage2$_DFF_PN0_ register stage2$_DFF_PN0_ config hold$_DFF_P_}
+
+# With test_mode high the fall of reg_rst_n crosses the block to the
+# configuration's bypass before it enters this tree, so the tree gets a
+# tighter bound than its clock edge needs. Unbounded, the repair leaves it of
+# the smallest buffers, too slow for that fall.
+if {[lsearch -exact $domains config] >= 0} {
+  dict set reset_bounds config 1.6
+}
+proc start_pin {domain} {
+  get_pins "u_clock_reset.u_${domain}_reset.[dict get $::reset_starts $domain]/CLK"
+}
 dict for {domain bound} $reset_bounds {
   set loads {}
   foreach net [dict get $leaf_nets $domain] {
     lappend loads {*}[get_pins -of_objects [get_nets $net] -filter "direction == input"]
   }
   dict set bounded $domain $loads
-  set_max_delay $bound -ignore_clock_latency \
-    -from [get_pins "u_clock_reset.u_${domain}_reset.stage2\$_DFF_PN0_/CLK"] -to $loads
+  set_max_delay $bound -ignore_clock_latency -from [start_pin $domain] -to $loads
   puts "eco: $domain deasserting paths bounded at $bound ns for the repair, [llength $loads] reset pins"
 }
 
 proc report_networks {label} {
   dict for {domain bound} $::reset_bounds {
     set path [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack \
-      -from [get_pins "u_clock_reset.u_${domain}_reset.stage2\$_DFF_PN0_/CLK"] -to [dict get $::bounded $domain]] 0]
+      -from [start_pin $domain] -to [dict get $::bounded $domain]] 0]
     if {$path == ""} {
-      utl::error FLW 985 "eco: no path from the $domain synchronizer to its reset pins"
+      utl::error FLW 985 "eco: no path from the $domain domain's register to its reset pins"
     }
     puts [format "eco: %s %s network, worst deasserting path %.3f ns to %s" $label $domain \
       [get_property $path arrival] [get_full_name [get_property $path endpoint]]]
