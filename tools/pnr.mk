@@ -869,11 +869,18 @@ $(ECO4_RESULTS)/eco3_changes.txt: $(ECO4_RESULTS)/5_4_eco.odb $(PNR_ROOT)/flow/m
 	cp $(PNR_ROOT)/constraints/mbf_top.resets.sdc $(ECO4_RESULTS)/5_5_resets.sdc
 	$(eco4_stage) run RUN_SCRIPT=$(PNR_ROOT)/flow/mbf_top_eco3/eco.tcl RUN_LOG_NAME_STEM=5_5_resets \
 		ECO_START_ODB=5_5_resets_start.odb ECO_START_SDC=5_5_resets.sdc || { rm -f $@; exit 1; }
+	cp $(ECO4_RESULTS)/5_route.odb $(ECO4_RESULTS)/5_5_resets.odb
 
 eco4-resets: eco4-route
 	$(MAKE) -f $(PNR_MAKEFILE) $(ECO4_RESULTS)/eco3_changes.txt
 
-$(ECO4_RESULTS)/6_final.odb: $(ECO4_RESULTS)/eco3_changes.txt
+# out_ready's port buffer beside its pin, on the reset stage's database
+$(ECO4_RESULTS)/5_6_ports.odb: $(ECO4_RESULTS)/eco3_changes.txt $(PNR_ROOT)/flow/mbf_top_eco4/port_buffers.tcl
+	$(eco4_stage) run RUN_SCRIPT=$(PNR_ROOT)/flow/mbf_top_eco4/port_buffers.tcl RUN_LOG_NAME_STEM=5_6_ports \
+		PORTS_START_ODB=5_5_resets.odb PORT_BUFFER_PORTS=out_ready PORT_BUFFER_CELL=sg13g2_buf_4
+	cp $@ $(ECO4_RESULTS)/5_route.odb
+
+$(ECO4_RESULTS)/6_final.odb: $(ECO4_RESULTS)/5_6_ports.odb
 	$(eco4_stage) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 
 $(ECO4_RESULTS)/6_final.gds: $(ECO4_RESULTS)/6_final.odb $(LP_RESULTS)/6_final.gds
