@@ -65,37 +65,55 @@ Eight layouts were made before the one kept. Each stopped, or was replaced, for 
    * - 8
      - The reset stage also moved the clear register and its bypass beside the ``reg_rst_n`` pin: 3.739 ns with
        ``test_mode`` high, but the wire from there gave one buffer 344 fF against the 300 fF limit.
-     - That move was taken back, and the layout before it kept.
+     - That move was taken back.
+   * - 9
+     - Layout 7's netlist with the pin in the test arm, built twice, byte for byte alike (commit 7499e72). Its whole
+       sign-off passed (+0.571 ns, +0.065 ns, 55.67 mW), and two of the project's checks failed. With ``test_mode``
+       high the configuration's 362 latest pins asserted at up to 3.924 ns, over 3.5 ns. The fall took 1.93 ns
+       from the pin to the bypass at the configuration and 2.0 ns in its tree, where the repair had left 168 of
+       the 178 buffers at ``sg13g2_buf_1``, because the tree's paths had no bound. ``check-views`` found
+       ``out_ready``'s setup arcs 14.0 ps (slow) and 10.1 ps (fast) under the netlist's, against 12.9 and 5.1 ps
+       allowed. Placement had put the port's buffer 815 um from the pin, so the port drove that wire itself.
+     - The reset stage bounds the configuration's deasserting paths at 1.6 ns for its repair, as the other domains'.
+       A stage on the routed database (flow/mbf_top_eco4/port_buffers.tcl) moves ``out_ready``'s buffer to the
+       free site nearest its pin, as ``sg13g2_buf_4``, and routes its two nets again.
 
 Kept layout
 -----------
 
-The kept layout is layout 7's netlist with the pin in the test arm; it was built twice, byte for byte alike. The
-reset stage built balanced trees of five levels for the core, register and configuration networks and two for the
-divider's::
+The kept layout is layout 9 with the two fixes. The reset stage rebuilt the networks as before, and the
+configuration's tree came out of the repair with 159 ``sg13g2_buf_8`` and 13 ``sg13g2_buf_16``::
 
-   eco: final setup -0.290 (tns -86.730) hold 0.067 (tns 0.000)
-   eco: final core network, worst deasserting path 2.690 ns to tile_antenna_87/A
-   eco: final divider network, worst deasserting path 2.075 ns to u_regs.range_hold$_DFF_PN0_/RESET_B
-   eco: final register network, worst deasserting path 1.629 ns to u_regs.beats_ignored[10]$_DFF_PN0_/RESET_B
+   eco: config network after, 178 repeaters (sg13g2_buf_8 159 sg13g2_buf_16 13 sg13g2_buf_4 3 sg13g2_buf_2 3), at most 5 deep, and 580 sinks, 14145 um of wire
+   eco: final setup -0.088 (tns -25.914) hold 0.067 (tns 0.000)
+   eco: final core network, worst deasserting path 2.275 ns to u_out_queue.out_data[18]$_DFFE_PN0P_/RESET_B
+   eco: final register network, worst deasserting path 1.767 ns to u_regs.status_overflow$_DFF_PN0_/RESET_B
+   eco: final config network, worst deasserting path 1.447 ns to u_regs.patch_position[40]$_DFFE_PN0P_/RESET_B
+   ports: out_ready buffer input4027 as sg13g2_buf_4, 815 um from its pin before and 195 um after
+   ports: 2 nets to route again
 
-The stage's setup figure is timed with its own constraints, in which the deasserting paths are bounded at 2.4 and
-2.0 ns. Sign-off times the functional constraints (``signoff run signoff/mbf_top_eco4.toml --only
-parasitics,slack,electrical``)::
+The stage's setup figure is timed with its own constraints, in which the deasserting paths are bounded. The
+east edge beside ``out_ready`` is full, so the buffer stands 195 um from the pin. ECO 3's layout, whose
+design has no configuration tree, was built again with the changed reset stage and equals its earlier DEF
+byte for byte.
 
-   PASS  electrical   19 of 19 items passed
-   PASS  slack        48 of 48 items passed
-   figures: period_ns=9.615 setup_slack_ns=0.57071 hold_slack_ns=0.064608
+The project's checks on this layout (``make checks-eco4``, with the parasitics of the sign-off run in the
+working tree)::
 
-The reset assertion check (``check-reset-assertion``) on this layout, with the sign-off run's parasitics::
+   every reset pin asserts within 3.500 ns, and every output within 4.300 ns
+   level    corner  arcs  largest  allowed  arc
+   mbf_top  slow    2056   +12.8p   107.2p  scan_out[9] late rise at 0.1/0.5/0.060 (view 5.1225, netlist 5.1097 ns)
+   mbf_top  fast    2056    -9.3p    17.2p  scan_en setup rise at 0.1/0.5/0.060 (view 0.6015, netlist 0.6108 ns)
 
-   mbf_top func slow: 21211 reset pins, 19308 tied, 1323 timed, 580 cleared at a clock edge, 0 untimed
-   FAIL: mbf_top shift slow: 362 pins assert later than 3.500 ns after the fall of reg_rst_n, the latest
-         u_regs.source_position[186]$_DFFE_PN0P_/RESET_B at 3.924 ns
-
-In the functional mode the core reset reaches its last pin in 2.869 ns and the register reset in 2.497 ns, the
-outputs take their reset values within 3.741 ns, and the configuration is cleared at a clock edge. With
-``test_mode`` high the configuration's pins stay over the limit of 3.5 ns, which stands open in signoff/pending.
+With ``test_mode`` high the configuration's pins now assert within 2.884 ns at the slow corner and 1.196 ns at
+the fast one. In the functional mode the core reset reaches its last pin in 2.912 ns and the register reset in
+2.638 ns, and the configuration is cleared at a clock edge. The equivalence tool proved the final netlist equal
+to the patched RTL, and the SDF runs of ``check-sdf`` stayed within the views' tolerance of sign-off. That
+sign-off run in the working tree passed every check of the layout, with setup +0.571 ns and hold +0.065 ns, and
+failed ``rebuilt``, ``levels``, ``lvs`` and ``record`` only because the commands before it had written the
+low-power tile's GDS again (the same cells, new time stamps), which its own sign-off run had not judged, and
+because the committed views were not yet renewed. The release run from a clean checkout judges both in order
+(runs/signoff.rst).
 
 .. list-table:: Release 1.4's top (eco3-top-2) against ECO 4's
    :header-rows: 1

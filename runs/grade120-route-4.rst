@@ -40,26 +40,36 @@ Attempts
        and setup missed at sign-off, at ``reg_phase``'s output by 0.142 ns (its register drove 168 fF towards its
        scan successor) and at a coefficient memory read by 0.001 ns.
      - The clear's test arm takes the ``reg_rst_n`` pin (runs/eco4-top-1.rst, layout 7).
+   * - 6
+     - Built twice, byte for byte alike (commit 7499e72). Its whole sign-off passed (+0.287 ns, +0.063 ns,
+       64.56 mW), and with ``test_mode`` high 27 of the configuration's pins asserted later than 3.65 ns, the
+       latest at 3.711 ns, because the repair had left the unbounded tree of small buffers.
+     - The reset stage bounds the configuration's deasserting paths at 1.6 ns for its repair (runs/eco4-top-1.rst,
+       layout 9).
 
 Kept layout
 -----------
 
-The kept layout was built twice, byte for byte alike. Sign-off times it (``signoff run signoff/mbf_top_120.toml
---only parasitics,slack,electrical``)::
+The kept layout is layout 6 with the configuration's tree bounded in the reset stage::
 
-   PASS  electrical   19 of 19 items passed
-   PASS  slack        48 of 48 items passed
-   figures: period_ns=8.333 setup_slack_ns=0.28724 hold_slack_ns=0.062827
+   eco: config network after, 169 repeaters (sg13g2_buf_8 136 sg13g2_buf_16 16 sg13g2_buf_4 13 sg13g2_buf_2 4), at most 6 deep, and 580 sinks, 15445 um of wire
+   eco: final core network, worst deasserting path 2.468 ns to u_out_queue.read_select[13]$_DFFE_PN0P_/RESET_B
+   eco: final register network, worst deasserting path 1.683 ns to u_regs.words_dropped[14]$_DFF_PN0_/RESET_B
+   eco: final config network, worst deasserting path 1.710 ns to u_regs.source_position[321]$_DFFE_PN0P_/RESET_B
 
-The reset assertion check, with the sign-off run's parasitics::
+Sign-off in the working tree (``signoff run signoff/mbf_top_120.toml --release``) gave SIGNOFF PASS with 33
+checks passed, setup +0.281 ns and hold +0.063 ns, and the tile, rebuilt byte for byte, SIGNOFF PASS with 31.
 
-   mbf_top func slow: 21364 reset pins, 19308 tied, 1476 timed, 580 cleared at a clock edge, 0 untimed
-   FAIL: mbf_top shift slow: 27 pins assert later than 3.650 ns after the fall of reg_rst_n, the latest
-         u_regs.source_position[102]$_DFFE_PN0P_/RESET_B at 3.711 ns
+The project's checks on this layout (``make checks-120``, with the sign-off run's parasitics) passed, the reset
+assertion among them::
 
-In the functional mode the core reset reaches its last pin in 3.043 ns and the register reset in 2.551 ns, and
-``out_valid`` takes its reset value in 3.319 ns. With ``test_mode`` high the configuration's pins stay 0.061 ns over
-the limit, which stands open in signoff/pending.
+   every reset pin asserts within 3.650 ns, and every output within 3.650 ns
+
+With ``test_mode`` high the configuration's pins now assert within 2.544 ns at the slow corner and 1.103 ns at the
+fast one. In the functional mode the core reset reaches its last pin in 2.952 ns and the register reset in
+2.523 ns, and ``out_valid`` takes its reset value in 3.040 ns. The register interface's proof passed, the
+equivalence tool proved both final netlists equal to the grade's RTL, and the stricter antenna check found no
+marker.
 
 .. list-table:: Release 1.5's top (grade120-route-3) against release 1.6's
    :header-rows: 1
@@ -72,7 +82,7 @@ the limit, which stands open in signoff/pending.
      - 15,024
    * - setup slack, slow corner
      - +0.233 ns
-     - +0.287 ns
+     - +0.281 ns
    * - hold slack, fast corner
      - +0.072 ns
      - +0.063 ns
@@ -81,7 +91,8 @@ the limit, which stands open in signoff/pending.
      - 64.56 mW
    * - wire length
      - 2.660 m
-     - 2.670 m
+     - 2.679 m
 
-The figures come from the kept layout's record run, which wrote runs/signoff.csv. Not run on it: the whole
-sign-off, the project's other checks, the equivalence of its final netlists and the runs with the SDF.
+Release 1.6's figures come from the kept layout's sign-off run in the working tree. Its power lies within 0.01 mW
+of layout 6's record run, which stays in runs/signoff.csv, and every record figure within the record check's 2%.
+The runs with the SDF are in runs/signoff.rst.
