@@ -22,7 +22,7 @@ Release 1.6
 -----------
 
 Release 1.6 mends four faults of the top in both grades (design review F1 to F4).
-It is not yet signed off, so its packages are for trial integration only, and the release notes give what stays open.
+It is signed off at every level (tag ``v1.6``), and the release notes give its figures and what stays open.
 Releases 1.4 and 1.5 have the first three, and release 1.4 has the fourth, which the 120 MHz grade of release 1.5 does not have.
 Nothing changes at the pins or in the timing budgets of either grade.
 The 104 MHz top is laid out afresh over release 1.3's low-power tile, on release 1.4's outline, pins and pin order, and the 120 MHz top is laid out again over release 1.5's tile of the grade.

@@ -20,6 +20,9 @@ The mends of the 104 MHz grade are a patch (eco/eco4/rtl.patch) on ECO 1's copy 
 The 104 MHz top is laid out afresh by the top's flow over the low-power tile, on release 1.4's outline, pins and pin order, rather than changed as an ECO on release 1.4's routed top, because the mends reach five units and move the clear of 580 configuration flops (runs/eco4-top-1.rst).
 The 120 MHz top is laid out again by its grade's flow (runs/grade120-route-4.rst).
 Both use the 120 MHz grade's reset stage, which now first moves every pin that a reset root reaches through buffers and inverters with even polarity onto that root, because synthesis had buffered two of the synchronizers' outputs with pairs of inverters that the stage took as logic.
+The stage also gives the configuration's clear its own balanced tree, which its repair sizes to a bound of 1.6 ns from the clear register's clock, so that with ``test_mode`` high the fall of ``reg_rst_n`` reaches the configuration within the assertion check's limit.
+On ECO 4's top a last stage on the routed database moves ``out_ready``'s port buffer from 815 um to 195 um of its pin, so that the timing view follows the port's setup arcs.
+ECO 3's layout, whose design has no configuration tree, is built byte for byte as before.
 
 The bench of both grades is release 1.4's with eco/eco4/bench.patch, which adds a test of each fault: ``beat_hold``, ``trigger_reg_reset``, ``reg_clock_reset`` and ``coef_reset_edges``.
 The sign-off bench takes twelve runs at most, so three runs each hold several tests.
@@ -31,8 +34,16 @@ The register interface's proof (``make regs-proof``) now compares the 120 MHz gr
 State
 ~~~~~
 
-Release 1.6 is not signed off, and no tag marks it.
-The figures come from the last layouts of both tops in the working tree (runs/eco4-top-1.rst, runs/grade120-route-4.rst), timed by sign-off's slack and electrical checks, with the project's reset assertion check on them.
+Release 1.6 is signed off at every level, and the commit tagged ``v1.6`` (6463e1e) holds it.
+The commits after it change documents, run records, pictures, the tools' notes and signoff/pending, which they empty, and not the design, the layouts, the views or sign-off's configuration.
+
+``make signoff`` ran in one piece in a clean checkout of that commit with an empty ``HOME``, on 8 cores, in 8,114 s (2 hours 15 minutes).
+It built every layout, judged all ten levels and ended in SIGNOFF PASS under the release bars at each of them, with ``mbf_top_eco4`` at 33 passed, ``mbf_tile_120`` at 31 and ``mbf_top_120`` at 33.
+An earlier run of the same commit had stopped with the machine after eight levels, all of which had passed (runs/signoff.rst).
+signoff/pending then held two rows of the project's own, for this release run and for the runs with the SDF, and it is empty now that both have passed.
+The project's checks passed on the layouts of every release with each grade's bounds, the register interface's proof passed, the equivalence tool proved ECO 4's final netlist and both of the 120 MHz grade's, and the stricter antenna check found no marker in either top's GDS.
+Every test of the bench passed with the SDF at the slow and the fast corner on both packages (``make handoff-sim-all`` and ``make handoff-sim-120``, 32 of 32 each), in the working tree, whose final DEFs, simulation netlists and SDF of both tops and both tiles equal the clean run's byte for byte (runs/signoff.rst).
+CI passed in 46 minutes on 4 cores on commit 5dabb4a, whose only change after the tag is in the tools' notes.
 
 .. list-table::
    :header-rows: 1
@@ -42,24 +53,27 @@ The figures come from the last layouts of both tops in the working tree (runs/ec
      - 120 MHz top
    * - setup and hold slack
      - +0.571 ns, +0.065 ns
-     - +0.287 ns, +0.063 ns
+     - +0.281 ns, +0.063 ns
+   * - power on the workload, typical corner
+     - 55.67 mW against 56.0 mW
+     - 64.56 mW against 66.0 mW
    * - fall of ``rst_n`` to the last core reset pin, func, slow
-     - 2.869 ns against 3.5 ns
-     - 3.043 ns against 3.65 ns
+     - 2.912 ns against 3.5 ns
+     - 2.952 ns against 3.65 ns
    * - fall of ``reg_rst_n`` to the last register reset pin, func, slow
-     - 2.497 ns, with the configuration's 580 pins cleared at a clock edge
-     - 2.551 ns, likewise
+     - 2.638 ns, with the configuration's 580 pins cleared at a clock edge
+     - 2.523 ns, likewise
    * - the same with ``test_mode`` high (shift, slow)
-     - 3.924 ns against 3.5 ns, a miss on 362 configuration pins
-     - 3.711 ns against 3.65 ns, a miss on 27 configuration pins
+     - 2.884 ns against 3.5 ns
+     - 2.544 ns against 3.65 ns
    * - fall to the outputs, slow
-     - 3.741 ns against 4.3 ns
-     - 3.319 ns against 3.65 ns
+     - 3.355 ns against 4.3 ns
+     - 3.040 ns against 3.65 ns
+   * - idle standard-cell power, against the workload's
+     - 7.11% (estimate)
+     - 7.89% (estimate)
 
-In the working tree ``mbf_top_eco4``, ``mbf_tile_120`` and ``mbf_top_120`` passed their whole sign-off at the release bars (33, 31 and 33 passed), the equivalence tool proved the three final netlists, and the project's checks passed but the reset assertion with ``test_mode`` high at both tops and the timing view's ``out_ready`` arcs of ECO 4's top (14.0 ps from the netlist's against 12.9 ps allowed; runs/signoff.rst).
-Not yet done on these layouts: a release run of ``make signoff`` in a clean checkout, the packages and every bench test with the SDF.
-A first run of ``make signoff`` in a clean checkout was stopped part way, and the 104 MHz package's 32 runs with the SDF passed on an earlier layout of ECO 4's top (runs/signoff.rst).
-The miss with ``test_mode`` high comes from the configuration's clear, which the test bypass passes and which reaches 580 pins through a tree of five levels; signoff/pending lists it with the other open items.
+``make handoff`` packs the 104 MHz grade in build/handoff/release-1.6 and ``make handoff-120`` the 120 MHz grade in build/handoff/release-1.6-120, and ``make handoff-checks`` and ``handoff-checks-120`` passed on them.
 
 Release 1.5
 -----------

@@ -112,8 +112,8 @@ to the patched RTL, and the SDF runs of ``check-sdf`` stayed within the views' t
 sign-off run in the working tree passed every check of the layout, with setup +0.571 ns and hold +0.065 ns, and
 failed ``rebuilt``, ``levels``, ``lvs`` and ``record`` only because the commands before it had written the
 low-power tile's GDS again (the same cells, new time stamps), which its own sign-off run had not judged, and
-because the committed views were not yet renewed. The release run from a clean checkout judges both in order
-(runs/signoff.rst).
+because the committed views were not yet renewed. The release run from a clean checkout judged both in order and
+passed.
 
 .. list-table:: Release 1.4's top (eco3-top-2) against ECO 4's
    :header-rows: 1
@@ -132,15 +132,15 @@ because the committed views were not yet renewed. The release run from a clean c
      - +0.065 ns
    * - standard-cell area
      - 422,300 um2
-     - 417,258 um2
+     - 420,578 um2
    * - wire length
      - 2.693 m
-     - 2.611 m
+     - 2.607 m
    * - power on the workload, typical corner
      - 55.30 mW
      - 55.67 mW
 
-The figures in the table come from the kept layout's record run (``signoff run signoff/mbf_top_eco4.toml --record``
-on bench, size, placement, routing, exceptions, constraints, slack and power), which wrote runs/signoff.csv. Not run on the kept layout: its whole sign-off, the project's checks other than
-the reset assertion, the equivalence of its final netlist and the runs with the SDF, which ``make signoff-eco4`` and
-``make handoff-sim-all`` run.
+ECO 4's figures come from the release run of ``make signoff`` in a clean checkout of commit 6463e1e, which built
+this layout byte for byte as the working tree had and passed all 33 checks of ``mbf_top_eco4`` (runs/signoff.rst).
+The record in runs/signoff.csv is layout 9's, and every figure of the kept layout lies within the record check's
+2% of it.

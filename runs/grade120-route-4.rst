@@ -93,6 +93,7 @@ marker.
      - 2.660 m
      - 2.679 m
 
-Release 1.6's figures come from the kept layout's sign-off run in the working tree. Its power lies within 0.01 mW
-of layout 6's record run, which stays in runs/signoff.csv, and every record figure within the record check's 2%.
-The runs with the SDF are in runs/signoff.rst.
+Release 1.6's figures come from the release run of ``make signoff`` in a clean checkout of commit 6463e1e, which
+built both levels byte for byte as the working tree had and passed all 31 and 33 checks (runs/signoff.rst). The
+record in runs/signoff.csv is layout 6's, and every figure of the kept layout lies within the record check's 2% of
+it.

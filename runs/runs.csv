@@ -76,7 +76,9 @@ grade120-route-4,mbf_top,not read,6_final,0.151,0.000,0.074,not read,not read,no
 eco4-top-1,mbf_top,14722,6_final,0.588,0.000,0.042,not read,not read,6017876,"layout 6: configuration cleared from a clk register, reset stage's even-polarity pass; test_mode path to the configuration 5.3 ns, replaced"
 eco4-top-1,mbf_top,not read,6_final,0.423,0.000,0.027,not read,not read,not read,"layout 7: the configuration's clear in a wrapper with a balanced tree; test_mode path 4.933 ns, replaced"
 eco4-top-1,mbf_top,not read,6_final,0.570,0.000,0.065,not read,not read,not read,"layout 8: clear register moved beside reg_rst_n, 3.739 ns but a 344 fF load, taken back"
-eco4-top-1,mbf_top,14742,6_final,0.571,0.000,0.065,not read,not read,not read,"kept: test arm on the reg_rst_n pin; test_mode path 3.924 ns against 3.5, open; 55.67 mW"
+eco4-top-1,mbf_top,14742,6_final,0.571,0.000,0.065,not read,not read,not read,"layout 9: test arm on the reg_rst_n pin; test_mode path 3.924 ns against 3.5 and out_ready view arc 14.0 ps over 12.9, replaced"
 grade120-route-4,mbf_top,15051,6_final,0.253,0.000,0.068,not read,not read,6033164,"layout 4: configuration cleared from a clk register; test_mode path 5.288 ns, replaced"
 grade120-route-4,mbf_top,not read,6_final,-0.142,-0.143,0.070,not read,not read,not read,"layout 5: configuration tree; reg_phase output and a memory read miss setup, replaced"
-grade120-route-4,mbf_top,15024,6_final,0.287,0.000,0.063,not read,not read,not read,"kept: test arm on the reg_rst_n pin; test_mode path 3.711 ns against 3.65, open; 64.56 mW"
+grade120-route-4,mbf_top,15024,6_final,0.287,0.000,0.063,not read,not read,not read,"layout 6: test arm on the reg_rst_n pin; test_mode path 3.711 ns against 3.65, replaced"
+eco4-top-1,mbf_top,14742,6_final,0.571,0.000,0.065,not read,0,6019293,"kept: configuration tree bounded at 1.6 ns, out_ready buffer 195 um from its pin; test_mode path 2.884 ns; 55.67 mW"
+grade120-route-4,mbf_top,15024,6_final,0.281,0.000,0.063,not read,0,6033877,"kept: configuration tree bounded at 1.6 ns; test_mode path 2.544 ns; 64.56 mW"

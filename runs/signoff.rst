@@ -60,6 +60,82 @@ The project's checks passed on both releases' layouts, with the figures of runs/
 ``make handoff-1.0`` then packed release 1.1 and release 1.0, 24 files each with their manifests, in 18 and 15
 seconds. runs/eco1-top-1.rst records how the ECO's layout was made.
 
+Release 1.6: release run from a clean checkout
+----------------------------------------------
+
+``make signoff`` ran in one piece in a fresh clone of commit 6463e1e (tag ``v1.6``) with an empty build folder and an
+empty ``HOME``, on 8 cores. It built every layout from the checkout, judged all ten levels at the release bars and ran
+the project's checks on each release's layouts. It took 8,114 s (2 hours 15 minutes) and ended with exit code 0.
+From its log::
+
+   SIGNOFF PASS mbf_tile_120: 31 passed; not applicable: macros, levels, faults
+   SIGNOFF PASS mbf_top_120: 33 passed; not applicable: faults
+   every reset pin asserts within 3.650 ns, and every output within 3.650 ns
+   regs proof: PASS (prove, test_mode and cover)
+   Verdict: EQUIVALENT (exit 0)
+   Verdict: EQUIVALENT (exit 0)
+   antenna check PASS (build/antenna/mbf_top_120/summary.json)
+   SIGNOFF PASS mbf_tile_lp: 31 passed; not applicable: macros, levels, faults
+   SIGNOFF PASS mbf_top_lp: 33 passed; not applicable: faults
+   antenna check PASS (build/antenna/mbf_top_lp/summary.json)
+   SIGNOFF PASS mbf_top_eco4: 33 passed; not applicable: faults
+   every reset pin asserts within 3.500 ns, and every output within 4.300 ns
+   Verdict: EQUIVALENT (exit 0)
+   antenna check PASS (build/antenna/mbf_top_eco4/summary.json)
+   SIGNOFF PASS mbf_tile: 30 passed; not applicable: frozen, macros, levels, faults
+   SIGNOFF PASS mbf_top: 32 passed; not applicable: frozen, faults
+   SIGNOFF PASS mbf_top_eco1: 33 passed; not applicable: faults
+   SIGNOFF PASS mbf_top_eco2: 33 passed; not applicable: faults
+   antenna check PASS (build/antenna/mbf_top_eco2/summary.json)
+   base-layer XOR PASS in 116 s (build/xor/top/summary.json)
+   SIGNOFF PASS mbf_top_eco3: 33 passed; not applicable: faults
+   every reset pin asserts within 3.500 ns, and every output within 4.300 ns
+   Verdict: EQUIVALENT (exit 0)
+   antenna check PASS (build/antenna/mbf_top_eco3/summary.json)
+
+Every ``rebuilt`` and ``record`` check passed, so each committed view equals the one that the run built and each
+level's main figures equal runs/signoff.csv. signoff/pending held two rows, for this run and for the runs with the
+SDF. The figures of the two tops that release 1.6 lays out:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``mbf_top_eco4``
+     - ``mbf_top_120``
+   * - setup and hold slack
+     - +0.571 ns, +0.065 ns
+     - +0.281 ns, +0.063 ns
+   * - power on the workload, typical corner
+     - 55.668 mW
+     - 64.56 mW
+   * - flat timing, setup and hold
+     - +0.492 ns, +0.054 ns
+     - +0.278 ns, +0.063 ns
+   * - idle power against the workload's (estimate)
+     - 7.11%
+     - 7.89%
+   * - last core and register reset pin, func, slow
+     - 2.912 ns, 2.638 ns
+     - 2.952 ns, 2.523 ns
+   * - last configuration pin with ``test_mode`` high
+     - 2.884 ns
+     - 2.544 ns
+
+``make handoff``, ``handoff-120``, ``handoff-checks`` and ``handoff-checks-120`` then ran in the same checkout in
+80 seconds and passed, with 68 files in the two packages. Every final DEF and database of the ten layouts equals the
+working tree's byte for byte, and 48 of the 68 package files too. The other 20 are the four GDS and twelve SPEF
+files, which differ only in their time stamps, and the four manifests, which hold those files' hashes, the commit
+and the date. In the working tree, whose packages therefore have the same netlists and SDF, every bench test ran
+with the SDF at the slow and fast corners, three runs side by side on 2 threads each: ``make handoff-sim-all``
+passed 32 of 32 on the 104 MHz package and ``make handoff-sim-120`` 32 of 32 on the 120 MHz one. signoff/pending
+was emptied after these runs.
+
+A first run of the same commit in another fresh clone, on 8 cores, had stopped with the machine after 1 hour
+59 minutes, during ECO 1's checks. Eight levels had passed by then (``mbf_tile_120``, ``mbf_top_120``,
+``mbf_tile_lp``, ``mbf_top_lp``, ``mbf_top_eco4``, ``mbf_tile``, ``mbf_top`` and ``mbf_top_eco1``) with the same
+figures, together with the checks, proofs and antenna checks of the first five.
+
 Release 1.6: runs in the working tree
 -------------------------------------
 
@@ -102,6 +178,21 @@ run had removed, and passed once they were written again::
    FAIL: mbf_top shift slow: 27 pins assert later than 3.650 ns after the fall of reg_rst_n, the latest u_regs.source_position[102]$_DFFE_PN0P_/RESET_B at 3.711 ns
 
 ``make eqcheck-g120-final`` proved both final netlists equal to the grade's RTL (EQUIVALENT twice, exit 0).
+
+The layouts that release 1.6 keeps, built by commit 26a3cf8's reset stage and ECO 4's port stage, were then judged
+in the working tree before their views were committed. ``make signoff-120`` passed at both levels (31 and 33
+passed), with its checks, the register interface's proof and both proofs of equivalence. ``make signoff-eco4``
+ended in SIGNOFF FAIL with 29 passed, on four checks that compare the level with files that were not yet current:
+
+* ``rebuilt``: the committed views of ECO 4's top were still those of the layout before, so all six differed;
+* ``levels`` and ``lvs``: make had written the low-power tile's GDS again (the same layout, new time stamps), and no
+  run of the tile's own had judged that file, so the tile counted as unchecked inside the top;
+* ``record``: the power came to 17.773 mW against the recorded 55.669 mW, because the four tiles' share
+  (4 x 9.474 mW, from the tile's own run) was left out with the tile unchecked.
+
+Its project's checks passed, the reset assertion with ``test_mode`` high and the timing views among them, and
+``make eqcheck-eco4`` proved the final netlist (EQUIVALENT, exit 0). The views were committed in 6463e1e, and the
+release run below judged every level from a clean checkout.
 
 Release 1.6: a first run from a clean checkout, stopped
 -------------------------------------------------------

@@ -5,8 +5,8 @@ samples of 64 transducer elements (four 4x4 patches), and four copies of one har
 interpolate, sum and apodize them. The top (`mbf_top`) compounds the patch sums over up to eight emissions in eight
 two-port SRAMs and sends the result to the cable serializer. It comes in two speed grades with the same ports and
 cycle behaviour: 104 MHz for a front end at 13 MS/s and 120 MHz for one at 15 MS/s. The AXI4-Lite register port
-runs on a clock of half the core's. Release 1.6 mends four faults of the top in both grades and is not yet signed
-off; releases 1.4 (104 MHz) and 1.5 (120 MHz) are the signed-off ones.
+runs on a clock of half the core's. Release 1.6, the current one, mends four faults of the top in both grades and
+is signed off at every level.
 
 ![mbf_top routed](doc/images/mbf_top_routed.png)
 
@@ -17,39 +17,39 @@ routed again are marked in doc/images/mbf_top_eco2_nets.png, the low-power tile 
 doc/images/mbf_tile_lp_routed.png, the reset trees that ECO 3 built in doc/images/mbf_top_eco3_resets.png, and
 release 1.6's 104 MHz top, laid out afresh as ECO 4, in doc/images/mbf_top_eco4_routed.png.
 
-## Release 1.6 so far
+## Release 1.6
 
 Release 1.6 mends a beat held by the feeder's gated input register, the configuration and `reg_clk`'s gate enable
 cleared between `clk` edges by a register reset, and release 1.4's faults G2 and G5 (doc/design_review.rst, F1 to
 F4; doc/release_notes.rst, Release 1.6). The 104 MHz top is laid out afresh as ECO 4 (`mbf_top_eco4`) over release
-1.3's tile, and the 120 MHz top again (`mbf_top_120`) over release 1.5's tile. The figures below come from commit
-7499e72's layouts in the working tree (runs eco4-top-1 and grade120-route-4, runs/signoff.rst, Release 1.6: runs in
-the working tree). Both grades' tops, and the 120 MHz tile, passed their whole sign-off at the release bars there.
-No release run from a clean checkout, package or run with the SDF has been made on these layouts yet, and
-signoff/pending lists every miss.
+1.3's tile, and the 120 MHz top again (`mbf_top_120`) over release 1.5's tile. The figures come from the run of
+`make signoff` that completed in a clean checkout of commit 6463e1e (tag `v1.6`; runs/signoff.rst, Release 1.6:
+release run from a clean checkout) on the layouts of runs eco4-top-1 and grade120-route-4, the project's checks there, and each
+package's runs of the bench with the SDF on the same layouts, which the working tree built byte for byte alike.
 
 | target | 104 MHz limit | ECO 4's top | 120 MHz limit | 120 MHz top |
 |---|---|---|---|---|
-| sign-off verdict, working tree | SIGNOFF PASS | PASS (33 passed) | SIGNOFF PASS | PASS (33 passed), tile PASS (31) |
-| power on the workload, typical corner | 56.0 mW | 55.67 mW | 66.0 mW | 64.56 mW |
-| flat timing (`check-timing`), setup and hold | slack 0 or more | +0.492, +0.054 ns | slack 0 or more | +0.284, +0.063 ns |
-| timing views (`check-views`) | within 5 ps + 2% | `out_ready` 14.0 ps over 12.9, a miss | within 5 ps + 2% | pass |
-| idle standard-cell power (`check-power`) | 15% of the workload's | 7.11% (estimate) | 15% of the workload's | 7.90% (estimate) |
-| utilization (`check-utilization`) | 52% | 52.2% | 52% | 52.4% |
-| SDF against sign-off (`check-sdf`) | within 5 ps + 2% | 12 of 12 runs | within 5 ps + 2% | 12 of 12 runs |
-| equivalence of the final netlist with the RTL | proved | EQUIVALENT | proved | EQUIVALENT, both levels |
-| setup, slow corner | slack 0 or more at 9.615 ns | +0.571 ns | slack 0 or more at 8.333 ns | +0.287 ns |
+| sign-off verdict | SIGNOFF PASS | PASS (33 passed) | SIGNOFF PASS | PASS (33 passed), tile PASS (31) |
+| setup, slow corner | slack 0 or more at 9.615 ns | +0.571 ns | slack 0 or more at 8.333 ns | +0.281 ns |
 | hold, fast corner | +20 ps | +0.065 ns | +20 ps | +0.063 ns |
-| reset assertion to the last reset pin, slow, func | T_a 4.0 ns less 0.5 | core 2.869, register 2.497 ns | T_a 4.15 ns less 0.5 | core 3.043, register 2.551 ns |
-| the same with `test_mode` high | T_a 4.0 ns less 0.5 | configuration 3.924 ns, a miss | T_a 4.15 ns less 0.5 | configuration 3.711 ns, a miss |
-| reset assertion to the outputs, slow | T_o 4.8 ns less 0.5 | 3.741 ns | T_o 4.15 ns less 0.5 | 3.319 ns |
-| every bench test, including the four new ones, on the RTL | passes | 15 of 15 runs | passes | 15 of 15 runs |
+| power on the workload, typical corner | 56.0 mW | 55.67 mW | 66.0 mW | 64.56 mW |
+| flat timing (`check-timing`), setup and hold | slack 0 or more | +0.492, +0.054 ns | slack 0 or more | +0.278, +0.063 ns |
+| timing views (`check-views`) | within 5 ps + 2% | pass | within 5 ps + 2% | pass |
+| idle standard-cell power (`check-power`) | 15% of the workload's | 7.11% (estimate) | 15% of the workload's | 7.89% (estimate) |
+| utilization (`check-utilization`) | 52% | 52.3% | 52% | 52.4% |
+| SDF against sign-off (`check-sdf`) | within 5 ps + 2% | 12 of 12 runs | within 5 ps + 2% | 12 of 12 runs |
+| reset assertion to the last reset pin, slow, func | T_a 4.0 ns less 0.5 | core 2.912, register 2.638 ns | T_a 4.15 ns less 0.5 | core 2.952, register 2.523 ns |
+| the same with `test_mode` high | T_a 4.0 ns less 0.5 | configuration 2.884 ns | T_a 4.15 ns less 0.5 | configuration 2.544 ns |
+| reset assertion to the outputs, slow | T_o 4.8 ns less 0.5 | 3.355 ns | T_o 4.15 ns less 0.5 | 3.040 ns |
+| every bench test with the SDF, slow and fast | passes | 32 of 32 | passes | 32 of 32 |
+| equivalence of the final netlist with the RTL | proved | EQUIVALENT | proved | EQUIVALENT, both levels |
 | each mend taken back fails its test (`make mends-case`) | fails | 5 of 5 | fails | 3 of 3 |
 | the register interface's proof (`make regs-proof`) | proved | | proved | PASS |
 
-## Targets and results of the signed-off releases
+## Targets and results of releases 1.4 and 1.5
 
-Both grades are in one table. The 104 MHz figures are release 1.4's, from the one run of `make signoff` in a clean
+Both grades are in one table. Release 1.6 keeps both grades' tiles, so the tile columns hold for it too. The
+104 MHz figures are release 1.4's, from the one run of `make signoff` in a clean
 checkout of commit 262f7b4 (tag `v1.4`, runs/signoff.rst): its low-power tile (run route-tile-lp-2) under ECO 3's
 top (run eco3-top-2). The 120 MHz figures are release 1.5's, from the one run of `make signoff` in a clean
 checkout of commit 2baf776 (tag `v1.5`, runs/signoff.rst) on the grade's layouts (the tile of run grade120-route-2,
@@ -87,18 +87,12 @@ data, by clock gates of their own that take their clock from higher up the tree 
 ## Closed and open
 
 Closed: the specification, interface, reference model and RTL of both levels in both grades; the self-checking
-testbench on the RTL and at gate level; releases 1.0 to 1.5, each signed off at the release bars with the project's
-own checks and a hand-off package. In release 1.6: the mends of F1 to F4 in the RTL of both grades, a test of each
-fault that fails with its mend taken back, the register interface's proof, and both tops laid out with setup and
-hold met at the sign-off timer.
+testbench on the RTL and at gate level; releases 1.0 to 1.6, each signed off at the release bars with the project's
+own checks and a hand-off package. Release 1.6 mends F1 to F4 in both grades, with a test of each fault that fails
+with its mend taken back.
 
-Open, with the detail in signoff/pending and doc/release_notes.rst:
+Open, with the detail in doc/release_notes.rst:
 
-- release 1.6 is not signed off: its levels passed sign-off in the working tree, but no release run of `make signoff`
-  from a clean checkout, package or run of the bench with the SDF has been made on its last layouts;
-- ECO 4's timing view gives `out_ready`'s setup arcs 14.0 ps from the netlist's, over `check-views`' 12.9 ps;
-- with `test_mode` high, a register reset reaches the configuration's 580 reset pins through the test bypass in
-  3.924 ns on ECO 4's top and 3.711 ns on the 120 MHz top, over the assertion check's limits of 3.5 and 3.65 ns;
 - in releases 1.0 to 1.5 the four faults F1 to F4 remain (F4 only in 1.0 to 1.4), and in every release the rule
   that a `COEF` write at a reset lands whole fails with `test_mode` high (review G6);
 - a `COEF` read held off during a core reset keeps its channel busy until the core leaves reset (review E6);
@@ -108,6 +102,8 @@ Open, with the detail in signoff/pending and doc/release_notes.rst:
   can differ from sign-off by up to 12 ps from that alone;
 - the assertion check times falls; the rises rest on sign-off's recovery and removal checks;
 - release 1.3's tile RTL is proved against its netlist but not against release 1.0's, which the bench judges;
+- ECO 4's legalizer could put `out_ready`'s buffer no nearer than 195 um to its pin, because the sites nearer
+  were full;
 - surviving mutants within the bar, no extra or density rules in the decks, no metal fill and no test patterns,
   and the idle-power ratio is an estimate.
 
@@ -148,8 +144,8 @@ is in tools/.
 
 ## Releases
 
-- Release 1.6, not yet signed off or tagged, mends four faults of the top in both grades: ECO 4's top laid out
-  afresh at 104 MHz and the 120 MHz top laid out again (doc/release_notes.rst, Release 1.6).
+- Release 1.6 (tag `v1.6`) mends four faults of the top in both grades: ECO 4's top laid out afresh at 104 MHz and
+  the 120 MHz top laid out again (doc/release_notes.rst, Release 1.6).
 - Release 1.5 (tag `v1.5`) is the 120 MHz grade of release 1.4 for a front end at 15 MS/s, with the same ports
   and cycle behaviour (doc/release_notes.rst, Release 1.5; the specification, Speed grades).
 - Release 1.4 (tag `v1.4`) states when each reset acts and rebuilds both reset networks by ECO 3, which brings the
