@@ -43,7 +43,7 @@ An earlier run of the same commit had stopped with the machine after eight level
 signoff/pending then held two rows of the project's own, for this release run and for the runs with the SDF, and it is empty now that both have passed.
 The project's checks passed on the layouts of every release with each grade's bounds, the register interface's proof passed, the equivalence tool proved ECO 4's final netlist and both of the 120 MHz grade's, and the stricter antenna check found no marker in either top's GDS.
 Every test of the bench passed with the SDF at the slow and the fast corner on both packages (``make handoff-sim-all`` and ``make handoff-sim-120``, 32 of 32 each), in the working tree, whose final DEFs, simulation netlists and SDF of both tops and both tiles equal the clean run's byte for byte (runs/signoff.rst).
-CI passed in 46 minutes on 4 cores on commit 5dabb4a, whose only change after the tag is in the tools' notes.
+CI passed on 4 cores in 46 minutes on commit 5dabb4a, whose only change after the tag is in the tools' notes, and in 37 minutes on commit 98ac201, which adds the release run's records.
 
 .. list-table::
    :header-rows: 1

@@ -129,7 +129,8 @@ files, which differ only in their time stamps, and the four manifests, which hol
 and the date. In the working tree, whose packages therefore have the same netlists and SDF, every bench test ran
 with the SDF at the slow and fast corners, three runs side by side on 2 threads each: ``make handoff-sim-all``
 passed 32 of 32 on the 104 MHz package and ``make handoff-sim-120`` 32 of 32 on the 120 MHz one. signoff/pending
-was emptied after these runs.
+was emptied after these runs. CI passed with an empty ``HOME`` on 4 cores in a fresh clone of commit 98ac201, which
+holds the release and this record, in 2,229 s (37 minutes).
 
 A first run of the same commit in another fresh clone, on 8 cores, had stopped with the machine after 1 hour
 59 minutes, during ECO 1's checks. Eight levels had passed by then (``mbf_tile_120``, ``mbf_top_120``,
