@@ -465,7 +465,7 @@ An access waits while setup reads the memory, at most until setup ends by cycle 
 While setup is idle, a ``COEF`` write accepted at a ``reg_clk`` edge raises ``bvalid`` at the third ``reg_clk`` edge after it, and a read raises ``rvalid`` at the fourth.
 The response is therefore taken by the master at the fourth or the fifth edge.
 A ``COEF`` read and write in flight together are performed one after the other, in the order in which they were accepted and the write first when both were accepted at one edge.
-The later one starts its memory access only after the earlier one's, so it answers later than these figures.
+The later one starts its memory access only after the earlier one's, and it raises its valid at its own figure or at the seventh ``reg_clk`` edge after the earlier one was accepted, whichever is later.
 After a register reset the first access takes one ``reg_clk`` cycle longer, as the specification sets out under Resets.
 
 Tile ports
@@ -586,7 +586,7 @@ Requests that meet
    * - ``CTRL.arm`` cleared during a frame
      - The frame ends early. An emission that is running completes, and if it is the frame's last its words are output. Only index 0 is accepted after ``arm`` is set again.
    * - Trigger or beat sampled at the ``reg_clk`` edge that accepts a ``CTRL`` write changing ``arm``
-     - The write takes effect at that edge. A trigger or beat sampled at that edge sees the old value of ``arm``, and one sampled at the next ``clk`` edge sees the new one.
+     - The write takes effect at that edge. A trigger sampled at that edge sees the new value of ``arm``, and one sampled at the ``clk`` edge before sees the old one. A beat sampled at that edge is not counted, whether ``arm`` is set or cleared.
    * - Trigger while ``CTRL.arm`` is 0
      - Ignored, no flag. The frame is broken.
    * - Trigger at a register reset
